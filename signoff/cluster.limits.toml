@@ -101,3 +101,9 @@ max = 0
 [[goal]]
 figure = "bench_broadcast_skew_cycles"
 max = 0
+
+# Outline at RTL freeze: eight lanes of 97.0 x 96.9 um at 52% utilisation,
+# channels of at most 12 um and the spine (427.0 x 222.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 96000

@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the lane partition started at 52% utilisation
+# (97.0 x 96.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9500

@@ -3,9 +3,9 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 
-.PHONY: checks scan-sim-lane scan-sim-cluster xprop flat-timing targets
+.PHONY: checks scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels check-cases
 
-checks: scan-sim-lane scan-sim-cluster xprop flat-timing targets
+checks: scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels check-cases
 
 # The checks read what the flow last wrote and never start it, so that they
 # can run beside a layout run. A missing input fails the check.
@@ -93,3 +93,18 @@ targets: $(TECH_DIR)/sram_macros.tsv
 	    grep -v "^\[\|^read \|^generated-by\|^wrote " $(CHECKS_DIR)/targets_$$level.log; \
 	done; \
 	if [ $$status = 0 ]; then echo "targets: PASS"; else echo "targets: FAIL"; exit 1; fi
+
+# Gate levels from each SRAM macro's data outputs of the routed lane to the
+# first register
+READ_LEVELS_NETLIST ?= $(BUILD)/lane/final.v
+READ_LEVELS_COUNT ?= 6
+READ_LEVELS_LIBS = $(SLOW_LIBS) $(call macro_views,lib,lane)
+
+read-levels: $(TECH_DIR)/sram_macros.tsv
+	@python3 scripts/read_levels.py --libs "$(READ_LEVELS_LIBS)" --macros "$(LANE_MACROS)" --count $(READ_LEVELS_COUNT) \
+	    $(READ_LEVELS_NETLIST)
+
+# planted faults of the netlist checks, each expected to pass or fail
+check-cases: $(TECH_DIR)/sram_macros.tsv
+	@OUT_DIR=$(CHECKS_DIR)/cases LIBS="$(READ_LEVELS_LIBS)" MACROS="$(LANE_MACROS)" \
+	    bash tests/cases/run_cases.sh

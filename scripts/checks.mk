@@ -3,9 +3,9 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 
-.PHONY: checks scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels check-cases
+.PHONY: checks scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels slvt-share check-cases
 
-checks: scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels check-cases
+checks: scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels slvt-share check-cases
 
 # The checks read what the flow last wrote and never start it, so that they
 # can run beside a layout run. A missing input fails the check.
@@ -104,7 +104,19 @@ read-levels: $(TECH_DIR)/sram_macros.tsv
 	@python3 scripts/read_levels.py --libs "$(READ_LEVELS_LIBS)" --macros "$(LANE_MACROS)" --count $(READ_LEVELS_COUNT) \
 	    $(READ_LEVELS_NETLIST)
 
-# planted faults of the netlist checks, each expected to pass or fail
+# SLVT share of the logic cells of each routed level
+SLVT_LANE_NETLIST ?= $(BUILD)/lane/final.v
+SLVT_CLUSTER_NETLIST ?= $(BUILD)/cluster/final.v
+
+slvt-share: $(TECH_DIR)/sram_macros.tsv
+	@status=0; \
+	python3 scripts/slvt_share.py --level lane --lefs "$(CELL_LEFS) $(call macro_views,lef,lane)" \
+	    $(SLVT_LANE_NETLIST) || status=1; \
+	python3 scripts/slvt_share.py --level top --lefs "$(CELL_LEFS) $(BUILD)/lane/final/slc_lane.lef" \
+	    $(SLVT_CLUSTER_NETLIST) || status=1; \
+	if [ $$status = 0 ]; then echo "slvt share: PASS, both levels"; else echo "slvt share: FAIL"; exit 1; fi
+
+# planted faults of the two netlist checks, each expected to pass or fail
 check-cases: $(TECH_DIR)/sram_macros.tsv
 	@OUT_DIR=$(CHECKS_DIR)/cases LIBS="$(READ_LEVELS_LIBS)" MACROS="$(LANE_MACROS)" \
-	    bash tests/cases/run_cases.sh
+	    LEFS="$(CELL_LEFS) $(call macro_views,lef,lane)" bash tests/cases/run_cases.sh

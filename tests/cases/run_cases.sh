@@ -6,13 +6,17 @@ mkdir -p "$out"
 
 passed=0
 failed=0
-for file in tests/cases/read_levels/*.v; do
+for file in tests/cases/read_levels/*.v tests/cases/slvt_share/*.v; do
     check=$(basename "$(dirname "$file")")
     name=$(basename "$file" .v)
     log=$out/${check}_$name.log
 
     # run the check on the case
-    python3 scripts/read_levels.py --libs "${LIBS:?}" --macros "${MACROS:?}" "$file" > "$log" 2>&1
+    if [ "$check" = read_levels ]; then
+        python3 scripts/read_levels.py --libs "${LIBS:?}" --macros "${MACROS:?}" "$file" > "$log" 2>&1
+    else
+        python3 scripts/slvt_share.py --level planted --lefs "${LEFS:?}" "$file" > "$log" 2>&1
+    fi
     code=$?
 
     # compare the exit code and the expected line

@@ -2,12 +2,15 @@ Project checks
 ==============
 
 The sign-off command judges each level on its own: function, equivalence,
-crossings, timing, layout and the decks. Four checks of the project cover
+crossings, timing, layout and the decks. Six checks of the project cover
 what it leaves out. The scan shift simulation pushes a pattern through every
 chain of each level's netlist. The four-state reset simulation holds every
 control output of the RTL to a known value after reset. Flat timing times
 the top with all eight lanes as their own netlists and parasitics. The
-target check measures the floorplan targets that sign-off does not.
+target check measures the floorplan targets that sign-off does not. The
+read level check counts the gates between each SRAM macro of the lane and
+the register that takes its word, and the SLVT check measures the share of
+SLVT cells in each routed netlist.
 
 The checks read what the flow last wrote and never start it, so you can run
 them beside a layout run. A check whose input is missing fails; none is
@@ -28,6 +31,9 @@ target                 what it runs                                      time
 ``xprop``              reset of the cluster and of one lane, in RTL      1 s
 ``flat-timing``        top and lanes flat, two modes at two corners      30 s
 ``targets``            target table of both levels                       5 s
+``read-levels``        gate levels behind the lane's six SRAM macros     8 s
+``slvt-share``         SLVT share of the lane and of the top             4 s
+``check-cases``        planted netlists of the two checks above          25 s
 ``checks``             all of the above
 ====================== ================================================= ========
 
@@ -40,6 +46,10 @@ placement, which the check writes from ``7_dplace.odb`` into
 ``CHECKS_DIR/LEVEL/placed.v``. ``LANE_NETLIST`` and ``CLUSTER_NETLIST`` name
 another netlist, and ``XPROP_RTL`` another set of RTL files, for example a
 copy in which you have planted a fault.
+
+The read level and SLVT checks read the routed netlists only and fail while
+they are missing. ``READ_LEVELS_NETLIST``, ``SLVT_LANE_NETLIST`` and
+``SLVT_CLUSTER_NETLIST`` name another netlist.
 
 Scan shift simulation
 ---------------------
@@ -183,6 +193,109 @@ Filler and decap cells count neither as cells nor as area. The clock tree
 and repairs raise the utilisation after detailed placement, so at later
 stages the lane's utilisation is printed without a verdict.
 
+Read path levels
+----------------
+
+The specification keeps the read latency of the memories: the address
+register and the data register are one cycle apart, with the SRAM and at
+most six gates of select and bank mux between them. ``make read-levels``
+runs ``scripts/read_levels.py`` on ``build/lane/final.v`` with the
+Liberty files of the slow corner and the macros' own views. Pin directions
+come from Liberty, and a cell with an ``ff``, ``latch``, ``statetable`` or
+``memory`` group, or a clock gate, is a register.
+
+From every data output pin of each ``fakeram7_256x32`` and
+``fakeram7_128x64`` instance, the script follows the nets through
+combinational cells to the first register, macro or output port, and counts
+the cells on the longest path. Every combinational cell counts, buffers and
+inverters included, and the limit of six applies to that count. The report
+also gives the most cells on any path from the macro when buffers and
+inverters are left out, which are the cells with one input whose function
+is that input or its inverse. It prints one line a macro with the pins, the
+number of data bits that reach a register, both counts and the cells of the
+longest path, and ends with ``read levels: PASS`` or ``read levels: FAIL``.
+
+The check fails above six levels, when the netlist holds more or fewer than
+six macros (``READ_LEVELS_COUNT``), when no data output of a macro reaches a
+register or port, on a connected instance whose master no Liberty file
+holds, on a pin that the cell lacks, on a combinational loop, and on any
+netlist text that it cannot read, such as hierarchy, parameters or
+connections by position. Instances with no connections and no Liberty cell
+(fill, decap and taps) are counted and passed over.
+
+Each input of a combinational cell is taken to reach each of its outputs,
+so the count is structural and can include a false path. The check covers
+the read side only: the gates from the address register to the macro and
+the timing of the path are left to sign-off.
+
+On the lane netlist of the routed run at commit ``e9dd8c5``:
+
+================================ ================= ======== ====== ============= ==========================
+macro                            master            bits     levels without        longest path ends at
+                                                   reached         buffers and
+                                                                   inverters
+================================ ================= ======== ====== ============= ==========================
+``u_ucode.u_bank_lo``            fakeram7_256x32   32 of 32 4      4             ``u_seq.ir_field_more``
+``u_ucode.u_bank_hi``            fakeram7_256x32   32 of 32 5      4             ``u_seq.ir_kbuf``
+``u_dp.u_sport.u_sbuf0.u_bank0`` fakeram7_128x64   64 of 64 5      3             ``u_dp.m1_a[31]``
+``u_dp.u_sport.u_sbuf0.u_bank1`` fakeram7_128x64   64 of 64 5      3             ``u_dp.m1_a[31]``
+``u_dp.u_sport.u_sbuf1.u_bank0`` fakeram7_128x64   64 of 64 5      4             ``u_dp.m1_a[31]``
+``u_dp.u_sport.u_sbuf1.u_bank1`` fakeram7_128x64   64 of 64 5      4             ``u_dp.m1_a[31]``
+================================ ================= ======== ====== ============= ==========================
+
+The worst is five levels, so the check passes. A stream buffer's longest
+path starts at the bank mux (``AO32x1``) and runs through the operand select
+into the multiplier's operand register. Note that the microcode words are
+not all registered without a gate, as the memory map describes them: the
+sequencer predecodes fields of the word into the instruction register
+(``ir_field_more`` is the OR of bits 15 to 1), and those paths are four and
+five levels deep.
+
+SLVT share
+----------
+
+The specification allows SLVT cells at most 25% of the cells at each level.
+``make slvt-share`` runs ``scripts/slvt_share.py`` on each level's routed
+netlist, which is written after the clock tree, the timing and hold repair
+and the fill. It reads the LEF files of the cells, of the lane's macros and,
+at the top, the lane's abstract, and sorts every instance by the class of
+its LEF macro:
+
+=================================== ===============================================
+LEF class                           counted as
+=================================== ===============================================
+``CORE``, ``CORE TIEHIGH``,         logic cell
+``CORE TIELOW``
+``CORE SPACER``                     decap where the master starts with ``DECAP``,
+                                    else fill
+``CORE WELLTAP``                    tap
+``BLOCK``                           not a standard cell: the SRAM macros, and the
+                                    lanes at the top
+=================================== ===============================================
+
+A cell is SLVT when its master ends in ``_ASAP7_75t_SL``. The report gives
+the share among the logic cells and among all standard cells with fill,
+decap and taps. The limit applies to the logic-cell share, because the fill
+and decap cells only close the rows after repair and take the threshold of
+their neighbours. The check fails above 25%, on an instance whose master no
+LEF file holds, on a netlist without logic cells, and on netlist text that
+it cannot read. It ends with ``slvt share: PASS`` or ``slvt share: FAIL``.
+
+On the lane and top netlists of the routed run at commit ``e9dd8c5``:
+
+===== =========== ====== ======== ============== ====== ========
+level logic cells SLVT   share    all standard   SLVT   share
+                                  cells
+===== =========== ====== ======== ============== ====== ========
+lane  20,428      237    1.16%    46,580         451    0.97%
+top   27,376      1,358  4.96%    91,465         3,453  3.78%
+===== =========== ====== ======== ============== ====== ========
+
+The top's figures leave out the eight lanes, which are blocks there. Counted
+flat with its lanes, the cluster has 3,254 SLVT cells of 190,800 logic cells
+(1.71%). The target check counts the same share from the layout database,
+with fill, decap and taps left out, as here.
+
 Faults seen by the checks
 -------------------------
 
@@ -205,3 +318,32 @@ top's constraints              ``flat timing: func slow FAIL``
 lane parasitics left off one   16,439 driven nets without parasitics:
 lane                           ``flat timing: func slow FAIL``
 ============================== ===================================================
+
+The read level and SLVT checks carry their planted cases in the project,
+in ``tests/cases/read_levels`` and ``tests/cases/slvt_share``, and
+``make check-cases`` runs them with ``tests/cases/run_cases.sh``. The first
+line of each case gives a line that its report must hold. A case named
+``pass_*`` must exit with 0 and any other with 1, and the run ends with
+``check cases: PASS`` only when every case does.
+
+============================== =============================================== ==============================================
+case                           planted netlist                                 result
+============================== =============================================== ==============================================
+``fail_seven_gates``           ``rd_out[5]`` of a stream-buffer macro through  7 levels, 3 without buffers and inverters:
+                               two buffers, two inverters and three gates to   ``read levels: FAIL``
+                               a flip-flop
+``pass_six_gates``             the same with six cells                         6 levels: ``read levels: PASS``
+``fail_unknown_cell``          a gate whose master no Liberty file holds       ``read levels: FAIL``
+``fail_unloaded``              a microcode macro whose output ends at a        no data output reaches a register:
+                               buffer that drives nothing                      ``read levels: FAIL``
+``fail_logic_share``           2 SLVT of 4 logic cells, 22 LVT fill, decap     50.00% of logic cells, 7.69% with fill:
+                               and tap cells                                   ``slvt share: FAIL``
+``pass_slvt_fill``             1 SLVT of 8 logic cells, 12 SLVT fill and       12.50% of logic cells, 65.00% with fill:
+                               decap cells                                     ``slvt share: PASS``
+``fail_unknown_master``        an RVT inverter, which no LEF file read holds   ``slvt share: FAIL``
+============================== =============================================== ==============================================
+
+You can also give a case to the make target, where make stops with an
+error, for example
+``make read-levels READ_LEVELS_NETLIST=tests/cases/read_levels/fail_seven_gates.v READ_LEVELS_COUNT=1``
+or ``make slvt-share SLVT_LANE_NETLIST=tests/cases/slvt_share/fail_logic_share.v``.

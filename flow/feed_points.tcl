@@ -1,10 +1,11 @@
 # Supply feed points
 
-# Lay pads of each rail on a square pitch, the two rails interleaved by half
-# a pitch in both directions and the array centred on the die, and print a
-# feed point on every M9 strap of the rail under each pad, at the pad's
-# centre and near both its ends. The lines go under [power] of the top's
-# sign-off configuration.
+# Lay the pads of each rail on a square pitch over the whole die, the VDD
+# array from pad_origin and the VSS array shifted by pad_shift, keeping
+# every pad that lies inside the die. Print a feed point on every M9 strap
+# of the rail that lies wholly under a pad, at the pad's centre and near
+# both its ends. The lines go under [power] of the top's sign-off
+# configuration.
 source flow/load.tcl
 read_db $build/3_pdn.odb
 set block [ord::get_db_block]
@@ -13,7 +14,8 @@ set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
 
-# Give the centre lines of a net's straps on a layer, in microns.
+# Give the centre line, half width and ends of a net's straps on a layer,
+# in microns.
 proc strap_lines {net layer} {
     set lines {}
     foreach swire [$net getSWires] {
@@ -22,26 +24,39 @@ proc strap_lines {net layer} {
                 continue
             }
             lappend lines [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $::dbu}] \
+                [expr {([$wire xMax] - [$wire xMin]) / 2.0 / $::dbu}] \
                 [expr {double([$wire yMin]) / $::dbu}] [expr {double([$wire yMax]) / $::dbu}]]
         }
     }
     return $lines
 }
 
-set columns [expr {int(floor($die_width / $pad_pitch))}]
-set rows [expr {int(floor($die_height / $pad_pitch))}]
-set x0 [expr {($die_width - ($columns - 0.5) * $pad_pitch) / 2.0}]
-set y0 [expr {($die_height - ($rows - 0.5) * $pad_pitch) / 2.0}]
-foreach net_name {VDD VSS} shift {0.0 0.5} {
+# Give the pad centres along one axis of the die.
+proc pad_centres {first length} {
+    set centres {}
+    set half [expr {$::pad_size / 2.0}]
+    set at [expr {fmod($first, $::pad_pitch)}]
+    while {$at + $half <= $length} {
+        if {$at - $half >= 0} {
+            lappend centres $at
+        }
+        set at [expr {$at + $::pad_pitch}]
+    }
+    return $centres
+}
+
+lassign $pad_origin origin_x origin_y
+lassign $pad_shift shift_x shift_y
+foreach net_name {VDD VSS} x0 [list $origin_x [expr {$origin_x + $shift_x}]] y0 [list $origin_y [expr {$origin_y + $shift_y}]] {
     set straps [strap_lines [$block findNet $net_name] $feed_layer]
     set points {}
-    for {set column 0} {$column < $columns} {incr column} {
-        for {set row 0} {$row < $rows} {incr row} {
-            set x [expr {$x0 + ($column + $shift) * $pad_pitch}]
-            set y [expr {$y0 + ($row + $shift) * $pad_pitch}]
+    set pads 0
+    foreach x [pad_centres $x0 $die_width] {
+        foreach y [pad_centres $y0 $die_height] {
+            incr pads
             foreach strap $straps {
-                lassign $strap line bottom top
-                if {abs($line - $x) > $pad_size / 2.0} {
+                lassign $strap line half_width bottom top
+                if {abs($line - $x) + $half_width > $pad_size / 2.0} {
                     continue
                 }
                 foreach offset [list [expr {-$pad_size / 2.0 + 1.0}] 0.0 [expr {$pad_size / 2.0 - 1.0}]] {
@@ -53,5 +68,6 @@ foreach net_name {VDD VSS} shift {0.0 0.5} {
             }
         }
     }
+    puts "feed: $net_name $pads pads, [llength $points] points"
     puts "sources.$net_name = \[[join $points {, }]\]"
 }

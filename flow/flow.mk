@@ -51,7 +51,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
-.PHONY: FORCE tech synth-lane synth-cluster flow-lane gplace-lane views-lane views-placed-lane flow-cluster gplace-cluster feed-points-cluster handoff \
+.PHONY: FORCE tech synth-lane synth-cluster flow-lane gplace-lane views-lane views-placed-lane flow-cluster gplace-cluster feed-points-cluster ir-trial-cluster handoff \
     check-macros-lane check-lane check-cluster equiv-lane equiv-cluster early-lane early-cluster ci-flow
 FORCE:
 
@@ -152,6 +152,19 @@ flow-cluster: $(BUILD)/cluster/final.gds doc/images/cluster.png
 feed-points-cluster: $(BUILD)/cluster/3_pdn.odb
 	@env $(FLOW_ENV) FLOW_LEVEL=cluster BUILD_DIR=$(BUILD)/cluster \
 	    $(PNR) $(PNR_FLAGS) -exit flow/feed_points.tcl | grep "^sources\."
+
+# Static drop trial of the top's grid with each lane drawing its own power,
+# for comparing grids before routing. TRIAL_STAGE names the database.
+TRIAL_STAGE ?= 3_pdn
+TRIAL_BLOCK_MW ?= 38.05
+ir-trial-cluster: $(BUILD)/cluster/$(TRIAL_STAGE).odb
+	@mkdir -p $(BUILD)/trial
+	@test -n "$(TRIAL_SOURCES)" || $(MAKE) --no-print-directory -s feed-points-cluster > $(BUILD)/trial/sources.txt
+	@env $(FLOW_ENV) FLOW_LEVEL=cluster BUILD_DIR=$(BUILD)/cluster TRIAL_DB=$< TRIAL_OUT=$(BUILD)/trial \
+	    TRIAL_SOURCES=$(or $(TRIAL_SOURCES),$(BUILD)/trial/sources.txt) TRIAL_BLOCK_MW=$(TRIAL_BLOCK_MW) \
+	    $(PNR) $(PNR_FLAGS) --allow PSM-9092 --allow STA-3793 -exit flow/ir_trial.tcl > $(BUILD)/trial/ir.log 2>&1 \
+	    || { tail -20 $(BUILD)/trial/ir.log; exit 1; }
+	@grep -E "^Net|Worstcase IR drop|Percentage drop" $(BUILD)/trial/ir.log
 
 # Hand-off: layout, abstract, timing views, netlist, parasitics and
 # constraints of each level, as the level above or the chip takes them.

@@ -86,8 +86,8 @@ driver = "BUFx2_ASAP7_75t_L"
 # no power.
 [power]
 macro_mw.slc_lane = 38.05
-sources.VDD = [["M9", 32.160, 16.605], ["M9", 32.160, 23.605], ["M9", 32.160, 30.605], ["M9", 26.160, 16.605], ["M9", 26.160, 23.605], ["M9", 26.160, 30.605], ["M9", 20.160, 16.605], ["M9", 20.160, 23.605], ["M9", 20.160, 30.605], ["M9", 32.160, 66.605], ["M9", 32.160, 73.605], ["M9", 32.160, 80.605], ["M9", 26.160, 66.605], ["M9", 26.160, 73.605], ["M9", 26.160, 80.605], ["M9", 20.160, 66.605], ["M9", 20.160, 73.605], ["M9", 20.160, 80.605], ["M9", 32.160, 116.605], ["M9", 32.160, 123.605], ["M9", 32.160, 130.605], ["M9", 26.160, 116.605], ["M9", 26.160, 123.605], ["M9", 26.160, 130.605], ["M9", 20.160, 116.605], ["M9", 20.160, 123.605], ["M9", 20.160, 130.605], ["M9", 32.160, 166.605], ["M9", 32.160, 173.605], ["M9", 32.160, 180.605], ["M9", 26.160, 166.605], ["M9", 26.160, 173.605], ["M9", 26.160, 180.605], ["M9", 20.160, 166.605], ["M9", 20.160, 173.605], ["M9", 20.160, 180.605], ["M9", 80.160, 16.605], ["M9", 80.160, 23.605], ["M9", 80.160, 30.605], ["M9", 74.160, 16.605], ["M9", 74.160, 23.605], ["M9", 74.160, 30.605], ["M9", 68.160, 16.605], ["M9", 68.160, 23.605], ["M9", 68.160, 30.605], ["M9", 80.160, 66.605], ["M9", 80.160, 73.605], ["M9", 80.160, 80.605], ["M9", 74.160, 66.605], ["M9", 74.160, 73.605], ["M9", 74.160, 80.605], ["M9", 68.160, 66.605], ["M9", 68.160, 73.605], ["M9", 68.160, 80.605], ["M9", 80.160, 116.605], ["M9", 80.160, 123.605], ["M9", 80.160, 130.605], ["M9", 74.160, 116.605], ["M9", 74.160, 123.605], ["M9", 74.160, 130.605], ["M9", 68.160, 116.605], ["M9", 68.160, 123.605], ["M9", 68.160, 130.605], ["M9", 80.160, 166.605], ["M9", 80.160, 173.605], ["M9", 80.160, 180.605], ["M9", 74.160, 166.605], ["M9", 74.160, 173.605], ["M9", 74.160, 180.605], ["M9", 68.160, 166.605], ["M9", 68.160, 173.605], ["M9", 68.160, 180.605], ["M9", 128.160, 16.605], ["M9", 128.160, 23.605], ["M9", 128.160, 30.605], ["M9", 122.160, 16.605], ["M9", 122.160, 23.605], ["M9", 122.160, 30.605], ["M9", 128.160, 66.605], ["M9", 128.160, 73.605], ["M9", 128.160, 80.605], ["M9", 122.160, 66.605], ["M9", 122.160, 73.605], ["M9", 122.160, 80.605], ["M9", 128.160, 116.605], ["M9", 128.160, 123.605], ["M9", 128.160, 130.605], ["M9", 122.160, 116.605], ["M9", 122.160, 123.605], ["M9", 122.160, 130.605], ["M9", 128.160, 166.605], ["M9", 128.160, 173.605], ["M9", 128.160, 180.605], ["M9", 122.160, 166.605], ["M9", 122.160, 173.605], ["M9", 122.160, 180.605], ["M9", 182.160, 16.605], ["M9", 182.160, 23.605], ["M9", 182.160, 30.605], ["M9", 176.160, 16.605], ["M9", 176.160, 23.605], ["M9", 176.160, 30.605], ["M9", 170.160, 16.605], ["M9", 170.160, 23.605], ["M9", 170.160, 30.605], ["M9", 182.160, 66.605], ["M9", 182.160, 73.605], ["M9", 182.160, 80.605], ["M9", 176.160, 66.605], ["M9", 176.160, 73.605], ["M9", 176.160, 80.605], ["M9", 170.160, 66.605], ["M9", 170.160, 73.605], ["M9", 170.160, 80.605], ["M9", 182.160, 116.605], ["M9", 182.160, 123.605], ["M9", 182.160, 130.605], ["M9", 176.160, 116.605], ["M9", 176.160, 123.605], ["M9", 176.160, 130.605], ["M9", 170.160, 116.605], ["M9", 170.160, 123.605], ["M9", 170.160, 130.605], ["M9", 182.160, 166.605], ["M9", 182.160, 173.605], ["M9", 182.160, 180.605], ["M9", 176.160, 166.605], ["M9", 176.160, 173.605], ["M9", 176.160, 180.605], ["M9", 170.160, 166.605], ["M9", 170.160, 173.605], ["M9", 170.160, 180.605], ["M9", 230.160, 16.605], ["M9", 230.160, 23.605], ["M9", 230.160, 30.605], ["M9", 224.160, 16.605], ["M9", 224.160, 23.605], ["M9", 224.160, 30.605], ["M9", 218.160, 16.605], ["M9", 218.160, 23.605], ["M9", 218.160, 30.605], ["M9", 230.160, 66.605], ["M9", 230.160, 73.605], ["M9", 230.160, 80.605], ["M9", 224.160, 66.605], ["M9", 224.160, 73.605], ["M9", 224.160, 80.605], ["M9", 218.160, 66.605], ["M9", 218.160, 73.605], ["M9", 218.160, 80.605], ["M9", 230.160, 116.605], ["M9", 230.160, 123.605], ["M9", 230.160, 130.605], ["M9", 224.160, 116.605], ["M9", 224.160, 123.605], ["M9", 224.160, 130.605], ["M9", 218.160, 116.605], ["M9", 218.160, 123.605], ["M9", 218.160, 130.605], ["M9", 230.160, 166.605], ["M9", 230.160, 173.605], ["M9", 230.160, 180.605], ["M9", 224.160, 166.605], ["M9", 224.160, 173.605], ["M9", 224.160, 180.605], ["M9", 218.160, 166.605], ["M9", 218.160, 173.605], ["M9", 218.160, 180.605], ["M9", 278.160, 16.605], ["M9", 278.160, 23.605], ["M9", 278.160, 30.605], ["M9", 272.160, 16.605], ["M9", 272.160, 23.605], ["M9", 272.160, 30.605], ["M9", 278.160, 66.605], ["M9", 278.160, 73.605], ["M9", 278.160, 80.605], ["M9", 272.160, 66.605], ["M9", 272.160, 73.605], ["M9", 272.160, 80.605], ["M9", 278.160, 116.605], ["M9", 278.160, 123.605], ["M9", 278.160, 130.605], ["M9", 272.160, 116.605], ["M9", 272.160, 123.605], ["M9", 272.160, 130.605], ["M9", 278.160, 166.605], ["M9", 278.160, 173.605], ["M9", 278.160, 180.605], ["M9", 272.160, 166.605], ["M9", 272.160, 173.605], ["M9", 272.160, 180.605], ["M9", 332.160, 16.605], ["M9", 332.160, 23.605], ["M9", 332.160, 30.605], ["M9", 326.160, 16.605], ["M9", 326.160, 23.605], ["M9", 326.160, 30.605], ["M9", 320.160, 16.605], ["M9", 320.160, 23.605], ["M9", 320.160, 30.605], ["M9", 332.160, 66.605], ["M9", 332.160, 73.605], ["M9", 332.160, 80.605], ["M9", 326.160, 66.605], ["M9", 326.160, 73.605], ["M9", 326.160, 80.605], ["M9", 320.160, 66.605], ["M9", 320.160, 73.605], ["M9", 320.160, 80.605], ["M9", 332.160, 116.605], ["M9", 332.160, 123.605], ["M9", 332.160, 130.605], ["M9", 326.160, 116.605], ["M9", 326.160, 123.605], ["M9", 326.160, 130.605], ["M9", 320.160, 116.605], ["M9", 320.160, 123.605], ["M9", 320.160, 130.605], ["M9", 332.160, 166.605], ["M9", 332.160, 173.605], ["M9", 332.160, 180.605], ["M9", 326.160, 166.605], ["M9", 326.160, 173.605], ["M9", 326.160, 180.605], ["M9", 320.160, 166.605], ["M9", 320.160, 173.605], ["M9", 320.160, 180.605], ["M9", 380.160, 16.605], ["M9", 380.160, 23.605], ["M9", 380.160, 30.605], ["M9", 374.160, 16.605], ["M9", 374.160, 23.605], ["M9", 374.160, 30.605], ["M9", 368.160, 16.605], ["M9", 368.160, 23.605], ["M9", 368.160, 30.605], ["M9", 380.160, 66.605], ["M9", 380.160, 73.605], ["M9", 380.160, 80.605], ["M9", 374.160, 66.605], ["M9", 374.160, 73.605], ["M9", 374.160, 80.605], ["M9", 368.160, 66.605], ["M9", 368.160, 73.605], ["M9", 368.160, 80.605], ["M9", 380.160, 116.605], ["M9", 380.160, 123.605], ["M9", 380.160, 130.605], ["M9", 374.160, 116.605], ["M9", 374.160, 123.605], ["M9", 374.160, 130.605], ["M9", 368.160, 116.605], ["M9", 368.160, 123.605], ["M9", 368.160, 130.605], ["M9", 380.160, 166.605], ["M9", 380.160, 173.605], ["M9", 380.160, 180.605], ["M9", 374.160, 166.605], ["M9", 374.160, 173.605], ["M9", 374.160, 180.605], ["M9", 368.160, 166.605], ["M9", 368.160, 173.605], ["M9", 368.160, 180.605]]
-sources.VSS = [["M9", 53.160, 41.605], ["M9", 53.160, 48.605], ["M9", 53.160, 55.605], ["M9", 47.160, 41.605], ["M9", 47.160, 48.605], ["M9", 47.160, 55.605], ["M9", 53.160, 91.605], ["M9", 53.160, 98.605], ["M9", 53.160, 105.605], ["M9", 47.160, 91.605], ["M9", 47.160, 98.605], ["M9", 47.160, 105.605], ["M9", 53.160, 141.605], ["M9", 53.160, 148.605], ["M9", 53.160, 155.605], ["M9", 47.160, 141.605], ["M9", 47.160, 148.605], ["M9", 47.160, 155.605], ["M9", 53.160, 191.605], ["M9", 53.160, 198.605], ["M9", 53.160, 205.605], ["M9", 47.160, 191.605], ["M9", 47.160, 198.605], ["M9", 47.160, 205.605], ["M9", 107.160, 41.605], ["M9", 107.160, 48.605], ["M9", 107.160, 55.605], ["M9", 101.160, 41.605], ["M9", 101.160, 48.605], ["M9", 101.160, 55.605], ["M9", 95.160, 41.605], ["M9", 95.160, 48.605], ["M9", 95.160, 55.605], ["M9", 107.160, 91.605], ["M9", 107.160, 98.605], ["M9", 107.160, 105.605], ["M9", 101.160, 91.605], ["M9", 101.160, 98.605], ["M9", 101.160, 105.605], ["M9", 95.160, 91.605], ["M9", 95.160, 98.605], ["M9", 95.160, 105.605], ["M9", 107.160, 141.605], ["M9", 107.160, 148.605], ["M9", 107.160, 155.605], ["M9", 101.160, 141.605], ["M9", 101.160, 148.605], ["M9", 101.160, 155.605], ["M9", 95.160, 141.605], ["M9", 95.160, 148.605], ["M9", 95.160, 155.605], ["M9", 107.160, 191.605], ["M9", 107.160, 198.605], ["M9", 107.160, 205.605], ["M9", 101.160, 191.605], ["M9", 101.160, 198.605], ["M9", 101.160, 205.605], ["M9", 95.160, 191.605], ["M9", 95.160, 198.605], ["M9", 95.160, 205.605], ["M9", 155.160, 41.605], ["M9", 155.160, 48.605], ["M9", 155.160, 55.605], ["M9", 149.160, 41.605], ["M9", 149.160, 48.605], ["M9", 149.160, 55.605], ["M9", 143.160, 41.605], ["M9", 143.160, 48.605], ["M9", 143.160, 55.605], ["M9", 155.160, 91.605], ["M9", 155.160, 98.605], ["M9", 155.160, 105.605], ["M9", 149.160, 91.605], ["M9", 149.160, 98.605], ["M9", 149.160, 105.605], ["M9", 143.160, 91.605], ["M9", 143.160, 98.605], ["M9", 143.160, 105.605], ["M9", 155.160, 141.605], ["M9", 155.160, 148.605], ["M9", 155.160, 155.605], ["M9", 149.160, 141.605], ["M9", 149.160, 148.605], ["M9", 149.160, 155.605], ["M9", 143.160, 141.605], ["M9", 143.160, 148.605], ["M9", 143.160, 155.605], ["M9", 155.160, 191.605], ["M9", 155.160, 198.605], ["M9", 155.160, 205.605], ["M9", 149.160, 191.605], ["M9", 149.160, 198.605], ["M9", 149.160, 205.605], ["M9", 143.160, 191.605], ["M9", 143.160, 198.605], ["M9", 143.160, 205.605], ["M9", 203.160, 41.605], ["M9", 203.160, 48.605], ["M9", 203.160, 55.605], ["M9", 197.160, 41.605], ["M9", 197.160, 48.605], ["M9", 197.160, 55.605], ["M9", 203.160, 91.605], ["M9", 203.160, 98.605], ["M9", 203.160, 105.605], ["M9", 197.160, 91.605], ["M9", 197.160, 98.605], ["M9", 197.160, 105.605], ["M9", 203.160, 141.605], ["M9", 203.160, 148.605], ["M9", 203.160, 155.605], ["M9", 197.160, 141.605], ["M9", 197.160, 148.605], ["M9", 197.160, 155.605], ["M9", 203.160, 191.605], ["M9", 203.160, 198.605], ["M9", 203.160, 205.605], ["M9", 197.160, 191.605], ["M9", 197.160, 198.605], ["M9", 197.160, 205.605], ["M9", 257.160, 41.605], ["M9", 257.160, 48.605], ["M9", 257.160, 55.605], ["M9", 251.160, 41.605], ["M9", 251.160, 48.605], ["M9", 251.160, 55.605], ["M9", 245.160, 41.605], ["M9", 245.160, 48.605], ["M9", 245.160, 55.605], ["M9", 257.160, 91.605], ["M9", 257.160, 98.605], ["M9", 257.160, 105.605], ["M9", 251.160, 91.605], ["M9", 251.160, 98.605], ["M9", 251.160, 105.605], ["M9", 245.160, 91.605], ["M9", 245.160, 98.605], ["M9", 245.160, 105.605], ["M9", 257.160, 141.605], ["M9", 257.160, 148.605], ["M9", 257.160, 155.605], ["M9", 251.160, 141.605], ["M9", 251.160, 148.605], ["M9", 251.160, 155.605], ["M9", 245.160, 141.605], ["M9", 245.160, 148.605], ["M9", 245.160, 155.605], ["M9", 257.160, 191.605], ["M9", 257.160, 198.605], ["M9", 257.160, 205.605], ["M9", 251.160, 191.605], ["M9", 251.160, 198.605], ["M9", 251.160, 205.605], ["M9", 245.160, 191.605], ["M9", 245.160, 198.605], ["M9", 245.160, 205.605], ["M9", 305.160, 41.605], ["M9", 305.160, 48.605], ["M9", 305.160, 55.605], ["M9", 299.160, 41.605], ["M9", 299.160, 48.605], ["M9", 299.160, 55.605], ["M9", 293.160, 41.605], ["M9", 293.160, 48.605], ["M9", 293.160, 55.605], ["M9", 305.160, 91.605], ["M9", 305.160, 98.605], ["M9", 305.160, 105.605], ["M9", 299.160, 91.605], ["M9", 299.160, 98.605], ["M9", 299.160, 105.605], ["M9", 293.160, 91.605], ["M9", 293.160, 98.605], ["M9", 293.160, 105.605], ["M9", 305.160, 141.605], ["M9", 305.160, 148.605], ["M9", 305.160, 155.605], ["M9", 299.160, 141.605], ["M9", 299.160, 148.605], ["M9", 299.160, 155.605], ["M9", 293.160, 141.605], ["M9", 293.160, 148.605], ["M9", 293.160, 155.605], ["M9", 305.160, 191.605], ["M9", 305.160, 198.605], ["M9", 305.160, 205.605], ["M9", 299.160, 191.605], ["M9", 299.160, 198.605], ["M9", 299.160, 205.605], ["M9", 293.160, 191.605], ["M9", 293.160, 198.605], ["M9", 293.160, 205.605], ["M9", 353.160, 41.605], ["M9", 353.160, 48.605], ["M9", 353.160, 55.605], ["M9", 347.160, 41.605], ["M9", 347.160, 48.605], ["M9", 347.160, 55.605], ["M9", 353.160, 91.605], ["M9", 353.160, 98.605], ["M9", 353.160, 105.605], ["M9", 347.160, 91.605], ["M9", 347.160, 98.605], ["M9", 347.160, 105.605], ["M9", 353.160, 141.605], ["M9", 353.160, 148.605], ["M9", 353.160, 155.605], ["M9", 347.160, 141.605], ["M9", 347.160, 148.605], ["M9", 347.160, 155.605], ["M9", 353.160, 191.605], ["M9", 353.160, 198.605], ["M9", 353.160, 205.605], ["M9", 347.160, 191.605], ["M9", 347.160, 198.605], ["M9", 347.160, 205.605], ["M9", 407.160, 41.605], ["M9", 407.160, 48.605], ["M9", 407.160, 55.605], ["M9", 401.160, 41.605], ["M9", 401.160, 48.605], ["M9", 401.160, 55.605], ["M9", 395.160, 41.605], ["M9", 395.160, 48.605], ["M9", 395.160, 55.605], ["M9", 407.160, 91.605], ["M9", 407.160, 98.605], ["M9", 407.160, 105.605], ["M9", 401.160, 91.605], ["M9", 401.160, 98.605], ["M9", 401.160, 105.605], ["M9", 395.160, 91.605], ["M9", 395.160, 98.605], ["M9", 395.160, 105.605], ["M9", 407.160, 141.605], ["M9", 407.160, 148.605], ["M9", 407.160, 155.605], ["M9", 401.160, 141.605], ["M9", 401.160, 148.605], ["M9", 401.160, 155.605], ["M9", 395.160, 141.605], ["M9", 395.160, 148.605], ["M9", 395.160, 155.605], ["M9", 407.160, 191.605], ["M9", 407.160, 198.605], ["M9", 407.160, 205.605], ["M9", 401.160, 191.605], ["M9", 401.160, 198.605], ["M9", 401.160, 205.605], ["M9", 395.160, 191.605], ["M9", 395.160, 198.605], ["M9", 395.160, 205.605]]
+sources.VDD = [["M9", 14.160, 6.000], ["M9", 14.160, 13.000], ["M9", 14.160, 20.000], ["M9", 8.160, 6.000], ["M9", 8.160, 13.000], ["M9", 8.160, 20.000], ["M9", 14.160, 56.000], ["M9", 14.160, 63.000], ["M9", 14.160, 70.000], ["M9", 8.160, 56.000], ["M9", 8.160, 63.000], ["M9", 8.160, 70.000], ["M9", 14.160, 106.000], ["M9", 14.160, 113.000], ["M9", 14.160, 120.000], ["M9", 8.160, 106.000], ["M9", 8.160, 113.000], ["M9", 8.160, 120.000], ["M9", 14.160, 156.000], ["M9", 14.160, 163.000], ["M9", 14.160, 170.000], ["M9", 8.160, 156.000], ["M9", 8.160, 163.000], ["M9", 8.160, 170.000], ["M9", 14.160, 206.000], ["M9", 14.160, 213.000], ["M9", 14.160, 220.000], ["M9", 8.160, 206.000], ["M9", 8.160, 213.000], ["M9", 8.160, 220.000], ["M9", 68.160, 6.000], ["M9", 68.160, 13.000], ["M9", 68.160, 20.000], ["M9", 62.160, 6.000], ["M9", 62.160, 13.000], ["M9", 62.160, 20.000], ["M9", 56.160, 6.000], ["M9", 56.160, 13.000], ["M9", 56.160, 20.000], ["M9", 68.160, 56.000], ["M9", 68.160, 63.000], ["M9", 68.160, 70.000], ["M9", 62.160, 56.000], ["M9", 62.160, 63.000], ["M9", 62.160, 70.000], ["M9", 56.160, 56.000], ["M9", 56.160, 63.000], ["M9", 56.160, 70.000], ["M9", 68.160, 106.000], ["M9", 68.160, 113.000], ["M9", 68.160, 120.000], ["M9", 62.160, 106.000], ["M9", 62.160, 113.000], ["M9", 62.160, 120.000], ["M9", 56.160, 106.000], ["M9", 56.160, 113.000], ["M9", 56.160, 120.000], ["M9", 68.160, 156.000], ["M9", 68.160, 163.000], ["M9", 68.160, 170.000], ["M9", 62.160, 156.000], ["M9", 62.160, 163.000], ["M9", 62.160, 170.000], ["M9", 56.160, 156.000], ["M9", 56.160, 163.000], ["M9", 56.160, 170.000], ["M9", 68.160, 206.000], ["M9", 68.160, 213.000], ["M9", 68.160, 220.000], ["M9", 62.160, 206.000], ["M9", 62.160, 213.000], ["M9", 62.160, 220.000], ["M9", 56.160, 206.000], ["M9", 56.160, 213.000], ["M9", 56.160, 220.000], ["M9", 116.160, 6.000], ["M9", 116.160, 13.000], ["M9", 116.160, 20.000], ["M9", 110.160, 6.000], ["M9", 110.160, 13.000], ["M9", 110.160, 20.000], ["M9", 116.160, 56.000], ["M9", 116.160, 63.000], ["M9", 116.160, 70.000], ["M9", 110.160, 56.000], ["M9", 110.160, 63.000], ["M9", 110.160, 70.000], ["M9", 116.160, 106.000], ["M9", 116.160, 113.000], ["M9", 116.160, 120.000], ["M9", 110.160, 106.000], ["M9", 110.160, 113.000], ["M9", 110.160, 120.000], ["M9", 116.160, 156.000], ["M9", 116.160, 163.000], ["M9", 116.160, 170.000], ["M9", 110.160, 156.000], ["M9", 110.160, 163.000], ["M9", 110.160, 170.000], ["M9", 116.160, 206.000], ["M9", 116.160, 213.000], ["M9", 116.160, 220.000], ["M9", 110.160, 206.000], ["M9", 110.160, 213.000], ["M9", 110.160, 220.000], ["M9", 164.160, 6.000], ["M9", 164.160, 13.000], ["M9", 164.160, 20.000], ["M9", 158.160, 6.000], ["M9", 158.160, 13.000], ["M9", 158.160, 20.000], ["M9", 164.160, 56.000], ["M9", 164.160, 63.000], ["M9", 164.160, 70.000], ["M9", 158.160, 56.000], ["M9", 158.160, 63.000], ["M9", 158.160, 70.000], ["M9", 164.160, 106.000], ["M9", 164.160, 113.000], ["M9", 164.160, 120.000], ["M9", 158.160, 106.000], ["M9", 158.160, 113.000], ["M9", 158.160, 120.000], ["M9", 164.160, 156.000], ["M9", 164.160, 163.000], ["M9", 164.160, 170.000], ["M9", 158.160, 156.000], ["M9", 158.160, 163.000], ["M9", 158.160, 170.000], ["M9", 164.160, 206.000], ["M9", 164.160, 213.000], ["M9", 164.160, 220.000], ["M9", 158.160, 206.000], ["M9", 158.160, 213.000], ["M9", 158.160, 220.000], ["M9", 218.160, 6.000], ["M9", 218.160, 13.000], ["M9", 218.160, 20.000], ["M9", 212.160, 6.000], ["M9", 212.160, 13.000], ["M9", 212.160, 20.000], ["M9", 206.160, 6.000], ["M9", 206.160, 13.000], ["M9", 206.160, 20.000], ["M9", 218.160, 56.000], ["M9", 218.160, 63.000], ["M9", 218.160, 70.000], ["M9", 212.160, 56.000], ["M9", 212.160, 63.000], ["M9", 212.160, 70.000], ["M9", 206.160, 56.000], ["M9", 206.160, 63.000], ["M9", 206.160, 70.000], ["M9", 218.160, 106.000], ["M9", 218.160, 113.000], ["M9", 218.160, 120.000], ["M9", 212.160, 106.000], ["M9", 212.160, 113.000], ["M9", 212.160, 120.000], ["M9", 206.160, 106.000], ["M9", 206.160, 113.000], ["M9", 206.160, 120.000], ["M9", 218.160, 156.000], ["M9", 218.160, 163.000], ["M9", 218.160, 170.000], ["M9", 212.160, 156.000], ["M9", 212.160, 163.000], ["M9", 212.160, 170.000], ["M9", 206.160, 156.000], ["M9", 206.160, 163.000], ["M9", 206.160, 170.000], ["M9", 218.160, 206.000], ["M9", 218.160, 213.000], ["M9", 218.160, 220.000], ["M9", 212.160, 206.000], ["M9", 212.160, 213.000], ["M9", 212.160, 220.000], ["M9", 206.160, 206.000], ["M9", 206.160, 213.000], ["M9", 206.160, 220.000], ["M9", 266.160, 6.000], ["M9", 266.160, 13.000], ["M9", 266.160, 20.000], ["M9", 260.160, 6.000], ["M9", 260.160, 13.000], ["M9", 260.160, 20.000], ["M9", 266.160, 56.000], ["M9", 266.160, 63.000], ["M9", 266.160, 70.000], ["M9", 260.160, 56.000], ["M9", 260.160, 63.000], ["M9", 260.160, 70.000], ["M9", 266.160, 106.000], ["M9", 266.160, 113.000], ["M9", 266.160, 120.000], ["M9", 260.160, 106.000], ["M9", 260.160, 113.000], ["M9", 260.160, 120.000], ["M9", 266.160, 156.000], ["M9", 266.160, 163.000], ["M9", 266.160, 170.000], ["M9", 260.160, 156.000], ["M9", 260.160, 163.000], ["M9", 260.160, 170.000], ["M9", 266.160, 206.000], ["M9", 266.160, 213.000], ["M9", 266.160, 220.000], ["M9", 260.160, 206.000], ["M9", 260.160, 213.000], ["M9", 260.160, 220.000], ["M9", 314.160, 6.000], ["M9", 314.160, 13.000], ["M9", 314.160, 20.000], ["M9", 308.160, 6.000], ["M9", 308.160, 13.000], ["M9", 308.160, 20.000], ["M9", 314.160, 56.000], ["M9", 314.160, 63.000], ["M9", 314.160, 70.000], ["M9", 308.160, 56.000], ["M9", 308.160, 63.000], ["M9", 308.160, 70.000], ["M9", 314.160, 106.000], ["M9", 314.160, 113.000], ["M9", 314.160, 120.000], ["M9", 308.160, 106.000], ["M9", 308.160, 113.000], ["M9", 308.160, 120.000], ["M9", 314.160, 156.000], ["M9", 314.160, 163.000], ["M9", 314.160, 170.000], ["M9", 308.160, 156.000], ["M9", 308.160, 163.000], ["M9", 308.160, 170.000], ["M9", 314.160, 206.000], ["M9", 314.160, 213.000], ["M9", 314.160, 220.000], ["M9", 308.160, 206.000], ["M9", 308.160, 213.000], ["M9", 308.160, 220.000], ["M9", 368.160, 6.000], ["M9", 368.160, 13.000], ["M9", 368.160, 20.000], ["M9", 362.160, 6.000], ["M9", 362.160, 13.000], ["M9", 362.160, 20.000], ["M9", 356.160, 6.000], ["M9", 356.160, 13.000], ["M9", 356.160, 20.000], ["M9", 368.160, 56.000], ["M9", 368.160, 63.000], ["M9", 368.160, 70.000], ["M9", 362.160, 56.000], ["M9", 362.160, 63.000], ["M9", 362.160, 70.000], ["M9", 356.160, 56.000], ["M9", 356.160, 63.000], ["M9", 356.160, 70.000], ["M9", 368.160, 106.000], ["M9", 368.160, 113.000], ["M9", 368.160, 120.000], ["M9", 362.160, 106.000], ["M9", 362.160, 113.000], ["M9", 362.160, 120.000], ["M9", 356.160, 106.000], ["M9", 356.160, 113.000], ["M9", 356.160, 120.000], ["M9", 368.160, 156.000], ["M9", 368.160, 163.000], ["M9", 368.160, 170.000], ["M9", 362.160, 156.000], ["M9", 362.160, 163.000], ["M9", 362.160, 170.000], ["M9", 356.160, 156.000], ["M9", 356.160, 163.000], ["M9", 356.160, 170.000], ["M9", 368.160, 206.000], ["M9", 368.160, 213.000], ["M9", 368.160, 220.000], ["M9", 362.160, 206.000], ["M9", 362.160, 213.000], ["M9", 362.160, 220.000], ["M9", 356.160, 206.000], ["M9", 356.160, 213.000], ["M9", 356.160, 220.000], ["M9", 416.160, 6.000], ["M9", 416.160, 13.000], ["M9", 416.160, 20.000], ["M9", 410.160, 6.000], ["M9", 410.160, 13.000], ["M9", 410.160, 20.000], ["M9", 416.160, 56.000], ["M9", 416.160, 63.000], ["M9", 416.160, 70.000], ["M9", 410.160, 56.000], ["M9", 410.160, 63.000], ["M9", 410.160, 70.000], ["M9", 416.160, 106.000], ["M9", 416.160, 113.000], ["M9", 416.160, 120.000], ["M9", 410.160, 106.000], ["M9", 410.160, 113.000], ["M9", 410.160, 120.000], ["M9", 416.160, 156.000], ["M9", 416.160, 163.000], ["M9", 416.160, 170.000], ["M9", 410.160, 156.000], ["M9", 410.160, 163.000], ["M9", 410.160, 170.000], ["M9", 416.160, 206.000], ["M9", 416.160, 213.000], ["M9", 416.160, 220.000], ["M9", 410.160, 206.000], ["M9", 410.160, 213.000], ["M9", 410.160, 220.000]]
+sources.VSS = [["M9", 17.160, 31.000], ["M9", 17.160, 38.000], ["M9", 17.160, 45.000], ["M9", 11.160, 31.000], ["M9", 11.160, 38.000], ["M9", 11.160, 45.000], ["M9", 17.160, 81.000], ["M9", 17.160, 88.000], ["M9", 17.160, 95.000], ["M9", 11.160, 81.000], ["M9", 11.160, 88.000], ["M9", 11.160, 95.000], ["M9", 17.160, 131.000], ["M9", 17.160, 138.000], ["M9", 17.160, 145.000], ["M9", 11.160, 131.000], ["M9", 11.160, 138.000], ["M9", 11.160, 145.000], ["M9", 17.160, 181.000], ["M9", 17.160, 188.000], ["M9", 17.160, 195.000], ["M9", 11.160, 181.000], ["M9", 11.160, 188.000], ["M9", 11.160, 195.000], ["M9", 65.160, 31.000], ["M9", 65.160, 38.000], ["M9", 65.160, 45.000], ["M9", 59.160, 31.000], ["M9", 59.160, 38.000], ["M9", 59.160, 45.000], ["M9", 65.160, 81.000], ["M9", 65.160, 88.000], ["M9", 65.160, 95.000], ["M9", 59.160, 81.000], ["M9", 59.160, 88.000], ["M9", 59.160, 95.000], ["M9", 65.160, 131.000], ["M9", 65.160, 138.000], ["M9", 65.160, 145.000], ["M9", 59.160, 131.000], ["M9", 59.160, 138.000], ["M9", 59.160, 145.000], ["M9", 65.160, 181.000], ["M9", 65.160, 188.000], ["M9", 65.160, 195.000], ["M9", 59.160, 181.000], ["M9", 59.160, 188.000], ["M9", 59.160, 195.000], ["M9", 119.160, 31.000], ["M9", 119.160, 38.000], ["M9", 119.160, 45.000], ["M9", 113.160, 31.000], ["M9", 113.160, 38.000], ["M9", 113.160, 45.000], ["M9", 107.160, 31.000], ["M9", 107.160, 38.000], ["M9", 107.160, 45.000], ["M9", 119.160, 81.000], ["M9", 119.160, 88.000], ["M9", 119.160, 95.000], ["M9", 113.160, 81.000], ["M9", 113.160, 88.000], ["M9", 113.160, 95.000], ["M9", 107.160, 81.000], ["M9", 107.160, 88.000], ["M9", 107.160, 95.000], ["M9", 119.160, 131.000], ["M9", 119.160, 138.000], ["M9", 119.160, 145.000], ["M9", 113.160, 131.000], ["M9", 113.160, 138.000], ["M9", 113.160, 145.000], ["M9", 107.160, 131.000], ["M9", 107.160, 138.000], ["M9", 107.160, 145.000], ["M9", 119.160, 181.000], ["M9", 119.160, 188.000], ["M9", 119.160, 195.000], ["M9", 113.160, 181.000], ["M9", 113.160, 188.000], ["M9", 113.160, 195.000], ["M9", 107.160, 181.000], ["M9", 107.160, 188.000], ["M9", 107.160, 195.000], ["M9", 167.160, 31.000], ["M9", 167.160, 38.000], ["M9", 167.160, 45.000], ["M9", 161.160, 31.000], ["M9", 161.160, 38.000], ["M9", 161.160, 45.000], ["M9", 167.160, 81.000], ["M9", 167.160, 88.000], ["M9", 167.160, 95.000], ["M9", 161.160, 81.000], ["M9", 161.160, 88.000], ["M9", 161.160, 95.000], ["M9", 167.160, 131.000], ["M9", 167.160, 138.000], ["M9", 167.160, 145.000], ["M9", 161.160, 131.000], ["M9", 161.160, 138.000], ["M9", 161.160, 145.000], ["M9", 167.160, 181.000], ["M9", 167.160, 188.000], ["M9", 167.160, 195.000], ["M9", 161.160, 181.000], ["M9", 161.160, 188.000], ["M9", 161.160, 195.000], ["M9", 215.160, 31.000], ["M9", 215.160, 38.000], ["M9", 215.160, 45.000], ["M9", 209.160, 31.000], ["M9", 209.160, 38.000], ["M9", 209.160, 45.000], ["M9", 215.160, 81.000], ["M9", 215.160, 88.000], ["M9", 215.160, 95.000], ["M9", 209.160, 81.000], ["M9", 209.160, 88.000], ["M9", 209.160, 95.000], ["M9", 215.160, 131.000], ["M9", 215.160, 138.000], ["M9", 215.160, 145.000], ["M9", 209.160, 131.000], ["M9", 209.160, 138.000], ["M9", 209.160, 145.000], ["M9", 215.160, 181.000], ["M9", 215.160, 188.000], ["M9", 215.160, 195.000], ["M9", 209.160, 181.000], ["M9", 209.160, 188.000], ["M9", 209.160, 195.000], ["M9", 269.160, 31.000], ["M9", 269.160, 38.000], ["M9", 269.160, 45.000], ["M9", 263.160, 31.000], ["M9", 263.160, 38.000], ["M9", 263.160, 45.000], ["M9", 257.160, 31.000], ["M9", 257.160, 38.000], ["M9", 257.160, 45.000], ["M9", 269.160, 81.000], ["M9", 269.160, 88.000], ["M9", 269.160, 95.000], ["M9", 263.160, 81.000], ["M9", 263.160, 88.000], ["M9", 263.160, 95.000], ["M9", 257.160, 81.000], ["M9", 257.160, 88.000], ["M9", 257.160, 95.000], ["M9", 269.160, 131.000], ["M9", 269.160, 138.000], ["M9", 269.160, 145.000], ["M9", 263.160, 131.000], ["M9", 263.160, 138.000], ["M9", 263.160, 145.000], ["M9", 257.160, 131.000], ["M9", 257.160, 138.000], ["M9", 257.160, 145.000], ["M9", 269.160, 181.000], ["M9", 269.160, 188.000], ["M9", 269.160, 195.000], ["M9", 263.160, 181.000], ["M9", 263.160, 188.000], ["M9", 263.160, 195.000], ["M9", 257.160, 181.000], ["M9", 257.160, 188.000], ["M9", 257.160, 195.000], ["M9", 317.160, 31.000], ["M9", 317.160, 38.000], ["M9", 317.160, 45.000], ["M9", 311.160, 31.000], ["M9", 311.160, 38.000], ["M9", 311.160, 45.000], ["M9", 317.160, 81.000], ["M9", 317.160, 88.000], ["M9", 317.160, 95.000], ["M9", 311.160, 81.000], ["M9", 311.160, 88.000], ["M9", 311.160, 95.000], ["M9", 317.160, 131.000], ["M9", 317.160, 138.000], ["M9", 317.160, 145.000], ["M9", 311.160, 131.000], ["M9", 311.160, 138.000], ["M9", 311.160, 145.000], ["M9", 317.160, 181.000], ["M9", 317.160, 188.000], ["M9", 317.160, 195.000], ["M9", 311.160, 181.000], ["M9", 311.160, 188.000], ["M9", 311.160, 195.000], ["M9", 365.160, 31.000], ["M9", 365.160, 38.000], ["M9", 365.160, 45.000], ["M9", 359.160, 31.000], ["M9", 359.160, 38.000], ["M9", 359.160, 45.000], ["M9", 365.160, 81.000], ["M9", 365.160, 88.000], ["M9", 365.160, 95.000], ["M9", 359.160, 81.000], ["M9", 359.160, 88.000], ["M9", 359.160, 95.000], ["M9", 365.160, 131.000], ["M9", 365.160, 138.000], ["M9", 365.160, 145.000], ["M9", 359.160, 131.000], ["M9", 359.160, 138.000], ["M9", 359.160, 145.000], ["M9", 365.160, 181.000], ["M9", 365.160, 188.000], ["M9", 365.160, 195.000], ["M9", 359.160, 181.000], ["M9", 359.160, 188.000], ["M9", 359.160, 195.000], ["M9", 419.160, 31.000], ["M9", 419.160, 38.000], ["M9", 419.160, 45.000], ["M9", 413.160, 31.000], ["M9", 413.160, 38.000], ["M9", 413.160, 45.000], ["M9", 407.160, 31.000], ["M9", 407.160, 38.000], ["M9", 407.160, 45.000], ["M9", 419.160, 81.000], ["M9", 419.160, 88.000], ["M9", 419.160, 95.000], ["M9", 413.160, 81.000], ["M9", 413.160, 88.000], ["M9", 413.160, 95.000], ["M9", 407.160, 81.000], ["M9", 407.160, 88.000], ["M9", 407.160, 95.000], ["M9", 419.160, 131.000], ["M9", 419.160, 138.000], ["M9", 419.160, 145.000], ["M9", 413.160, 131.000], ["M9", 413.160, 138.000], ["M9", 413.160, 145.000], ["M9", 407.160, 131.000], ["M9", 407.160, 138.000], ["M9", 407.160, 145.000], ["M9", 419.160, 181.000], ["M9", 419.160, 188.000], ["M9", 419.160, 195.000], ["M9", 413.160, 181.000], ["M9", 413.160, 188.000], ["M9", 413.160, 195.000], ["M9", 407.160, 181.000], ["M9", 407.160, 188.000], ["M9", 407.160, 195.000]]
 
 # hardened lane
 [[macro]]
@@ -95,7 +95,7 @@ name = "slc_lane"
 lef = "$lane_lef"
 gds = "$lane_gds"
 lib = { slow = "$lane_lib_slow", typical = "$lane_lib_typical", fast = "$lane_lib_fast" }
-report = "build/signoff/lane_full/report.json"
+report = "build/signoff/lane/report.json"
 
 [[macro]]
 name = "fakeram7_256x32"

@@ -128,7 +128,11 @@ foreach vt {L SL} {
 }
 
 # Package feed: 16 um pads on a 50 um pitch for each rail, fed on the M9
-# straps under them.
+# straps under them. The rails alternate by rows 25 um apart, and the array
+# starts 13 um from the die's corner, so that each rail has nine columns and
+# the end lanes have pads of both rails near their outer edges.
 set pad_size 16.0
 set pad_pitch 50.0
+set pad_origin {13.0 13.0}
+set pad_shift {0.0 25.0}
 set feed_layer M9

@@ -12,10 +12,11 @@ include scripts/checks.mk
 
 all: flow-lane flow-cluster
 
-# The test command of CI: function checks of both levels, the lane through
-# global placement with its equivalence proof, and early sign-off of both.
+# The test command of CI: unit tests and the planted cases of the netlist
+# checks, function checks of both levels, the lane through global placement
+# with its equivalence proof, and early sign-off of both.
 test: ci
-ci: unit ci-signoff ci-flow ci-early
+ci: unit check-cases ci-signoff ci-flow ci-early
 
 # function sign-off of both levels
 ci-signoff:
@@ -47,9 +48,10 @@ model:
 	$(MAKE) -C model model OUT=$(abspath $(BUILD))/model
 
 # whole sign-off of both levels from a clean checkout, then the project's own checks
+SIGNOFF_JOBS ?= 6
 signoff: flow-lane views-lane flow-cluster
-	$(SIGNOFF) run signoff/lane.toml
-	$(SIGNOFF) run signoff/cluster.toml
+	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) checks
 
 clean:

@@ -77,6 +77,170 @@ dict for {name net_name} $macro_clocks {
     puts [format "cts: %s clock on %s" $name [[lindex $best 0] getName]]
 }
 
+# Stitch the chains again in the order of the tree's leaves. By location,
+# half the hops joined flops on two leaves, with up to 17 ps of skew at the
+# fast corner, and hold repair padded nearly all of them. Flops on one leaf
+# differ by a few ps, so a hop between them needs no hold cell.
+if {[info exists scan_leaf_order] && $scan_leaf_order} {
+
+    # Give the net that feeds a chain's first scan input from its port,
+    # through the port buffer.
+    proc chain_head {index} {
+        global block scan_in_pattern
+        set net [[$block findBTerm [format $scan_in_pattern $index]] getNet]
+        while {$net ne "NULL"} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return $net
+                }
+                if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set next [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+            set net $next
+        }
+        error "no scan input behind [format $scan_in_pattern $index]"
+    }
+
+    # Give the pin that a chain's last flop drives towards its scan output,
+    # walking back through the port buffer and any gate on pin A.
+    proc chain_tail {index} {
+        global block scan_out_pattern
+        set net [[$block findBTerm [format $scan_out_pattern $index]] getNet]
+        set pin ""
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            if {[string match SDFH* [[$driver getMaster] getName]]} {
+                return $pin
+            }
+            set pin [$driver findITerm A]
+            set net [$pin getNet]
+        }
+        error "no scan flop drives [format $scan_out_pattern $index]"
+    }
+
+    # Order a leaf's flops by nearest neighbour from a starting point.
+    proc leaf_path {insts x y} {
+        set order {}
+        while {[llength $insts]} {
+            set best 0
+            set reach -1
+            for {set i 0} {$i < [llength $insts]} {incr i} {
+                lassign [[lindex $insts $i] getLocation] ix iy
+                set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+                if {$reach < 0 || $distance < $reach} {
+                    set best $i
+                    set reach $distance
+                }
+            }
+            set inst [lindex $insts $best]
+            lappend order $inst
+            set insts [lreplace $insts $best $best]
+            lassign [$inst getLocation] x y
+        }
+        return $order
+    }
+
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            dict lappend domains [clock_root [$inst findITerm CLK]] $inst
+        }
+    }
+    foreach chain_set $scan_chains {
+        lassign $chain_set clock indexes
+
+        # Group the domain's flops by leaf net, each leaf at the mean place
+        # of its flops.
+        set groups {}
+        foreach inst [dict get $domains $clock] {
+            dict lappend groups [[$inst findITerm CLK] getNet] $inst
+        }
+        set leaves {}
+        dict for {net insts} $groups {
+            set x 0
+            set y 0
+            foreach inst $insts {
+                lassign [$inst getLocation] ix iy
+                incr x $ix
+                incr y $iy
+            }
+            set size [llength $insts]
+            lappend leaves [list [expr {$x / $size}] [expr {$y / $size}] $insts $size]
+        }
+
+        # Cut the leaves into upright stripes of about equal flop counts,
+        # one a chain, and each stripe into a west and an east half.
+        set count [llength [dict get $domains $clock]]
+        set stripes [llength $indexes]
+        set taken 0
+        set parts {}
+        foreach leaf [lsort -integer -index 0 $leaves] {
+            set middle [expr {$taken + [lindex $leaf 3] / 2.0}]
+            set stripe [expr {int($middle * $stripes / $count)}]
+            set half [expr {int($middle * $stripes * 2 / $count) % 2}]
+            dict lappend parts "$stripe $half" $leaf
+            incr taken [lindex $leaf 3]
+        }
+
+        for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+            set index [lindex $indexes $stripe]
+            set head [chain_head $index]
+            set tail [chain_tail $index]
+
+            # Go up the west half and down the east half, leaf by leaf, so
+            # that the chain starts and ends at the south.
+            set order {}
+            set x 0
+            set y 0
+            foreach iterm [$head getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lassign [[$iterm getInst] getLocation] x y
+                }
+            }
+            foreach half {0 1} direction {-increasing -decreasing} {
+                if {![dict exists $parts "$stripe $half"]} {
+                    continue
+                }
+                foreach leaf [lsort -integer $direction -index 1 [dict get $parts "$stripe $half"]] {
+                    set path [leaf_path [lindex $leaf 2] $x $y]
+                    lappend order {*}$path
+                    lassign [[lindex $path end] getLocation] x y
+                }
+            }
+
+            # Wire the chain from its head net to its tail pin.
+            set previous $head
+            set crossings 0
+            set leaf ""
+            foreach inst $order {
+                set pin [$inst findITerm SI]
+                $pin disconnect
+                $pin connect $previous
+                set previous [[$inst findITerm QN] getNet]
+                set clock_net [[$inst findITerm CLK] getNet]
+                if {$leaf ne "" && $clock_net ne $leaf} {
+                    incr crossings
+                }
+                set leaf $clock_net
+            }
+            $tail disconnect
+            $tail connect $previous
+            puts [format "scan restitch: chain %d on %s, %d flops, %d hops between leaves" \
+                $index $clock [llength $order] $crossings]
+        }
+    }
+}
+
 # Read the constraints again now that the tree stands, so that the port
 # budgets count from the mean arrival at the registers.
 set ::clock_tree_built 1

@@ -78,6 +78,9 @@ set scan_out_pattern {scan_out[%d]}
 set sync_cells {}
 set scan_out_gate {}
 
+# Stitch the chains again by the tree's leaves once the tree stands.
+set scan_leaf_order 1
+
 # Clock tree: LVT buffers only, so that an SRAM clock pin can hang on any
 # register net of the tree, and wires estimated on M5, which the clock
 # routes on, rather than by the platform's mean.

@@ -250,13 +250,10 @@ report_clock_skew -digits 1 > $build/reports/8_skew.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup, then hold with the scan enable free, so that the shift
-# paths from flop to flop get their hold cells as well.
+# Repair setup, then hold.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports $scan_enable]
+repair_hold
 
 detailed_placement
 check_placement -verbose

@@ -27,9 +27,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports $scan_enable]
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/9_congestion_repair.rpt
 check_placement -verbose

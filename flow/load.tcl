@@ -158,3 +158,34 @@ proc read_constraints {sdc} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer $clock_wire_layer
 }
+
+# Repair hold with the scan enable free, so that the shift paths get their
+# hold cells too. Where the level gives the scan hops a margin of their own,
+# a first pass leaves the scan inputs out and aims at the full margin, and a
+# second repairs the hops alone. Each hop drives one scan input a few
+# microns away, so the second pass may use the weak delay cells, which are
+# barred again before any other repair. Left to itself, the second pass
+# also pads ends that already meet their margin and resizes the buffers of
+# the first into delay cells, so it keeps to the ends that miss and leaves
+# the standing buffers as they are.
+proc repair_hold {} {
+    global scan_enable hold_margin hold_buffer_percent
+    unset_case_analysis [get_ports $scan_enable]
+    if {[info exists ::scan_hold_margin]} {
+        set flops [get_cells -filter "ref_name =~ SDFH*" *]
+        set_disable_timing -from CLK -to SI $flops
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+        unset_disable_timing -from CLK -to SI $flops
+        set buffers [get_cells -filter "ref_name =~ BUF*" *]
+        set delay_cells [get_lib_cells $::hold_delay_cells]
+        set_dont_touch $buffers
+        unset_dont_use $delay_cells
+        repair_timing -hold -hold_margin $::scan_hold_margin -max_buffer_percent $hold_buffer_percent \
+            -hold_missed_only
+        set_dont_use $delay_cells
+        unset_dont_touch $buffers
+    } else {
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    }
+    set_case_analysis 0 [get_ports $scan_enable]
+}

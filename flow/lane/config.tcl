@@ -92,15 +92,20 @@ set cts_cluster_diameter 40
 set cts_max_skew 40
 set macro_clock_pin clk
 
-# Repair margins in ps. Sign-off reads fast-corner hold some 5 to 8 ps below
-# the repair margin, and timing the two levels flat takes another 4 to 6 ps
-# off inside the lane, so the margin aims at 10 ps at sign-off.
+# Repair margins in ps. Sign-off reads fast-corner hold some 4 ps below the
+# repair margin, and the margins leave at least 10 ps at sign-off for the 4
+# to 6 ps that flat timing may take off inside the lane. The scan hops from
+# QN to SI have almost no wire and, stitched by leaf, almost no skew, so
+# they are repaired on their own with a margin of 14 ps and may take the
+# weak delay cells. Every other end keeps the full margin.
 set setup_margin 10
 set hold_margin 21
+set scan_hold_margin 14
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Let hold repair add buffers on up to 40% of the cells. At the default
-# 20% it stops on the scan hops before every end meets the margin.
-set hold_buffer_percent 40
+# Hold repair adds buffers on about 10% of the cells, within its default
+# cap of 20%.
+set hold_buffer_percent 20
 
 # routing
 set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1}

@@ -25,9 +25,17 @@ proc overlaps {box x0 y0 x1 y1} {
     expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
 }
 
-# Find the scan input that a net reaches, through buffers.
-proc scan_input {net} {
-    if {$net eq "NULL"} {
+# Tell whether a cell passes its input on, as a buffer, a delay cell of
+# hold repair or one of the inverter pairs of setup repair does.
+proc is_buffer {inst} {
+    regexp {^(BUF|HB\d|INV)} [[$inst getMaster] getName]
+}
+
+# Find the scan input that a net reaches, through buffers. A flop's output
+# also feeds inverters of its logic, so every branch is tried, a few cells
+# deep.
+proc scan_input {net {depth 0}} {
+    if {$net eq "NULL" || $depth > 6} {
         return ""
     }
     foreach iterm [$net getITerms] {
@@ -37,10 +45,13 @@ proc scan_input {net} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
-                    return [scan_input [$output getNet]]
+                    set found [scan_input [$output getNet] [expr {$depth + 1}]]
+                    if {$found ne ""} {
+                        return $found
+                    }
                 }
             }
         }
@@ -249,14 +260,40 @@ foreach net [$block getNets] {
 }
 verdict [expr {$high == 0}] "no supply shape above $supply_pin_layer, $high found"
 
+# Tell whether a net reaches a port of the given name, through buffers and
+# the gate that holds a scan output low.
+proc reaches_port {net {name ""}} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {$name eq "" || [$bterm getName] eq $name} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([is_buffer $inst] || [[$inst getMaster] getName] eq $::scan_out_gate)} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [reaches_port [$output getNet] $name]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # Each stitched chain holds flops of its own clock only, no synchroniser
-# stage, and at most the planned length.
+# stage, and at most the planned length, and ends at its own scan output.
 set chains 0
+set unstitched {}
 foreach chain_set $scan_chains {
     lassign $chain_set clock indexes
     foreach index $indexes {
         set iterm [scan_input [[$block findBTerm [format $scan_in_pattern $index]] getNet]]
         if {$iterm eq ""} {
+            lappend unstitched $index
             continue
         }
         incr chains
@@ -276,34 +313,19 @@ foreach chain_set $scan_chains {
             }
             set iterm [scan_input [[$inst findITerm QN] getNet]]
         }
-        verdict [expr {$length <= $scan_limit && $plain == 0 && $foreign == 0}] \
-            "chain $index on $clock: $length flops, at most $scan_limit, $foreign on other clocks, $plain synchroniser stages"
+        set output [format $scan_out_pattern $index]
+        set reached [reaches_port [[$inst findITerm QN] getNet] $output]
+        verdict [expr {$length <= $scan_limit && $plain == 0 && $foreign == 0 && $reached}] \
+            "chain $index on $clock: $length flops, at most $scan_limit, $foreign on other clocks, $plain synchroniser stages, [expr {$reached ? "ends" : "does not end"}] at $output"
     }
 }
 if {!$chains} {
     puts "note: chains are not stitched yet"
+} else {
+    verdict [expr {![llength $unstitched]}] "every chain starts at its scan input, [llength $unstitched] without flops ([join $unstitched " "])"
 }
 
 # Each block's chains reach their scan outputs, through buffers.
-proc reaches_port {net} {
-    if {$net eq "NULL"} {
-        return 0
-    }
-    if {[llength [$net getBTerms]]} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [reaches_port [$output getNet]]} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
 
 foreach {master count} $block_chains {
     set joined 0

@@ -165,8 +165,8 @@ proc read_constraints {sdc} {
 # second repairs the hops alone. Each hop drives one scan input a few
 # microns away, so the second pass may use the weak delay cells, which are
 # barred again before any other repair. Left to itself, the second pass
-# also pads ends that already meet their margin and resizes the buffers of
-# the first into delay cells, so it keeps to the ends that miss and leaves
+# also pads ends that already meet their margin and may turn standing
+# buffers into delay cells, so it keeps to the ends that miss and leaves
 # the standing buffers as they are.
 proc repair_hold {} {
     global scan_enable hold_margin hold_buffer_percent

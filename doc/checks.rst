@@ -80,7 +80,8 @@ the top's wiring to them.
 ============ ======== =========================================
 level        chains   length
 ============ ======== =========================================
-lane         4        955 flops each, all inverting
+lane         4        962, 947, 957 and 955 flops, stitched by
+                      clock-tree leaf; all but the first invert
 top          37       0 to 31 through the lanes as above;
                       32 to 35 on ``clk``, 930 or 931 flops;
                       36 on ``pclk``, 85 flops
@@ -204,4 +205,7 @@ in ``slc_skid``                unknown in every sample: ``xprop: FAIL``
 top's constraints              ``flat timing: func slow FAIL``
 lane parasitics left off one   16,439 driven nets without parasitics:
 lane                           ``flat timing: func slow FAIL``
+``SI`` of the 500th flop of    chain 1 ends after 499 flops, short of
+lane chain 1 left open, on     ``scan_out[1]``: ``targets: 1 failed``
+the routed lane
 ============================== ===================================================

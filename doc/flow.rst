@@ -52,7 +52,7 @@ stage                  work
 ``5_gplace``           timing-driven global placement, constraint and supply checks
 ``6_scan_stitch``      scan chains by location
 ``7_dplace``           port buffers, design repair and detailed placement
-``8_cts``              clock tree, setup and hold repair at the slow and fast corners
+``8_cts``              clock tree, chains again by leaf, setup and hold repair at the slow and fast corners
 ``9_grt``              global routing, antenna check, repair on the routes
 ``10_route``           detailed routing
 ``11_finish``          fill, checks, ``final.def``, netlist, constraints and parasitics
@@ -254,6 +254,18 @@ equal size, one per chain, and each chain runs up the west half of its
 stripe and down the east half, so that it starts and ends at the south
 edge. A chain holds one clock's flops only and never a synchroniser stage.
 
+Once the tree is built, ``8_cts`` stitches the lane's chains again in the
+order of the tree's leaves, before any repair. The flops of each clock are
+grouped by the leaf net on their clock pin, the leaves are cut into one
+stripe a chain with equal numbers of flops, and each chain runs up the west
+half and down the east half of its stripe leaf by leaf, nearest flop first,
+between the same ports and port buffers. Flops on one leaf are clocked
+within a few ps of each other, while two leaves can differ by 17 ps at the
+fast corner, so only the hop from one leaf to the next needs a hold cell.
+The lane's chains cross leaves on 258 of their 3,817 hops. The setting
+``scan_leaf_order`` turns this on, and the top keeps its chains by
+location.
+
 The lane has four chains of about 950 flops. The top has four ``clk``
 chains of about 940 flops and one ``pclk`` chain of 88, and wires each
 lane's four chains to their scan outputs. At the top every scan output
@@ -303,24 +315,39 @@ figure                     lane           cluster
 ========================== ============== =================
 synthesised cells          14,216         14,870
 die                        97.0 x 96.9 um 427.0 x 222.2 um
-cell area before fill      3,119 um2      3,806 um2
-utilisation before fill    58.6%          85.9% with lanes
+cell area before fill      2,834 um2      3,806 um2
+utilisation before fill    55.4%          85.9% with lanes
 clock tree buffers         329            204 and 5
 clock latency              188 to 197 ps  178 to 386 ps
-setup WNS after routing    +50.9 ps       +93.6 ps
-hold WNS after routing     +16.4 ps       +12.4 ps
+setup WNS after routing    +51.4 ps       +93.6 ps
+hold WNS after routing     +12.6 ps       +12.4 ps
 global route overflow      0              0
 router violations          0              0
 power                      38.05 mW       312.9 mW
 static IR drop             0.235%         2.01% (see open work)
 ========================== ============== =================
 
-The lane's worst setup paths run from ``sw_out_ready`` into the clock gate
-enables of the output queue. Hold repair in the lane aims at 21 ps and may
-add buffers on up to 40% of the cells (about 4,700, most of them on the
-scan hops), so that fast-corner hold inside the lane keeps at least 10 ps
-at sign-off after the 4 to 6 ps that flat timing takes off. Sign-off reads
-+17.1 ps.
+The lane's figures are from run ``lane_hold_cells``, its power and IR drop
+from ``lane_hold_margin``, and those of the top from ``cluster_gds``. The
+lane's worst setup path runs inside the complex multiply-accumulate, from
+``u_dp.u_cmac.m3_i_sum[0]`` to ``u_dp.u_cmac.ac_product_i[32]``.
+
+Hold repair in the lane runs in two passes with ``scan_en`` free, so that
+the shift paths are repaired too. Both modes time every scan hop, because
+the SI pin of ``SDFHx1`` has a hold check that does not depend on SE. The
+first pass leaves the SI checks out and repairs every other end to 21 ps.
+The second repairs the scan hops alone to 14 ps, and may use the delay
+cells ``HB1xp67`` to ``HB4xp67``, since each hop drives one SI pin a few
+microns away. It adds cells only where a hop misses and leaves the
+buffers of the first pass as they are. A hop from QN to SI has almost no
+wire and, within one leaf, almost no skew, and it keeps about +19 ps at the
+fast corner before repair. It loses up to about 3 ps from the tree to
+sign-off, so 14 ps leaves it 10 ps or more, the same allowance that the
+full margin leaves the other ends for the 4 to 6 ps that flat timing may
+take off inside the lane. Repair adds 1,370 hold cells, 182 of them delay
+cells on the scan hops, and sign-off reads +13.0 ps at the fast corner in
+both modes. Timed flat, every register end inside the lanes keeps the
+slack that it has in the lane alone.
 
 The top's tree is balanced against the lanes' clock pins with the
 insertion delay from the lanes' timing models, so its latency range runs

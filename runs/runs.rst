@@ -109,3 +109,12 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0
      - 0
      - about 3,700
+   * - ``lane_hold_cells``
+     - lane
+     - 11_finish
+     - +54.4 (sign-off)
+     - 0
+     - +13.0 (sign-off, FF); 1,370 hold cells
+     - 0
+     - 0
+     - 2,834

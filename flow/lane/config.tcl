@@ -92,7 +92,7 @@ set cts_cluster_diameter 40
 set cts_max_skew 40
 set macro_clock_pin clk
 
-# Repair margins in ps. Sign-off reads fast-corner hold some 4 ps below the
+# Repair margins in ps. Sign-off reads fast-corner hold up to 4 ps below the
 # repair margin, and the margins leave at least 10 ps at sign-off for the 4
 # to 6 ps that flat timing may take off inside the lane. The scan hops from
 # QN to SI have almost no wire and, stitched by leaf, almost no skew, so

@@ -16,6 +16,7 @@ set checks {
     10_route {}
     11_finish {placement power_grid routed route_violations antennas clocked timed}
     12_views {}
+    12_sdc {}
 }
 # A stage that loads several corners lets the end checks take the first,
 # the slow one, where they name none (STA-1556). The kit's LEF has no
@@ -24,6 +25,14 @@ set checks {
 # (DRT-9890), and sign-off does not judge density on this kit. The top ties
 # each lane's lane_id, which only feeds a register read in the lane, so the
 # constant can only leave the lane's model pessimistic (STA-3793).
-check_run -allow {STA-1556 ANT-9700 DRT-9890 STA-3793} [dict get $checks $::env(STAGE)]
+set allowed {STA-1556 ANT-9700 DRT-9890 STA-3793}
+
+# The top's model leaves out its crossing exceptions with -to (LPN-0006).
+# They bound register-to-register paths only, which a model holds none of:
+# no path from an input or to an output ends at or starts from their pins.
+if {$::env(STAGE) eq "12_views" && $::env(FLOW_LEVEL) eq "cluster"} {
+    lappend allowed LPN-0006
+}
+check_run -allow $allowed [dict get $checks $::env(STAGE)]
 
 source flow/$::env(STAGE).tcl

@@ -27,14 +27,14 @@ define synthesize
 endef
 
 # layout stage
-# $(1) level, $(2) stage, $(3) corner, slow unless given
+# $(1) level, $(2) stage, $(3) corner, slow unless given, $(4) mode, if any
 define pnr_stage
 	@mkdir -p $(BUILD)/$(1)/logs
-	@echo "layout: $(1) $(2) $(3)"
-	@env $(FLOW_ENV) FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) CORNER=$(or $(3),slow) \
-	    $(PNR) $(PNR_FLAGS) -exit tools/stage.tcl > $(BUILD)/$(1)/logs/$(2)$(3:%=_%).log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/logs/$(2)$(3:%=_%).log; exit 1; }
-	@grep -hE "^[a-z ]+: |^worst slack|^tns|run ends" $(BUILD)/$(1)/logs/$(2)$(3:%=_%).log || true
+	@echo "layout: $(1) $(2) $(3)$(4)"
+	@env $(FLOW_ENV) FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) CORNER=$(or $(3),slow) $(4:%=MODE=%) \
+	    $(PNR) $(PNR_FLAGS) -exit tools/stage.tcl > $(BUILD)/$(1)/logs/$(2)$(3:%=_%)$(4:%=_%).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/$(2)$(3:%=_%)$(4:%=_%).log; exit 1; }
+	@grep -hE "^[a-z ]+: |^worst slack|^tns|run ends" $(BUILD)/$(1)/logs/$(2)$(3:%=_%)$(4:%=_%).log || true
 endef
 
 # GDS of a level from its final DEF, with the cells' layouts as instances

@@ -53,4 +53,4 @@ signoff: flow-lane views-lane flow-cluster
 	$(MAKE) checks
 
 clean:
-	rm -rf $(BUILD)/lane $(BUILD)/cluster $(BUILD)/signoff $(BUILD)/unit $(BUILD)/model $(BUILD)/checks
+	rm -rf $(BUILD)/lane $(BUILD)/cluster $(BUILD)/signoff $(BUILD)/unit $(BUILD)/model $(BUILD)/checks $(BUILD)/handoff

@@ -24,9 +24,10 @@ target                            result
 ``gplace-lane``                   lane through global placement, with ``5_gplace.def``
 ``flow-lane``, ``flow-cluster``   each level to ``final.gds`` and its picture
 ``views-lane``                    routed abstract and timing models of the lane
+``views-cluster``                 routed abstract and timing models of the top
 ``views-placed-lane``             placed abstract and timing models of the lane
 ``feed-points-cluster``           package feed points of the top for its sign-off
-``handoff``                       ``handoff/`` folder of each level
+``handoff``                       ``handoff/`` with both levels' views and manifest
 ``check-lane``, ``check-cluster`` floorplan and scan targets (``CHECK_STAGE``)
 ``check-macros-lane``             no withdrawn macro in the lane netlist
 ``equiv-lane``, ``equiv-cluster`` synthesised netlist against the RTL
@@ -57,6 +58,7 @@ stage                  work
 ``10_route``           detailed routing
 ``11_finish``          fill, checks, ``final.def``, netlist, constraints and parasitics
 ``12_views``           routed abstract and timing models, one session a corner
+``12_sdc``             constraints of each mode as sign-off reads them, one session a mode
 ====================== ==================================================================
 
 After ``11_finish``, make streams ``final.gds`` from ``final.def`` with

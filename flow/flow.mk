@@ -30,12 +30,15 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) 
 CELL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYOUT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
 define finish_files
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/11_finish.odb ;
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef): $(BUILD)/$(1)/11_finish.odb ;
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py $(2)
 	$$(call gds_merge,$(1),$(2),$(3))
 doc/images/$(1).png: $(BUILD)/$(1)/final.def flow/picture.tcl
 	$$(call picture,$(1),$(3))
 endef
+
+CORNERS = slow typical fast
+MODES = func shift
 
 # Each level's macros, by master name, as the kit's list gives their views.
 LANE_MACROS = fakeram7_256x32 fakeram7_128x64
@@ -51,7 +54,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
-.PHONY: FORCE tech synth-lane synth-cluster flow-lane gplace-lane views-lane views-placed-lane flow-cluster gplace-cluster feed-points-cluster handoff \
+.PHONY: FORCE tech synth-lane synth-cluster flow-lane gplace-lane views-lane views-placed-lane flow-cluster gplace-cluster views-cluster feed-points-cluster handoff \
     check-macros-lane check-lane check-cluster equiv-lane equiv-cluster early-lane early-cluster ci-flow
 FORCE:
 
@@ -114,18 +117,27 @@ $(eval $(call flow_stage,lane,10_route,$(BUILD)/lane/9_grt.odb,10_route.odb))
 $(eval $(call flow_stage,lane,11_finish,$(BUILD)/lane/10_route.odb,11_finish.odb))
 $(eval $(call finish_files,lane))
 
-# Routed views of the lane, a session a corner, as for the placed ones.
+# Routed views of a level, a session a corner, as for the placed ones, and
+# the constraints of each mode as its sign-off reads them, a session a mode.
+# $(1) level, $(2) top, $(3) corner or mode, $(4) views of hardened blocks
 define routed_view
-$(BUILD)/lane/12_views_$(1).stamp: $(BUILD)/lane/11_finish.odb flow/12_views.tcl flow/load.tcl flow/lane/config.tcl tools/stage.tcl $(wildcard constraints/*.sdc) FORCE
-	$$(call stamp,$(BUILD)/lane/11_finish.odb $(BUILD)/lane/final_$(1).spef flow/12_views.tcl flow/load.tcl flow/lane/config.tcl tools/stage.tcl $(wildcard constraints/*.sdc),$(FLOW_ENV) $(1))
-$(BUILD)/lane/final/slc_lane_$(1).lib: $(BUILD)/lane/12_views_$(1).stamp
-	$$(call pnr_stage,lane,12_views,$(1))
+$(BUILD)/$(1)/12_views_$(3).stamp: $(BUILD)/$(1)/11_finish.odb flow/12_views.tcl flow/load.tcl flow/$(1)/config.tcl tools/stage.tcl $(wildcard constraints/*.sdc) $(4) FORCE
+	$$(call stamp,$(BUILD)/$(1)/11_finish.odb $(BUILD)/$(1)/final_$(3).spef flow/12_views.tcl flow/load.tcl flow/$(1)/config.tcl tools/stage.tcl $(wildcard constraints/*.sdc) $(4),$(FLOW_ENV) $(3))
+$(BUILD)/$(1)/final/$(2)_$(3).lib: $(BUILD)/$(1)/12_views_$(3).stamp
+	$$(call pnr_stage,$(1),12_views,$(3))
 endef
-$(foreach corner,slow typical fast,$(eval $(call routed_view,$(corner))))
+define mode_sdc
+$(BUILD)/$(1)/12_sdc_$(3).stamp: $(BUILD)/$(1)/11_finish.odb flow/12_sdc.tcl flow/load.tcl flow/$(1)/config.tcl tools/stage.tcl $(wildcard constraints/*.sdc) $(4) FORCE
+	$$(call stamp,$(BUILD)/$(1)/11_finish.odb $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef) flow/12_sdc.tcl flow/load.tcl flow/$(1)/config.tcl tools/stage.tcl $(wildcard constraints/*.sdc) $(4),$(FLOW_ENV) $(3))
+$(BUILD)/$(1)/final/$(2)_$(3).sdc: $(BUILD)/$(1)/12_sdc_$(3).stamp
+	$$(call pnr_stage,$(1),12_sdc,,$(3))
+endef
+$(foreach corner,$(CORNERS),$(eval $(call routed_view,lane,slc_lane,$(corner))))
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,lane,slc_lane,$(mode))))
 $(BUILD)/lane/final/slc_lane.lef: $(BUILD)/lane/final/slc_lane_slow.lib ;
 
 flow-lane: $(BUILD)/lane/final.gds doc/images/lane.png
-views-lane: $(BUILD)/lane/final/slc_lane.lef $(foreach corner,slow typical fast,$(BUILD)/lane/final/slc_lane_$(corner).lib)
+views-lane: $(BUILD)/lane/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane/final/slc_lane_$(corner).lib)
 
 # The top is placed from the lane's routed views. views-placed-lane and a
 # BUILD of their own let it start from the placed lane instead.
@@ -147,6 +159,12 @@ $(BUILD)/cluster/5_gplace.def: $(BUILD)/cluster/5_gplace.odb ;
 gplace-cluster: $(BUILD)/cluster/5_gplace.odb
 flow-cluster: $(BUILD)/cluster/final.gds doc/images/cluster.png
 
+# The top's own routed views, which the chip places, read the lane's.
+$(foreach corner,$(CORNERS),$(eval $(call routed_view,cluster,slc_cluster,$(corner),$(CLUSTER_VIEWS))))
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,cluster,slc_cluster,$(mode),$(CLUSTER_VIEWS))))
+$(BUILD)/cluster/final/slc_cluster.lef: $(BUILD)/cluster/final/slc_cluster_slow.lib ;
+views-cluster: $(BUILD)/cluster/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/cluster/final/slc_cluster_$(corner).lib)
+
 # Package feed points of the top, printed for [power] of its sign-off
 # configuration. Run it again whenever the top's floorplan or grid changes.
 feed-points-cluster: $(BUILD)/cluster/3_pdn.odb
@@ -154,15 +172,17 @@ feed-points-cluster: $(BUILD)/cluster/3_pdn.odb
 	    $(PNR) $(PNR_FLAGS) -exit flow/feed_points.tcl | grep "^sources\."
 
 # Hand-off: layout, abstract, timing views, netlist, parasitics and
-# constraints of each level, as the level above or the chip takes them.
-handoff: $(BUILD)/lane/final.gds $(BUILD)/cluster/final.gds views-lane
-	@for level in lane cluster; do \
-	    rm -rf $(BUILD)/$$level/handoff; mkdir -p $(BUILD)/$$level/handoff; \
-	    cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.sdc \
-	        $(BUILD)/$$level/final_*.spef $(BUILD)/$$level/handoff/; \
-	done
-	@cp $(BUILD)/lane/final/slc_lane.lef $(BUILD)/lane/final/slc_lane_*.lib $(BUILD)/lane/handoff/
-	@ls $(BUILD)/lane/handoff $(BUILD)/cluster/handoff
+# constraints of each level, as the level above or the chip takes them, with
+# a manifest. LANE_RUN and CLUSTER_RUN name the runs of runs/ whose
+# databases they are.
+# $(1) level, $(2) top
+handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final/$(2).lef \
+    $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/$(2)_$(corner).lib $(BUILD)/$(1)/final_$(corner).spef) \
+    $(foreach mode,$(MODES),$(BUILD)/$(1)/final/$(2)_$(mode).sdc)
+LANE_RUN ?=
+CLUSTER_RUN ?=
+handoff: $(call handoff_views,lane,slc_lane) $(call handoff_views,cluster,slc_cluster) scripts/handoff.py
+	python3 scripts/handoff.py $(BUILD) $(BUILD)/handoff "lane=$(LANE_RUN)" "cluster=$(CLUSTER_RUN)"
 
 # checks
 check-macros-lane: $(BUILD)/lane/1_synth.v

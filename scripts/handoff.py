@@ -1,0 +1,254 @@
+# Hand-off folder and manifest
+
+import hashlib
+import os
+import re
+import shutil
+import struct
+import subprocess
+import sys
+import tomllib
+
+LEVELS = [("lane", "slc_lane"), ("cluster", "slc_cluster")]
+CORNERS = ["slow", "typical", "fast"]
+SRAM = "the SRAM macros' typical-only Liberty, derated 10%"
+NOTES = {
+    "lane": {
+        "gds": "SRAM cells fakeram7_256x32 and fakeram7_128x64 empty, as the kit has no layout",
+        "def": "SRAM macros by the kit's LEF",
+        "lib": f"estimate: rests on {SRAM}",
+    },
+    "cluster": {
+        "gds": "holds slc_lane's layout; SRAM cells empty",
+        "def": "places slc_lane by lane/slc_lane.lef",
+        "netlist": "instantiates slc_lane: lane/slc_lane.v",
+        "lib": f"estimate: rests on the lane's Liberty and so on {SRAM}",
+        "spef": "the top's nets; each lane takes lane/slc_lane_CORNER.spef under its instance",
+    },
+}
+
+errors = []
+
+
+def fail(message):
+    print(f"error: {message}")
+    errors.append(message)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def text(path):
+    with open(path, errors="replace") as data:
+        return data.read()
+
+
+def base(name):
+    return re.sub(r"\[\d+\]$", "", name.strip("\\ "))
+
+
+# Read the modes and their files from the level's sign-off configuration,
+# and the files that the flow reads for each mode from its settings.
+def modes(level):
+    with open(f"signoff/{level}.toml", "rb") as data:
+        found = {mode["name"]: mode["sdc"] for mode in tomllib.load(data).get("mode", [])}
+    settings = text(f"flow/{level}/config.tcl")
+    for name, files in found.items():
+        flow = re.findall(rf"^set sdc_{name} (\S+)", settings, re.M)
+        if flow != files:
+            fail(f"{level}: sign-off reads {files} in mode {name}, the flow {flow}")
+    if not found:
+        fail(f"{level}: signoff/{level}.toml names no mode")
+    return list(found)
+
+
+# names that each kind of view gives its design
+def gds_cells(path):
+    names, references = set(), {}
+    with open(path, "rb") as data:
+        stream = data.read()
+    at = 0
+    while at + 4 <= len(stream):
+        size, kind = struct.unpack(">HH", stream[at:at + 4])
+        if size < 4:
+            break
+        if kind in (0x0606, 0x1206):
+            name = stream[at + 4:at + size].rstrip(b"\0").decode()
+            if kind == 0x0606:
+                names.add(name)
+            else:
+                references[name] = references.get(name, 0) + 1
+        at += size
+    return names, references
+
+
+def lef_pins(body):
+    pins = set()
+    for match in re.finditer(r"^\s*PIN\s+(\S+)", body, re.M):
+        name = match.group(1)
+        end = re.compile(rf"^\s*END\s+{re.escape(name)}\s*$", re.M).search(body, match.end())
+        if not end:
+            fail(f"LEF pin {name} has no END")
+            continue
+        if not re.search(r"USE\s+(POWER|GROUND)", body[match.end():end.start()]):
+            pins.add(base(name))
+    return pins
+
+
+def liberty_pins(body):
+    return {base(name) for name in re.findall(r'^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)', body, re.M)}
+
+
+def netlist_module(body, top):
+    match = re.search(rf"^module {re.escape(top)}\b(.*?)^endmodule", body, re.M | re.S)
+    if not match:
+        return None, ""
+    ports = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\S+?)\s*;", match.group(1), re.M))
+    return {base(port) for port in ports}, match.group(1)
+
+
+def check_level(level, top, files, lane_ports):
+    """Check that every view names the level's design, and give its ports."""
+    die = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text(files["def"]), re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text(files["def"]), re.M)
+    if not re.search(rf"^DESIGN {top} ;", text(files["def"]), re.M) or not die or not units:
+        fail(f"{level}: the DEF is not of {top} or has no die area")
+        return set()
+    width = (int(die.group(3)) - int(die.group(1))) / int(units.group(1))
+    height = (int(die.group(4)) - int(die.group(2))) / int(units.group(1))
+
+    lef = text(files["lef"])
+    macro = re.search(rf"^MACRO {top}\b(.*?)^END {top}\b", lef, re.M | re.S)
+    if not macro:
+        fail(f"{level}: the LEF has no MACRO {top}")
+        return set()
+    size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", macro.group(1))
+    if not size or abs(float(size.group(1)) - width) > 1e-3 or abs(float(size.group(2)) - height) > 1e-3:
+        fail(f"{level}: the LEF's size differs from the DEF's die of {width} x {height} um")
+    pins = lef_pins(macro.group(1))
+
+    ports, body = netlist_module(text(files["netlist"]), top)
+    if ports is None:
+        fail(f"{level}: the netlist has no module {top}")
+        return set()
+    if ports != pins:
+        fail(f"{level}: netlist and LEF ports differ: {sorted(ports ^ pins)[:8]}")
+
+    for corner in CORNERS:
+        liberty = text(files[f"lib {corner}"])
+        if not re.search(rf"^library \({top}_{corner}\)", liberty, re.M):
+            fail(f"{level}: the {corner} Liberty's library is not {top}_{corner}")
+        cell = re.search(rf'^\s*cell \("?{top}"?\)(.*)', liberty, re.M | re.S)
+        if not cell:
+            fail(f"{level}: the {corner} Liberty has no cell {top}")
+        elif liberty_pins(cell.group(1)) != ports:
+            fail(f"{level}: the {corner} Liberty's pins differ from the netlist's: "
+                 f"{sorted(liberty_pins(cell.group(1)) ^ ports)[:8]}")
+        spef = text(files[f"spef {corner}"])[:2000]
+        if f'*DESIGN "{top}"' not in spef:
+            fail(f"{level}: the {corner} SPEF is not of {top}")
+
+    for key, path in files.items():
+        if key.startswith("sdc "):
+            sdc = text(path)
+            if not re.search(rf"^current_design {top}$", sdc, re.M):
+                fail(f"{level}: {key} is not for {top}")
+            stray = re.findall(r"^\s*source\b.*|-library\s+\S+|\{\w+_(?:slow|typical|fast)/", sdc, re.M)
+            if stray:
+                fail(f"{level}: {key} names a file or a library of the session: {stray[0]}")
+
+    cells, references = gds_cells(files["gds"])
+    if top not in cells or top in references:
+        fail(f"{level}: the GDS has no top cell {top}")
+
+    # Hold every lane that the top instantiates to the lane's own views.
+    if lane_ports is not None:
+        instances = re.findall(r"^\s*slc_lane\s+(\\\S+|\S+)\s*\((.*?)\);", body, re.M | re.S)
+        if not instances:
+            fail(f"{level}: the netlist instantiates no slc_lane")
+        for name, connections in instances:
+            used = {base(pin) for pin in re.findall(r"\.(\w+)\s*\(", connections)}
+            if not used <= lane_ports:
+                fail(f"{level}: {name.strip()} connects pins that slc_lane lacks: {sorted(used - lane_ports)[:8]}")
+        if references.get("slc_lane", 0) != len(instances) or "slc_lane" not in cells:
+            fail(f"{level}: the GDS places slc_lane {references.get('slc_lane', 0)} times, "
+                 f"the netlist {len(instances)}")
+        print(f"handoff: {level} places {len(instances)} lanes, each on slc_lane's own pins")
+    print(f"handoff: {level} views name {top}, {len(ports)} ports, die {width:.3f} x {height:.3f} um")
+    return ports
+
+
+def main():
+    build, out = sys.argv[1], sys.argv[2]
+    runs = dict(argument.split("=", 1) for argument in sys.argv[3:])
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True).stdout.strip()
+
+    rows = []
+    lane_ports = None
+    for level, top in LEVELS:
+        folder = f"{build}/{level}"
+        database = f"{folder}/11_finish.odb"
+        views = [("gds", "layout", "", f"{folder}/final.gds", f"{top}.gds", "GDS merge (flow/gds_merge.py)"),
+                 ("def", "placed and routed design", "", f"{folder}/final.def", f"{top}.def", "flow/11_finish.tcl"),
+                 ("netlist", "netlist", "", f"{folder}/final.v", f"{top}.v", "flow/11_finish.tcl"),
+                 ("lef", "abstract", "", f"{folder}/final/{top}.lef", f"{top}.lef", "flow/12_views.tcl, slow session")]
+        for corner in CORNERS:
+            views.append((f"lib {corner}", "timing model", corner, f"{folder}/final/{top}_{corner}.lib",
+                          f"{top}_{corner}.lib", f"flow/12_views.tcl, {corner} session"))
+        for corner in CORNERS:
+            views.append((f"spef {corner}", "parasitics", corner, f"{folder}/final_{corner}.spef",
+                          f"{top}_{corner}.spef", "flow/11_finish.tcl"))
+        for mode in modes(level):
+            views.append((f"sdc {mode}", "constraints", mode, f"{folder}/final/{top}_{mode}.sdc",
+                          f"{top}_{mode}.sdc", f"flow/12_sdc.tcl, {mode} session"))
+
+        for key, _, _, path, _, _ in views:
+            if not os.path.isfile(path) or os.path.getsize(path) == 0:
+                fail(f"{level}: {key} view {path} is missing or empty")
+        if not os.path.isfile(database):
+            fail(f"{level}: database {database} is missing")
+        if errors:
+            break
+        print(f"handoff: checking the {level} views")
+        ports = check_level(level, top, {key: path for key, _, _, path, _, _ in views}, lane_ports)
+        if level == "lane":
+            lane_ports = ports
+        database_sum = sha256(database)[:16]
+        run = runs.get(level) or "not named"
+        for key, view, where, path, name, writer in views:
+            note = NOTES[level].get(key.split()[0], "-").replace("CORNER", where)
+            rows.append([level, view, where or "-", f"{level}/{name}", str(os.path.getsize(path)), sha256(path)[:16],
+                         writer, f"{database} {database_sum}", run, note])
+            rows[-1].append(path)
+
+    if errors:
+        print(f"handoff: FAIL, {len(errors)} errors")
+        sys.exit(1)
+
+    shutil.rmtree(out, ignore_errors=True)
+    for level, _ in LEVELS:
+        os.makedirs(f"{out}/{level}")
+    for row in rows:
+        shutil.copyfile(row.pop(), f"{out}/{row[3]}")
+    with open(f"{out}/manifest.tsv", "w") as manifest:
+        state = "with uncommitted changes" if changed else "clean"
+        manifest.write(f"# hand-off of slc_cluster and slc_lane, commit {commit} ({state})\n")
+        manifest.write("\t".join(["level", "view", "corner or mode", "file", "bytes", "sha256", "written by",
+                                  "database", "run", "note"]) + "\n")
+        for row in rows:
+            manifest.write("\t".join(row) + "\n")
+    for level, _ in LEVELS:
+        if not runs.get(level):
+            print(f"note: no run named for the {level}; give {level.upper()}_RUN")
+    print(f"handoff: wrote {len(rows)} views and {out}/manifest.tsv")
+    print("handoff: PASS")
+
+
+main()

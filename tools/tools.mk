@@ -124,6 +124,15 @@ define scan_simulation
 	    || { echo "scan: FAIL"; exit 1; }
 endef
 
+# Simulate the memory map testbench on a lane netlist, with the cells'
+# functions and without timing, and ask for its closing PASS line too.
+# $(1) files, $(2) log
+define map_simulation
+	@$(SIM) sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) $(1) --top map_tb > $(2) 2>&1; \
+	    status=$$?; grep -E "^memory map|^error|rror" $(2); \
+	    [ $$status = 0 ] && grep -q "^memory map: PASS" $(2) || { echo "memory map: FAIL"; exit 1; }
+endef
+
 # four-state simulation of the RTL through its resets
 # $(1) files
 define xprop_simulation

@@ -2,12 +2,14 @@ Project checks
 ==============
 
 The sign-off command judges each level on its own: function, equivalence,
-crossings, timing, layout and the decks. Four checks of the project cover
+crossings, timing, layout and the decks. Five checks of the project cover
 what it leaves out. The scan shift simulation pushes a pattern through every
 chain of each level's netlist. The four-state reset simulation holds every
 control output of the RTL to a known value after reset. Flat timing times
 the top with all eight lanes as their own netlists and parasitics. The
-target check measures the floorplan targets that sign-off does not.
+target check measures the floorplan targets that sign-off does not. The
+memory map check holds the lane's netlist to the table of its macros in
+the memory map, as that page describes.
 
 The checks read what the flow last wrote and never start it, so you can run
 them beside a layout run. A check whose input is missing fails; none is
@@ -28,6 +30,7 @@ target                 what it runs                                      time
 ``xprop``              reset of the cluster and of one lane, in RTL      1 s
 ``flat-timing``        top and lanes flat, two modes at two corners      30 s
 ``targets``            target table of both levels                       5 s
+``memory-map``         the memory map against the lane's netlist         3 s
 ``checks``             all of the above
 ====================== ================================================= ========
 
@@ -204,4 +207,6 @@ in ``slc_skid``                unknown in every sample: ``xprop: FAIL``
 top's constraints              ``flat timing: func slow FAIL``
 lane parasitics left off one   16,439 driven nets without parasitics:
 lane                           ``flat timing: func slow FAIL``
+banks of stream buffer 0       8 words wrong: ``memory map: FAIL`` (the memory map
+swapped in the memory map      lists this and two more)
 ============================== ===================================================

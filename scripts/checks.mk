@@ -3,9 +3,9 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 
-.PHONY: checks scan-sim-lane scan-sim-cluster xprop flat-timing targets
+.PHONY: checks scan-sim-lane scan-sim-cluster xprop flat-timing targets memory-map
 
-checks: scan-sim-lane scan-sim-cluster xprop flat-timing targets
+checks: scan-sim-lane scan-sim-cluster xprop flat-timing targets memory-map
 
 # The checks read what the flow last wrote and never start it, so that they
 # can run beside a layout run. A missing input fails the check.
@@ -93,3 +93,15 @@ targets: $(TECH_DIR)/sram_macros.tsv
 	    grep -v "^\[\|^read \|^generated-by\|^wrote " $(CHECKS_DIR)/targets_$$level.log; \
 	done; \
 	if [ $$status = 0 ]; then echo "targets: PASS"; else echo "targets: FAIL"; exit 1; fi
+
+# The memory map of the document against the lane's netlist, and the lanes'
+# names in the top's. MEMORY_MAP names another copy of the document.
+MEMORY_MAP ?= doc/memory_map.rst
+memory-map: $(CHECKS_DIR)/cells/cells.v
+	$(call level_export,lane,$(LANE_NETLIST))
+	$(call level_export,cluster,$(CLUSTER_NETLIST))
+	@mkdir -p $(CHECKS_DIR)/memory_map
+	@python3 scripts/memory_map.py $(MEMORY_MAP) $(LANE_NETLIST) $(CLUSTER_NETLIST) $(CHECKS_DIR)/memory_map/map_tb.sv \
+	    || { echo "memory map: FAIL"; exit 1; }
+	$(call map_simulation,$(CHECKS_DIR)/cells/cells.v $(SIM_MODELS) $(LANE_NETLIST) \
+	    $(CHECKS_DIR)/memory_map/map_tb.sv,$(CHECKS_DIR)/memory_map/simulation.log)

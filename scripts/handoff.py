@@ -171,6 +171,7 @@ def check_level(level, top, files, lane_ports):
         instances = re.findall(r"^\s*slc_lane\s+(\\\S+|\S+)\s*\((.*?)\);", body, re.M | re.S)
         if not instances:
             fail(f"{level}: the netlist instantiates no slc_lane")
+        before = len(errors)
         for name, connections in instances:
             used = {base(pin) for pin in re.findall(r"\.(\w+)\s*\(", connections)}
             if not used <= lane_ports:
@@ -178,7 +179,8 @@ def check_level(level, top, files, lane_ports):
         if references.get("slc_lane", 0) != len(instances) or "slc_lane" not in cells:
             fail(f"{level}: the GDS places slc_lane {references.get('slc_lane', 0)} times, "
                  f"the netlist {len(instances)}")
-        print(f"handoff: {level} places {len(instances)} lanes, each on slc_lane's own pins")
+        if len(errors) == before:
+            print(f"handoff: {level} places {len(instances)} lanes, each on slc_lane's own pins")
     print(f"handoff: {level} views name {top}, {len(ports)} ports, die {width:.3f} x {height:.3f} um")
     return ports
 

@@ -109,3 +109,21 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0
      - 0
      - about 3,700
+   * - ``handoff``
+     - lane
+     - 12_views, 12_sdc
+     - +50.9 (11_finish)
+     - 0
+     - +16.4 (11_finish)
+     - 0
+     - 0
+     - as ``lane_hold_margin``
+   * - ``handoff``
+     - cluster
+     - 12_views, 12_sdc
+     - +93.6 (11_finish)
+     - 0
+     - +12.4 (11_finish)
+     - 0
+     - 0
+     - as ``cluster_gds`` C10

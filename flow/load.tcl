@@ -41,9 +41,13 @@ proc load_corner {corner args} {
             close $channel
             regsub {library\s*\(\s*(\w+)\s*\)} $text "library(\\1_$corner)" text
             set lib $::env(TECH_DIR)/${master}_$corner.lib
-            set channel [open $lib w]
+
+            # Write the copy under a name of this session first, because
+            # sessions of one level can run side by side and read it.
+            set channel [open $lib.[pid] w]
             puts -nonewline $channel $text
             close $channel
+            file rename -force $lib.[pid] $lib
         }
         read_liberty {*}$args $lib
     }

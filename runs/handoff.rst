@@ -12,13 +12,19 @@ The top's GDS holds the same layout as before.
 
 The top's routed views stopped in the first session, because the router's
 ``write_timing_model`` leaves out the crossing exceptions that have ``-to``
-and warns that the model may then be too tight (``tools/README.rst``). A
+and warns that the model may then be too tight (Tools, Notes on the
+tools). A
 session on the routed top found no path from an input, or to an output,
 that ends at or starts from the pins of those exceptions (the request and
 answer registers, the synchronisers' first stages), while the control paths
 from the request registers (150) and into the synchronisers (3) were found.
 The exceptions bound register-to-register paths only, which a model does not
 hold, so the message now passes in the top's views alone.
+
+A build from a clean checkout of this branch into an empty folder
+(``make handoff -j2``, about 2 minutes) gave the same two databases and
+every view byte for byte, but for the GDS files, whose layouts ``strmcmp``
+finds equal.
 
 The hand-off then passed its own checks (``handoff: PASS``): every view names
 its design, LEF, Liberty and netlist have the same ports, the LEF has the

@@ -69,6 +69,22 @@ every block again from its DEF origin and orientation. It then checks that
 each block with a layout covers exactly its box in the DEF, and stops if
 one does not.
 
+``make handoff`` runs ``12_views`` and ``12_sdc`` for both levels and then
+``scripts/handoff.py``, which copies every view into ``build/handoff`` and
+writes ``manifest.tsv``. The views and the manifest are described in the
+integration guide (Integrating the stream lane cluster, Hand-off views).
+The script stops before it writes anything when a view is missing or
+empty, when a view names another design, when the netlist, the abstract
+and a timing model differ in their ports, when the abstract's size is not
+the DEF's die, when a mode of the sign-off configuration reads other
+constraints than the flow, and when a lane instance of the top connects a
+pin that ``slc_lane`` lacks. Given a lane abstract with ``cfg_ack``
+renamed, it printed ``error: lane: netlist and LEF ports differ: ['cfg_ack',
+'cfg_akc']``, and given a top netlist whose first lane connects
+``lane_start`` for ``lane_run``, ``error: cluster: \g_lane[0].u_lane
+connects pins that slc_lane lacks: ['lane_start']``, each ending in
+``handoff: FAIL``.
+
 Technology set-up
 -----------------
 

@@ -112,8 +112,8 @@ def netlist_module(body, top):
     return {base(port) for port in ports}, match.group(1)
 
 
+# Hold every view to the level's design, and give the design's ports.
 def check_level(level, top, files, lane_ports):
-    """Check that every view names the level's design, and give its ports."""
     die = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text(files["def"]), re.M)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text(files["def"]), re.M)
     if not re.search(rf"^DESIGN {top} ;", text(files["def"]), re.M) or not die or not units:

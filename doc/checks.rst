@@ -2,7 +2,7 @@ Project checks
 ==============
 
 The sign-off command judges each level on its own: function, equivalence,
-crossings, timing, layout and the decks. Six checks of the project cover
+crossings, timing, layout and the decks. Eight checks of the project cover
 what it leaves out. The scan shift simulation pushes a pattern through every
 chain of each level's netlist. The four-state reset simulation holds every
 control output of the RTL to a known value after reset. Flat timing times
@@ -10,7 +10,9 @@ the top with all eight lanes as their own netlists and parasitics. The
 target check measures the floorplan targets that sign-off does not. The
 read level check counts the gates between each SRAM macro of the lane and
 the register that takes its word, and the SLVT check measures the share of
-SLVT cells in each routed netlist.
+SLVT cells in each routed netlist. The memory map check holds the lane's
+netlist to the table of its macros in the memory map, as that page
+describes.
 
 The checks read what the flow last wrote and never start it, so you can run
 them beside a layout run. A check whose input is missing fails; none is
@@ -34,6 +36,7 @@ target                 what it runs                                      time
 ``read-levels``        gate levels behind the lane's six SRAM macros     8 s
 ``slvt-share``         SLVT share of the lane and of the top             4 s
 ``check-cases``        planted netlists of the two checks above          25 s
+``memory-map``         the memory map against the lane's netlist         3 s
 ``checks``             all of the above
 ====================== ================================================= ========
 
@@ -321,6 +324,8 @@ lane                           ``flat timing: func slow FAIL``
 ``SI`` of the 500th flop of    chain 1 ends after 499 flops, short of
 lane chain 1 left open, on     ``scan_out[1]``: ``targets: 1 failed``
 the routed lane
+banks of stream buffer 0       8 words wrong: ``memory map: FAIL`` (the memory map
+swapped in the memory map      lists this and two more)
 ============================== ===================================================
 
 The read level and SLVT checks carry their planted cases in the project,

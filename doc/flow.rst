@@ -24,9 +24,10 @@ target                            result
 ``gplace-lane``                   lane through global placement, with ``5_gplace.def``
 ``flow-lane``, ``flow-cluster``   each level to ``final.gds`` and its picture
 ``views-lane``                    routed abstract and timing models of the lane
+``views-cluster``                 routed abstract and timing models of the top
 ``views-placed-lane``             placed abstract and timing models of the lane
 ``feed-points-cluster``           package feed points of the top for its sign-off
-``handoff``                       ``handoff/`` folder of each level
+``handoff``                       ``handoff/`` with both levels' views and manifest
 ``check-lane``, ``check-cluster`` floorplan and scan targets (``CHECK_STAGE``)
 ``check-macros-lane``             no withdrawn macro in the lane netlist
 ``equiv-lane``, ``equiv-cluster`` synthesised netlist against the RTL
@@ -57,6 +58,7 @@ stage                  work
 ``10_route``           detailed routing
 ``11_finish``          fill, checks, ``final.def``, netlist, constraints and parasitics
 ``12_views``           routed abstract and timing models, one session a corner
+``12_sdc``             constraints of each mode as sign-off reads them, one session a mode
 ====================== ==================================================================
 
 After ``11_finish``, make streams ``final.gds`` from ``final.def`` with
@@ -66,6 +68,22 @@ south lanes, ``FS``) one block height below its place, so the merge places
 every block again from its DEF origin and orientation. It then checks that
 each block with a layout covers exactly its box in the DEF, and stops if
 one does not.
+
+``make handoff`` runs ``12_views`` and ``12_sdc`` for both levels and then
+``scripts/handoff.py``, which copies every view into ``build/handoff`` and
+writes ``manifest.tsv``. The views and the manifest are described in the
+integration guide (Integrating the stream lane cluster, Hand-off views).
+The script stops before it writes anything when a view is missing or
+empty, when a view names another design, when the netlist, the abstract
+and a timing model differ in their ports, when the abstract's size is not
+the DEF's die, when a mode of the sign-off configuration reads other
+constraints than the flow, and when a lane instance of the top connects a
+pin that ``slc_lane`` lacks. Given a lane abstract with ``cfg_ack``
+renamed, it printed ``error: lane: netlist and LEF ports differ: ['cfg_ack',
+'cfg_akc']``, and given a top netlist whose first lane connects
+``lane_start`` for ``lane_run``, ``error: cluster: \g_lane[0].u_lane
+connects pins that slc_lane lacks: ['lane_start']``, each ending in
+``handoff: FAIL``.
 
 Technology set-up
 -----------------

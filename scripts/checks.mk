@@ -3,9 +3,9 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 
-.PHONY: checks scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels slvt-share check-cases
+.PHONY: checks scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels slvt-share check-cases memory-map
 
-checks: scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels slvt-share check-cases
+checks: scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels slvt-share check-cases memory-map
 
 # The checks read what the flow last wrote and never start it, so that they
 # can run beside a layout run. A missing input fails the check.
@@ -120,3 +120,15 @@ slvt-share: $(TECH_DIR)/sram_macros.tsv
 check-cases: $(TECH_DIR)/sram_macros.tsv
 	@OUT_DIR=$(CHECKS_DIR)/cases LIBS="$(READ_LEVELS_LIBS)" MACROS="$(LANE_MACROS)" \
 	    LEFS="$(CELL_LEFS) $(call macro_views,lef,lane)" bash tests/cases/run_cases.sh
+
+# The memory map of the document against the lane's netlist, and the lanes'
+# names in the top's. MEMORY_MAP names another copy of the document.
+MEMORY_MAP ?= doc/memory_map.rst
+memory-map: $(CHECKS_DIR)/cells/cells.v
+	$(call level_export,lane,$(LANE_NETLIST))
+	$(call level_export,cluster,$(CLUSTER_NETLIST))
+	@mkdir -p $(CHECKS_DIR)/memory_map
+	@python3 scripts/memory_map.py $(MEMORY_MAP) $(LANE_NETLIST) $(CLUSTER_NETLIST) $(CHECKS_DIR)/memory_map/map_tb.sv \
+	    || { echo "memory map: FAIL"; exit 1; }
+	$(call map_simulation,$(CHECKS_DIR)/cells/cells.v $(SIM_MODELS) $(LANE_NETLIST) \
+	    $(CHECKS_DIR)/memory_map/map_tb.sv,$(CHECKS_DIR)/memory_map/simulation.log)

@@ -27,14 +27,14 @@ define synthesize
 endef
 
 # layout stage
-# $(1) level, $(2) stage, $(3) corner, slow unless given
+# $(1) level, $(2) stage, $(3) corner, slow unless given, $(4) mode, if any
 define pnr_stage
 	@mkdir -p $(BUILD)/$(1)/logs
-	@echo "layout: $(1) $(2) $(3)"
-	@env $(FLOW_ENV) FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) CORNER=$(or $(3),slow) \
-	    $(PNR) $(PNR_FLAGS) -exit tools/stage.tcl > $(BUILD)/$(1)/logs/$(2)$(3:%=_%).log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/logs/$(2)$(3:%=_%).log; exit 1; }
-	@grep -hE "^[a-z ]+: |^worst slack|^tns|run ends" $(BUILD)/$(1)/logs/$(2)$(3:%=_%).log || true
+	@echo "layout: $(1) $(2) $(3)$(4)"
+	@env $(FLOW_ENV) FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) CORNER=$(or $(3),slow) $(4:%=MODE=%) \
+	    $(PNR) $(PNR_FLAGS) -exit tools/stage.tcl > $(BUILD)/$(1)/logs/$(2)$(3:%=_%)$(4:%=_%).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/$(2)$(3:%=_%)$(4:%=_%).log; exit 1; }
+	@grep -hE "^[a-z ]+: |^worst slack|^tns|run ends" $(BUILD)/$(1)/logs/$(2)$(3:%=_%)$(4:%=_%).log || true
 endef
 
 # GDS of a level from its final DEF, with the cells' layouts as instances
@@ -122,6 +122,15 @@ endef
 define scan_simulation
 	@$(SIM) sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) $(1) --top scan_tb \
 	    || { echo "scan: FAIL"; exit 1; }
+endef
+
+# Simulate the memory map testbench on a lane netlist, with the cells'
+# functions and without timing, and ask for its closing PASS line too.
+# $(1) files, $(2) log
+define map_simulation
+	@$(SIM) sim --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) $(1) --top map_tb > $(2) 2>&1; \
+	    status=$$?; grep -E "^memory map|^error|rror" $(2); \
+	    [ $$status = 0 ] && grep -q "^memory map: PASS" $(2) || { echo "memory map: FAIL"; exit 1; }
 endef
 
 # four-state simulation of the RTL through its resets

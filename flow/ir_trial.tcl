@@ -3,7 +3,9 @@
 # A quick estimate for comparing grids before routing, not the sign-off
 # figure: each hardened block draws its own power, the top's cells are left
 # out, and the feed points are the lines that feed_points.tcl prints.
-source flow/load.tcl
+if {[info exists ::env(FLOW_LEVEL)]} {
+    source flow/load.tcl
+}
 read_db $::env(TRIAL_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -13,6 +15,9 @@ set dbu [$block getDbUnitsPerMicron]
 # extraction rules give them
 foreach {layer ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8
                       M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401 V9 6.3 Pad 0.401} {
+    if {[info exists ::env(TRIAL_SCALE)] && [dict exists $::env(TRIAL_SCALE) $layer]} {
+        set ohms [expr {$ohms * [dict get $::env(TRIAL_SCALE) $layer]}]
+    }
     [$tech findLayer $layer] setResistance $ohms
 }
 
@@ -33,7 +38,11 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 set block_watts [expr {$::env(TRIAL_BLOCK_MW) / 1000.0}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power $block_watts
+        if {[llength [info commands set_pdnsim_inst_power]]} {
+            set_pdnsim_inst_power -inst [$inst getName] -power $block_watts
+        } else {
+            psm::set_inst_power $inst [sta::cmd_scene] $block_watts
+        }
     }
 }
 

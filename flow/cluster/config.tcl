@@ -128,11 +128,12 @@ foreach vt {L SL} {
 }
 
 # Package feed: 16 um pads on a 50 um pitch for each rail, fed on the M9
-# straps under them. The rails alternate by rows 25 um apart, and the array
-# starts 13 um from the die's corner, so that each rail has nine columns and
-# the end lanes have pads of both rails near their outer edges.
+# straps under them. Both rails share each row of pads and alternate along
+# it, 25 um apart. The first VDD pad sits 13 um from the die's west edge and
+# 8 um from its south edge, so that the rows lie 7.4 and 13.6 um from the
+# middles of the two lane rows, where the lanes draw their current.
 set pad_size 16.0
 set pad_pitch 50.0
-set pad_origin {13.0 13.0}
-set pad_shift {0.0 25.0}
+set pad_origin {13.0 8.0}
+set pad_shift {25.0 0.0}
 set feed_layer M9

@@ -52,11 +52,13 @@ set tap_distance 25
 
 # Power grid: rails, straps as layer, width, spacing, pitch and offset, and
 # the layer pairs that vias join. The M5 straps are the supply pins, and they
-# cross the macros' M4 supply stripes.
+# cross the macros' M4 supply stripes. They are 0.312 um wide, a width that
+# the M5 rules allow, because the top's drop analysis draws the lane's
+# current through them and at 0.12 um they held a third of the top's drop.
 set rail_width 0.018
 set rail_pitch 0.54
 set straps {
-    {M5 0.12 0.072 2.976 1.5}
+    {M5 0.312 0.072 2.976 1.5}
 }
 set grid_connects {{M1 M2} {M2 M5}}
 set supply_pin_layer M5

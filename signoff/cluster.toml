@@ -86,8 +86,8 @@ driver = "BUFx2_ASAP7_75t_L"
 # no power.
 [power]
 macro_mw.slc_lane = 38.05
-sources.VDD = [["M9", 14.160, 6.000], ["M9", 14.160, 13.000], ["M9", 14.160, 20.000], ["M9", 8.160, 6.000], ["M9", 8.160, 13.000], ["M9", 8.160, 20.000], ["M9", 14.160, 56.000], ["M9", 14.160, 63.000], ["M9", 14.160, 70.000], ["M9", 8.160, 56.000], ["M9", 8.160, 63.000], ["M9", 8.160, 70.000], ["M9", 14.160, 106.000], ["M9", 14.160, 113.000], ["M9", 14.160, 120.000], ["M9", 8.160, 106.000], ["M9", 8.160, 113.000], ["M9", 8.160, 120.000], ["M9", 14.160, 156.000], ["M9", 14.160, 163.000], ["M9", 14.160, 170.000], ["M9", 8.160, 156.000], ["M9", 8.160, 163.000], ["M9", 8.160, 170.000], ["M9", 14.160, 206.000], ["M9", 14.160, 213.000], ["M9", 14.160, 220.000], ["M9", 8.160, 206.000], ["M9", 8.160, 213.000], ["M9", 8.160, 220.000], ["M9", 68.160, 6.000], ["M9", 68.160, 13.000], ["M9", 68.160, 20.000], ["M9", 62.160, 6.000], ["M9", 62.160, 13.000], ["M9", 62.160, 20.000], ["M9", 56.160, 6.000], ["M9", 56.160, 13.000], ["M9", 56.160, 20.000], ["M9", 68.160, 56.000], ["M9", 68.160, 63.000], ["M9", 68.160, 70.000], ["M9", 62.160, 56.000], ["M9", 62.160, 63.000], ["M9", 62.160, 70.000], ["M9", 56.160, 56.000], ["M9", 56.160, 63.000], ["M9", 56.160, 70.000], ["M9", 68.160, 106.000], ["M9", 68.160, 113.000], ["M9", 68.160, 120.000], ["M9", 62.160, 106.000], ["M9", 62.160, 113.000], ["M9", 62.160, 120.000], ["M9", 56.160, 106.000], ["M9", 56.160, 113.000], ["M9", 56.160, 120.000], ["M9", 68.160, 156.000], ["M9", 68.160, 163.000], ["M9", 68.160, 170.000], ["M9", 62.160, 156.000], ["M9", 62.160, 163.000], ["M9", 62.160, 170.000], ["M9", 56.160, 156.000], ["M9", 56.160, 163.000], ["M9", 56.160, 170.000], ["M9", 68.160, 206.000], ["M9", 68.160, 213.000], ["M9", 68.160, 220.000], ["M9", 62.160, 206.000], ["M9", 62.160, 213.000], ["M9", 62.160, 220.000], ["M9", 56.160, 206.000], ["M9", 56.160, 213.000], ["M9", 56.160, 220.000], ["M9", 116.160, 6.000], ["M9", 116.160, 13.000], ["M9", 116.160, 20.000], ["M9", 110.160, 6.000], ["M9", 110.160, 13.000], ["M9", 110.160, 20.000], ["M9", 116.160, 56.000], ["M9", 116.160, 63.000], ["M9", 116.160, 70.000], ["M9", 110.160, 56.000], ["M9", 110.160, 63.000], ["M9", 110.160, 70.000], ["M9", 116.160, 106.000], ["M9", 116.160, 113.000], ["M9", 116.160, 120.000], ["M9", 110.160, 106.000], ["M9", 110.160, 113.000], ["M9", 110.160, 120.000], ["M9", 116.160, 156.000], ["M9", 116.160, 163.000], ["M9", 116.160, 170.000], ["M9", 110.160, 156.000], ["M9", 110.160, 163.000], ["M9", 110.160, 170.000], ["M9", 116.160, 206.000], ["M9", 116.160, 213.000], ["M9", 116.160, 220.000], ["M9", 110.160, 206.000], ["M9", 110.160, 213.000], ["M9", 110.160, 220.000], ["M9", 164.160, 6.000], ["M9", 164.160, 13.000], ["M9", 164.160, 20.000], ["M9", 158.160, 6.000], ["M9", 158.160, 13.000], ["M9", 158.160, 20.000], ["M9", 164.160, 56.000], ["M9", 164.160, 63.000], ["M9", 164.160, 70.000], ["M9", 158.160, 56.000], ["M9", 158.160, 63.000], ["M9", 158.160, 70.000], ["M9", 164.160, 106.000], ["M9", 164.160, 113.000], ["M9", 164.160, 120.000], ["M9", 158.160, 106.000], ["M9", 158.160, 113.000], ["M9", 158.160, 120.000], ["M9", 164.160, 156.000], ["M9", 164.160, 163.000], ["M9", 164.160, 170.000], ["M9", 158.160, 156.000], ["M9", 158.160, 163.000], ["M9", 158.160, 170.000], ["M9", 164.160, 206.000], ["M9", 164.160, 213.000], ["M9", 164.160, 220.000], ["M9", 158.160, 206.000], ["M9", 158.160, 213.000], ["M9", 158.160, 220.000], ["M9", 218.160, 6.000], ["M9", 218.160, 13.000], ["M9", 218.160, 20.000], ["M9", 212.160, 6.000], ["M9", 212.160, 13.000], ["M9", 212.160, 20.000], ["M9", 206.160, 6.000], ["M9", 206.160, 13.000], ["M9", 206.160, 20.000], ["M9", 218.160, 56.000], ["M9", 218.160, 63.000], ["M9", 218.160, 70.000], ["M9", 212.160, 56.000], ["M9", 212.160, 63.000], ["M9", 212.160, 70.000], ["M9", 206.160, 56.000], ["M9", 206.160, 63.000], ["M9", 206.160, 70.000], ["M9", 218.160, 106.000], ["M9", 218.160, 113.000], ["M9", 218.160, 120.000], ["M9", 212.160, 106.000], ["M9", 212.160, 113.000], ["M9", 212.160, 120.000], ["M9", 206.160, 106.000], ["M9", 206.160, 113.000], ["M9", 206.160, 120.000], ["M9", 218.160, 156.000], ["M9", 218.160, 163.000], ["M9", 218.160, 170.000], ["M9", 212.160, 156.000], ["M9", 212.160, 163.000], ["M9", 212.160, 170.000], ["M9", 206.160, 156.000], ["M9", 206.160, 163.000], ["M9", 206.160, 170.000], ["M9", 218.160, 206.000], ["M9", 218.160, 213.000], ["M9", 218.160, 220.000], ["M9", 212.160, 206.000], ["M9", 212.160, 213.000], ["M9", 212.160, 220.000], ["M9", 206.160, 206.000], ["M9", 206.160, 213.000], ["M9", 206.160, 220.000], ["M9", 266.160, 6.000], ["M9", 266.160, 13.000], ["M9", 266.160, 20.000], ["M9", 260.160, 6.000], ["M9", 260.160, 13.000], ["M9", 260.160, 20.000], ["M9", 266.160, 56.000], ["M9", 266.160, 63.000], ["M9", 266.160, 70.000], ["M9", 260.160, 56.000], ["M9", 260.160, 63.000], ["M9", 260.160, 70.000], ["M9", 266.160, 106.000], ["M9", 266.160, 113.000], ["M9", 266.160, 120.000], ["M9", 260.160, 106.000], ["M9", 260.160, 113.000], ["M9", 260.160, 120.000], ["M9", 266.160, 156.000], ["M9", 266.160, 163.000], ["M9", 266.160, 170.000], ["M9", 260.160, 156.000], ["M9", 260.160, 163.000], ["M9", 260.160, 170.000], ["M9", 266.160, 206.000], ["M9", 266.160, 213.000], ["M9", 266.160, 220.000], ["M9", 260.160, 206.000], ["M9", 260.160, 213.000], ["M9", 260.160, 220.000], ["M9", 314.160, 6.000], ["M9", 314.160, 13.000], ["M9", 314.160, 20.000], ["M9", 308.160, 6.000], ["M9", 308.160, 13.000], ["M9", 308.160, 20.000], ["M9", 314.160, 56.000], ["M9", 314.160, 63.000], ["M9", 314.160, 70.000], ["M9", 308.160, 56.000], ["M9", 308.160, 63.000], ["M9", 308.160, 70.000], ["M9", 314.160, 106.000], ["M9", 314.160, 113.000], ["M9", 314.160, 120.000], ["M9", 308.160, 106.000], ["M9", 308.160, 113.000], ["M9", 308.160, 120.000], ["M9", 314.160, 156.000], ["M9", 314.160, 163.000], ["M9", 314.160, 170.000], ["M9", 308.160, 156.000], ["M9", 308.160, 163.000], ["M9", 308.160, 170.000], ["M9", 314.160, 206.000], ["M9", 314.160, 213.000], ["M9", 314.160, 220.000], ["M9", 308.160, 206.000], ["M9", 308.160, 213.000], ["M9", 308.160, 220.000], ["M9", 368.160, 6.000], ["M9", 368.160, 13.000], ["M9", 368.160, 20.000], ["M9", 362.160, 6.000], ["M9", 362.160, 13.000], ["M9", 362.160, 20.000], ["M9", 356.160, 6.000], ["M9", 356.160, 13.000], ["M9", 356.160, 20.000], ["M9", 368.160, 56.000], ["M9", 368.160, 63.000], ["M9", 368.160, 70.000], ["M9", 362.160, 56.000], ["M9", 362.160, 63.000], ["M9", 362.160, 70.000], ["M9", 356.160, 56.000], ["M9", 356.160, 63.000], ["M9", 356.160, 70.000], ["M9", 368.160, 106.000], ["M9", 368.160, 113.000], ["M9", 368.160, 120.000], ["M9", 362.160, 106.000], ["M9", 362.160, 113.000], ["M9", 362.160, 120.000], ["M9", 356.160, 106.000], ["M9", 356.160, 113.000], ["M9", 356.160, 120.000], ["M9", 368.160, 156.000], ["M9", 368.160, 163.000], ["M9", 368.160, 170.000], ["M9", 362.160, 156.000], ["M9", 362.160, 163.000], ["M9", 362.160, 170.000], ["M9", 356.160, 156.000], ["M9", 356.160, 163.000], ["M9", 356.160, 170.000], ["M9", 368.160, 206.000], ["M9", 368.160, 213.000], ["M9", 368.160, 220.000], ["M9", 362.160, 206.000], ["M9", 362.160, 213.000], ["M9", 362.160, 220.000], ["M9", 356.160, 206.000], ["M9", 356.160, 213.000], ["M9", 356.160, 220.000], ["M9", 416.160, 6.000], ["M9", 416.160, 13.000], ["M9", 416.160, 20.000], ["M9", 410.160, 6.000], ["M9", 410.160, 13.000], ["M9", 410.160, 20.000], ["M9", 416.160, 56.000], ["M9", 416.160, 63.000], ["M9", 416.160, 70.000], ["M9", 410.160, 56.000], ["M9", 410.160, 63.000], ["M9", 410.160, 70.000], ["M9", 416.160, 106.000], ["M9", 416.160, 113.000], ["M9", 416.160, 120.000], ["M9", 410.160, 106.000], ["M9", 410.160, 113.000], ["M9", 410.160, 120.000], ["M9", 416.160, 156.000], ["M9", 416.160, 163.000], ["M9", 416.160, 170.000], ["M9", 410.160, 156.000], ["M9", 410.160, 163.000], ["M9", 410.160, 170.000], ["M9", 416.160, 206.000], ["M9", 416.160, 213.000], ["M9", 416.160, 220.000], ["M9", 410.160, 206.000], ["M9", 410.160, 213.000], ["M9", 410.160, 220.000]]
-sources.VSS = [["M9", 17.160, 31.000], ["M9", 17.160, 38.000], ["M9", 17.160, 45.000], ["M9", 11.160, 31.000], ["M9", 11.160, 38.000], ["M9", 11.160, 45.000], ["M9", 17.160, 81.000], ["M9", 17.160, 88.000], ["M9", 17.160, 95.000], ["M9", 11.160, 81.000], ["M9", 11.160, 88.000], ["M9", 11.160, 95.000], ["M9", 17.160, 131.000], ["M9", 17.160, 138.000], ["M9", 17.160, 145.000], ["M9", 11.160, 131.000], ["M9", 11.160, 138.000], ["M9", 11.160, 145.000], ["M9", 17.160, 181.000], ["M9", 17.160, 188.000], ["M9", 17.160, 195.000], ["M9", 11.160, 181.000], ["M9", 11.160, 188.000], ["M9", 11.160, 195.000], ["M9", 65.160, 31.000], ["M9", 65.160, 38.000], ["M9", 65.160, 45.000], ["M9", 59.160, 31.000], ["M9", 59.160, 38.000], ["M9", 59.160, 45.000], ["M9", 65.160, 81.000], ["M9", 65.160, 88.000], ["M9", 65.160, 95.000], ["M9", 59.160, 81.000], ["M9", 59.160, 88.000], ["M9", 59.160, 95.000], ["M9", 65.160, 131.000], ["M9", 65.160, 138.000], ["M9", 65.160, 145.000], ["M9", 59.160, 131.000], ["M9", 59.160, 138.000], ["M9", 59.160, 145.000], ["M9", 65.160, 181.000], ["M9", 65.160, 188.000], ["M9", 65.160, 195.000], ["M9", 59.160, 181.000], ["M9", 59.160, 188.000], ["M9", 59.160, 195.000], ["M9", 119.160, 31.000], ["M9", 119.160, 38.000], ["M9", 119.160, 45.000], ["M9", 113.160, 31.000], ["M9", 113.160, 38.000], ["M9", 113.160, 45.000], ["M9", 107.160, 31.000], ["M9", 107.160, 38.000], ["M9", 107.160, 45.000], ["M9", 119.160, 81.000], ["M9", 119.160, 88.000], ["M9", 119.160, 95.000], ["M9", 113.160, 81.000], ["M9", 113.160, 88.000], ["M9", 113.160, 95.000], ["M9", 107.160, 81.000], ["M9", 107.160, 88.000], ["M9", 107.160, 95.000], ["M9", 119.160, 131.000], ["M9", 119.160, 138.000], ["M9", 119.160, 145.000], ["M9", 113.160, 131.000], ["M9", 113.160, 138.000], ["M9", 113.160, 145.000], ["M9", 107.160, 131.000], ["M9", 107.160, 138.000], ["M9", 107.160, 145.000], ["M9", 119.160, 181.000], ["M9", 119.160, 188.000], ["M9", 119.160, 195.000], ["M9", 113.160, 181.000], ["M9", 113.160, 188.000], ["M9", 113.160, 195.000], ["M9", 107.160, 181.000], ["M9", 107.160, 188.000], ["M9", 107.160, 195.000], ["M9", 167.160, 31.000], ["M9", 167.160, 38.000], ["M9", 167.160, 45.000], ["M9", 161.160, 31.000], ["M9", 161.160, 38.000], ["M9", 161.160, 45.000], ["M9", 167.160, 81.000], ["M9", 167.160, 88.000], ["M9", 167.160, 95.000], ["M9", 161.160, 81.000], ["M9", 161.160, 88.000], ["M9", 161.160, 95.000], ["M9", 167.160, 131.000], ["M9", 167.160, 138.000], ["M9", 167.160, 145.000], ["M9", 161.160, 131.000], ["M9", 161.160, 138.000], ["M9", 161.160, 145.000], ["M9", 167.160, 181.000], ["M9", 167.160, 188.000], ["M9", 167.160, 195.000], ["M9", 161.160, 181.000], ["M9", 161.160, 188.000], ["M9", 161.160, 195.000], ["M9", 215.160, 31.000], ["M9", 215.160, 38.000], ["M9", 215.160, 45.000], ["M9", 209.160, 31.000], ["M9", 209.160, 38.000], ["M9", 209.160, 45.000], ["M9", 215.160, 81.000], ["M9", 215.160, 88.000], ["M9", 215.160, 95.000], ["M9", 209.160, 81.000], ["M9", 209.160, 88.000], ["M9", 209.160, 95.000], ["M9", 215.160, 131.000], ["M9", 215.160, 138.000], ["M9", 215.160, 145.000], ["M9", 209.160, 131.000], ["M9", 209.160, 138.000], ["M9", 209.160, 145.000], ["M9", 215.160, 181.000], ["M9", 215.160, 188.000], ["M9", 215.160, 195.000], ["M9", 209.160, 181.000], ["M9", 209.160, 188.000], ["M9", 209.160, 195.000], ["M9", 269.160, 31.000], ["M9", 269.160, 38.000], ["M9", 269.160, 45.000], ["M9", 263.160, 31.000], ["M9", 263.160, 38.000], ["M9", 263.160, 45.000], ["M9", 257.160, 31.000], ["M9", 257.160, 38.000], ["M9", 257.160, 45.000], ["M9", 269.160, 81.000], ["M9", 269.160, 88.000], ["M9", 269.160, 95.000], ["M9", 263.160, 81.000], ["M9", 263.160, 88.000], ["M9", 263.160, 95.000], ["M9", 257.160, 81.000], ["M9", 257.160, 88.000], ["M9", 257.160, 95.000], ["M9", 269.160, 131.000], ["M9", 269.160, 138.000], ["M9", 269.160, 145.000], ["M9", 263.160, 131.000], ["M9", 263.160, 138.000], ["M9", 263.160, 145.000], ["M9", 257.160, 131.000], ["M9", 257.160, 138.000], ["M9", 257.160, 145.000], ["M9", 269.160, 181.000], ["M9", 269.160, 188.000], ["M9", 269.160, 195.000], ["M9", 263.160, 181.000], ["M9", 263.160, 188.000], ["M9", 263.160, 195.000], ["M9", 257.160, 181.000], ["M9", 257.160, 188.000], ["M9", 257.160, 195.000], ["M9", 317.160, 31.000], ["M9", 317.160, 38.000], ["M9", 317.160, 45.000], ["M9", 311.160, 31.000], ["M9", 311.160, 38.000], ["M9", 311.160, 45.000], ["M9", 317.160, 81.000], ["M9", 317.160, 88.000], ["M9", 317.160, 95.000], ["M9", 311.160, 81.000], ["M9", 311.160, 88.000], ["M9", 311.160, 95.000], ["M9", 317.160, 131.000], ["M9", 317.160, 138.000], ["M9", 317.160, 145.000], ["M9", 311.160, 131.000], ["M9", 311.160, 138.000], ["M9", 311.160, 145.000], ["M9", 317.160, 181.000], ["M9", 317.160, 188.000], ["M9", 317.160, 195.000], ["M9", 311.160, 181.000], ["M9", 311.160, 188.000], ["M9", 311.160, 195.000], ["M9", 365.160, 31.000], ["M9", 365.160, 38.000], ["M9", 365.160, 45.000], ["M9", 359.160, 31.000], ["M9", 359.160, 38.000], ["M9", 359.160, 45.000], ["M9", 365.160, 81.000], ["M9", 365.160, 88.000], ["M9", 365.160, 95.000], ["M9", 359.160, 81.000], ["M9", 359.160, 88.000], ["M9", 359.160, 95.000], ["M9", 365.160, 131.000], ["M9", 365.160, 138.000], ["M9", 365.160, 145.000], ["M9", 359.160, 131.000], ["M9", 359.160, 138.000], ["M9", 359.160, 145.000], ["M9", 365.160, 181.000], ["M9", 365.160, 188.000], ["M9", 365.160, 195.000], ["M9", 359.160, 181.000], ["M9", 359.160, 188.000], ["M9", 359.160, 195.000], ["M9", 419.160, 31.000], ["M9", 419.160, 38.000], ["M9", 419.160, 45.000], ["M9", 413.160, 31.000], ["M9", 413.160, 38.000], ["M9", 413.160, 45.000], ["M9", 407.160, 31.000], ["M9", 407.160, 38.000], ["M9", 407.160, 45.000], ["M9", 419.160, 81.000], ["M9", 419.160, 88.000], ["M9", 419.160, 95.000], ["M9", 413.160, 81.000], ["M9", 413.160, 88.000], ["M9", 413.160, 95.000], ["M9", 407.160, 81.000], ["M9", 407.160, 88.000], ["M9", 407.160, 95.000], ["M9", 419.160, 131.000], ["M9", 419.160, 138.000], ["M9", 419.160, 145.000], ["M9", 413.160, 131.000], ["M9", 413.160, 138.000], ["M9", 413.160, 145.000], ["M9", 407.160, 131.000], ["M9", 407.160, 138.000], ["M9", 407.160, 145.000], ["M9", 419.160, 181.000], ["M9", 419.160, 188.000], ["M9", 419.160, 195.000], ["M9", 413.160, 181.000], ["M9", 413.160, 188.000], ["M9", 413.160, 195.000], ["M9", 407.160, 181.000], ["M9", 407.160, 188.000], ["M9", 407.160, 195.000]]
+sources.VDD = [["M9", 14.160, 8.000], ["M9", 14.160, 15.000], ["M9", 8.160, 8.000], ["M9", 8.160, 15.000], ["M9", 14.160, 51.000], ["M9", 14.160, 58.000], ["M9", 14.160, 65.000], ["M9", 8.160, 51.000], ["M9", 8.160, 58.000], ["M9", 8.160, 65.000], ["M9", 14.160, 101.000], ["M9", 14.160, 108.000], ["M9", 14.160, 115.000], ["M9", 8.160, 101.000], ["M9", 8.160, 108.000], ["M9", 8.160, 115.000], ["M9", 14.160, 151.000], ["M9", 14.160, 158.000], ["M9", 14.160, 165.000], ["M9", 8.160, 151.000], ["M9", 8.160, 158.000], ["M9", 8.160, 165.000], ["M9", 14.160, 201.000], ["M9", 14.160, 208.000], ["M9", 14.160, 215.000], ["M9", 8.160, 201.000], ["M9", 8.160, 208.000], ["M9", 8.160, 215.000], ["M9", 68.160, 8.000], ["M9", 68.160, 15.000], ["M9", 62.160, 8.000], ["M9", 62.160, 15.000], ["M9", 56.160, 8.000], ["M9", 56.160, 15.000], ["M9", 68.160, 51.000], ["M9", 68.160, 58.000], ["M9", 68.160, 65.000], ["M9", 62.160, 51.000], ["M9", 62.160, 58.000], ["M9", 62.160, 65.000], ["M9", 56.160, 51.000], ["M9", 56.160, 58.000], ["M9", 56.160, 65.000], ["M9", 68.160, 101.000], ["M9", 68.160, 108.000], ["M9", 68.160, 115.000], ["M9", 62.160, 101.000], ["M9", 62.160, 108.000], ["M9", 62.160, 115.000], ["M9", 56.160, 101.000], ["M9", 56.160, 108.000], ["M9", 56.160, 115.000], ["M9", 68.160, 151.000], ["M9", 68.160, 158.000], ["M9", 68.160, 165.000], ["M9", 62.160, 151.000], ["M9", 62.160, 158.000], ["M9", 62.160, 165.000], ["M9", 56.160, 151.000], ["M9", 56.160, 158.000], ["M9", 56.160, 165.000], ["M9", 68.160, 201.000], ["M9", 68.160, 208.000], ["M9", 68.160, 215.000], ["M9", 62.160, 201.000], ["M9", 62.160, 208.000], ["M9", 62.160, 215.000], ["M9", 56.160, 201.000], ["M9", 56.160, 208.000], ["M9", 56.160, 215.000], ["M9", 116.160, 8.000], ["M9", 116.160, 15.000], ["M9", 110.160, 8.000], ["M9", 110.160, 15.000], ["M9", 116.160, 51.000], ["M9", 116.160, 58.000], ["M9", 116.160, 65.000], ["M9", 110.160, 51.000], ["M9", 110.160, 58.000], ["M9", 110.160, 65.000], ["M9", 116.160, 101.000], ["M9", 116.160, 108.000], ["M9", 116.160, 115.000], ["M9", 110.160, 101.000], ["M9", 110.160, 108.000], ["M9", 110.160, 115.000], ["M9", 116.160, 151.000], ["M9", 116.160, 158.000], ["M9", 116.160, 165.000], ["M9", 110.160, 151.000], ["M9", 110.160, 158.000], ["M9", 110.160, 165.000], ["M9", 116.160, 201.000], ["M9", 116.160, 208.000], ["M9", 116.160, 215.000], ["M9", 110.160, 201.000], ["M9", 110.160, 208.000], ["M9", 110.160, 215.000], ["M9", 164.160, 8.000], ["M9", 164.160, 15.000], ["M9", 158.160, 8.000], ["M9", 158.160, 15.000], ["M9", 164.160, 51.000], ["M9", 164.160, 58.000], ["M9", 164.160, 65.000], ["M9", 158.160, 51.000], ["M9", 158.160, 58.000], ["M9", 158.160, 65.000], ["M9", 164.160, 101.000], ["M9", 164.160, 108.000], ["M9", 164.160, 115.000], ["M9", 158.160, 101.000], ["M9", 158.160, 108.000], ["M9", 158.160, 115.000], ["M9", 164.160, 151.000], ["M9", 164.160, 158.000], ["M9", 164.160, 165.000], ["M9", 158.160, 151.000], ["M9", 158.160, 158.000], ["M9", 158.160, 165.000], ["M9", 164.160, 201.000], ["M9", 164.160, 208.000], ["M9", 164.160, 215.000], ["M9", 158.160, 201.000], ["M9", 158.160, 208.000], ["M9", 158.160, 215.000], ["M9", 218.160, 8.000], ["M9", 218.160, 15.000], ["M9", 212.160, 8.000], ["M9", 212.160, 15.000], ["M9", 206.160, 8.000], ["M9", 206.160, 15.000], ["M9", 218.160, 51.000], ["M9", 218.160, 58.000], ["M9", 218.160, 65.000], ["M9", 212.160, 51.000], ["M9", 212.160, 58.000], ["M9", 212.160, 65.000], ["M9", 206.160, 51.000], ["M9", 206.160, 58.000], ["M9", 206.160, 65.000], ["M9", 218.160, 101.000], ["M9", 218.160, 108.000], ["M9", 218.160, 115.000], ["M9", 212.160, 101.000], ["M9", 212.160, 108.000], ["M9", 212.160, 115.000], ["M9", 206.160, 101.000], ["M9", 206.160, 108.000], ["M9", 206.160, 115.000], ["M9", 218.160, 151.000], ["M9", 218.160, 158.000], ["M9", 218.160, 165.000], ["M9", 212.160, 151.000], ["M9", 212.160, 158.000], ["M9", 212.160, 165.000], ["M9", 206.160, 151.000], ["M9", 206.160, 158.000], ["M9", 206.160, 165.000], ["M9", 218.160, 201.000], ["M9", 218.160, 208.000], ["M9", 218.160, 215.000], ["M9", 212.160, 201.000], ["M9", 212.160, 208.000], ["M9", 212.160, 215.000], ["M9", 206.160, 201.000], ["M9", 206.160, 208.000], ["M9", 206.160, 215.000], ["M9", 266.160, 8.000], ["M9", 266.160, 15.000], ["M9", 260.160, 8.000], ["M9", 260.160, 15.000], ["M9", 266.160, 51.000], ["M9", 266.160, 58.000], ["M9", 266.160, 65.000], ["M9", 260.160, 51.000], ["M9", 260.160, 58.000], ["M9", 260.160, 65.000], ["M9", 266.160, 101.000], ["M9", 266.160, 108.000], ["M9", 266.160, 115.000], ["M9", 260.160, 101.000], ["M9", 260.160, 108.000], ["M9", 260.160, 115.000], ["M9", 266.160, 151.000], ["M9", 266.160, 158.000], ["M9", 266.160, 165.000], ["M9", 260.160, 151.000], ["M9", 260.160, 158.000], ["M9", 260.160, 165.000], ["M9", 266.160, 201.000], ["M9", 266.160, 208.000], ["M9", 266.160, 215.000], ["M9", 260.160, 201.000], ["M9", 260.160, 208.000], ["M9", 260.160, 215.000], ["M9", 314.160, 8.000], ["M9", 314.160, 15.000], ["M9", 308.160, 8.000], ["M9", 308.160, 15.000], ["M9", 314.160, 51.000], ["M9", 314.160, 58.000], ["M9", 314.160, 65.000], ["M9", 308.160, 51.000], ["M9", 308.160, 58.000], ["M9", 308.160, 65.000], ["M9", 314.160, 101.000], ["M9", 314.160, 108.000], ["M9", 314.160, 115.000], ["M9", 308.160, 101.000], ["M9", 308.160, 108.000], ["M9", 308.160, 115.000], ["M9", 314.160, 151.000], ["M9", 314.160, 158.000], ["M9", 314.160, 165.000], ["M9", 308.160, 151.000], ["M9", 308.160, 158.000], ["M9", 308.160, 165.000], ["M9", 314.160, 201.000], ["M9", 314.160, 208.000], ["M9", 314.160, 215.000], ["M9", 308.160, 201.000], ["M9", 308.160, 208.000], ["M9", 308.160, 215.000], ["M9", 368.160, 8.000], ["M9", 368.160, 15.000], ["M9", 362.160, 8.000], ["M9", 362.160, 15.000], ["M9", 356.160, 8.000], ["M9", 356.160, 15.000], ["M9", 368.160, 51.000], ["M9", 368.160, 58.000], ["M9", 368.160, 65.000], ["M9", 362.160, 51.000], ["M9", 362.160, 58.000], ["M9", 362.160, 65.000], ["M9", 356.160, 51.000], ["M9", 356.160, 58.000], ["M9", 356.160, 65.000], ["M9", 368.160, 101.000], ["M9", 368.160, 108.000], ["M9", 368.160, 115.000], ["M9", 362.160, 101.000], ["M9", 362.160, 108.000], ["M9", 362.160, 115.000], ["M9", 356.160, 101.000], ["M9", 356.160, 108.000], ["M9", 356.160, 115.000], ["M9", 368.160, 151.000], ["M9", 368.160, 158.000], ["M9", 368.160, 165.000], ["M9", 362.160, 151.000], ["M9", 362.160, 158.000], ["M9", 362.160, 165.000], ["M9", 356.160, 151.000], ["M9", 356.160, 158.000], ["M9", 356.160, 165.000], ["M9", 368.160, 201.000], ["M9", 368.160, 208.000], ["M9", 368.160, 215.000], ["M9", 362.160, 201.000], ["M9", 362.160, 208.000], ["M9", 362.160, 215.000], ["M9", 356.160, 201.000], ["M9", 356.160, 208.000], ["M9", 356.160, 215.000], ["M9", 416.160, 8.000], ["M9", 416.160, 15.000], ["M9", 410.160, 8.000], ["M9", 410.160, 15.000], ["M9", 416.160, 51.000], ["M9", 416.160, 58.000], ["M9", 416.160, 65.000], ["M9", 410.160, 51.000], ["M9", 410.160, 58.000], ["M9", 410.160, 65.000], ["M9", 416.160, 101.000], ["M9", 416.160, 108.000], ["M9", 416.160, 115.000], ["M9", 410.160, 101.000], ["M9", 410.160, 108.000], ["M9", 410.160, 115.000], ["M9", 416.160, 151.000], ["M9", 416.160, 158.000], ["M9", 416.160, 165.000], ["M9", 410.160, 151.000], ["M9", 410.160, 158.000], ["M9", 410.160, 165.000], ["M9", 416.160, 201.000], ["M9", 416.160, 208.000], ["M9", 416.160, 215.000], ["M9", 410.160, 201.000], ["M9", 410.160, 208.000], ["M9", 410.160, 215.000]]
+sources.VSS = [["M9", 41.160, 8.000], ["M9", 41.160, 15.000], ["M9", 35.160, 8.000], ["M9", 35.160, 15.000], ["M9", 41.160, 51.000], ["M9", 41.160, 58.000], ["M9", 41.160, 65.000], ["M9", 35.160, 51.000], ["M9", 35.160, 58.000], ["M9", 35.160, 65.000], ["M9", 41.160, 101.000], ["M9", 41.160, 108.000], ["M9", 41.160, 115.000], ["M9", 35.160, 101.000], ["M9", 35.160, 108.000], ["M9", 35.160, 115.000], ["M9", 41.160, 151.000], ["M9", 41.160, 158.000], ["M9", 41.160, 165.000], ["M9", 35.160, 151.000], ["M9", 35.160, 158.000], ["M9", 35.160, 165.000], ["M9", 41.160, 201.000], ["M9", 41.160, 208.000], ["M9", 41.160, 215.000], ["M9", 35.160, 201.000], ["M9", 35.160, 208.000], ["M9", 35.160, 215.000], ["M9", 89.160, 8.000], ["M9", 89.160, 15.000], ["M9", 83.160, 8.000], ["M9", 83.160, 15.000], ["M9", 89.160, 51.000], ["M9", 89.160, 58.000], ["M9", 89.160, 65.000], ["M9", 83.160, 51.000], ["M9", 83.160, 58.000], ["M9", 83.160, 65.000], ["M9", 89.160, 101.000], ["M9", 89.160, 108.000], ["M9", 89.160, 115.000], ["M9", 83.160, 101.000], ["M9", 83.160, 108.000], ["M9", 83.160, 115.000], ["M9", 89.160, 151.000], ["M9", 89.160, 158.000], ["M9", 89.160, 165.000], ["M9", 83.160, 151.000], ["M9", 83.160, 158.000], ["M9", 83.160, 165.000], ["M9", 89.160, 201.000], ["M9", 89.160, 208.000], ["M9", 89.160, 215.000], ["M9", 83.160, 201.000], ["M9", 83.160, 208.000], ["M9", 83.160, 215.000], ["M9", 143.160, 8.000], ["M9", 143.160, 15.000], ["M9", 137.160, 8.000], ["M9", 137.160, 15.000], ["M9", 131.160, 8.000], ["M9", 131.160, 15.000], ["M9", 143.160, 51.000], ["M9", 143.160, 58.000], ["M9", 143.160, 65.000], ["M9", 137.160, 51.000], ["M9", 137.160, 58.000], ["M9", 137.160, 65.000], ["M9", 131.160, 51.000], ["M9", 131.160, 58.000], ["M9", 131.160, 65.000], ["M9", 143.160, 101.000], ["M9", 143.160, 108.000], ["M9", 143.160, 115.000], ["M9", 137.160, 101.000], ["M9", 137.160, 108.000], ["M9", 137.160, 115.000], ["M9", 131.160, 101.000], ["M9", 131.160, 108.000], ["M9", 131.160, 115.000], ["M9", 143.160, 151.000], ["M9", 143.160, 158.000], ["M9", 143.160, 165.000], ["M9", 137.160, 151.000], ["M9", 137.160, 158.000], ["M9", 137.160, 165.000], ["M9", 131.160, 151.000], ["M9", 131.160, 158.000], ["M9", 131.160, 165.000], ["M9", 143.160, 201.000], ["M9", 143.160, 208.000], ["M9", 143.160, 215.000], ["M9", 137.160, 201.000], ["M9", 137.160, 208.000], ["M9", 137.160, 215.000], ["M9", 131.160, 201.000], ["M9", 131.160, 208.000], ["M9", 131.160, 215.000], ["M9", 191.160, 8.000], ["M9", 191.160, 15.000], ["M9", 185.160, 8.000], ["M9", 185.160, 15.000], ["M9", 191.160, 51.000], ["M9", 191.160, 58.000], ["M9", 191.160, 65.000], ["M9", 185.160, 51.000], ["M9", 185.160, 58.000], ["M9", 185.160, 65.000], ["M9", 191.160, 101.000], ["M9", 191.160, 108.000], ["M9", 191.160, 115.000], ["M9", 185.160, 101.000], ["M9", 185.160, 108.000], ["M9", 185.160, 115.000], ["M9", 191.160, 151.000], ["M9", 191.160, 158.000], ["M9", 191.160, 165.000], ["M9", 185.160, 151.000], ["M9", 185.160, 158.000], ["M9", 185.160, 165.000], ["M9", 191.160, 201.000], ["M9", 191.160, 208.000], ["M9", 191.160, 215.000], ["M9", 185.160, 201.000], ["M9", 185.160, 208.000], ["M9", 185.160, 215.000], ["M9", 239.160, 8.000], ["M9", 239.160, 15.000], ["M9", 233.160, 8.000], ["M9", 233.160, 15.000], ["M9", 239.160, 51.000], ["M9", 239.160, 58.000], ["M9", 239.160, 65.000], ["M9", 233.160, 51.000], ["M9", 233.160, 58.000], ["M9", 233.160, 65.000], ["M9", 239.160, 101.000], ["M9", 239.160, 108.000], ["M9", 239.160, 115.000], ["M9", 233.160, 101.000], ["M9", 233.160, 108.000], ["M9", 233.160, 115.000], ["M9", 239.160, 151.000], ["M9", 239.160, 158.000], ["M9", 239.160, 165.000], ["M9", 233.160, 151.000], ["M9", 233.160, 158.000], ["M9", 233.160, 165.000], ["M9", 239.160, 201.000], ["M9", 239.160, 208.000], ["M9", 239.160, 215.000], ["M9", 233.160, 201.000], ["M9", 233.160, 208.000], ["M9", 233.160, 215.000], ["M9", 293.160, 8.000], ["M9", 293.160, 15.000], ["M9", 287.160, 8.000], ["M9", 287.160, 15.000], ["M9", 281.160, 8.000], ["M9", 281.160, 15.000], ["M9", 293.160, 51.000], ["M9", 293.160, 58.000], ["M9", 293.160, 65.000], ["M9", 287.160, 51.000], ["M9", 287.160, 58.000], ["M9", 287.160, 65.000], ["M9", 281.160, 51.000], ["M9", 281.160, 58.000], ["M9", 281.160, 65.000], ["M9", 293.160, 101.000], ["M9", 293.160, 108.000], ["M9", 293.160, 115.000], ["M9", 287.160, 101.000], ["M9", 287.160, 108.000], ["M9", 287.160, 115.000], ["M9", 281.160, 101.000], ["M9", 281.160, 108.000], ["M9", 281.160, 115.000], ["M9", 293.160, 151.000], ["M9", 293.160, 158.000], ["M9", 293.160, 165.000], ["M9", 287.160, 151.000], ["M9", 287.160, 158.000], ["M9", 287.160, 165.000], ["M9", 281.160, 151.000], ["M9", 281.160, 158.000], ["M9", 281.160, 165.000], ["M9", 293.160, 201.000], ["M9", 293.160, 208.000], ["M9", 293.160, 215.000], ["M9", 287.160, 201.000], ["M9", 287.160, 208.000], ["M9", 287.160, 215.000], ["M9", 281.160, 201.000], ["M9", 281.160, 208.000], ["M9", 281.160, 215.000], ["M9", 341.160, 8.000], ["M9", 341.160, 15.000], ["M9", 335.160, 8.000], ["M9", 335.160, 15.000], ["M9", 341.160, 51.000], ["M9", 341.160, 58.000], ["M9", 341.160, 65.000], ["M9", 335.160, 51.000], ["M9", 335.160, 58.000], ["M9", 335.160, 65.000], ["M9", 341.160, 101.000], ["M9", 341.160, 108.000], ["M9", 341.160, 115.000], ["M9", 335.160, 101.000], ["M9", 335.160, 108.000], ["M9", 335.160, 115.000], ["M9", 341.160, 151.000], ["M9", 341.160, 158.000], ["M9", 341.160, 165.000], ["M9", 335.160, 151.000], ["M9", 335.160, 158.000], ["M9", 335.160, 165.000], ["M9", 341.160, 201.000], ["M9", 341.160, 208.000], ["M9", 341.160, 215.000], ["M9", 335.160, 201.000], ["M9", 335.160, 208.000], ["M9", 335.160, 215.000], ["M9", 389.160, 8.000], ["M9", 389.160, 15.000], ["M9", 383.160, 8.000], ["M9", 383.160, 15.000], ["M9", 389.160, 51.000], ["M9", 389.160, 58.000], ["M9", 389.160, 65.000], ["M9", 383.160, 51.000], ["M9", 383.160, 58.000], ["M9", 383.160, 65.000], ["M9", 389.160, 101.000], ["M9", 389.160, 108.000], ["M9", 389.160, 115.000], ["M9", 383.160, 101.000], ["M9", 383.160, 108.000], ["M9", 383.160, 115.000], ["M9", 389.160, 151.000], ["M9", 389.160, 158.000], ["M9", 389.160, 165.000], ["M9", 383.160, 151.000], ["M9", 383.160, 158.000], ["M9", 383.160, 165.000], ["M9", 389.160, 201.000], ["M9", 389.160, 208.000], ["M9", 389.160, 215.000], ["M9", 383.160, 201.000], ["M9", 383.160, 208.000], ["M9", 383.160, 215.000]]
 
 # hardened lane
 [[macro]]

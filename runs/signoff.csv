@@ -5,15 +5,15 @@ lane,bench_hop_latency_min_cycles,4
 lane,bench_lanes,8
 lane,bench_simd_cmacs_per_kcycle,7976.6
 lane,bench_stream_samples_per_kcycle,996
-lane,cell_area_um2,3087.34
+lane,cell_area_um2,2806.69
 lane,core_area_um2,8991.59
 lane,die_area_um2,9405.89
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.017088
+lane,hold_slack_ns,0.010966
 lane,period_ns,1
-lane,power_mw,38.0168
-lane,setup_slack_ns,0.050832
+lane,power_mw,38.1044
+lane,setup_slack_ns,0.047864
 lane,synth_cells,14216
 lane,timed_endpoints,16070
-lane,wire_length_um,109788
+lane,wire_length_um,110974

@@ -58,9 +58,10 @@ Scan shift simulation
 ---------------------
 
 The check reads the netlist as the router wrote it. Starting at each
-``scan_in[k]``, it follows the net through buffers and inverters to the
-``SI`` pin of the next scan flop, from that flop's ``QN`` to the next, and
-so on to a scan output. At the top, a lane's ``scan_in[j]`` pin is passed
+``scan_in[k]``, it follows the net through buffers, delay cells and
+inverters to the ``SI`` pin of the next scan flop, from that flop's ``QN`` to the next, and
+so on to a scan output. An AND gate whose other input is ``scan_en``
+passes too, since the top gates each scan output with it. At the top, a lane's ``scan_in[j]`` pin is passed
 with the length and inversion of lane chain ``j``, as the lane's own run
 found them. The trace fails when a net reaches no scan input or more than
 one, when a chain meets a flop twice, when the chain from ``scan_in[k]``
@@ -315,6 +316,9 @@ swapped                        gets 9 wrong bits on chain 0
 top chains 32 and 33 swapped   ``scan_out[32]``: ``scan: FAIL``
 ``SE`` of one lane flop tied   trace passes, chain 2 shifts out unknown bits:
 low                            ``scan: FAIL``
+``B`` of the top's             chain 32 reaches no scan output:
+``scan_out_gate_32`` taken     ``scan: FAIL``
+off ``scan_en``
 reset taken off ``main_valid`` ``m_axis*_tvalid``, ``sw_in_ready`` and ``grp_out``
 in ``slc_skid``                unknown in every sample: ``xprop: FAIL``
 ``clk`` at 800 ps in the       setup worst slack -138 ps in the lane multiplier:

@@ -232,9 +232,44 @@ proc passes {cell} {
     regexp {^(BUF|HB\d|CKBUF|INV|CKINV|ASSIGN)} $cell
 }
 
-# Follow a net through buffers and inverters to the scan inputs, block scan
-# inputs and scan outputs that it reaches, and give each with the number of
-# inverters on the way.
+# Give the nets that the scan enable port drives through buffers.
+proc enable_nets {port} {
+    global cells pins loads
+    set nets [list $port]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set net [lindex $nets $index]
+        if {![info exists loads($net)]} {
+            continue
+        }
+        foreach load $loads($net) {
+            lassign $load inst pin
+            if {[regexp {^(BUF|ASSIGN)} $cells($inst)] && $pin eq "A"} {
+                foreach output $pins($inst,Y) {
+                    if {$output ni $nets} {
+                        lappend nets $output
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# An AND gate whose other input is the scan enable passes the chain in
+# shift mode. The top gates each scan output so, to hold the port low in
+# functional mode.
+proc enable_gate {inst pin} {
+    global cells pins enables
+    if {![string match AND2* $cells($inst)] || $pin ni {A B}} {
+        return 0
+    }
+    set other [expr {$pin eq "A" ? "B" : "A"}]
+    expr {[info exists pins($inst,$other)] && [lindex $pins($inst,$other) 0] in $enables}
+}
+
+# Follow a net through buffers, inverters and scan enable gates to the scan
+# inputs, block scan inputs and scan outputs that it reaches, and give each
+# with the number of inverters on the way.
 proc reach {net inversions {seen {}}} {
     global cells pins loads ports blocks
     set found {}
@@ -251,7 +286,7 @@ proc reach {net inversions {seen {}}} {
             lappend found [list flop $inst $inversions]
         } elseif {[dict exists $blocks $cell] && [string match scan_in* $pin]} {
             lappend found [list block $inst $pin $inversions]
-        } elseif {[passes $cell] && $pin eq "A" && $inst ni $seen} {
+        } elseif {(([passes $cell] && $pin eq "A") || [enable_gate $inst $pin]) && $inst ni $seen} {
             lappend seen $inst
             set next [expr {$inversions + [inverts $cell]}]
             foreach output $pins($inst,Y) {
@@ -280,6 +315,7 @@ proc trace {level netlist out block_chains} {
 
     puts "scan: reading the $level netlist $netlist"
     set top [read_netlist $netlist]
+    set ::enables [enable_nets scan_en]
     set flops [lsort [lmap name [array names cells] {expr {[is_flop $cells($name)] ? $name : [continue]}}]]
     set count 0
     while {[info exists ports(scan_in\[$count\])]} {

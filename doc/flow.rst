@@ -240,20 +240,34 @@ Its M6 and M7 pads are then 0.6 um tall, because M6 may be at most 0.64 um
 tall and every V7 cut needs its M7 enclosure at both ends of the row.
 
 The drop analysis cannot see inside a lane, so it draws each lane's current
-at the middle of every one of its M5 pins. A lane M5 strap is only 0.12 um
-wide and has 3.9 ohm per um, so the stacks must land close to that point.
-``flow/3_pdn.tcl`` therefore centres a band of eight narrow M8 straps on
-the middle of each lane row, 0.48 um wide and 0.12 um apart with the rails
-alternating, so that each rail has a stack 0.3 um from the middle of every
-lane strap. The wide M8 straps are placed so that each band lies in the
-middle of a gap between them, at least 1.2 um from either side.
+at the middle of every one of its M5 pins. The lane's M5 straps are
+0.312 um wide (1.5 ohm per um), and the stacks must still land close to
+that point. ``flow/3_pdn.tcl`` therefore centres a band of eight narrow M8
+straps on the middle of each lane row, 0.48 um wide and 0.12 um apart with
+the rails alternating, so that each rail has a stack 0.3 um from the middle
+of every lane strap. The wide M8 straps are placed so that each band lies
+in the middle of a gap between them, at least 1.2 um from either side.
 
 The top is fed as the SoC feeds it, from 16 um pads on a 50 um pitch for
-each rail, the two rails interleaved. ``make feed-points-cluster`` prints a
-feed point on every M9 strap under a pad, 264 for ``VDD`` and 252 for
-``VSS``, for the ``[power]`` table of ``signoff/cluster.toml``. You must run
-it again and replace the table whenever the top's floorplan or grid
+each rail. Both rails share each row of pads and alternate along it, 25 um
+apart. The first ``VDD`` pad is centred 13 um from the die's west edge and
+8 um from its south edge (``pad_origin`` and ``pad_shift`` in
+``flow/cluster/config.tcl``), which puts the pad rows 7.4 and 13.6 um from
+the middles of the two lane rows. ``make feed-points-cluster`` prints a
+feed point on every M9 strap that lies wholly under a pad, at the pad's
+centre and 1 um in from both its ends, 294 for ``VDD`` and 252 for
+``VSS``, for the ``[power]`` table of ``signoff/cluster.toml``. You must
+run it again and replace the table whenever the top's floorplan or grid
 changes.
+
+``make ir-trial-cluster`` solves the top's grid after the power grid stage
+with each lane drawing its own power and those feed points, for comparing
+grids and pad arrays before routing. ``TRIAL_STAGE`` names another stage.
+Run in the sign-off's solver on the sign-off's export of a routed top, the
+trial gave the sign-off's figures to 0.01%. In the router's own solver it
+reads differently and serves only to rank choices. The run record
+``cluster_feed`` gives the trials that set the pad array and the lane's
+strap width.
 
 The top places the lane from the abstract and timing models of the routed
 lane. ``views-placed-lane``, with a ``BUILD`` of its own, lets it start
@@ -376,20 +390,4 @@ flat the stream inputs lose about 10 ps of hold. The top's hold repair
 therefore aims at 16 ps. The global router leaves about 30 gcell edges,
 near the lanes' pin edges, one track into the router's reserve and none
 over their tracks.
-
-Open work
----------
-
-The top's static IR drop is 1.93% on ``VDD`` and 2.01% on ``VSS`` when
-each lane draws the 38.05 mW of its own workload run, against 1.5%
-allowed. The worst lanes are those whose middle row lies between two pad
-rows of the rail, 23 and 27 um from each (lanes 4 to 7 for ``VDD``, lanes
-0 to 3 for ``VSS``). Of the 13.5 mV at lane 7, about 9 mV is lost in M9
-and the wide M8 straps on the way from the pads to the band, 1 to 2 mV in
-the stacks and about 2 mV along the lane M5 straps from the band's stacks.
-M9 is already at its widest straps and closest spacing. Wide M8 straps at
-a 6 um pitch take about 1.5 mV off the M9 and M8 part, but they double the
-stacks that block M6 over the lanes. Wider lane M5 straps would lower the
-last two parts, and the lane would then have to be rebuilt and signed off
-again.
 

@@ -73,7 +73,7 @@ Fix
   apart, with the first ``VDD`` pad 13 um from the die's west edge and
   8 um from its south edge. The pad rows then lie 7.4 um and 13.6 um from
   the middles of the two lane rows, and ``VDD`` has nine pad columns.
-  ``make feed-points-cluster`` prints the 585 feed points for ``[power]``
+  ``make feed-points-cluster`` prints the 546 feed points for ``[power]``
   of ``signoff/cluster.toml``.
 
 The trial swept the pad array's offset in 5 um steps for three ways of
@@ -98,12 +98,16 @@ interleaving the rails, on the grid with the wider lane straps:
      - 0.86%
      - 1.30%
 
-The drop depends on where the SoC's pad array falls on the cluster. With
-the 0.12 um lane straps, the worst offset of the sweep gave 2.83% in the
-trial's own solver. The integration notes give the pad positions that the
-figures assume.
+The drop depends on where the SoC's pad array falls on the cluster. On the
+final grid, a second sweep over 30 offsets (first pad at x = 13 or 28 um,
+y = 8 to 48 um in 10 um steps, each way of interleaving) gave at most 1.51%
+on ``VDD`` (first pad at (28, 18) um, rails sharing rows), so only the
+chosen offset leaves a wide margin. The integration notes give the pad
+positions that the figures assume.
 
 Result
 ------
 
-The sign-off figures of the rebuilt top are in ``cluster_signoff``.
+The sign-off of the rebuilt top (``cluster_signoff``) gave 0.819% on ``VDD``
+and 0.813% on ``VSS``. With the lane's own 0.185%, each rail drops at most
+1.00% across both levels, against the 2% of the specification.

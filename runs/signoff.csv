@@ -1,4 +1,25 @@
 name,figure,value
+cluster,bench_broadcast_skew_cycles,0
+cluster,bench_hop_latency_max_cycles,4
+cluster,bench_hop_latency_min_cycles,4
+cluster,bench_lanes,8
+cluster,bench_simd_cmacs_per_kcycle,7976.6
+cluster,bench_stream_samples_per_kcycle,996
+cluster,cell_area_um2,3715.63
+cluster,core_area_um2,92093
+cluster,die_area_um2,94878.8
+cluster,excepted_endpoints,380
+cluster,exceptions,14
+cluster,hold_slack_ns,0.012364
+cluster,hop_latency_spread_cycles,0
+cluster,max_delays_ns,1
+cluster,period_ns,1
+cluster,power_mw,313.328
+cluster,setup_slack_ns,0.086646
+cluster,simd_cmacs_per_lane_kcycle,997.075
+cluster,synth_cells,14863
+cluster,timed_endpoints,17865
+cluster,wire_length_um,321979
 lane,bench_broadcast_skew_cycles,0
 lane,bench_hop_latency_max_cycles,4
 lane,bench_hop_latency_min_cycles,4

@@ -83,7 +83,10 @@ bench once in ``/var/cache/slc-scratch/bench`` (``SCRATCH`` overrides it)
 and runs every run with ``+period_ns=1`` appended, as the sign-off command
 does, then prints each run's figures, first errors and verdict, and a
 closing line ``N passed, N failed``. To run some runs only, pass their
-plusargs, for example ``tb/run_verilator.sh "+test=routes"``. A single run
+plusargs, for example ``tb/run_verilator.sh "+test=routes"``. Without
+arguments it also runs ``+test=random_programs +ag_base=random +seed=142``,
+the seed that showed a status read ahead of the lane; sign-off takes twelve
+runs at most, so this run stays outside the designs' plusargs. A single run
 of a built bench is ``bench +test=NAME [+reset=KIND] [+seed=N]
 +period_ns=1``.
 
@@ -169,7 +172,8 @@ run                                    what it does and checks
                                        two at a time with ``tready`` in bursts, using all 16 registers,
                                        every opcode, classes 4 to 15, loops nested on one end address,
                                        counts of 0 and from the kernel buffer, and a random address
-                                       pattern with ``AG_COUNT`` of 256 or more in half the lanes.
+                                       pattern with ``AG_COUNT`` of 256 or more in half the lanes,
+                                       then the same with a random ``AG_BASE``.
                                        Then, in every lane, all 16 registers written and pushed back
                                        twice (the second time complemented, in reverse order), and a
                                        512-sample frame read 768 times with ``AG_COUNT`` of 256 or more,
@@ -308,9 +312,14 @@ The model makes these choices. A run that depends on one of them is named.
   ``AG_BASE`` = 0, where both readings agree.
 * Register file and accumulator contents after a reset are not assumed.
   Every program loads the registers and clears the accumulators it reads.
-* Random programs in ``alu`` keep ``AG_BASE`` at 0. Their first read is
-  then sample 0, so the first result carries ``tuser`` and passes the
-  discard that follows the route change to the lane.
+* Random programs in ``alu`` run once with ``AG_BASE`` = 0 and once with a
+  random ``AG_BASE``. In the second pass each program first reads a
+  one-sample frame at sample 0 and swaps, so that a result with ``tuser``
+  passes the discard that follows the route change, and only then is
+  ``AG_BASE`` drawn. Because the model runs ahead of the design, the bench
+  waits until each lane's ``STATUS`` run bits and buffer flags agree with
+  the model before it compares them (record "Random programs with a random
+  AG_BASE" in ``runs/``).
 * The switch leaves ``rst_n`` at the fifth ``clk`` edge after the release
   (two synchroniser stages and two registers). A beat taken at a port
   before then is counted as lost.

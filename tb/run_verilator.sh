@@ -9,10 +9,10 @@ scratch=${SCRATCH:-build/bench}
 threads=${THREADS:-2}
 mkdir -p "$scratch"
 
-# Run the given plusargs entries, or every run that sign-off runs.
+# Run the given plusargs entries, or every run that sign-off runs and the directed random AG_BASE run.
 runs=("+test=workload" "+test=latency" "+test=resets +reset=core" "+test=resets +reset=apb" "+test=resets +reset=both"
       "+test=frames" "+test=simd_backpressure" "+test=simd_group" "+test=apb" "+test=stream_random" "+test=routes"
-      "+test=alu")
+      "+test=alu" "+test=random_programs +ag_base=random +seed=142")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -42,7 +42,7 @@ fi
 passed=0
 failed=0
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/+test=//; s/ +reset=/_/; s/ +seed=/_seed/')
+  name=$(echo "$run" | sed 's/+test=//; s/ +reset=/_/; s/ +ag_base=/_base_/; s/ +seed=/_seed/')
   log="$scratch/$name.log"
   start=$(date +%s%N)
   timeout 300 "$scratch/obj/bench" +verilator+seed+1 $run +period_ns=1 > "$log" 2>&1

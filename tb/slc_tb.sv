@@ -2109,7 +2109,7 @@ module slc_tb;
   endtask
 
   // Random straight-line and looped code over one 512-sample frame, ending with HALT.
-  function automatic void prog_random(ref bit [63:0] words[$]);
+  function automatic void prog_random(ref bit [63:0] words[$], input bit opener = 1'b0);
     int ready_at [16];
     int placed;
     int reads;
@@ -2125,6 +2125,12 @@ module slc_tb;
     reads = 0;
     for (int r = 0; r < 16; r++) begin
       ready_at[r] = 0;
+    end
+
+    // A one-sample frame read at sample 0 opens the egress, so that results pass it whatever AG_BASE is.
+    if (opener) begin
+      words.push_back(u_exec(op(OP_SHR, KB, 0, -1, 1'b1)));
+      words.push_back(u_exec(op(OP_SWAP)));
     end
 
     // first read marks the frame start
@@ -2227,6 +2233,86 @@ module slc_tb;
     words.push_back(u_halt());
   endfunction
 
+
+  // Wait until the lane's run bits and buffer flags in STATUS agree with the model's, since the model runs ahead.
+  task automatic wait_lane_state(input int k, input int limit);
+    bit [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      rd_value(lane_addr(k, STATUS), status);
+      if ((status & 32'h1f) == (model.lanes[k].status_word() & 32'h1f)) begin
+        break;
+      end
+      wait_cycles(50);
+      waited += 50;
+      if (waited > limit) begin
+        fail($sformatf("lane %0d: STATUS %08h, model %08h after %0d cycles", k, status, model.lanes[k].status_word(),
+                       limit));
+        break;
+      end
+    end
+  endtask
+
+  bit random_base = 1'b0;
+
+  task automatic random_programs(input bit base_random);
+    bit [63:0] words[$];
+    int b;
+    bit [7:0] pair;
+    int counts [8] = '{1, 256, 256, 37, 300, 256, 511, 2};
+    for (int a = 0; a < n_lanes; a += 2) begin
+      b = (a + 1 < n_lanes) ? a + 1 : a;
+      pair = (1 << a) | (1 << b);
+      reset_lanes();
+      for (int k = a; k <= b; k++) begin
+        prog_random(words, base_random);
+        load_program(k, 0, words);
+        if (base_random) begin
+          set_ag(k, 0, 1, 1, 0);
+        end else begin
+          set_ag(k, 0, $urandom_range(511), counts[k % 8], $urandom_range(511));
+        end
+        route(k, 8 + k % 2);
+        route(8 + k % 2, k);
+      end
+      ready_bursts();
+      wr(TOP + LANE_RUN, pair);
+      if (base_random) begin
+        queue_frame(0, 1);
+        if (b != a) begin
+          queue_frame(1, 1);
+        end
+        wait_drained(2000, $sformatf("opening frames of lanes %0d and %0d", a, b));
+        for (int k = a; k <= b; k++) begin
+          set_ag(k, $urandom_range(511), $urandom_range(511), counts[k % 8], $urandom_range(511));
+        end
+      end
+      for (int k = a; k <= b; k++) begin
+        $display("alu: random program of %0d words on lane %0d, AG_BASE %0d, AG_STRIDE %0d, AG_COUNT %0d, AG_STEP %0d",
+                 words.size(), k, model.lanes[k].ag_base, model.lanes[k].ag_stride, model.lanes[k].ag_count,
+                 model.lanes[k].ag_step);
+      end
+      queue_frame(0, 512);
+      if (b != a) begin
+        queue_frame(1, 512);
+      end
+      wait_drained(8000, $sformatf("random programs on lanes %0d and %0d", a, b));
+      stop_bursts = 1'b1;
+      wait_cycles(50);
+      wait_lane_state(a, 4000);
+      wait_lane_state(b, 4000);
+      rd(TOP + IRQ_STATUS);
+      rd(lane_addr(a, STATUS));
+      rd(lane_addr(b, STATUS));
+      wr(TOP + IRQ_STATUS, 8'hff);
+      wr(TOP + LANE_RUN, 0);
+      route(a, -1);
+      route(b, -1);
+      $display("alu: %0d and %0d results checked so far", received[0], received[1]);
+    end
+  endtask
+
   task automatic test_alu();
     bit [63:0] words[$];
     int b;
@@ -2321,38 +2407,8 @@ module slc_tb;
     end
     wr(TOP + IRQ_MASK, 0);
 
-    // Run random programs on every lane, two at a time under output backpressure. AG_BASE stays 0 so that
-    // the first read, and with it the first result, carries tuser through the egress discard.
-    for (int a = 0; a < n_lanes; a += 2) begin
-      b = (a + 1 < n_lanes) ? a + 1 : a;
-      pair = (1 << a) | (1 << b);
-      reset_lanes();
-      for (int k = a; k <= b; k++) begin
-        prog_random(words);
-        load_program(k, 0, words);
-        set_ag(k, 0, $urandom_range(511), counts[k % 8], $urandom_range(511));
-        route(k, 8 + k % 2);
-        route(8 + k % 2, k);
-        $display("alu: random program of %0d words on lane %0d, AG_COUNT %0d", words.size(), k, counts[k % 8]);
-      end
-      ready_bursts();
-      wr(TOP + LANE_RUN, pair);
-      queue_frame(0, 512);
-      if (b != a) begin
-        queue_frame(1, 512);
-      end
-      wait_drained(8000, $sformatf("random programs on lanes %0d and %0d", a, b));
-      stop_bursts = 1'b1;
-      wait_cycles(50);
-      rd(TOP + IRQ_STATUS);
-      rd(lane_addr(a, STATUS));
-      rd(lane_addr(b, STATUS));
-      wr(TOP + IRQ_STATUS, 8'hff);
-      wr(TOP + LANE_RUN, 0);
-      route(a, -1);
-      route(b, -1);
-      $display("alu: %0d and %0d results checked so far", received[0], received[1]);
-    end
+    random_programs(1'b0);
+    random_programs(1'b1);
 
     // Write every register twice, ascending and then descending with the complement, and push each
     // value back. A one-sample frame read at the start and at the end frames the results.
@@ -2423,6 +2479,7 @@ module slc_tb;
     void'($value$plusargs("test=%s", test_name));
     reset_kind = "core";
     void'($value$plusargs("reset=%s", reset_kind));
+    random_base = $test$plusargs("ag_base=random");
     model = new(8);
     model.core_reset = 1'b1;
     for (int p = 0; p < 2; p++) begin
@@ -2459,6 +2516,7 @@ module slc_tb;
       "stream_random": test_stream_random();
       "routes": test_routes();
       "alu": test_alu();
+      "random_programs": random_programs(random_base);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

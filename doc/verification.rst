@@ -138,8 +138,12 @@ run                                    what it does and checks
                                        run as an endless counter; memories and ``KBUF``/``FBUF`` writes
                                        are refused while it runs and its registers are not; clearing its
                                        ``LANE_RUN`` bit stops it, and its reset closes the open frame at
-                                       ``m_axis1`` with one zero beat. Last, members on ``s_axis1`` fill
-                                       800 cycles late and the master must wait for them.
+                                       ``m_axis1`` with one zero beat. Then members on ``s_axis1`` fill
+                                       800 cycles late and the master must wait for them. Last, lane 0
+                                       swaps on every one-sample frame as master and sole member, and each
+                                       other lane joins the group 6 times for one APB write. A ``SWAP``
+                                       already on its way reaches it with an empty fill buffer and must
+                                       leave its kernel buffer valid (``KBUF`` read back).
 ``+test=apb``                          Every top and lane register written and read back, HALT on every
                                        lane with ``IRQ_STATUS``, ``IRQ_MASK`` and ``irq``, writes to
                                        read-only registers, unmapped addresses, partial strobes, lanes
@@ -159,12 +163,15 @@ run                                    what it does and checks
                                        half a 600-sample frame out, then its remaining beats dropped.
                                        Then each lane in turn is held in ``LANE_RESET`` while a frame
                                        is offered to it; the frame must wait in the switch and come
-                                       out after the release. Last, each lane is reset with four beats
+                                       out after the release. Then each lane is reset with four beats
                                        of an open frame held at its closed output and restarted at
                                        once, so that its next frame's ``tuser`` beat must wait behind
-                                       the pending closing beat.
+                                       the pending closing beat. Last, a four-beat frame fills the output
+                                       stages of egress 8 behind a closed ``m_axis0`` before the egress
+                                       moves to lane 0, whose ``tuser`` beat must then wait for room.
 ``+test=alu``                          Accumulator saturation with 256, 257 and 512 full-scale terms,
-                                       saturation back to exactly -1 and to the negative limit, ``MUL``
+                                       saturation back to exactly -1 and to the negative limit, a sum of
+                                       exactly -2^39 in each part from a base with bit 20 set, ``MUL``
                                        and ``MULR`` at full scale, HALT and ``irq``, on every lane (two
                                        lanes at a time, the even one on port 0 and the odd one on port
                                        1). Lane 0 then checks a restart that needs a new rising edge of
@@ -177,7 +184,9 @@ run                                    what it does and checks
                                        Then, in every lane, all 16 registers written and pushed back
                                        twice (the second time complemented, in reverse order), and a
                                        512-sample frame read 768 times with ``AG_COUNT`` of 256 or more,
-                                       so that the inner count wraps twice.
+                                       so that the inner count wraps twice. Last, in every lane, a
+                                       ``LOOP`` that counts from the kernel buffer stalls with a ``LOOP``
+                                       of another number behind it, and loop 3 runs 4,097 times.
 ====================================== ====================================================================
 
 Review findings and the runs that cover them
@@ -294,7 +303,9 @@ The model makes these choices. A run that depends on one of them is named.
 * A route value that takes effect always starts a discard until
   ``tuser``, even when the source is unchanged. ``ROUTE`` reads back the
   value written, not the one in effect.
-* A refused read returns 0, also when ``rst_n`` cut the access.
+* A refused read returns 0, also when ``rst_n`` cut the access. A
+  completed write to a lane answers ``apb_prdata`` = 0 (checked on every
+  write), because the lane's answer register holds 0 for writes.
 * An access started in the first ``pclk`` cycle after ``rst_n`` rises may be
   refused or completed, and a refused one has no effect. An access cut by
   ``rst_n`` must answer ``apb_pslverr`` if rst_n fell 30 ns or more before
@@ -338,10 +349,13 @@ Not covered
   and a release from ``LANE_RESET`` while the lane's ``LANE_RUN`` bit is
   set. The bench drains or clears them first.
 * A ``SWAP`` sent while an earlier one is still waiting for the fill.
-* A ``SWAP`` that reaches a SIMD member whose fill buffer is not full. The
-  master sends ``SWAP`` only when every member's fill is full, so this can
-  happen only if ``SIMD_MEMBERS`` changes while a ``SWAP`` is on its way,
-  and the outcome then depends on timing.
+* A ``SWAP`` that reaches a SIMD member whose fill buffer is not full,
+  other than by the member joining the group while the ``SWAP`` is on its
+  way (``simd_group``). Whether a given join meets a ``SWAP`` depends on
+  timing, so each lane joins six times.
+* A memory access that reaches a SIMD member in the two cycles after it
+  turns busy. The top's own check has passed it, the lane refuses it, and
+  the interface description leaves the outcome to timing.
 
 Simulator constructs
 --------------------

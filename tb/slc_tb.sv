@@ -404,6 +404,8 @@ module slc_tb;
     end
     if (err !== expected.err) begin
       fail($sformatf("APB %s at %05h: pslverr %b, model %b", write ? "write" : "read", address, err, expected.err));
+    end else if (write && address < TOP && rdata != 0) begin
+      fail($sformatf("APB write at %05h answered prdata %08h", address, rdata));
     end else if (!write && ((rdata ^ expected.rdata) & expected.mask) != 0) begin
       fail($sformatf("APB read at %05h: %08h, model %08h (compared bits %08h)", address, rdata, expected.rdata,
                      expected.mask));
@@ -1615,6 +1617,47 @@ module slc_tb;
     wait_drained(4000, "simd_group last frames");
     $display("simd_group: members filled 800 cycles apart, %0d master results in all", received[0]);
     wr(TOP + LANE_RUN, 0);
+
+    // Let lane 0 swap on every one-sample frame as master and sole member, and add each other lane to the
+    // group for a moment. A SWAP already on its way then reaches the new member with its fill buffer empty,
+    // which must leave its kernel buffer valid.
+    wr(TOP + SIMD_MEMBERS, 0);
+    reset_lanes();
+    for (int k = 1; k < n_lanes; k++) begin
+      route(k, -1);
+    end
+    route(8, -1);
+    route(9, -1);
+    load_program(0, 0, '{u_exec(op(OP_SWAP)), u_jump(0)});
+    for (int k = 0; k < n_lanes; k++) begin
+      wr(lane_addr(k, MODE), (k == 0) ? 3 : 1);
+    end
+    route(0, 8);
+    wr(TOP + SIMD_MASTER, 0);
+    wr(TOP + SIMD_MEMBERS, 1);
+    wr(TOP + LANE_RUN, 1);
+    group_feed_done = 1'b0;
+    fork
+      begin
+        while (!group_feed_done) begin
+          if (send_q[0].size() < 8) begin
+            queue_frame(0, 1);
+          end
+          @(negedge clk);
+        end
+      end
+    join_none
+    for (int t = 0; t < 6 * (n_lanes - 1); t++) begin
+      last_count = 1 + t % (n_lanes - 1);
+      wr(lane_addr(last_count, KBUF), (1 << 24) | (1 << 16) | 1);
+      wr(TOP + SIMD_MEMBERS, 1 | (1 << last_count));
+      wr(TOP + SIMD_MEMBERS, 1);
+      rd(lane_addr(last_count, KBUF));
+    end
+    group_feed_done = 1'b1;
+    wait_drained(2000, "master swapping alone");
+    wr(TOP + LANE_RUN, 0);
+    $display("simd_group: %0d lanes joined the group while SWAPs were on their way", 6 * (n_lanes - 1));
   endtask
 
   // registers, refusals, stream-buffer preload
@@ -2098,6 +2141,28 @@ module slc_tb;
       route(k, -1);
     end
     $display("routes: %0d and %0d beats checked after closing beats held at the outputs", received[0], received[1]);
+
+    // Fill egress 8's output stages with a four-beat frame while m_axis0 is closed, then move it to lane 0. The
+    // egress discards until tuser, and lane 0's tuser beat must wait for room instead of entering a full stage.
+    prog_frame(words, op(OP_SHR, KB, 0, -1, 1'b1));
+    load_program(0, 0, words);
+    set_ag(0, 0, 1, 1, 1);
+    route(9, -1);
+    route(0, 9);
+    route(8, 8);
+    recv_pct[0] = 0;
+    queue_frame(0, 4);
+    wait_cycles(50);
+    route(8, 0);
+    wr(TOP + LANE_RUN, 8'h01);
+    queue_frame(1, 8);
+    wait_cycles(200);
+    recv_pct[0] = 100;
+    wait_drained(2000, "lane 0 behind a full egress");
+    wr(TOP + LANE_RUN, 0);
+    route(0, -1);
+    route(8, -1);
+    $display("routes: lane 0 waited behind the full stages of a discarding egress, %0d beats checked", received[0]);
   endtask
 
   // every operation, accumulator saturation, loops, HALT
@@ -2350,6 +2415,35 @@ module slc_tb;
     words.push_back(u_exec(op(OP_MOVACC, 0, 0, -1, 1'b1, 1, 1)));
     words.push_back(u_exec(op(OP_MUL, 1, 1, -1, 1'b1, 2, 15)));
     words.push_back(u_exec(op(OP_MULR, 3, 3, -1, 1'b1, 0, 15)));
+
+    // Land each part of an accumulator on exactly -2^39 from a base with bit 20 set, which must saturate to
+    // -(2^39 - 1), then add 2^39 back so that the saturation shows as a final 1.
+    words.push_back(u_exec(op_ldi(4, sample(-32768, 0))));
+    words.push_back(u_exec(op_ldi(5, sample(32736, 0))));
+    words.push_back(u_exec(op_ldi(6, sample(32, 0))));
+    words.push_back(u_exec(op_ldi(7, sample(0, 32736))));
+    words.push_back(u_exec(op_ldi(8, sample(0, 32))));
+    words.push_back(u_exec(op_ldi(9, sample(-32768, -32768))));
+    words.push_back(u_exec(op_ldi(10, sample(16384, -16384))));
+    words.push_back(u_exec(op_ldi(11, sample(16384, 16384))));
+    words.push_back(u_exec(op_ldi(12, sample(0, -32768))));
+    for (int n = 0; n < 6; n++) begin
+      words.push_back(u_nop());
+    end
+    words.push_back(u_exec(op(OP_MUL, 15, 15, -1, 1'b0, 2)));
+    words.push_back(u_exec(op(OP_MUL, 15, 15, -1, 1'b0, 3)));
+    words.push_back(u_loop(3, words.size() + 2, 511));
+    words.push_back(u_exec(op(OP_MAC, 9, 10, -1, 1'b0, 2)));
+    words.push_back(u_exec(op(OP_MAC, 9, 11, -1, 1'b0, 3)));
+    words.push_back(u_exec(op(OP_MAC, 4, 5, -1, 1'b0, 2)));
+    words.push_back(u_exec(op(OP_MAC, 4, 7, -1, 1'b0, 3)));
+    words.push_back(u_exec(op(OP_MAC, 4, 6, -1, 1'b0, 2)));
+    words.push_back(u_exec(op(OP_MAC, 4, 8, -1, 1'b0, 3)));
+    words.push_back(u_loop(3, words.size() + 2, 512));
+    words.push_back(u_exec(op(OP_MAC, 4, 4, -1, 1'b0, 2)));
+    words.push_back(u_exec(op(OP_MAC, 4, 12, -1, 1'b0, 3)));
+    words.push_back(u_exec(op(OP_MOVACC, 0, 0, -1, 1'b1, 2, 0)));
+    words.push_back(u_exec(op(OP_MOVACC, 0, 0, -1, 1'b1, 3, 0)));
     words.push_back(u_exec(op(OP_SWAP)));
     words.push_back(u_halt());
     for (int a = 0; a < n_lanes; a += 2) begin
@@ -2371,7 +2465,7 @@ module slc_tb;
           queue_constant(p, 512, sample(-32768, -32768));
         end
       end
-      wait_drained(4000, $sformatf("accumulator saturation in lanes %0d and %0d", a, b));
+      wait_drained(8000, $sformatf("accumulator saturation in lanes %0d and %0d", a, b));
       wait_cycles(40);
       rd(TOP + IRQ_STATUS);
       check_irq_pin("after HALT");
@@ -2399,7 +2493,7 @@ module slc_tb;
       wr(TOP + LANE_RUN, 8'h01);
       queue_frame(0, 512);
       queue_frame(0, 512);
-      wait_drained(4000, "second run");
+      wait_drained(8000, "second run");
       wr(TOP + IRQ_STATUS, 8'hff);
       wr(TOP + LANE_RUN, 0);
       route(a, -1);
@@ -2470,6 +2564,54 @@ module slc_tb;
       route(b, -1);
       $display("alu: register file and address generator of lanes %0d and %0d, %0d and %0d results checked", a, b,
                received[0], received[1]);
+    end
+
+    // Stall a LOOP that counts from the kernel buffer while the word after it is a LOOP of another number, so
+    // that the stalled LOOP must keep its own counter. Then run loop 3 4,097 times, a count with bit 12 set.
+    words.delete();
+    words.push_back(u_loop(1, 3, 0, 1'b1, 1));
+    words.push_back(u_loop(0, 2, 2));
+    words.push_back(u_exec(op(OP_SHR, KB, 0, -1, 1'b1)));
+    words.push_back(u_nop());
+    words.push_back(u_exec(op(OP_SWAP)));
+    words.push_back(u_exec(op_ldi(1, sample(1, 0))));
+    words.push_back(u_exec(op_ldi(15, 0)));
+    for (int n = 0; n < 6; n++) begin
+      words.push_back(u_nop());
+    end
+    words.push_back(u_exec(op(OP_MUL, 15, 15, -1, 1'b0, 3)));
+    words.push_back(u_loop(3, words.size() + 2, 4097));
+    words.push_back(u_exec(op(OP_MAC, 1, 1, -1, 1'b0, 3)));
+    words.push_back(u_exec(op(OP_MAC, 1, 1, -1, 1'b0, 3)));
+    words.push_back(u_exec(op(OP_SHR, KB, 0)));
+    words.push_back(u_exec(op(OP_MOVACC, 0, 0, -1, 1'b1, 3, 0)));
+    words.push_back(u_exec(op(OP_SWAP)));
+    words.push_back(u_halt());
+    for (int a = 0; a < n_lanes; a += 2) begin
+      b = (a + 1 < n_lanes) ? a + 1 : a;
+      pair = (1 << a) | (1 << b);
+      reset_lanes();
+      for (int k = a; k <= b; k++) begin
+        load_program(k, 0, words);
+        set_ag(k, 0, 1, 1, 1);
+        route(k, 8 + k % 2);
+        route(8 + k % 2, k);
+      end
+      wr(TOP + LANE_RUN, pair);
+      for (int p = 0; p < 2; p++) begin
+        if (p == 0 || b != a) begin
+          queue_frame(p, 16);
+          queue_frame(p, 1);
+        end
+      end
+      wait_drained(12000, $sformatf("loop counters of lanes %0d and %0d", a, b));
+      wait_lane_state(a, 1000);
+      wait_lane_state(b, 1000);
+      wr(TOP + IRQ_STATUS, 8'hff);
+      wr(TOP + LANE_RUN, 0);
+      route(a, -1);
+      route(b, -1);
+      $display("alu: loop counters of lanes %0d and %0d, %0d and %0d results checked", a, b, received[0], received[1]);
     end
   endtask
 

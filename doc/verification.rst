@@ -180,7 +180,7 @@ run                                    what it does and checks
                                        every opcode, classes 4 to 15, loops nested on one end address,
                                        counts of 0 and from the kernel buffer, and a random address
                                        pattern with ``AG_COUNT`` of 256 or more in half the lanes,
-                                       then the same with a random ``AG_BASE``.
+                                       then the same on lanes 4 and 5 with a random ``AG_BASE``.
                                        Then, in every lane, all 16 registers written and pushed back
                                        twice (the second time complemented, in reverse order), and a
                                        512-sample frame read 768 times with ``AG_COUNT`` of 256 or more,

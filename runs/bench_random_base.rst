@@ -33,8 +33,8 @@ Fix
 * Before it compares ``STATUS`` and ``IRQ_STATUS``, the bench polls each
   lane's ``STATUS`` until its run bits and buffer flags agree with the
   model's, for at most 4,000 cycles.
-* ``alu`` runs the random programs twice, with ``AG_BASE`` = 0 and with a
-  random ``AG_BASE``. ``tb/run_verilator.sh`` also runs
+* ``alu`` runs the random programs on every lane with ``AG_BASE`` = 0,
+  then on lanes 4 and 5 with a random ``AG_BASE``. ``tb/run_verilator.sh`` also runs
   ``+test=random_programs +ag_base=random +seed=142``. Sign-off takes
   twelve runs at most, so that run is not in the designs' plusargs.
 

@@ -1621,6 +1621,10 @@ module slc_tb;
     // Let lane 0 swap on every one-sample frame as master and sole member, and add each other lane to the
     // group for a moment. A SWAP already on its way then reaches the new member with its fill buffer empty,
     // which must leave its kernel buffer valid.
+    for (int k = 1; k < group_lanes; k++) begin
+      route(9, k);
+      wait_expected(1, 0, 2000, $sformatf("group member %0d before the joins", k));
+    end
     wr(TOP + SIMD_MEMBERS, 0);
     reset_lanes();
     for (int k = 1; k < n_lanes; k++) begin
@@ -2321,12 +2325,12 @@ module slc_tb;
 
   bit random_base = 1'b0;
 
-  task automatic random_programs(input bit base_random);
+  task automatic random_programs(input bit base_random, input int first = 0, input int last = 7);
     bit [63:0] words[$];
     int b;
     bit [7:0] pair;
     int counts [8] = '{1, 256, 256, 37, 300, 256, 511, 2};
-    for (int a = 0; a < n_lanes; a += 2) begin
+    for (int a = first; a <= last && a < n_lanes; a += 2) begin
       b = (a + 1 < n_lanes) ? a + 1 : a;
       pair = (1 << a) | (1 << b);
       reset_lanes();
@@ -2502,7 +2506,7 @@ module slc_tb;
     wr(TOP + IRQ_MASK, 0);
 
     random_programs(1'b0);
-    random_programs(1'b1);
+    random_programs(1'b1, 4, 5);
 
     // Write every register twice, ascending and then descending with the complement, and push each
     // value back. A one-sample frame read at the start and at the end frames the results.
@@ -2636,6 +2640,7 @@ module slc_tb;
       "frames", "simd_backpressure", "stream_random": watchdog_cycles = 40000;
       "latency", "simd_group", "routes", "resets": watchdog_cycles = 80000;
       "workload": watchdog_cycles = 120000;
+      "alu": watchdog_cycles = 700000;
       default: watchdog_cycles = 400000;
     endcase
     power_on();

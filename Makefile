@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all test ci ci-signoff ci-early unit bench bench-original model signoff clean
+.PHONY: all test ci ci-signoff ci-early unit bench bench-original bench-lanes model signoff clean
 
 all: flow-lane flow-cluster
 
@@ -41,6 +41,10 @@ bench:
 	bash tb/run_verilator.sh
 bench-original:
 	BENCH_MEMORIES=tests/cases/original_memories bash tb/run_verilator.sh
+
+# the latency run with a monitor on every lane's switch ports, outside sign-off's bench
+bench-lanes:
+	BENCH_EXTRA=tb/slc_lane_monitor.sv SCRATCH=$(BUILD)/bench_lanes bash tb/run_verilator.sh "+test=latency"
 
 # Murphi models of the switch's flow control, outside CI
 model:

@@ -231,26 +231,43 @@ FIGURE line                               how it is measured                    
 Hop latency
 ^^^^^^^^^^^
 
-A beat's latency is counted from the cycle in which it is accepted at the
-source port to the first cycle in which it is valid at the destination
-port, with ``tready`` held high.
+A hop's latency is counted from the cycle in which a beat is accepted at
+its source boundary to the first cycle in which it is valid at its
+destination boundary, with ``tready`` held high. The boundaries are the
+stream ports and the switch side of each lane's ``sw_in`` and ``sw_out``
+ports. The ``latency`` run measures four kinds of hop:
 
-* West to east is measured directly on every beat of 24-beat frames, for
-  all four pairs of ``s_axis`` and ``m_axis`` ports.
-* Through lane k, a one-sample frame goes from ``s_axis`` through the lane
-  to ``m_axis`` while the lane's kernel waits at a kernel read that pushes.
-  The bench checks the total T1(k) against 19 cycles. The west-to-lane and
-  lane-to-east hops of lane k are only seen as their sum T1(k) - 11, where
-  11 is the lane latency of the interface description. The bench splits
-  the sum evenly between the two hops (the lower half to west-to-lane).
-* Lane to lane is measured on a one-sample frame through lanes a and
-  b = a + 3 (mod 8), for every a. The bench checks the total T2(a, b)
-  against 34 cycles, and takes the lane-to-lane hop as
-  T2 - 22 - west-to-lane(a) - lane-to-east(b).
+============== ========================================= =========================================
+kind           traffic                                   boundaries
+============== ========================================= =========================================
+west to east   24-beat frames, all four port pairs       ``s_axis`` to ``m_axis``
+west to lane   one-sample frames into every lane         ``s_axis`` to the lane's ``sw_in``
+lane to lane   one-sample frames through lanes a and     lane a's ``sw_out`` to lane b's ``sw_in``
+               b = a + 3 (mod 8), for every a
+lane to east   one-sample frames out of every lane       the lane's ``sw_out`` to ``m_axis``
+============== ========================================= =========================================
 
-The maximum and minimum are taken over all these hops. Note that a design
-whose west-to-lane and lane-to-east hops differ but add up to 8 would pass
-unnoticed, because no lane port can be seen from outside.
+The run prints each kind's minimum and maximum, and the figures
+``hop_latency_max_cycles`` and ``hop_latency_min_cycles`` are taken over
+all four kinds.
+
+The sign-off bench may not reach inside the design, so it sees the lane
+ports only through the stream ports. There the run checks the total
+T1(k) of a one-sample frame through lane k against 19 cycles and takes
+the two outer hops of lane k as their sum T1(k) - 11, where 11 is the
+lane latency of the interface description. It splits the sum evenly (the
+lower half to west to lane), and takes the lane-to-lane hop as
+T2 - 22 - west-to-lane(a) - lane-to-east(b), where T2 is checked against
+34 cycles. Note that a design whose west-to-lane and lane-to-east hops
+differ but add up to 8 passes these checks.
+
+To measure the lane ports, run ``make bench-lanes``. It builds the same
+bench with ``tb/slc_lane_monitor.sv``, a monitor bound into every
+``slc_lane`` that logs the valid and ready handshakes of its switch ports,
+and runs ``latency``. The run then takes every hop of every beat from the
+logs, checks each against 4 cycles, and fails if a kind has no hop or a
+lane logs a different number of beats than the ports. The monitor is not
+in the sign-off bench, and CI does not run it.
 
 Broadcast skew
 ^^^^^^^^^^^^^^
@@ -338,8 +355,8 @@ The model makes these choices. A run that depends on one of them is named.
 Not covered
 -----------
 
-* The SIMD broadcast latency of four cycles, and the split of a lane's two
-  outer hops (see above).
+* The SIMD broadcast latency of four cycles. The split of a lane's two
+  outer hops is measured only by ``make bench-lanes`` (see above).
 * Scan shift. ``scan_en`` is held low; the scan simulation is separate.
 * A lane count other than 8. The bench reads ``N_LANES`` from ``ID`` and
   sizes most runs by it, but ``simd_group`` uses lane 7.

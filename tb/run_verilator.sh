@@ -26,6 +26,16 @@ if [ -n "${BENCH_MEMORIES:-}" ]; then
   echo "memories from $BENCH_MEMORIES"
 fi
 
+# Add the files in BENCH_EXTRA, such as the lane port monitor, which sign-off's bench does not have.
+if [ -n "${BENCH_EXTRA:-}" ]; then
+  cp "$files" "$scratch/bench_extra.f"
+  for extra in $BENCH_EXTRA; do
+    echo "$extra" >> "$scratch/bench_extra.f"
+  done
+  files="$scratch/bench_extra.f"
+  echo "extra bench files: $BENCH_EXTRA"
+fi
+
 # Build once, with the options that sign-off uses.
 echo "building the bench in $scratch"
 rm -rf "$scratch/obj"

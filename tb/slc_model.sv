@@ -95,6 +95,13 @@ package slc_model_pkg;
 
   endclass
 
+  // Handshakes at the switch side of each lane's ports. Only a monitor bound into the lanes fills them, in a
+  // build of its own, because the sign-off bench sees the cluster at its ports alone.
+  bit       lane_monitor_present = 1'b0;
+  bit       lane_log_on = 1'b0;
+  cycle_log lane_in_log [8];
+  cycle_log lane_out_log [8];
+
   function automatic beat_t make_beat(bit [31:0] data, bit first, bit last);
     return {first, last, data};
   endfunction

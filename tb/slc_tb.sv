@@ -795,12 +795,28 @@ module slc_tb;
 
   // hop and lane latencies, write-back timing, broadcast skew
 
-  int hop_max = 0;
-  int hop_min = 1000;
+  localparam int WEST_EAST = 0;
+  localparam int WEST_LANE = 1;
+  localparam int LANE_LANE = 2;
+  localparam int LANE_EAST = 3;
 
-  function automatic void note_hop(int value);
+  string hop_kind_name [4] = '{"west to east", "west to lane", "lane to lane", "lane to east"};
+  int    hop_kind_max [4] = '{0, 0, 0, 0};
+  int    hop_kind_min [4] = '{1000, 1000, 1000, 1000};
+  int    hop_kind_count [4] = '{0, 0, 0, 0};
+  int    hop_max = 0;
+  int    hop_min = 1000;
+
+  // Note one hop of a kind; a hop seen at both of its boundaries must take exactly HOP_CYCLES.
+  function automatic void note_hop(int kind, int value, bit seen, string what);
     hop_max = (value > hop_max) ? value : hop_max;
     hop_min = (value < hop_min) ? value : hop_min;
+    hop_kind_max[kind] = (value > hop_kind_max[kind]) ? value : hop_kind_max[kind];
+    hop_kind_min[kind] = (value < hop_kind_min[kind]) ? value : hop_kind_min[kind];
+    hop_kind_count[kind]++;
+    if (seen && value != HOP_CYCLES) begin
+      fail($sformatf("%s: %s hop of %0d cycles, model %0d", what, hop_kind_name[kind], value, HOP_CYCLES));
+    end
   endfunction
 
   // Compare each beat's arrival at m_axis out_port with its acceptance at s_axis in_port.
@@ -819,6 +835,25 @@ module slc_tb;
     end
   endtask
 
+  // Take each beat's hop from the cycle it was accepted at its source to its first valid cycle at its destination.
+  task automatic check_hops(input int kind, cycle_log from, cycle_log to, input string what);
+    if (from.size() != to.size() || from.size() == 0) begin
+      fail($sformatf("%s: %s hop seen on %0d beats at its source and %0d at its destination", what,
+                     hop_kind_name[kind], from.size(), to.size()));
+      return;
+    end
+    for (int n = 0; n < from.size(); n++) begin
+      note_hop(kind, int'(to.at(n) - from.at(n)), 1'b1, what);
+    end
+  endtask
+
+  task automatic clear_lane_logs();
+    for (int k = 0; k < 8; k++) begin
+      lane_in_log[k].clear();
+      lane_out_log[k].clear();
+    end
+  endtask
+
   task automatic test_latency();
     bit [63:0] words[$];
     bit [7:0] mask;
@@ -831,7 +866,13 @@ module slc_tb;
     int skew_max;
     longint t0;
     longint t1;
+    string how;
     mask = model.lane_mask();
+    if (lane_monitor_present) begin
+      $display("latency: every hop measured at the lane ports");
+    end else begin
+      $display("latency: lane ports not visible, west to lane and lane to east seen as their sum at the stream ports");
+    end
 
     // west to east, straight and crossed
     for (int crossed = 0; crossed < 2; crossed++) begin
@@ -845,7 +886,9 @@ module slc_tb;
       for (int q = 0; q < 2; q++) begin
         check_latency(q, crossed ? 1 - q : q, HOP_CYCLES, $sformatf("s_axis%0d to m_axis%0d", q, crossed ? 1 - q : q),
                       measured);
-        note_hop(measured);
+        for (int n = 0; n < s_log[q].size() && n < m_log[crossed ? 1 - q : q].size(); n++) begin
+          note_hop(WEST_EAST, int'(m_log[crossed ? 1 - q : q].at(n) - s_log[q].at(n)), 1'b0, "");
+        end
         $display("latency: s_axis%0d to m_axis%0d %0d cycles", q, crossed ? 1 - q : q, measured);
       end
       log_on = 1'b0;
@@ -865,28 +908,34 @@ module slc_tb;
       route(k, 8 + p);
       route(8 + p, k);
       clear_logs();
+      clear_lane_logs();
       log_on = 1'b1;
+      lane_log_on = 1'b1;
       for (int f = 0; f < 3; f++) begin
         queue_frame(p, 1);
         wait_drained(500, $sformatf("lane %0d", k));
         wait_cycles(20);
       end
+      lane_log_on = 1'b0;
       check_latency(p, p, THROUGH_CYCLES, $sformatf("s_axis%0d to lane %0d to m_axis%0d", p, k, p), measured);
       lane_hop_sum[k] = measured - LANE_CYCLES;
       $display("latency: s_axis%0d to lane %0d to m_axis%0d %0d cycles", p, k, p, measured);
+      if (lane_monitor_present) begin
+        check_hops(WEST_LANE, s_log[p], lane_in_log[k], $sformatf("s_axis%0d to lane %0d", p, k));
+        check_hops(LANE_EAST, lane_out_log[k], m_log[p], $sformatf("lane %0d to m_axis%0d", k, p));
+      end else begin
+        // Split the sum of the two outer hops evenly, the lower half to west to lane.
+        note_hop(WEST_LANE, lane_hop_sum[k] / 2, 1'b0, "");
+        note_hop(LANE_EAST, lane_hop_sum[k] - lane_hop_sum[k] / 2, 1'b0, "");
+      end
       log_on = 1'b0;
       if (k == 0) begin
         check_writeback();
       end
       route(k, -1);
     end
-    for (int k = 0; k < n_lanes; k++) begin
-      // The two hops around a lane are seen only as a sum, which is split evenly.
-      note_hop(lane_hop_sum[k] / 2);
-      note_hop(lane_hop_sum[k] - lane_hop_sum[k] / 2);
-    end
 
-    // two lanes: the hop between them is what is left after both lanes and their outer hops
+    // two lanes: without the lane ports the hop between them is what is left after both lanes and their outer hops
     for (int pair = 0; pair < n_lanes; pair++) begin
       a = pair;
       b = (pair + 3) % n_lanes;
@@ -895,20 +944,37 @@ module slc_tb;
       route(b, a);
       route(8 + p, b);
       clear_logs();
+      clear_lane_logs();
       log_on = 1'b1;
+      lane_log_on = 1'b1;
       for (int f = 0; f < 2; f++) begin
         queue_frame(p, 1);
         wait_drained(500, $sformatf("lanes %0d and %0d", a, b));
         wait_cycles(20);
       end
+      lane_log_on = 1'b0;
       check_latency(p, p, 3 * HOP_CYCLES + 2 * LANE_CYCLES, $sformatf("lane %0d to lane %0d", a, b), measured);
-      if (measured > 0) begin
-        note_hop(measured - 2 * LANE_CYCLES - lane_hop_sum[a] / 2 - (lane_hop_sum[b] - lane_hop_sum[b] / 2));
+      if (lane_monitor_present) begin
+        check_hops(WEST_LANE, s_log[p], lane_in_log[a], $sformatf("s_axis%0d to lane %0d", p, a));
+        check_hops(LANE_LANE, lane_out_log[a], lane_in_log[b], $sformatf("lane %0d to lane %0d", a, b));
+        check_hops(LANE_EAST, lane_out_log[b], m_log[p], $sformatf("lane %0d to m_axis%0d", b, p));
+      end else if (measured > 0) begin
+        note_hop(LANE_LANE, measured - 2 * LANE_CYCLES - lane_hop_sum[a] / 2 - (lane_hop_sum[b] - lane_hop_sum[b] / 2),
+                 1'b0, "");
       end
       $display("latency: s_axis%0d to lane %0d to lane %0d to m_axis%0d %0d cycles", p, a, b, p, measured);
       log_on = 1'b0;
       route(a, -1);
       route(b, -1);
+    end
+    for (int kind = 0; kind < 4; kind++) begin
+      if (hop_kind_count[kind] == 0) begin
+        fail($sformatf("latency: no %s hop measured", hop_kind_name[kind]));
+        continue;
+      end
+      how = (kind == WEST_EAST || lane_monitor_present) ? "beats" : "hops taken from sums at the stream ports";
+      $display("latency: %s hop min %0d max %0d cycles over %0d %s", hop_kind_name[kind], hop_kind_min[kind],
+               hop_kind_max[kind], hop_kind_count[kind], how);
     end
     $display("FIGURE hop_latency_max_cycles %0d", hop_max);
     $display("FIGURE hop_latency_min_cycles %0d", hop_min);
@@ -2628,6 +2694,10 @@ module slc_tb;
     random_base = $test$plusargs("ag_base=random");
     model = new(8);
     model.core_reset = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      lane_in_log[k] = new();
+      lane_out_log[k] = new();
+    end
     for (int p = 0; p < 2; p++) begin
       send_q[p] = new();
       s_log[p] = new();

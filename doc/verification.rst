@@ -92,7 +92,7 @@ of a built bench is ``bench +test=NAME [+reset=KIND] [+seed=N]
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. A run stops with
 ``BENCH FAIL`` after 40 errors, and its watchdog stops it at about twice
-its normal length. The twelve runs take about 9 s of simulation together.
+its normal length. The twelve runs take about 11 s of simulation together.
 
 Runs
 ----
@@ -269,6 +269,18 @@ logs, checks each against 4 cycles, and fails if a kind has no hop or a
 lane logs a different number of beats than the ports. The monitor is not
 in the sign-off bench, and CI does not run it.
 
+On the current RTL both builds give 4 cycles for every kind. The sign-off
+build measures 96 west-to-east beats and takes the other kinds from 8
+lanes and 8 lane pairs; ``make bench-lanes`` measures 96, 40, 16 and 40
+beats of the four kinds. To see the monitor fail, a scratch copy of the
+switch was given one more skid buffer at every lane ingress and none at
+every lane egress, so that west to lane takes 3 cycles and lane to east 5.
+The sign-off build's ``latency`` run still passes with both figures at 4,
+while ``make bench-lanes`` fails::
+
+    ERROR cycle 4265: s_axis0 to lane 0: west to lane hop of 3 cycles, model 4
+    ERROR cycle 4265: lane 0 to m_axis0: lane to east hop of 5 cycles, model 4
+
 Broadcast skew
 ^^^^^^^^^^^^^^
 
@@ -369,7 +381,7 @@ Not covered
 * A ``SWAP`` that reaches a SIMD member whose fill buffer is not full,
   other than by the member joining the group while the ``SWAP`` is on its
   way (``simd_group``). Whether a given join meets a ``SWAP`` depends on
-  timing, so each lane joins six times.
+  timing, and no join has yet been seen to meet one (see Results).
 * A memory access that reaches a SIMD member in the two cycles after it
   turns busy. The top's own check has passed it, the lane refuses it, and
   the interface description leaves the outcome to timing.
@@ -388,32 +400,51 @@ an array of queues indexed inside a loop.
 Results on the current RTL
 --------------------------
 
-Every run passes. The twelve runs take 8 s of simulation together, of
-which ``alu`` takes 3.3 s and no other run more than 0.9 s. The sign-off
-command gives these figures for the cluster:
+Every run passes. The twelve runs take 10.9 s of simulation together, of
+which ``alu`` takes 5.4 s and no other run more than 1.0 s. The directed
+run ``random_programs +ag_base=random +seed=142`` takes 2.0 s more. The
+sign-off command (``--only bench,coverage,mutants``) gives these figures:
 
-==================================== ===========================================
-check                                result
-==================================== ===========================================
-line coverage                        775 of 775
-branch coverage                      419 of 419
-mutants over all modules             27 of 30 caught (85% needed)
-mutants in control logic             20 of 20 caught, 2 more proved equivalent
-==================================== ===========================================
+============================= ==================== ====================
+check                         cluster              lane
+============================= ==================== ====================
+line coverage                 775 of 775           483 of 483
+branch coverage               419 of 419           281 of 281
+mutants over all modules      28 of 30 caught      30 of 30 caught,
+                                                   1 proved equivalent
+mutants in control logic      20 of 20 caught,     19 of 20 caught,
+                              2 proved equivalent  2 proved equivalent
+============================= ==================== ====================
 
-At the lane level, where mutants are drawn inside lane 0, the same runs
-cover 483 of 483 lines and 281 of 281 branches and catch 28 of 30 mutants
-over all modules and 17 of 20 in control logic.
+Before the directed checks of ``alu``, ``apb``, ``routes`` and
+``simd_group`` the cluster caught 27 and 20, and the lane 28 and 17. The
+checks caught these survivors:
 
-The three survivors at the cluster level are these:
+* The operand check for a sum of exactly -2^39 in lane 1's accumulator
+  adder (cluster), and the saturation of the Q part (lane), by the sum of
+  exactly -2^39 in ``alu``.
+* The answer register of lane writes (lane), by the ``apb_prdata`` check
+  on lane writes.
+* The loop number held in decode while a ``LOOP`` stalls, and bit 12 of
+  loop 3's count (lane), by the loop counters in ``alu``.
 
-* A stuck bit in the operand check for a sum of exactly -2^39 in the
-  accumulator adder of lane 1. It shows only when an accumulation lands on
-  that value from a base with bit 20 set, which the saturation program
-  does not do.
-* The ``tuser`` bit of lane 0 in the switch's discard term. It changes
-  which beat a discarding egress lets its source pop while the egress
-  cannot take it. The closing-beat part of ``routes`` aims at this case,
-  but does not yet make the difference visible at the ports.
-* The SIMD-mode release of the kernel buffer in lane 2. It needs a
-  ``SWAP`` at a member whose fill buffer is not full (see Not covered).
+Three survivors remain:
+
+* The ``tuser`` bit of lane 0 in the switch's discard term (cluster). It
+  changes which beat a discarding egress lets its source pop while the
+  egress cannot take it. The last part of ``routes`` aims at this case and
+  passes, but does not make the difference visible at the ports on seeds
+  1 to 4.
+* The SIMD-mode release of the kernel buffer in lane 2 (cluster). It needs
+  a ``SWAP`` at a member whose fill buffer is not full. The joins in
+  ``simd_group`` aim at it and pass, but did not catch it on seeds 1 to 6,
+  so no join has yet been seen to meet a ``SWAP`` in flight.
+* ``lane_running`` in the lane's own busy check (lane). The mutant
+  differs only for an access that reaches a SIMD member, with its
+  ``LANE_RUN`` bit clear, in the cycles between the top's busy check (on
+  ``lane_running`` registered once) and the lane's, when the member has
+  just turned busy. The design refuses such an access and the mutant
+  completes it. Both are allowed by the interface description, which
+  does not fix the cycle at which ``lane_running`` is judged, and the
+  bench cannot place an APB access on a given ``clk`` cycle. The mutant is
+  therefore not equivalent, and no test at the ports is known for it.

@@ -83,13 +83,16 @@ bench once in ``/var/cache/slc-scratch/bench`` (``SCRATCH`` overrides it)
 and runs every run with ``+period_ns=1`` appended, as the sign-off command
 does, then prints each run's figures, first errors and verdict, and a
 closing line ``N passed, N failed``. To run some runs only, pass their
-plusargs, for example ``tb/run_verilator.sh "+test=routes"``. A single run
+plusargs, for example ``tb/run_verilator.sh "+test=routes"``. Without
+arguments it also runs ``+test=random_programs +ag_base=random +seed=142``,
+the seed that showed a status read ahead of the lane; sign-off takes twelve
+runs at most, so this run stays outside the designs' plusargs. A single run
 of a built bench is ``bench +test=NAME [+reset=KIND] [+seed=N]
 +period_ns=1``.
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. A run stops with
 ``BENCH FAIL`` after 40 errors, and its watchdog stops it at about twice
-its normal length. The twelve runs take about 9 s of simulation together.
+its normal length. The twelve runs take about 11 s of simulation together.
 
 Runs
 ----
@@ -135,8 +138,12 @@ run                                    what it does and checks
                                        run as an endless counter; memories and ``KBUF``/``FBUF`` writes
                                        are refused while it runs and its registers are not; clearing its
                                        ``LANE_RUN`` bit stops it, and its reset closes the open frame at
-                                       ``m_axis1`` with one zero beat. Last, members on ``s_axis1`` fill
-                                       800 cycles late and the master must wait for them.
+                                       ``m_axis1`` with one zero beat. Then members on ``s_axis1`` fill
+                                       800 cycles late and the master must wait for them. Last, lane 0
+                                       swaps on every one-sample frame as master and sole member, and each
+                                       other lane joins the group 6 times for one APB write. A ``SWAP``
+                                       already on its way reaches it with an empty fill buffer and must
+                                       leave its kernel buffer valid (``KBUF`` read back).
 ``+test=apb``                          Every top and lane register written and read back, HALT on every
                                        lane with ``IRQ_STATUS``, ``IRQ_MASK`` and ``irq``, writes to
                                        read-only registers, unmapped addresses, partial strobes, lanes
@@ -156,12 +163,15 @@ run                                    what it does and checks
                                        half a 600-sample frame out, then its remaining beats dropped.
                                        Then each lane in turn is held in ``LANE_RESET`` while a frame
                                        is offered to it; the frame must wait in the switch and come
-                                       out after the release. Last, each lane is reset with four beats
+                                       out after the release. Then each lane is reset with four beats
                                        of an open frame held at its closed output and restarted at
                                        once, so that its next frame's ``tuser`` beat must wait behind
-                                       the pending closing beat.
+                                       the pending closing beat. Last, a four-beat frame fills the output
+                                       stages of egress 8 behind a closed ``m_axis0`` before the egress
+                                       moves to lane 0, whose ``tuser`` beat must then wait for room.
 ``+test=alu``                          Accumulator saturation with 256, 257 and 512 full-scale terms,
-                                       saturation back to exactly -1 and to the negative limit, ``MUL``
+                                       saturation back to exactly -1 and to the negative limit, a sum of
+                                       exactly -2^39 in each part from a base with bit 20 set, ``MUL``
                                        and ``MULR`` at full scale, HALT and ``irq``, on every lane (two
                                        lanes at a time, the even one on port 0 and the odd one on port
                                        1). Lane 0 then checks a restart that needs a new rising edge of
@@ -169,11 +179,14 @@ run                                    what it does and checks
                                        two at a time with ``tready`` in bursts, using all 16 registers,
                                        every opcode, classes 4 to 15, loops nested on one end address,
                                        counts of 0 and from the kernel buffer, and a random address
-                                       pattern with ``AG_COUNT`` of 256 or more in half the lanes.
+                                       pattern with ``AG_COUNT`` of 256 or more in half the lanes,
+                                       then the same on lanes 4 and 5 with a random ``AG_BASE``.
                                        Then, in every lane, all 16 registers written and pushed back
                                        twice (the second time complemented, in reverse order), and a
                                        512-sample frame read 768 times with ``AG_COUNT`` of 256 or more,
-                                       so that the inner count wraps twice.
+                                       so that the inner count wraps twice. Last, in every lane, a
+                                       ``LOOP`` that counts from the kernel buffer stalls with a ``LOOP``
+                                       of another number behind it, and loop 3 runs 4,097 times.
 ====================================== ====================================================================
 
 Review findings and the runs that cover them
@@ -218,26 +231,55 @@ FIGURE line                               how it is measured                    
 Hop latency
 ^^^^^^^^^^^
 
-A beat's latency is counted from the cycle in which it is accepted at the
-source port to the first cycle in which it is valid at the destination
-port, with ``tready`` held high.
+A hop's latency is counted from the cycle in which a beat is accepted at
+its source boundary to the first cycle in which it is valid at its
+destination boundary, with ``tready`` held high. The boundaries are the
+stream ports and the switch side of each lane's ``sw_in`` and ``sw_out``
+ports. The ``latency`` run measures four kinds of hop:
 
-* West to east is measured directly on every beat of 24-beat frames, for
-  all four pairs of ``s_axis`` and ``m_axis`` ports.
-* Through lane k, a one-sample frame goes from ``s_axis`` through the lane
-  to ``m_axis`` while the lane's kernel waits at a kernel read that pushes.
-  The bench checks the total T1(k) against 19 cycles. The west-to-lane and
-  lane-to-east hops of lane k are only seen as their sum T1(k) - 11, where
-  11 is the lane latency of the interface description. The bench splits
-  the sum evenly between the two hops (the lower half to west-to-lane).
-* Lane to lane is measured on a one-sample frame through lanes a and
-  b = a + 3 (mod 8), for every a. The bench checks the total T2(a, b)
-  against 34 cycles, and takes the lane-to-lane hop as
-  T2 - 22 - west-to-lane(a) - lane-to-east(b).
+============== ========================================= =========================================
+kind           traffic                                   boundaries
+============== ========================================= =========================================
+west to east   24-beat frames, all four port pairs       ``s_axis`` to ``m_axis``
+west to lane   one-sample frames into every lane         ``s_axis`` to the lane's ``sw_in``
+lane to lane   one-sample frames through lanes a and     lane a's ``sw_out`` to lane b's ``sw_in``
+               b = a + 3 (mod 8), for every a
+lane to east   one-sample frames out of every lane       the lane's ``sw_out`` to ``m_axis``
+============== ========================================= =========================================
 
-The maximum and minimum are taken over all these hops. Note that a design
-whose west-to-lane and lane-to-east hops differ but add up to 8 would pass
-unnoticed, because no lane port can be seen from outside.
+The run prints each kind's minimum and maximum, and the figures
+``hop_latency_max_cycles`` and ``hop_latency_min_cycles`` are taken over
+all four kinds.
+
+The sign-off bench may not reach inside the design, so it sees the lane
+ports only through the stream ports. There the run checks the total
+T1(k) of a one-sample frame through lane k against 19 cycles and takes
+the two outer hops of lane k as their sum T1(k) - 11, where 11 is the
+lane latency of the interface description. It splits the sum evenly (the
+lower half to west to lane), and takes the lane-to-lane hop as
+T2 - 22 - west-to-lane(a) - lane-to-east(b), where T2 is checked against
+34 cycles. Note that a design whose west-to-lane and lane-to-east hops
+differ but add up to 8 passes these checks.
+
+To measure the lane ports, run ``make bench-lanes``. It builds the same
+bench with ``tb/slc_lane_monitor.sv``, a monitor bound into every
+``slc_lane`` that logs the valid and ready handshakes of its switch ports,
+and runs ``latency``. The run then takes every hop of every beat from the
+logs, checks each against 4 cycles, and fails if a kind has no hop or a
+lane logs a different number of beats than the ports. The monitor is not
+in the sign-off bench, and CI does not run it.
+
+On the current RTL both builds give 4 cycles for every kind. The sign-off
+build measures 96 west-to-east beats and takes the other kinds from 8
+lanes and 8 lane pairs; ``make bench-lanes`` measures 96, 40, 16 and 40
+beats of the four kinds. To see the monitor fail, a scratch copy of the
+switch was given one more skid buffer at every lane ingress and none at
+every lane egress, so that west to lane takes 3 cycles and lane to east 5.
+The sign-off build's ``latency`` run still passes with both figures at 4,
+while ``make bench-lanes`` fails::
+
+    ERROR cycle 4265: s_axis0 to lane 0: west to lane hop of 3 cycles, model 4
+    ERROR cycle 4265: lane 0 to m_axis0: lane to east hop of 5 cycles, model 4
 
 Broadcast skew
 ^^^^^^^^^^^^^^
@@ -290,7 +332,9 @@ The model makes these choices. A run that depends on one of them is named.
 * A route value that takes effect always starts a discard until
   ``tuser``, even when the source is unchanged. ``ROUTE`` reads back the
   value written, not the one in effect.
-* A refused read returns 0, also when ``rst_n`` cut the access.
+* A refused read returns 0, also when ``rst_n`` cut the access. A
+  completed write to a lane answers ``apb_prdata`` = 0 (checked on every
+  write), because the lane's answer register holds 0 for writes.
 * An access started in the first ``pclk`` cycle after ``rst_n`` rises may be
   refused or completed, and a refused one has no effect. An access cut by
   ``rst_n`` must answer ``apb_pslverr`` if rst_n fell 30 ns or more before
@@ -308,9 +352,14 @@ The model makes these choices. A run that depends on one of them is named.
   ``AG_BASE`` = 0, where both readings agree.
 * Register file and accumulator contents after a reset are not assumed.
   Every program loads the registers and clears the accumulators it reads.
-* Random programs in ``alu`` keep ``AG_BASE`` at 0. Their first read is
-  then sample 0, so the first result carries ``tuser`` and passes the
-  discard that follows the route change to the lane.
+* Random programs in ``alu`` run once with ``AG_BASE`` = 0 and once with a
+  random ``AG_BASE``. In the second pass each program first reads a
+  one-sample frame at sample 0 and swaps, so that a result with ``tuser``
+  passes the discard that follows the route change, and only then is
+  ``AG_BASE`` drawn. Because the model runs ahead of the design, the bench
+  waits until each lane's ``STATUS`` run bits and buffer flags agree with
+  the model before it compares them (record "Random programs with a random
+  AG_BASE" in ``runs/``).
 * The switch leaves ``rst_n`` at the fifth ``clk`` edge after the release
   (two synchroniser stages and two registers). A beat taken at a port
   before then is counted as lost.
@@ -318,8 +367,8 @@ The model makes these choices. A run that depends on one of them is named.
 Not covered
 -----------
 
-* The SIMD broadcast latency of four cycles, and the split of a lane's two
-  outer hops (see above).
+* The SIMD broadcast latency of four cycles. The split of a lane's two
+  outer hops is measured only by ``make bench-lanes`` (see above).
 * Scan shift. ``scan_en`` is held low; the scan simulation is separate.
 * A lane count other than 8. The bench reads ``N_LANES`` from ``ID`` and
   sizes most runs by it, but ``simd_group`` uses lane 7.
@@ -329,10 +378,13 @@ Not covered
   and a release from ``LANE_RESET`` while the lane's ``LANE_RUN`` bit is
   set. The bench drains or clears them first.
 * A ``SWAP`` sent while an earlier one is still waiting for the fill.
-* A ``SWAP`` that reaches a SIMD member whose fill buffer is not full. The
-  master sends ``SWAP`` only when every member's fill is full, so this can
-  happen only if ``SIMD_MEMBERS`` changes while a ``SWAP`` is on its way,
-  and the outcome then depends on timing.
+* A ``SWAP`` that reaches a SIMD member whose fill buffer is not full,
+  other than by the member joining the group while the ``SWAP`` is on its
+  way (``simd_group``). Whether a given join meets a ``SWAP`` depends on
+  timing, and no join has yet been seen to meet one (see Results).
+* A memory access that reaches a SIMD member in the two cycles after it
+  turns busy. The top's own check has passed it, the lane refuses it, and
+  the interface description leaves the outcome to timing.
 
 Simulator constructs
 --------------------
@@ -348,32 +400,51 @@ an array of queues indexed inside a loop.
 Results on the current RTL
 --------------------------
 
-Every run passes. The twelve runs take 8 s of simulation together, of
-which ``alu`` takes 3.3 s and no other run more than 0.9 s. The sign-off
-command gives these figures for the cluster:
+Every run passes. The twelve runs take 10.9 s of simulation together, of
+which ``alu`` takes 5.4 s and no other run more than 1.0 s. The directed
+run ``random_programs +ag_base=random +seed=142`` takes 2.0 s more. The
+sign-off command (``--only bench,coverage,mutants``) gives these figures:
 
-==================================== ===========================================
-check                                result
-==================================== ===========================================
-line coverage                        775 of 775
-branch coverage                      419 of 419
-mutants over all modules             27 of 30 caught (85% needed)
-mutants in control logic             20 of 20 caught, 2 more proved equivalent
-==================================== ===========================================
+============================= ==================== ====================
+check                         cluster              lane
+============================= ==================== ====================
+line coverage                 775 of 775           483 of 483
+branch coverage               419 of 419           281 of 281
+mutants over all modules      28 of 30 caught      30 of 30 caught,
+                                                   1 proved equivalent
+mutants in control logic      20 of 20 caught,     19 of 20 caught,
+                              2 proved equivalent  2 proved equivalent
+============================= ==================== ====================
 
-At the lane level, where mutants are drawn inside lane 0, the same runs
-cover 483 of 483 lines and 281 of 281 branches and catch 28 of 30 mutants
-over all modules and 17 of 20 in control logic.
+Before the directed checks of ``alu``, ``apb``, ``routes`` and
+``simd_group`` the cluster caught 27 and 20, and the lane 28 and 17. The
+checks caught these survivors:
 
-The three survivors at the cluster level are these:
+* The operand check for a sum of exactly -2^39 in lane 1's accumulator
+  adder (cluster), and the saturation of the Q part (lane), by the sum of
+  exactly -2^39 in ``alu``.
+* The answer register of lane writes (lane), by the ``apb_prdata`` check
+  on lane writes.
+* The loop number held in decode while a ``LOOP`` stalls, and bit 12 of
+  loop 3's count (lane), by the loop counters in ``alu``.
 
-* A stuck bit in the operand check for a sum of exactly -2^39 in the
-  accumulator adder of lane 1. It shows only when an accumulation lands on
-  that value from a base with bit 20 set, which the saturation program
-  does not do.
-* The ``tuser`` bit of lane 0 in the switch's discard term. It changes
-  which beat a discarding egress lets its source pop while the egress
-  cannot take it. The closing-beat part of ``routes`` aims at this case,
-  but does not yet make the difference visible at the ports.
-* The SIMD-mode release of the kernel buffer in lane 2. It needs a
-  ``SWAP`` at a member whose fill buffer is not full (see Not covered).
+Three survivors remain:
+
+* The ``tuser`` bit of lane 0 in the switch's discard term (cluster). It
+  changes which beat a discarding egress lets its source pop while the
+  egress cannot take it. The last part of ``routes`` aims at this case and
+  passes, but does not make the difference visible at the ports on seeds
+  1 to 4.
+* The SIMD-mode release of the kernel buffer in lane 2 (cluster). It needs
+  a ``SWAP`` at a member whose fill buffer is not full. The joins in
+  ``simd_group`` aim at it and pass, but did not catch it on seeds 1 to 6,
+  so no join has yet been seen to meet a ``SWAP`` in flight.
+* ``lane_running`` in the lane's own busy check (lane). The mutant
+  differs only for an access that reaches a SIMD member, with its
+  ``LANE_RUN`` bit clear, in the cycles between the top's busy check (on
+  ``lane_running`` registered once) and the lane's, when the member has
+  just turned busy. The design refuses such an access and the mutant
+  completes it. Both are allowed by the interface description, which
+  does not fix the cycle at which ``lane_running`` is judged, and the
+  bench cannot place an APB access on a given ``clk`` cycle. The mutant is
+  therefore not equivalent, and no test at the ports is known for it.

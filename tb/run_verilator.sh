@@ -9,10 +9,10 @@ scratch=${SCRATCH:-build/bench}
 threads=${THREADS:-2}
 mkdir -p "$scratch"
 
-# Run the given plusargs entries, or every run that sign-off runs.
+# Run the given plusargs entries, or every run that sign-off runs and the directed random AG_BASE run.
 runs=("+test=workload" "+test=latency" "+test=resets +reset=core" "+test=resets +reset=apb" "+test=resets +reset=both"
       "+test=frames" "+test=simd_backpressure" "+test=simd_group" "+test=apb" "+test=stream_random" "+test=routes"
-      "+test=alu")
+      "+test=alu" "+test=random_programs +ag_base=random +seed=142")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -24,6 +24,16 @@ if [ -n "${BENCH_MEMORIES:-}" ]; then
   files="$scratch/bench.f"
   sed "s|^rtl/slc_ucode_mem.v|$BENCH_MEMORIES/slc_ucode_mem.v|; s|^rtl/slc_sbuf_mem.v|$BENCH_MEMORIES/slc_sbuf_mem.v|" tb/bench.f > "$files"
   echo "memories from $BENCH_MEMORIES"
+fi
+
+# Add the files in BENCH_EXTRA, such as the lane port monitor, which sign-off's bench does not have.
+if [ -n "${BENCH_EXTRA:-}" ]; then
+  cp "$files" "$scratch/bench_extra.f"
+  for extra in $BENCH_EXTRA; do
+    echo "$extra" >> "$scratch/bench_extra.f"
+  done
+  files="$scratch/bench_extra.f"
+  echo "extra bench files: $BENCH_EXTRA"
 fi
 
 # Build once, with the options that sign-off uses.
@@ -42,7 +52,7 @@ fi
 passed=0
 failed=0
 for run in "${runs[@]}"; do
-  name=$(echo "$run" | sed 's/+test=//; s/ +reset=/_/; s/ +seed=/_seed/')
+  name=$(echo "$run" | sed 's/+test=//; s/ +reset=/_/; s/ +ag_base=/_base_/; s/ +seed=/_seed/')
   log="$scratch/$name.log"
   start=$(date +%s%N)
   timeout 300 "$scratch/obj/bench" +verilator+seed+1 $run +period_ns=1 > "$log" 2>&1

@@ -404,6 +404,8 @@ module slc_tb;
     end
     if (err !== expected.err) begin
       fail($sformatf("APB %s at %05h: pslverr %b, model %b", write ? "write" : "read", address, err, expected.err));
+    end else if (write && address < TOP && rdata != 0) begin
+      fail($sformatf("APB write at %05h answered prdata %08h", address, rdata));
     end else if (!write && ((rdata ^ expected.rdata) & expected.mask) != 0) begin
       fail($sformatf("APB read at %05h: %08h, model %08h (compared bits %08h)", address, rdata, expected.rdata,
                      expected.mask));
@@ -793,12 +795,28 @@ module slc_tb;
 
   // hop and lane latencies, write-back timing, broadcast skew
 
-  int hop_max = 0;
-  int hop_min = 1000;
+  localparam int WEST_EAST = 0;
+  localparam int WEST_LANE = 1;
+  localparam int LANE_LANE = 2;
+  localparam int LANE_EAST = 3;
 
-  function automatic void note_hop(int value);
+  string hop_kind_name [4] = '{"west to east", "west to lane", "lane to lane", "lane to east"};
+  int    hop_kind_max [4] = '{0, 0, 0, 0};
+  int    hop_kind_min [4] = '{1000, 1000, 1000, 1000};
+  int    hop_kind_count [4] = '{0, 0, 0, 0};
+  int    hop_max = 0;
+  int    hop_min = 1000;
+
+  // Note one hop of a kind; a hop seen at both of its boundaries must take exactly HOP_CYCLES.
+  function automatic void note_hop(int kind, int value, bit seen, string what);
     hop_max = (value > hop_max) ? value : hop_max;
     hop_min = (value < hop_min) ? value : hop_min;
+    hop_kind_max[kind] = (value > hop_kind_max[kind]) ? value : hop_kind_max[kind];
+    hop_kind_min[kind] = (value < hop_kind_min[kind]) ? value : hop_kind_min[kind];
+    hop_kind_count[kind]++;
+    if (seen && value != HOP_CYCLES) begin
+      fail($sformatf("%s: %s hop of %0d cycles, model %0d", what, hop_kind_name[kind], value, HOP_CYCLES));
+    end
   endfunction
 
   // Compare each beat's arrival at m_axis out_port with its acceptance at s_axis in_port.
@@ -817,6 +835,25 @@ module slc_tb;
     end
   endtask
 
+  // Take each beat's hop from the cycle it was accepted at its source to its first valid cycle at its destination.
+  task automatic check_hops(input int kind, cycle_log from, cycle_log to, input string what);
+    if (from.size() != to.size() || from.size() == 0) begin
+      fail($sformatf("%s: %s hop seen on %0d beats at its source and %0d at its destination", what,
+                     hop_kind_name[kind], from.size(), to.size()));
+      return;
+    end
+    for (int n = 0; n < from.size(); n++) begin
+      note_hop(kind, int'(to.at(n) - from.at(n)), 1'b1, what);
+    end
+  endtask
+
+  task automatic clear_lane_logs();
+    for (int k = 0; k < 8; k++) begin
+      lane_in_log[k].clear();
+      lane_out_log[k].clear();
+    end
+  endtask
+
   task automatic test_latency();
     bit [63:0] words[$];
     bit [7:0] mask;
@@ -829,7 +866,13 @@ module slc_tb;
     int skew_max;
     longint t0;
     longint t1;
+    string how;
     mask = model.lane_mask();
+    if (lane_monitor_present) begin
+      $display("latency: every hop measured at the lane ports");
+    end else begin
+      $display("latency: lane ports not visible, west to lane and lane to east seen as their sum at the stream ports");
+    end
 
     // west to east, straight and crossed
     for (int crossed = 0; crossed < 2; crossed++) begin
@@ -843,7 +886,9 @@ module slc_tb;
       for (int q = 0; q < 2; q++) begin
         check_latency(q, crossed ? 1 - q : q, HOP_CYCLES, $sformatf("s_axis%0d to m_axis%0d", q, crossed ? 1 - q : q),
                       measured);
-        note_hop(measured);
+        for (int n = 0; n < s_log[q].size() && n < m_log[crossed ? 1 - q : q].size(); n++) begin
+          note_hop(WEST_EAST, int'(m_log[crossed ? 1 - q : q].at(n) - s_log[q].at(n)), 1'b0, "");
+        end
         $display("latency: s_axis%0d to m_axis%0d %0d cycles", q, crossed ? 1 - q : q, measured);
       end
       log_on = 1'b0;
@@ -863,28 +908,34 @@ module slc_tb;
       route(k, 8 + p);
       route(8 + p, k);
       clear_logs();
+      clear_lane_logs();
       log_on = 1'b1;
+      lane_log_on = 1'b1;
       for (int f = 0; f < 3; f++) begin
         queue_frame(p, 1);
         wait_drained(500, $sformatf("lane %0d", k));
         wait_cycles(20);
       end
+      lane_log_on = 1'b0;
       check_latency(p, p, THROUGH_CYCLES, $sformatf("s_axis%0d to lane %0d to m_axis%0d", p, k, p), measured);
       lane_hop_sum[k] = measured - LANE_CYCLES;
       $display("latency: s_axis%0d to lane %0d to m_axis%0d %0d cycles", p, k, p, measured);
+      if (lane_monitor_present) begin
+        check_hops(WEST_LANE, s_log[p], lane_in_log[k], $sformatf("s_axis%0d to lane %0d", p, k));
+        check_hops(LANE_EAST, lane_out_log[k], m_log[p], $sformatf("lane %0d to m_axis%0d", k, p));
+      end else begin
+        // Split the sum of the two outer hops evenly, the lower half to west to lane.
+        note_hop(WEST_LANE, lane_hop_sum[k] / 2, 1'b0, "");
+        note_hop(LANE_EAST, lane_hop_sum[k] - lane_hop_sum[k] / 2, 1'b0, "");
+      end
       log_on = 1'b0;
       if (k == 0) begin
         check_writeback();
       end
       route(k, -1);
     end
-    for (int k = 0; k < n_lanes; k++) begin
-      // The two hops around a lane are seen only as a sum, which is split evenly.
-      note_hop(lane_hop_sum[k] / 2);
-      note_hop(lane_hop_sum[k] - lane_hop_sum[k] / 2);
-    end
 
-    // two lanes: the hop between them is what is left after both lanes and their outer hops
+    // two lanes: without the lane ports the hop between them is what is left after both lanes and their outer hops
     for (int pair = 0; pair < n_lanes; pair++) begin
       a = pair;
       b = (pair + 3) % n_lanes;
@@ -893,20 +944,37 @@ module slc_tb;
       route(b, a);
       route(8 + p, b);
       clear_logs();
+      clear_lane_logs();
       log_on = 1'b1;
+      lane_log_on = 1'b1;
       for (int f = 0; f < 2; f++) begin
         queue_frame(p, 1);
         wait_drained(500, $sformatf("lanes %0d and %0d", a, b));
         wait_cycles(20);
       end
+      lane_log_on = 1'b0;
       check_latency(p, p, 3 * HOP_CYCLES + 2 * LANE_CYCLES, $sformatf("lane %0d to lane %0d", a, b), measured);
-      if (measured > 0) begin
-        note_hop(measured - 2 * LANE_CYCLES - lane_hop_sum[a] / 2 - (lane_hop_sum[b] - lane_hop_sum[b] / 2));
+      if (lane_monitor_present) begin
+        check_hops(WEST_LANE, s_log[p], lane_in_log[a], $sformatf("s_axis%0d to lane %0d", p, a));
+        check_hops(LANE_LANE, lane_out_log[a], lane_in_log[b], $sformatf("lane %0d to lane %0d", a, b));
+        check_hops(LANE_EAST, lane_out_log[b], m_log[p], $sformatf("lane %0d to m_axis%0d", b, p));
+      end else if (measured > 0) begin
+        note_hop(LANE_LANE, measured - 2 * LANE_CYCLES - lane_hop_sum[a] / 2 - (lane_hop_sum[b] - lane_hop_sum[b] / 2),
+                 1'b0, "");
       end
       $display("latency: s_axis%0d to lane %0d to lane %0d to m_axis%0d %0d cycles", p, a, b, p, measured);
       log_on = 1'b0;
       route(a, -1);
       route(b, -1);
+    end
+    for (int kind = 0; kind < 4; kind++) begin
+      if (hop_kind_count[kind] == 0) begin
+        fail($sformatf("latency: no %s hop measured", hop_kind_name[kind]));
+        continue;
+      end
+      how = (kind == WEST_EAST || lane_monitor_present) ? "beats" : "hops taken from sums at the stream ports";
+      $display("latency: %s hop min %0d max %0d cycles over %0d %s", hop_kind_name[kind], hop_kind_min[kind],
+               hop_kind_max[kind], hop_kind_count[kind], how);
     end
     $display("FIGURE hop_latency_max_cycles %0d", hop_max);
     $display("FIGURE hop_latency_min_cycles %0d", hop_min);
@@ -1615,6 +1683,51 @@ module slc_tb;
     wait_drained(4000, "simd_group last frames");
     $display("simd_group: members filled 800 cycles apart, %0d master results in all", received[0]);
     wr(TOP + LANE_RUN, 0);
+
+    // Let lane 0 swap on every one-sample frame as master and sole member, and add each other lane to the
+    // group for a moment. A SWAP already on its way then reaches the new member with its fill buffer empty,
+    // which must leave its kernel buffer valid.
+    for (int k = 1; k < group_lanes; k++) begin
+      route(9, k);
+      wait_expected(1, 0, 2000, $sformatf("group member %0d before the joins", k));
+    end
+    wr(TOP + SIMD_MEMBERS, 0);
+    reset_lanes();
+    for (int k = 1; k < n_lanes; k++) begin
+      route(k, -1);
+    end
+    route(8, -1);
+    route(9, -1);
+    load_program(0, 0, '{u_exec(op(OP_SWAP)), u_jump(0)});
+    for (int k = 0; k < n_lanes; k++) begin
+      wr(lane_addr(k, MODE), (k == 0) ? 3 : 1);
+    end
+    route(0, 8);
+    wr(TOP + SIMD_MASTER, 0);
+    wr(TOP + SIMD_MEMBERS, 1);
+    wr(TOP + LANE_RUN, 1);
+    group_feed_done = 1'b0;
+    fork
+      begin
+        while (!group_feed_done) begin
+          if (send_q[0].size() < 8) begin
+            queue_frame(0, 1);
+          end
+          @(negedge clk);
+        end
+      end
+    join_none
+    for (int t = 0; t < 6 * (n_lanes - 1); t++) begin
+      last_count = 1 + t % (n_lanes - 1);
+      wr(lane_addr(last_count, KBUF), (1 << 24) | (1 << 16) | 1);
+      wr(TOP + SIMD_MEMBERS, 1 | (1 << last_count));
+      wr(TOP + SIMD_MEMBERS, 1);
+      rd(lane_addr(last_count, KBUF));
+    end
+    group_feed_done = 1'b1;
+    wait_drained(2000, "master swapping alone");
+    wr(TOP + LANE_RUN, 0);
+    $display("simd_group: %0d lanes joined the group while SWAPs were on their way", 6 * (n_lanes - 1));
   endtask
 
   // registers, refusals, stream-buffer preload
@@ -2098,6 +2211,28 @@ module slc_tb;
       route(k, -1);
     end
     $display("routes: %0d and %0d beats checked after closing beats held at the outputs", received[0], received[1]);
+
+    // Fill egress 8's output stages with a four-beat frame while m_axis0 is closed, then move it to lane 0. The
+    // egress discards until tuser, and lane 0's tuser beat must wait for room instead of entering a full stage.
+    prog_frame(words, op(OP_SHR, KB, 0, -1, 1'b1));
+    load_program(0, 0, words);
+    set_ag(0, 0, 1, 1, 1);
+    route(9, -1);
+    route(0, 9);
+    route(8, 8);
+    recv_pct[0] = 0;
+    queue_frame(0, 4);
+    wait_cycles(50);
+    route(8, 0);
+    wr(TOP + LANE_RUN, 8'h01);
+    queue_frame(1, 8);
+    wait_cycles(200);
+    recv_pct[0] = 100;
+    wait_drained(2000, "lane 0 behind a full egress");
+    wr(TOP + LANE_RUN, 0);
+    route(0, -1);
+    route(8, -1);
+    $display("routes: lane 0 waited behind the full stages of a discarding egress, %0d beats checked", received[0]);
   endtask
 
   // every operation, accumulator saturation, loops, HALT
@@ -2109,7 +2244,7 @@ module slc_tb;
   endtask
 
   // Random straight-line and looped code over one 512-sample frame, ending with HALT.
-  function automatic void prog_random(ref bit [63:0] words[$]);
+  function automatic void prog_random(ref bit [63:0] words[$], input bit opener = 1'b0);
     int ready_at [16];
     int placed;
     int reads;
@@ -2125,6 +2260,12 @@ module slc_tb;
     reads = 0;
     for (int r = 0; r < 16; r++) begin
       ready_at[r] = 0;
+    end
+
+    // A one-sample frame read at sample 0 opens the egress, so that results pass it whatever AG_BASE is.
+    if (opener) begin
+      words.push_back(u_exec(op(OP_SHR, KB, 0, -1, 1'b1)));
+      words.push_back(u_exec(op(OP_SWAP)));
     end
 
     // first read marks the frame start
@@ -2227,6 +2368,86 @@ module slc_tb;
     words.push_back(u_halt());
   endfunction
 
+
+  // Wait until the lane's run bits and buffer flags in STATUS agree with the model's, since the model runs ahead.
+  task automatic wait_lane_state(input int k, input int limit);
+    bit [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      rd_value(lane_addr(k, STATUS), status);
+      if ((status & 32'h1f) == (model.lanes[k].status_word() & 32'h1f)) begin
+        break;
+      end
+      wait_cycles(50);
+      waited += 50;
+      if (waited > limit) begin
+        fail($sformatf("lane %0d: STATUS %08h, model %08h after %0d cycles", k, status, model.lanes[k].status_word(),
+                       limit));
+        break;
+      end
+    end
+  endtask
+
+  bit random_base = 1'b0;
+
+  task automatic random_programs(input bit base_random, input int first = 0, input int last = 7);
+    bit [63:0] words[$];
+    int b;
+    bit [7:0] pair;
+    int counts [8] = '{1, 256, 256, 37, 300, 256, 511, 2};
+    for (int a = first; a <= last && a < n_lanes; a += 2) begin
+      b = (a + 1 < n_lanes) ? a + 1 : a;
+      pair = (1 << a) | (1 << b);
+      reset_lanes();
+      for (int k = a; k <= b; k++) begin
+        prog_random(words, base_random);
+        load_program(k, 0, words);
+        if (base_random) begin
+          set_ag(k, 0, 1, 1, 0);
+        end else begin
+          set_ag(k, 0, $urandom_range(511), counts[k % 8], $urandom_range(511));
+        end
+        route(k, 8 + k % 2);
+        route(8 + k % 2, k);
+      end
+      ready_bursts();
+      wr(TOP + LANE_RUN, pair);
+      if (base_random) begin
+        queue_frame(0, 1);
+        if (b != a) begin
+          queue_frame(1, 1);
+        end
+        wait_drained(2000, $sformatf("opening frames of lanes %0d and %0d", a, b));
+        for (int k = a; k <= b; k++) begin
+          set_ag(k, $urandom_range(511), $urandom_range(511), counts[k % 8], $urandom_range(511));
+        end
+      end
+      for (int k = a; k <= b; k++) begin
+        $display("alu: random program of %0d words on lane %0d, AG_BASE %0d, AG_STRIDE %0d, AG_COUNT %0d, AG_STEP %0d",
+                 words.size(), k, model.lanes[k].ag_base, model.lanes[k].ag_stride, model.lanes[k].ag_count,
+                 model.lanes[k].ag_step);
+      end
+      queue_frame(0, 512);
+      if (b != a) begin
+        queue_frame(1, 512);
+      end
+      wait_drained(8000, $sformatf("random programs on lanes %0d and %0d", a, b));
+      stop_bursts = 1'b1;
+      wait_cycles(50);
+      wait_lane_state(a, 4000);
+      wait_lane_state(b, 4000);
+      rd(TOP + IRQ_STATUS);
+      rd(lane_addr(a, STATUS));
+      rd(lane_addr(b, STATUS));
+      wr(TOP + IRQ_STATUS, 8'hff);
+      wr(TOP + LANE_RUN, 0);
+      route(a, -1);
+      route(b, -1);
+      $display("alu: %0d and %0d results checked so far", received[0], received[1]);
+    end
+  endtask
+
   task automatic test_alu();
     bit [63:0] words[$];
     int b;
@@ -2264,6 +2485,35 @@ module slc_tb;
     words.push_back(u_exec(op(OP_MOVACC, 0, 0, -1, 1'b1, 1, 1)));
     words.push_back(u_exec(op(OP_MUL, 1, 1, -1, 1'b1, 2, 15)));
     words.push_back(u_exec(op(OP_MULR, 3, 3, -1, 1'b1, 0, 15)));
+
+    // Land each part of an accumulator on exactly -2^39 from a base with bit 20 set, which must saturate to
+    // -(2^39 - 1), then add 2^39 back so that the saturation shows as a final 1.
+    words.push_back(u_exec(op_ldi(4, sample(-32768, 0))));
+    words.push_back(u_exec(op_ldi(5, sample(32736, 0))));
+    words.push_back(u_exec(op_ldi(6, sample(32, 0))));
+    words.push_back(u_exec(op_ldi(7, sample(0, 32736))));
+    words.push_back(u_exec(op_ldi(8, sample(0, 32))));
+    words.push_back(u_exec(op_ldi(9, sample(-32768, -32768))));
+    words.push_back(u_exec(op_ldi(10, sample(16384, -16384))));
+    words.push_back(u_exec(op_ldi(11, sample(16384, 16384))));
+    words.push_back(u_exec(op_ldi(12, sample(0, -32768))));
+    for (int n = 0; n < 6; n++) begin
+      words.push_back(u_nop());
+    end
+    words.push_back(u_exec(op(OP_MUL, 15, 15, -1, 1'b0, 2)));
+    words.push_back(u_exec(op(OP_MUL, 15, 15, -1, 1'b0, 3)));
+    words.push_back(u_loop(3, words.size() + 2, 511));
+    words.push_back(u_exec(op(OP_MAC, 9, 10, -1, 1'b0, 2)));
+    words.push_back(u_exec(op(OP_MAC, 9, 11, -1, 1'b0, 3)));
+    words.push_back(u_exec(op(OP_MAC, 4, 5, -1, 1'b0, 2)));
+    words.push_back(u_exec(op(OP_MAC, 4, 7, -1, 1'b0, 3)));
+    words.push_back(u_exec(op(OP_MAC, 4, 6, -1, 1'b0, 2)));
+    words.push_back(u_exec(op(OP_MAC, 4, 8, -1, 1'b0, 3)));
+    words.push_back(u_loop(3, words.size() + 2, 512));
+    words.push_back(u_exec(op(OP_MAC, 4, 4, -1, 1'b0, 2)));
+    words.push_back(u_exec(op(OP_MAC, 4, 12, -1, 1'b0, 3)));
+    words.push_back(u_exec(op(OP_MOVACC, 0, 0, -1, 1'b1, 2, 0)));
+    words.push_back(u_exec(op(OP_MOVACC, 0, 0, -1, 1'b1, 3, 0)));
     words.push_back(u_exec(op(OP_SWAP)));
     words.push_back(u_halt());
     for (int a = 0; a < n_lanes; a += 2) begin
@@ -2285,7 +2535,7 @@ module slc_tb;
           queue_constant(p, 512, sample(-32768, -32768));
         end
       end
-      wait_drained(4000, $sformatf("accumulator saturation in lanes %0d and %0d", a, b));
+      wait_drained(8000, $sformatf("accumulator saturation in lanes %0d and %0d", a, b));
       wait_cycles(40);
       rd(TOP + IRQ_STATUS);
       check_irq_pin("after HALT");
@@ -2313,7 +2563,7 @@ module slc_tb;
       wr(TOP + LANE_RUN, 8'h01);
       queue_frame(0, 512);
       queue_frame(0, 512);
-      wait_drained(4000, "second run");
+      wait_drained(8000, "second run");
       wr(TOP + IRQ_STATUS, 8'hff);
       wr(TOP + LANE_RUN, 0);
       route(a, -1);
@@ -2321,38 +2571,8 @@ module slc_tb;
     end
     wr(TOP + IRQ_MASK, 0);
 
-    // Run random programs on every lane, two at a time under output backpressure. AG_BASE stays 0 so that
-    // the first read, and with it the first result, carries tuser through the egress discard.
-    for (int a = 0; a < n_lanes; a += 2) begin
-      b = (a + 1 < n_lanes) ? a + 1 : a;
-      pair = (1 << a) | (1 << b);
-      reset_lanes();
-      for (int k = a; k <= b; k++) begin
-        prog_random(words);
-        load_program(k, 0, words);
-        set_ag(k, 0, $urandom_range(511), counts[k % 8], $urandom_range(511));
-        route(k, 8 + k % 2);
-        route(8 + k % 2, k);
-        $display("alu: random program of %0d words on lane %0d, AG_COUNT %0d", words.size(), k, counts[k % 8]);
-      end
-      ready_bursts();
-      wr(TOP + LANE_RUN, pair);
-      queue_frame(0, 512);
-      if (b != a) begin
-        queue_frame(1, 512);
-      end
-      wait_drained(8000, $sformatf("random programs on lanes %0d and %0d", a, b));
-      stop_bursts = 1'b1;
-      wait_cycles(50);
-      rd(TOP + IRQ_STATUS);
-      rd(lane_addr(a, STATUS));
-      rd(lane_addr(b, STATUS));
-      wr(TOP + IRQ_STATUS, 8'hff);
-      wr(TOP + LANE_RUN, 0);
-      route(a, -1);
-      route(b, -1);
-      $display("alu: %0d and %0d results checked so far", received[0], received[1]);
-    end
+    random_programs(1'b0);
+    random_programs(1'b1, 4, 5);
 
     // Write every register twice, ascending and then descending with the complement, and push each
     // value back. A one-sample frame read at the start and at the end frames the results.
@@ -2415,6 +2635,54 @@ module slc_tb;
       $display("alu: register file and address generator of lanes %0d and %0d, %0d and %0d results checked", a, b,
                received[0], received[1]);
     end
+
+    // Stall a LOOP that counts from the kernel buffer while the word after it is a LOOP of another number, so
+    // that the stalled LOOP must keep its own counter. Then run loop 3 4,097 times, a count with bit 12 set.
+    words.delete();
+    words.push_back(u_loop(1, 3, 0, 1'b1, 1));
+    words.push_back(u_loop(0, 2, 2));
+    words.push_back(u_exec(op(OP_SHR, KB, 0, -1, 1'b1)));
+    words.push_back(u_nop());
+    words.push_back(u_exec(op(OP_SWAP)));
+    words.push_back(u_exec(op_ldi(1, sample(1, 0))));
+    words.push_back(u_exec(op_ldi(15, 0)));
+    for (int n = 0; n < 6; n++) begin
+      words.push_back(u_nop());
+    end
+    words.push_back(u_exec(op(OP_MUL, 15, 15, -1, 1'b0, 3)));
+    words.push_back(u_loop(3, words.size() + 2, 4097));
+    words.push_back(u_exec(op(OP_MAC, 1, 1, -1, 1'b0, 3)));
+    words.push_back(u_exec(op(OP_MAC, 1, 1, -1, 1'b0, 3)));
+    words.push_back(u_exec(op(OP_SHR, KB, 0)));
+    words.push_back(u_exec(op(OP_MOVACC, 0, 0, -1, 1'b1, 3, 0)));
+    words.push_back(u_exec(op(OP_SWAP)));
+    words.push_back(u_halt());
+    for (int a = 0; a < n_lanes; a += 2) begin
+      b = (a + 1 < n_lanes) ? a + 1 : a;
+      pair = (1 << a) | (1 << b);
+      reset_lanes();
+      for (int k = a; k <= b; k++) begin
+        load_program(k, 0, words);
+        set_ag(k, 0, 1, 1, 1);
+        route(k, 8 + k % 2);
+        route(8 + k % 2, k);
+      end
+      wr(TOP + LANE_RUN, pair);
+      for (int p = 0; p < 2; p++) begin
+        if (p == 0 || b != a) begin
+          queue_frame(p, 16);
+          queue_frame(p, 1);
+        end
+      end
+      wait_drained(12000, $sformatf("loop counters of lanes %0d and %0d", a, b));
+      wait_lane_state(a, 1000);
+      wait_lane_state(b, 1000);
+      wr(TOP + IRQ_STATUS, 8'hff);
+      wr(TOP + LANE_RUN, 0);
+      route(a, -1);
+      route(b, -1);
+      $display("alu: loop counters of lanes %0d and %0d, %0d and %0d results checked", a, b, received[0], received[1]);
+    end
   endtask
 
   // test selection
@@ -2423,8 +2691,13 @@ module slc_tb;
     void'($value$plusargs("test=%s", test_name));
     reset_kind = "core";
     void'($value$plusargs("reset=%s", reset_kind));
+    random_base = $test$plusargs("ag_base=random");
     model = new(8);
     model.core_reset = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      lane_in_log[k] = new();
+      lane_out_log[k] = new();
+    end
     for (int p = 0; p < 2; p++) begin
       send_q[p] = new();
       s_log[p] = new();
@@ -2437,6 +2710,7 @@ module slc_tb;
       "frames", "simd_backpressure", "stream_random": watchdog_cycles = 40000;
       "latency", "simd_group", "routes", "resets": watchdog_cycles = 80000;
       "workload": watchdog_cycles = 120000;
+      "alu": watchdog_cycles = 700000;
       default: watchdog_cycles = 400000;
     endcase
     power_on();
@@ -2459,6 +2733,7 @@ module slc_tb;
       "stream_random": test_stream_random();
       "routes": test_routes();
       "alu": test_alu();
+      "random_programs": random_programs(random_base);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -157,7 +157,17 @@ $(eval $(call finish_files,cluster,$(BUILD)/lane/final.gds,$(BUILD)/lane/final/s
 
 $(BUILD)/cluster/5_gplace.def: $(BUILD)/cluster/5_gplace.odb ;
 gplace-cluster: $(BUILD)/cluster/5_gplace.odb
-flow-cluster: $(BUILD)/cluster/final.gds doc/images/cluster.png
+flow-cluster: $(BUILD)/cluster/final.gds doc/images/cluster.png doc/images/cluster_floorplan.png
+
+# Floorplan picture of the top with its lanes, macros and pin groups, and no
+# supply layers
+doc/images/cluster_floorplan.png: $(BUILD)/cluster/final.def $(BUILD)/lane/final.def flow/floorplan_picture.py
+	@echo "picture: cluster floorplan"
+	@env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/floorplan_picture.py -rd top_def=$(BUILD)/cluster/final.def \
+	    -rd lane_def=$(BUILD)/lane/final.def -rd out=$@ -rd width_px=880 \
+	    -rd lefs="$(BUILD)/lane/final/slc_lane.lef $(call macro_views,lef,lane)" > $(BUILD)/cluster/logs/floorplan_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/cluster/logs/floorplan_picture.log; exit 1; }
+	@grep -h "^picture: " $(BUILD)/cluster/logs/floorplan_picture.log
 
 # The top's own routed views, which the chip places, read the lane's.
 $(foreach corner,$(CORNERS),$(eval $(call routed_view,cluster,slc_cluster,$(corner),$(CLUSTER_VIEWS))))

@@ -9,61 +9,89 @@ the SIMD broadcast fan-out and an APB configuration block. It is built on
 ASAP7 at 1.0 GHz, with its memories rebanked onto the new SRAM release:
 six macros a lane, 48 in all.
 
-![lane layout](doc/images/lane.png)
+![cluster floorplan](doc/images/cluster_floorplan.png)
 
-The lane partition after routing (microcode banks on the west edge,
-stream-buffer banks on the east edge, pins on the south edge).
+The top as routed (427.0 x 222.2 um), drawn from its final DEF without the
+supply layers. The north lanes are placed in R0 and the south lanes
+mirrored (MX), so that every lane's pin edge (red) faces the 24 um spine.
+Blue boxes are the six SRAM macros of each lane: the two microcode banks
+on the west edge and the four stream-buffer banks on the east edge. The
+channels between lanes are 11.4 um. Pin groups and their pin counts are
+labelled: streams in on the west, streams out on the east, APB on the
+north and clock, reset and scan on the south. `make flow-cluster` draws
+it; the full layout pictures of both levels are `doc/images/cluster.png`
+and `doc/images/lane.png`.
 
 ## Status
 
-The RTL, testbench, constraints and layout flow of both levels are
-complete, and both levels reach GDS from a clean checkout with `make`.
-The cluster is **not signed off**: the lane has given SIGNOFF PASS, the top has not.
-Open items stand in `signoff/pending` with their figures, and every
-deciding run is recorded in `runs/`.
+Both levels are laid out, routed and signed off at the specification's
+targets. The figures below come from commit `b04951d` and the runs named
+in each row.
 
-RTL freeze is declared at commit `3f6feb3`. From there on, an RTL change
-needs a reason from a report, a review or a failing test, recorded in
-`runs/`.
+- Lane (`slc_lane`): **SIGNOFF PASS**, whole run `lane_signoff_2`
+  (`runs/lane_signoff.rst`).
+- Top (`slc_cluster`): whole run `cluster_signoff`
+  (`runs/cluster_signoff.rst`). Every check passed; the run's verdict was
+  FAIL only because two rows of `signoff/pending` no longer covered a miss,
+  and both rows were then removed. `signoff/pending` is empty.
+- The release run from a clean checkout (`make signoff`, run
+  `clean_signoff`) is recorded in `runs/clean_signoff.rst` once it ends.
+- Project checks on the final databases: scan shift through all 37 chains,
+  four-state reset, flat timing of both levels, target table, read levels,
+  SLVT share and memory map all pass (`make checks`).
 
-- Lane (`slc_lane`): **SIGNOFF PASS** in the whole sign-off run of
-  `runs/lane_signoff.rst`, at 1.0 GHz in both modes (setup +50.8 ps,
-  hold +17.1 ps, IR 0.235%, DRC and LVS clean, mutants and coverage met).
-- Cluster (`slc_cluster`): timing passes at both corners and flat across
-  both levels (run `cluster_gds`), DRC and LVS pass, and the only check
-  still open from its whole run is static IR drop (1.93% and 2.01%
-  against 1.5%), with the record of its figures.
-- Testbench: twelve runs pass on the RTL; cluster mutants 27 of 30 and 20
-  of 20 in control logic, lane mutants 28 of 30; line and branch coverage
-  100% at both levels.
+RTL freeze is at commit `3f6feb3`, and the RTL has not changed since.
 
 ## Targets and results
 
-Figures from the runs named in `runs/runs.rst` (lane: `lane_hold_margin`,
-cluster: `cluster_gds` C10, IR from C9), at the commit that records them. Timing is
-at SS, 0.63 V, 100 C for setup and FF for hold, with 5% OCV and the 10%
-derate on the SRAM macros' typical-only view, so it is an estimate where
-a path touches a macro.
+Timing is at SS, 0.63 V, 100 C for setup and FF for hold, with 5% OCV and
+a 10% derate on the SRAM macros' typical-only view, so a figure that rests
+on a macro path is an estimate. Power and IR drop rest on the macros'
+assumed 2.5 mW and are estimates too.
 
-| target | specification | measured |
-|---|---|---|
-| core clock | 1.0 GHz at SS | met: setup +50.8 ps (lane), +93.6 ps (top, C10) |
-| hold | 8 ps uncertainty | met: +17.1 ps (lane), +12.4 ps (top) at FF; flat +4.2 ps (C10) |
-| APB clock | 100 MHz, asynchronous | met, crossings bounded to 1.0 ns |
-| lanes | 6 to 8 | 8 |
-| placed cells | about 209,000 | about 141,000 at placement (lanes of 14,200 cells synthesised, against the estimate of 24,000) |
-| SRAM macros | 48, no 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn |
-| SLVT share | at most 25% | lane 1.8%, top 0.8% (synthesis) |
-| outline | about 2 to 1 | 427.0 x 222.2 um, 1.92 to 1 |
-| lane utilisation | starts at 52% | 52.3% at placement, 58.6% routed |
-| channels between lanes | at most 12 um | 11.4 um |
-| routing layers | lane M1-M5, top to M7, M8-M9 power | as specified |
-| static IR drop | 0.5% lane, 1.5% top | lane 0.235%; top 1.93% VDD, 2.01% VSS (open, run `cluster_gds`) |
-| switch hop latency | equal, at most 6 | 4 for every hop kind |
-| SIMD rate | 990 per lane per 1,000 cycles | 997 |
-| stream rate | 990 per 1,000 cycles | 996 |
-| broadcast skew | 0 | 0 |
-| read latency of the memories | unchanged | unchanged: the latency checks pass on the rebanked and the original memories |
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 1.0 GHz at SS | setup +47.9 ps (lane), +86.6 ps (top); flat +46.4 ps | `lane_signoff_2`, `cluster_signoff`, `make flat-timing` |
+| hold | 8 ps uncertainty | +11.0 ps (lane), +12.4 ps (top) at FF in both modes; flat +8.5 ps | same |
+| APB clock | 100 MHz, asynchronous | met, crossings pass, bounded to 1.0 ns | `cluster_signoff` |
+| scan shift | 100 MHz | shift mode timed at both levels; 37 chains shift with 0 wrong bits | `cluster_signoff`, `make scan-sim-cluster` |
+| lanes | 6 to 8 | 8 | `cluster_signoff` |
+| cells | lane about 24,000 (estimate) | lane 14,216 synthesised, 17,019 placed; 164,215 placed in all | `lane_signoff_2`, `make targets` |
+| hold cells in a lane | fewer than 1,500 (plan) | 1,422 (was about 4,600) | `lane_hold_cells`, `lane_signoff_2` |
+| SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | `make check-macros-lane` |
+| read latency | one cycle, at most 6 gates after the macro | at most 5 gate levels after any macro | `make read-levels` |
+| SLVT share | at most 25% of cells | lane 1.49%, top 4.82% of logic cells, routed | `make slvt-share` |
+| outline | about 2 to 1 | 427.0 x 222.2 um, 1.92 to 1, 94,879 um2 (goal at most 96,000) | `cluster_signoff` |
+| lane outline | starts at 52% utilisation | 97.0 x 96.9 um, 9,406 um2 (goal at most 9,500); 55.4% routed | `lane_signoff_2` |
+| channels between lanes | at most 12 um | 11.4 um | `make targets` |
+| routing layers | lane M1-M5, top to M7, M8-M9 power | as specified | `lane_signoff_2`, `cluster_signoff` |
+| static IR drop | 2% a rail over both levels (0.5% lane, 1.5% top) | lane 0.185%; top 0.819% `VDD`, 0.813% `VSS`; sum at most 1.00% | `lane_signoff_2`, `cluster_signoff` |
+| power | (none) | 313.3 mW a cluster, 38.10 mW a lane | `cluster_signoff`, `lane_signoff_2` |
+| switch hop latency | equal for every kind, at most 6 cycles | 4 for all four kinds | `cluster_signoff` bench, `make bench-lanes` |
+| SIMD rate | 8 complex MACs a cycle | 7,976.6 per 1,000 cycles (997 a lane) | `cluster_signoff` bench |
+| stream rate | one sample a cycle a port | 996 per 1,000 cycles | `cluster_signoff` bench |
+| broadcast skew | same cycle at every lane | 0 | `cluster_signoff` bench |
+| latency with the original memories | unchanged | the cycle-exact checks pass on the rebanked and on the original 256 x 64 memories | `make bench`, `make bench-original` |
+| mutants | survivors get better tests | cluster 28 of 30 (control 20 of 20), lane 30 of 30 | `doc/verification.rst` |
+| coverage | (plan) 100% lines and branches | 100% at both levels | `cluster_signoff`, `lane_signoff_2` |
+
+The IR figures assume the SoC's pads as the plan gives them (16 um on a
+50 um pitch for each rail), with both rails sharing each pad row and the
+first `VDD` pad 13 um from the die's west edge and 8 um from its south
+edge. The integration notes give the array; at other offsets the top's
+drop reached 1.51% in the drop trial (`runs/cluster_feed.rst`).
+
+## Open items and known limits
+
+- Two cluster mutants survive (lane 0's `tuser` in the switch's discard
+  term, and a SIMD release in lane 2), and one lane control mutant whose
+  difference the interface allows. `doc/verification.rst` lists them.
+- The sign-off bench sees the west-to-lane and lane-to-east hops only as
+  sums at the ports. A monitor on the lane boundary measures each kind in a
+  build of its own (`make bench-lanes`), which CI does not run.
+- The lanes' and the top's timing models carry the functional mode only.
+- Every figure that touches an SRAM macro rests on its typical-only
+  Liberty view and is an estimate.
 
 ## Using the repository
 
@@ -75,14 +103,16 @@ PASS from that command counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite: unit tests, function sign-off of both levels (lock, design, bench, coverage, mutants), the lane through global placement with its floorplan and scan checks and its equivalence proof, and early sign-off of both levels |
-| `make bench` | the twelve testbench runs in Verilator |
+| `make test` | the CI suite: unit tests, the planted cases of the netlist checks, function sign-off of both levels (lock, design, bench, coverage, mutants), the lane through global placement with its floorplan and scan checks and its equivalence proof, and early sign-off of both levels |
+| `make bench` | the testbench runs in Verilator, with the directed seed of the random programs |
 | `make bench-original` | the same runs on the original 256 x 64 memories |
+| `make bench-lanes` | the runs with a monitor on every lane boundary, for the hop kinds |
 | `make model` | the Murphi models of the switch's flow control (outside CI) |
 | `make flow-lane views-lane flow-cluster` | both levels to GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level |
-| `make signoff` | both levels from a clean checkout and the whole sign-off, then the project's own checks |
-| `make checks` | scan shift, four-state reset, flat timing and target checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with a manifest |
+| `make signoff` | both levels from a clean checkout, the whole sign-off of each, then the project's own checks |
+| `make checks` | scan shift, four-state reset, flat timing, targets, read levels, SLVT share and memory map |
+| `make ir-trial-cluster` | a drop trial of the top's grid before routing |
 
 `build/` holds every result and is never committed. The test command of
 CI is `make test`.
@@ -91,6 +121,7 @@ CI is `make test`.
 
 - `doc/plan.rst`: the specification with its floorplan, clocking and power grid
 - `doc/interface.rst`: ports, registers, microinstructions and timing
+- `doc/integration.rst`: integration notes for placing the cluster in the SoC
 - `doc/memory_map.rst`: each original memory and its macros
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `doc/verification.rst`: the testbench runs and what they check

@@ -11,11 +11,12 @@ interface description, the floorplan and grid in the specification.
 
 The block is fed through its own M9 straps from pads above it and uses
 every metal layer, so no SoC signal may cross it. Its figures come from the
-runs of the run table (Layout runs): the lane of run
-``lane_hold_margin`` (signed off in ``lane_signoff``), the top of run
-``cluster_gds`` C10, and the views of run ``handoff``, which wrote them from
-those databases unchanged. The top is not signed off yet, because its IR
-drop is over budget (see Known limits).
+whole sign-off runs of both levels in the run table (Layout runs): the lane
+of run ``lane_signoff_2`` (SIGNOFF PASS) and the top of run
+``cluster_signoff``, in which every check passed but two pending rows that
+no longer covered a miss. Those rows were then removed, so nothing is
+pending. The release run of both levels from an empty build is
+``clean_signoff``.
 
 Hand-off views
 --------------
@@ -34,9 +35,14 @@ You need both folders. The top's netlist instantiates ``slc_lane`` eight
 times as ``g_lane[0].u_lane`` to ``g_lane[7].u_lane``, its DEF places
 ``slc_lane`` by the lane's LEF, its GDS holds the lane's layout, and its
 Liberty holds the lanes through the lane's Liberty. Every view of a level
-comes from that level's ``build/LEVEL/11_finish.odb``, the lane's with
-sha256 ``1cb36c3074dc1fee`` and the top's with ``5cc3cd8a765ee99b``, as run
-``handoff`` wrote them.
+comes from that level's ``build/LEVEL/11_finish.odb``. The databases that
+both sign-offs read have the sha256 ``9e85968311b82a98`` (lane) and
+``5b1fa69ee738d7b5`` (top). Write the views with
+``make handoff LANE_RUN=lane_signoff_2 CLUSTER_RUN=cluster_signoff`` and
+check that the manifest gives these two values. Note that no hand-off of
+these databases has been recorded yet. The last one, run ``handoff``, wrote
+the views of the earlier databases of ``lane_hold_margin`` and
+``cluster_gds`` C10.
 
 .. list-table::
    :header-rows: 1
@@ -49,72 +55,72 @@ sha256 ``1cb36c3074dc1fee`` and the top's with ``5cc3cd8a765ee99b``, as run
    * - layout
      - ``lane/slc_lane.gds``
      - GDS merge (``flow/gds_merge.py``) from ``final.def``
-     - ``lane_hold_margin``
+     - ``lane_signoff_2``
      - SRAM cells empty
    * - placed and routed design
      - ``lane/slc_lane.def``
      - ``flow/11_finish.tcl``
-     - ``lane_hold_margin``
+     - ``lane_signoff_2``
      -
    * - netlist
      - ``lane/slc_lane.v``
      - ``flow/11_finish.tcl``
-     - ``lane_hold_margin``
+     - ``lane_signoff_2``
      -
    * - abstract
      - ``lane/slc_lane.lef``
      - ``flow/12_views.tcl``, slow session
-     - ``lane_hold_margin``
+     - ``lane_signoff_2``
      -
    * - timing models
      - ``lane/slc_lane_slow.lib``, ``lane/slc_lane_typical.lib``, ``lane/slc_lane_fast.lib``
      - ``flow/12_views.tcl``, a session a corner
-     - ``lane_hold_margin``
+     - ``lane_signoff_2``
      - estimate: rests on the SRAM macros' typical-only Liberty
    * - parasitics
      - ``lane/slc_lane_slow.spef``, ``lane/slc_lane_typical.spef``, ``lane/slc_lane_fast.spef``
      - ``flow/11_finish.tcl``
-     - ``lane_hold_margin``
+     - ``lane_signoff_2``
      -
    * - constraints
      - ``lane/slc_lane_func.sdc``, ``lane/slc_lane_shift.sdc``
      - ``flow/12_sdc.tcl``, a session a mode
-     - ``lane_hold_margin``
+     - ``lane_signoff_2``
      -
    * - layout
      - ``cluster/slc_cluster.gds``
      - GDS merge (``flow/gds_merge.py``) from ``final.def``
-     - ``cluster_gds`` C10
+     - ``cluster_signoff``
      - holds the lane's layout, SRAM cells empty
    * - placed and routed design
      - ``cluster/slc_cluster.def``
      - ``flow/11_finish.tcl``
-     - ``cluster_gds`` C10
+     - ``cluster_signoff``
      - places ``slc_lane`` by its LEF
    * - netlist
      - ``cluster/slc_cluster.v``
      - ``flow/11_finish.tcl``
-     - ``cluster_gds`` C10
+     - ``cluster_signoff``
      - instantiates ``slc_lane``
    * - abstract
      - ``cluster/slc_cluster.lef``
      - ``flow/12_views.tcl``, slow session
-     - ``cluster_gds`` C10
+     - ``cluster_signoff``
      -
    * - timing models
      - ``cluster/slc_cluster_slow.lib``, ``cluster/slc_cluster_typical.lib``, ``cluster/slc_cluster_fast.lib``
      - ``flow/12_views.tcl``, a session a corner
-     - ``cluster_gds`` C10
+     - ``cluster_signoff``
      - estimate: rests on the lane's Liberty
    * - parasitics
      - ``cluster/slc_cluster_slow.spef``, ``cluster/slc_cluster_typical.spef``, ``cluster/slc_cluster_fast.spef``
      - ``flow/11_finish.tcl``
-     - ``cluster_gds`` C10
+     - ``cluster_signoff``
      - the top's nets only
    * - constraints
      - ``cluster/slc_cluster_func.sdc``, ``cluster/slc_cluster_shift.sdc``
      - ``flow/12_sdc.tcl``, a session a mode
-     - ``cluster_gds`` C10
+     - ``cluster_signoff``
      -
 
 Each timing model is written in a session that loads its corner alone,
@@ -132,7 +138,7 @@ Outline and placement
 ---------------------
 
 =============================== ============================================
-item                            value (DEF of ``cluster_gds`` C10)
+item                            value (DEF of ``cluster_signoff``)
 =============================== ============================================
 die                             426.978 x 222.210 um, origin at (0, 0)
 core margin                     2.16 um
@@ -216,30 +222,33 @@ Power
 6.0 um pitch for each rail and 1.0 um apart. ``VDD`` straps are centred at
 x = 8.16 + 6k um and ``VSS`` straps at x = 5.16 + 6k um (k = 0 to 69).
 
-The IR figures assume that the SoC feeds the block as the specification
-says: 16 um pads on a 50 um pitch for each rail, the two rails interleaved
-by half a pitch in both directions, each pad landing on the M9 straps of its
-rail under it. ``flow/feed_points.tcl`` lays that array, with
-``pad_size``, ``pad_pitch`` and ``feed_layer`` from
-``flow/cluster/config.tcl``. It takes as many columns and rows as fit the
-die at the pitch and centres the array on the die, and it gives a feed point
-on every strap of the rail under each pad, at the pad's centre and 1 um in
-from both its ends. ``make feed-points-cluster`` prints these points for the
-``[power]`` table of the top's sign-off configuration. At this commit, on
-the grid of ``cluster_gds`` C10, the script gives exactly the points of that
-table:
+The IR figures assume that the SoC feeds the block from 16 um pads on a
+50 um pitch for each rail, with both rails sharing each row of pads and
+alternating along it 25 um apart. Each pad lands on the M9 straps of its
+rail under it. ``flow/feed_points.tcl`` lays that array from ``pad_size``,
+``pad_pitch``, ``pad_origin``, ``pad_shift`` and ``feed_layer`` in
+``flow/cluster/config.tcl`` and keeps every pad that lies inside the die. It
+gives a feed point on every strap of the rail that lies wholly under a pad,
+at the pad's centre and 1 um in from both its ends.
+``make feed-points-cluster`` prints these points for the ``[power]`` table
+of the top's sign-off configuration, and ``cluster_signoff`` was run with
+exactly them (run ``cluster_feed``):
 
-======== ======= ==== ============================ ================
-rail     columns rows first pad centre (um)        feed points
-======== ======= ==== ============================ ================
-``VDD``  8       4    (25.989, 23.605)             264
-``VSS``  8       4    (50.989, 48.605)             252
-======== ======= ==== ============================ ================
+======== ============================ ======= ==== ====== ============
+rail     first pad centre (um)        columns rows pads   feed points
+======== ============================ ======= ==== ====== ============
+``VDD``  (13.0, 8.0)                  9       5    45     294
+``VSS``  (38.0, 8.0)                  8       5    40     252
+======== ============================ ======= ==== ====== ============
 
-The other pads follow at 50 um in x and in y. If the script places the
-array elsewhere, take the centres from it again and run the top's IR
-drop again. The drop figures below hold only for the points of the
-``[power]`` table that they were run with.
+The other pads of each rail follow at 50 um in x and in y, so the pad rows
+lie at y = 8, 58, 108, 158 and 208 um. Your package must place the
+cluster with its pads at exactly these positions. On the final grid, a
+sweep of 30 other offsets of the array gave up to 1.51% on ``VDD`` in the
+drop trial, which is run in the sign-off's solver (``cluster_feed``). That
+is just over the top's 1.5%, so the drop figures below hold only for this
+array. If the floorplan or the grid changes, print the points again,
+replace the table and run the top's IR drop again.
 
 The static drop is shared between the two levels:
 
@@ -252,23 +261,22 @@ The static drop is shared between the two levels:
      - run
    * - lane
      - 0.5%
-     - 0.235%, the worse rail
-     - ``lane_signoff``
+     - 0.185% ``VDD`` (1.30 mV), 0.185% ``VSS``
+     - ``lane_signoff_2``
    * - top
      - 1.5%
-     - 1.925% ``VDD``, 2.010% ``VSS``
-     - ``cluster_gds`` C9
+     - 0.819% ``VDD`` (5.73 mV), 0.813% ``VSS`` (5.69 mV)
+     - ``cluster_signoff``
    * - both
      - 2.0%
-     - up to 2.16% ``VDD`` and 2.25% ``VSS``, over
+     - at most 1.00% on each rail
      - the two above added
 
-The top's worst points are 13.5 mV at ``g_lane[7].u_lane`` on ``VDD`` and
-14.1 mV at ``g_lane[0].u_lane`` on ``VSS`` (C9), with each lane drawing the
-38.05 mW of its own workload run (``lane_signoff``). One cluster draws
-312.9 mW, 304.4 mW of it in the lanes (``cluster_route``, C7). The macros'
-power is only what their Liberty and the lane's figure give, so power and
-drop are estimates.
+The top's worst points are at ``g_lane[1].u_lane`` on ``VDD`` and at
+``g_lane[3].u_lane`` on ``VSS``, with each lane drawing the 38.1 mW of its
+own workload run (``lane_signoff_2``). One cluster draws 313.3 mW
+(``cluster_signoff``). The macros' power is only what their Liberty and
+the lane's figure give, so power and drop are estimates.
 
 Clocks
 ------
@@ -277,24 +285,24 @@ Both clocks enter on the die edge and are propagated through the block's
 own trees, and the Liberty models hold the trees' delay in their arcs.
 Balance your tree so that the block's registers are clocked with yours,
 which means giving each clock pin the block's mean arrival below as its
-insertion delay. The arrival of each clock at the registers, from
-``reports/12_clocks_func.rpt`` of run ``handoff``, with extracted wires
+insertion delay. The mean arrival of each clock at the port registers, as
+the clocks check of each level's sign-off gives it with extracted wires
 (ps after the edge at the clock pin):
 
-========= ======== ============= ============= ============= ===============
-level     clock    mean at SS    mean at TT    mean at FF    range at SS
-========= ======== ============= ============= ============= ===============
-top       ``clk``  363.7         269.9         215.9         156.4 to 392.6
-top       ``pclk`` 87.7          63.2          49.2          80.2 to 95.3
-lane      ``clk``  179.9         133.0         106.2         160.3 to 225.3
-========= ======== ============= ============= ============= ===============
+========= ======== ======= ======= ======= =====================
+level     clock    SS      TT      FF      run
+========= ======== ======= ======= ======= =====================
+top       ``clk``  392.7   294.9   238.1   ``cluster_signoff``
+top       ``pclk`` 93.9    67.4    52.0    ``cluster_signoff``
+lane      ``clk``  179.4   132.8   106.1   ``lane_signoff_2``
+========= ======== ======= ======= ======= =====================
 
-The top's means count its own registers only. The low end of its ``clk``
-range is the lanes' clock pins, which the tree reaches early by the
-lanes' own insertion delay, so that the lanes' registers are clocked with
-the top's at the slow corner. At the fast corner the lanes' registers are
-clocked ahead of the top's, which costs the stream inputs about 10 ps of
-hold when timed flat.
+The top's means count its own port registers, not the lanes'. The top's
+``clk`` tree reaches the lanes' clock pins early by the lanes' own
+insertion delay, so that the lanes' registers are clocked with the top's
+at the slow corner. At the fast corner the lanes' registers are clocked
+ahead of the top's, which costs the paths between the levels some hold
+when timed flat (see Port budgets).
 
 ======== ========= ========= ======================================
 clock    ``func``  ``shift`` uncertainty, setup and hold
@@ -315,8 +323,7 @@ budget of 500 ps that the output is stable at the pin 500 ps before the
 next edge there. Every ``-min`` delay is 0: an input must not change before
 the edge at the registers, and an output does not change before it. To
 refer a budget to the clock pin, add the mean arrival of the clock at the
-corner (for ``s_axis*`` at SS, 363.7 + 450 = 813.7 ps after the edge at
-``clk``).
+corner from the table of Clocks.
 
 ===================================== ======== ============== ==============
 ports                                 clock    input (ps)     output (ps)
@@ -331,10 +338,11 @@ ports                                 clock    input (ps)     output (ps)
 The scan figures are for ``func`` and ``shift``. In ``func`` nothing
 samples the scan ports, so they get a token 100 ps. The block was closed
 with every input driven by ``BUFx2_ASAP7_75t_L`` and 10 fF on every output,
-so drive no weaker and load no more. The stream inputs have the least
-margin: flat timing of the top with every lane found +4.2 ps of hold at
-FF from ``s_axis1_tuser`` into the ingress skid buffer (``cluster_gds``
-C10).
+so drive no weaker and load no more. Timed flat with every lane on the
+databases of ``cluster_signoff``, the least hold at FF is +8.5 ps, from
+``scan_in[34]`` into the first flop of chain 34, and a stream input keeps
++9.7 ps into the ingress skid buffer of ``s_axis1`` (Project checks,
+Flat timing).
 
 Resets
 ------
@@ -412,19 +420,20 @@ holds one clock's flops, so no lock-up latch is needed. For shift, hold
 leaves through an AND gate with ``scan_en``, so it is low in functional
 mode.
 
-========== ======== ========================================== ================
-chains     clock    content                                    flops
-========== ======== ========================================== ================
-4i to 4i+3 ``clk``  lane i's chains 0 to 3 (i = 0 to 7)        955, 955, 955, 956
-32 to 35   ``clk``  the top's registers                        938, 939, 938, 939
-36         ``pclk`` the top's ``pclk`` registers               89
-========== ======== ========================================== ================
+========== ======== ======================================== ==================== ==============
+chains     clock    content                                  flops                inverted
+========== ======== ======================================== ==================== ==============
+4i to 4i+3 ``clk``  lane i's chains 0 to 3 (i = 0 to 7)      962, 947, 957, 955   no, yes, yes, yes
+32 to 35   ``clk``  the top's registers                      938, 939, 938, 939   no, yes, no, yes
+36         ``pclk`` the top's ``pclk`` registers             89                   yes
+========== ======== ======================================== ==================== ==============
 
-The lane's lengths come from the scan trace of its netlist and the top's
-from the scan stitch of the layout, both in run ``handoff``. The ASAP7 scan
-flip-flop has only an inverted output, so a chain with an odd number of
-flops and no inverter inverts: the lane's chains 0 to 2 invert and chain 3
-does not.
+The lengths and inversions come from the project's scan shift simulation
+of the final netlists that ``lane_signoff_2`` and ``cluster_signoff``
+read, which shifted a pattern through all 37 chains of the top flat with
+its lanes and passed (Project checks, Scan shift simulation). The ASAP7
+scan flip-flop has only an inverted output, so a chain with an odd number
+of flops and no inverter inverts.
 
 SRAM macros
 -----------
@@ -447,12 +456,13 @@ to draw 2.5 mW at 1.0 GHz.
 Known limits
 ------------
 
-* The top is not signed off. Its static drop is 1.925% on ``VDD`` and
-  2.010% on ``VSS`` against 1.5% (``cluster_gds`` C9), and with the lane's
-  0.235% both rails are over the 2% of the two levels together.
-* The drop figures hold only for the pad array of the ``[power]`` table. A
-  change of the array's origin in ``flow/feed_points.tcl`` needs a new
-  table and a new IR run.
+* The static drop of the top holds only for the pad array of Power. Placed
+  at any of 30 other offsets, the array gave up to 1.51% on ``VDD`` in the
+  drop trial (``cluster_feed``), so the SoC must place the block with its
+  pads at exactly that offset.
+* The Liberty models and every macro path rest on the SRAM macros'
+  typical-only view, derated by 10%, so they are estimates at the slow and
+  fast corners. The GDS files have empty SRAM cells.
 * The timing models carry the functional mode only. Time ``shift`` on the
   netlists, parasitics and constraints. The top's model also leaves out the
   crossing exceptions that end inside the block, which bound
@@ -461,11 +471,12 @@ Known limits
   session, while sign-off chooses one at each corner, so a port figure
   timed on these files can differ from sign-off's by the difference in
   arrival between the two pins.
-* The Liberty models and every macro path rest on the typical-only SRAM
-  view, and the GDS files have empty SRAM cells.
-* The lane's GDS in the hand-off was merged again by the present merge
-  script. It differs from the one that the lane's sign-off read only in the
-  properties of its six macro instances.
-* The project's scan shift check does not yet pass the ``scan_en`` gate at
-  the top's scan outputs, so the top's chains were not simulated on this
-  netlist and their inversion is not given.
+* The sign-off bench sees the lanes only through the stream ports, so it
+  checks the sum of a lane's two outer hops, not their split. The split is
+  measured only by the separate monitor build of ``make bench-lanes``,
+  which neither sign-off nor CI runs (Verification plan, Hop latency).
+* Two mutants of the cluster and one of the lane are not caught by the
+  bench. They are listed with what was tried in the verification plan
+  (Results on the current RTL).
+* No hand-off of the signed-off databases has been recorded yet (see
+  Hand-off views).

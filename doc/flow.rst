@@ -6,7 +6,7 @@ The cluster is built in two levels. The lane (``slc_lane``, sign-off name
 (``slc_cluster``, sign-off name ``cluster``) places the lanes as blocks
 around its spine. Each level runs the same stages, one Tcl script each, and
 each stage reads the database of the one before and writes its own.
-The tools that run each step are listed in ``tools/README.rst``.
+The tools that run each step are listed in Tools.
 
 Running the flow
 ----------------
@@ -191,8 +191,10 @@ group, configuration, run control and status, and scan. Each group gets a
 stretch of the edge in proportion to its pins, and ``clk`` sits in the
 middle.
 
-The power grid has M1 and M2 rails and M5 straps, 0.12 um wide at a pitch
-of 2.976 um, joined by via stacks. The M5 straps are the supply pins that
+The power grid has M1 and M2 rails and M5 straps, 0.312 um wide at a pitch
+of 2.976 um, joined by via stacks. At 0.12 um the straps held about a third
+of the top's drop and allowed one column of cuts in each of the top's
+stacks (run ``cluster_feed``). The M5 straps are the supply pins that
 the top connects to, and they cross the macros' M4 supply stripes. The lane
 uses M1 to M5 only.
 
@@ -299,7 +301,7 @@ The lane's chains cross leaves on 258 of their 3,817 hops. The setting
 location.
 
 The lane has four chains of about 950 flops. The top has four ``clk``
-chains of about 940 flops and one ``pclk`` chain of 88, and wires each
+chains of about 940 flops and one ``pclk`` chain of 89, and wires each
 lane's four chains to their scan outputs. At the top every scan output
 leaves through an AND gate with ``scan_en`` and a port buffer, so that the
 port stays low in functional mode, as the RTL drives it, and the package
@@ -342,27 +344,35 @@ model, and those of the top on the lane's timing models.
 
 .. image:: images/cluster.png
 
-========================== ============== =================
-figure                     lane           cluster
-========================== ============== =================
-synthesised cells          14,216         14,870
-die                        97.0 x 96.9 um 427.0 x 222.2 um
-cell area before fill      2,834 um2      3,806 um2
-utilisation before fill    55.4%          85.9% with lanes
-clock tree buffers         329            204 and 5
-clock latency              188 to 197 ps  178 to 386 ps
-setup WNS after routing    +51.4 ps       +93.6 ps
-hold WNS after routing     +12.6 ps       +12.4 ps
-global route overflow      0              0
-router violations          0              0
-power                      38.05 mW       312.9 mW
-static IR drop             0.235%         2.01% (see open work)
-========================== ============== =================
+============================== =============== =================
+figure                         lane            cluster
+============================== =============== =================
+synthesised cells              14,216          14,863
+placed cells                   17,019          28,063
+die                            97.0 x 96.9 um  427.0 x 222.2 um
+cell area                      2,807 um2       3,716 um2
+utilisation                    55.4%           85.9% with lanes
+clock tree buffers             329             187 and 6
+clock latency, mean at SS      179.4 ps        392.7 ps
+clock skew                     24.5 ps         11.5 ps
+setup WNS at SS                +47.9 ps        +86.6 ps
+hold WNS at FF                 +11.0 ps        +12.4 ps
+router violations              0               0
+power                          38.10 mW        313.3 mW
+static IR drop                 0.185%          0.819% ``VDD``, 0.813% ``VSS``
+============================== =============== =================
 
-The lane's figures are from run ``lane_hold_cells``, its power and IR drop
-from ``lane_hold_margin``, and those of the top from ``cluster_gds``. The
-lane's worst setup path runs inside the complex multiply-accumulate, from
-``u_dp.u_cmac.m3_i_sum[0]`` to ``u_dp.u_cmac.ac_product_i[32]``.
+The lane's figures are from its whole sign-off ``lane_signoff_2`` and the
+top's from ``cluster_signoff``. Cell area is sign-off's, without fill. The
+placed cells and utilisation are from the target check, and the clock tree
+buffers from the ``8_cts`` log, both on the databases that the two
+sign-offs read. The top's clock buffers are those of ``clk`` and ``pclk``.
+With both levels, the cluster has 128,504 cells as sign-off counts them
+and 164,215 placed cells as the target check counts them. The lane's worst
+setup path runs from ``sw_out_ready`` to the clock gate of an output
+queue slot (``u_dp.u_sport.u_queue.g_slot[15].u_cg.u_icg``), and the
+top's from ``s_axis0_tvalid`` into the ingress skid buffer of
+``s_axis0``.
 
 Hold repair in the lane runs in two passes with ``scan_en`` free, so that
 the shift paths are repaired too. Both modes time every scan hop, because
@@ -376,18 +386,22 @@ wire and, within one leaf, almost no skew, and it keeps about +19 ps at the
 fast corner before repair. It loses up to about 3 ps from the tree to
 sign-off, so 14 ps leaves it 10 ps or more, the same allowance that the
 full margin leaves the other ends for the 4 to 6 ps that flat timing may
-take off inside the lane. Repair adds 1,370 hold cells, 182 of them delay
-cells on the scan hops, and sign-off reads +13.0 ps at the fast corner in
-both modes. Timed flat, every register end inside the lanes keeps the
+take off inside the lane. In run ``lane_hold_cells`` repair added 1,370 hold
+cells, 182 of them delay cells on the scan hops, in place of the 4,859 of
+run ``lane_hold_margin``.
+The lane of ``lane_signoff_2``, with its wider supply straps, holds 1,422
+hold cells and signs off at +11.0 ps at the fast corner in both modes. Timed flat, every register end inside the lanes keeps the
 slack that it has in the lane alone.
 
 The top's tree is balanced against the lanes' clock pins with the
-insertion delay from the lanes' timing models, so its latency range runs
-from the lane pins (about 178 ps) to the top's own registers (about
-386 ps). Because the balance is struck at the slow corner, the lanes'
-registers are clocked ahead of the top's at the fast corner, and timed
-flat the stream inputs lose about 10 ps of hold. The top's hold repair
-therefore aims at 16 ps. The global router leaves about 30 gcell edges,
-near the lanes' pin edges, one track into the router's reserve and none
-over their tracks.
-
+insertion delay from the lanes' timing models, so its latency runs from the
+lane pins to the top's own registers (191 to 412 ps in the ``8_cts`` log of
+the build that ``cluster_signoff`` read). Because the balance is struck at
+the slow corner, the lanes' registers are clocked ahead of the top's at the
+fast corner, and timed flat the paths between the levels lose hold. The
+top's hold repair therefore aims at 16 ps. Flat timing of the same
+databases finds +8.5 ps at the fast corner, against +12.4 ps in the top's
+sign-off (Project checks, Flat timing). In run ``cluster_gds`` the global
+router left about 30 gcell edges near the lanes' pin edges one track into
+its reserve and none over their tracks. That count was not taken again on
+the final layout.

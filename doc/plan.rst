@@ -4,10 +4,8 @@ Stream lane cluster
 The stream lane cluster is a stream and SIMD accelerator that sits between
 a baseband SoC's digital front-end and its channel decoders, six copies to
 a chip. It holds eight lane partitions around a shared top and runs at
-1.0 GHz on ASAP7. This page is the specification of the block as built:
-its function, targets, clocks, floorplan, power grid and verification.
-Ports, registers and cycle timing are in the interface description
-(``interface.rst``).
+1.0 GHz on ASAP7. Ports, registers and cycle timing are in the interface
+description.
 
 Function
 --------
@@ -88,8 +86,8 @@ Technology change
 
 The memory release withdraws the 256 x 64 single-port macro. Each lane
 memory is rebanked onto two macros of the release behind its original
-interface, and the read latency is unchanged. The memory map
-(``memory_map.rst``) gives the split and the address and bit mapping of
+interface, and the read latency is unchanged. The memory map gives the
+split and the address and bit mapping of
 each memory.
 
 Clocks, modes and resets
@@ -159,8 +157,8 @@ edge, mirrored so that their pins face the logic. The sequencer sits next
 to the microcode, the stream port next to the stream buffers, the MAC and
 register file between them, and the port logic along the south edge. The
 outline is computed by the floorplan script from the synthesised cell area
-so that the lane starts at 52% utilisation; the figures of the latest run
-are in ``runs/``.
+so that the lane starts at 52% utilisation. The figures of each run are in
+the run table (Layout runs).
 
 The spine is sized by the routing that crosses its centre: ten switch
 buses of 34 bits each way and the broadcast trees, on M2 to M7, with M6 and
@@ -174,11 +172,17 @@ A lane uses M1 to M5. Its grid is M1 and M2 rails with straps up to M5, and
 its supply pins are the M5 straps. The top routes signals up to M7 and its
 supplies on an M8 and M9 mesh, with via stacks down to every lane M5 strap
 that the mesh crosses and to the spine's rails. The top is fed as the SoC
-feeds it: from 16 um pads on a 50 um pitch for each rail, interleaved, and
-every feed point lies on the M9 straps under a pad.
+feeds it: from 16 um pads on a 50 um pitch for each rail, with both rails
+sharing each row of pads and alternating along it 25 um apart. The first
+``VDD`` pad is centred at (13, 8) um and the first ``VSS`` pad at (38, 8) um
+from the die's south-west corner, and every feed point lies on the M9
+straps under a pad. The drop depends on where the pads fall, so the SoC
+must place the block at this offset (run ``cluster_feed``).
 
 The 2% static drop is shared as 0.5% inside a lane and 1.5% in the top,
-because the two add. Each SRAM macro is taken to draw 2.5 mW at 1.0 GHz. A
+because the two add. The signed-off layouts drop 0.185% in the lane
+(``lane_signoff_2``) and 0.819% in the top (``cluster_signoff``), at most
+1.00% on each rail together. Each SRAM macro is taken to draw 2.5 mW at 1.0 GHz. A
 first estimate of the cluster's power is 8 x (15 mW of SRAM and about 25
 mW of logic) plus 30 mW for the top, about 350 mW, or about 4 W/mm2 over
 the lanes. The M8 and M9 mesh must therefore carry about 2.5 times the
@@ -193,7 +197,7 @@ clock domain, so no lock-up latch is needed. A lane has four chains. The
 top brings them out as cluster chains and adds four ``clk`` chains and one
 ``pclk`` chain, 37 in all at eight lanes. Clock gates are ICG cells behind
 a wrapper, with their test enable on ``scan_en``. Scan flip-flops are
-swapped in and stitched by location in the layout flow; the scan ports
+swapped in and stitched in the layout flow; the scan ports
 exist in the RTL with their outputs tied low.
 
 Timing budgets
@@ -246,7 +250,7 @@ one run:
      - 0
 
 The switch's flow control is model-checked in Murphi (``make model``,
-outside CI); ``model/README.rst`` says what the models cover.
+outside CI), and Switch flow-control models says what they cover.
 
 RTL freeze
 ----------

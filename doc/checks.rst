@@ -16,7 +16,7 @@ describes.
 
 The checks read what the flow last wrote and never start it, so you can run
 them beside a layout run. A check whose input is missing fails; none is
-skipped. The tools that run each check are listed in ``tools/README.rst``.
+skipped. The tools that run each check are listed in Tools.
 
 Running the checks
 ------------------
@@ -91,15 +91,19 @@ The top is simulated flat: each lane instance runs the lane's own netlist,
 so the chains through the lanes are shifted through their real flops and
 the top's wiring to them.
 
-============ ======== =========================================
-level        chains   length
-============ ======== =========================================
+On the final netlists that ``lane_signoff_2`` and ``cluster_signoff``
+read, both levels pass:
+
+============ ======== ================================================
+level        chains   length and inversion
+============ ======== ================================================
 lane         4        962, 947, 957 and 955 flops, stitched by
                       clock-tree leaf; all but the first invert
 top          37       0 to 31 through the lanes as above;
-                      32 to 35 on ``clk``, 930 or 931 flops;
-                      36 on ``pclk``, 85 flops
-============ ======== =========================================
+                      32 to 35 on ``clk``, 938, 939, 938 and 939 flops,
+                      33 and 35 inverting;
+                      36 on ``pclk``, 89 flops, inverting
+============ ======== ================================================
 
 The check does not cover capture, the test patterns themselves, or fault
 coverage.
@@ -233,7 +237,7 @@ so the count is structural and can include a false path. The check covers
 the read side only: the gates from the address register to the macro and
 the timing of the path are left to sign-off.
 
-On the lane netlist of the routed run at commit ``e9dd8c5``:
+On the lane netlist that ``lane_signoff_2`` read:
 
 ================================ ================= ======== ====== ============= ==========================
 macro                            master            bits     levels without        longest path ends at
@@ -286,20 +290,21 @@ their neighbours. The check fails above 25%, on an instance whose master no
 LEF file holds, on a netlist without logic cells, and on netlist text that
 it cannot read. It ends with ``slvt share: PASS`` or ``slvt share: FAIL``.
 
-On the lane and top netlists of the routed run at commit ``e9dd8c5``:
+On the lane and top netlists that ``lane_signoff_2`` and
+``cluster_signoff`` read:
 
 ===== =========== ====== ======== ============== ====== ========
 level logic cells SLVT   share    all standard   SLVT   share
                                   cells
 ===== =========== ====== ======== ============== ====== ========
-lane  20,428      237    1.16%    46,580         451    0.97%
-top   27,376      1,358  4.96%    91,465         3,453  3.78%
+lane  17,019      254    1.49%    42,454         550    1.30%
+top   28,063      1,354  4.82%    91,638         3,350  3.66%
 ===== =========== ====== ======== ============== ====== ========
 
 The top's figures leave out the eight lanes, which are blocks there. Counted
-flat with its lanes, the cluster has 3,254 SLVT cells of 190,800 logic cells
-(1.71%). The target check counts the same share from the layout database,
-with fill, decap and taps left out, as here.
+flat with its lanes, the cluster has 3,386 SLVT cells of 164,215 logic cells
+(2.06%). The target check counts the same share from the layout database,
+with fill, decap and taps left out, as here, and gives 2.1%.
 
 Faults seen by the checks
 -------------------------

@@ -139,6 +139,9 @@ an unknown condition takes the ``else`` branch, so an unknown can be
 hidden there. The check covers the idle reset only. Resets alone, in
 traffic and from a random start state are the testbench's.
 
+The check passes on the frozen RTL, run beside the other checks of the
+signed-off databases (``xprop: PASS``).
+
 Flat timing
 -----------
 
@@ -177,6 +180,21 @@ the flat design, the lanes' included, while sign-off takes it over the
 top's own registers. Port paths are therefore judged by sign-off, and the
 flat run is for the paths between the top and the lanes and inside them.
 
+On the databases that ``lane_signoff_2`` and ``cluster_signoff`` read, the
+check passes (worst slack in ps, no negative slack in any run):
+
+====== ====== ======= ======
+mode   corner setup   hold
+====== ====== ======= ======
+func   slow   +46.4   +31.1
+func   fast   +291.5  +8.5
+shift  slow   +777.4  +31.1
+shift  fast   +877.3  +8.5
+====== ====== ======= ======
+
+The worst hold in both modes runs from ``scan_in[34]`` into the first flop
+of chain 34.
+
 Target check
 ------------
 
@@ -201,6 +219,12 @@ switch hop latency             at most 6 cycles, measured by the testbench
 Filler and decap cells count neither as cells nor as area. The clock tree
 and repairs raise the utilisation after detailed placement, so at later
 stages the lane's utilisation is printed without a verdict.
+
+On the databases that ``lane_signoff_2`` and ``cluster_signoff`` read, at
+``11_finish``, every target is met (``targets: all pass``). The lane has
+17,019 placed cells at 55.4%, the top 28,063 at 85.9% with its lanes, and
+the cluster 164,215 in all. The die is 1.92 to 1 and the widest channel
+11.39 um.
 
 Read path levels
 ----------------

@@ -161,10 +161,10 @@ cells' Liberty functions without timing, as the scan check does, with the
 macros' models in ``tb/models``. ``MEMORY_MAP`` names another copy of this
 page. Results go to ``build/checks/memory_map``.
 
-The map was checked on the hand-off netlists, ``build/lane/final.v`` of
-run ``lane_hold_margin`` (sha256 ``5a3a0407c695dfdf``) and
-``build/cluster/final.v`` of run ``cluster_gds`` C10 (``c1a58be93e8ae4c0``),
-with ``memory map: PASS``. Each planted fault below was a copy of this page
+The map was checked on the final netlists that the sign-off runs read,
+``build/lane/final.v`` of ``lane_signoff_2`` (sha256 ``6d7f7bfef9419acf``)
+and ``build/cluster/final.v`` of ``cluster_signoff``
+(``366d63ab37101bfb``), with ``memory map: PASS``. Each planted fault below was a copy of this page
 given as ``MEMORY_MAP``:
 
 ============================== ===========================================================

@@ -418,6 +418,11 @@ mutants in control logic      20 of 20 caught,     19 of 20 caught,
 
 Before the directed checks of ``alu``, ``apb``, ``routes`` and
 ``simd_group`` the cluster caught 27 and 20, and the lane 28 and 17. The
+whole sign-offs ``lane_signoff_2`` and ``cluster_signoff`` still ran the
+bench without those checks and give these earlier scores, with the same
+survivors. The cluster's coverage in that run is 777 of 777 lines and 418
+of 419 branches (the ``else`` at ``rtl/slc_cfg_master.v`` line 212). The
+release run ``clean_signoff`` runs the present bench. The
 checks caught these survivors:
 
 * The operand check for a sum of exactly -2^39 in lane 1's accumulator

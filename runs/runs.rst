@@ -136,3 +136,30 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0
      - 0
      - as ``cluster_gds`` C10
+   * - ``cluster_feed``
+     - cluster
+     - 3_pdn, IR trials: 0.81% on both rails
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - ``lane_signoff_2``
+     - lane
+     - 11_finish, whole sign-off: PASS
+     - +47.9
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 2,807
+   * - ``cluster_signoff``
+     - cluster
+     - whole sign-off: every check passes
+     - +86.6
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 3,716

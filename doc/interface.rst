@@ -131,19 +131,19 @@ offset          content
 Top registers
 -------------
 
-=========== ============== ===== ===== ===============================================
-offset      name           reset access content
-=========== ============== ===== ===== ===============================================
-0x00 + 4e   ``ROUTE[e]``   0     RW    egress e = 0 to 9: bits 3:0 source ingress, bit 8 enable
-0x40        ``SIMD_MASTER`` 0    RW    bits 2:0 master lane
-0x44        ``SIMD_MEMBERS`` 0   RW    bits 7:0 member mask
-0x48        ``LANE_RUN``   0     RW    bits 7:0 run command of each lane
-0x4C        ``LANE_RESET`` 0     RW    bits 7:0, 1 holds the lane in reset
-0x50        ``LANE_STATUS`` \-   RO    bits 7:0 ``lane_running`` of each lane
-0x54        ``IRQ_STATUS`` 0     W1C   bits 7:0 set by ``lane_irq``
-0x58        ``IRQ_MASK``   0     RW    bits 7:0
-0x5C        ``ID``         \-    RO    bits 7:0 ``N_LANES``, bits 31:16 0x5C1A
-=========== ============== ===== ===== ===============================================
+=========== ================ ===== ====== ===========================================================
+offset      name             reset access content
+=========== ================ ===== ====== ===========================================================
+0x00 + 4e   ``ROUTE[e]``     0     RW     egress e = 0 to 9: bits 3:0 source ingress, bit 8 enable
+0x40        ``SIMD_MASTER``  0     RW     bits 2:0 master lane
+0x44        ``SIMD_MEMBERS`` 0     RW     bits 7:0 member mask
+0x48        ``LANE_RUN``     0     RW     bits 7:0 run command of each lane
+0x4C        ``LANE_RESET``   0     RW     bits 7:0, 1 holds the lane in reset
+0x50        ``LANE_STATUS``  \-    RO     bits 7:0 ``lane_running`` of each lane
+0x54        ``IRQ_STATUS``   0     W1C    bits 7:0 set by ``lane_irq``
+0x58        ``IRQ_MASK``     0     RW     bits 7:0
+0x5C        ``ID``           \-    RO     bits 7:0 ``N_LANES``, bits 31:16 0x5C1A
+=========== ================ ===== ====== ===========================================================
 
 Ports 0 to 7 of the switch are the lanes, port 8 is ``s_axis0`` on ingress
 and ``m_axis0`` on egress, and port 9 is ``s_axis1`` and ``m_axis1``. A
@@ -153,19 +153,19 @@ above ``N_LANES - 1`` would use are ignored, and such bits read 0.
 Lane registers
 --------------
 
-=========== ================ ===== ===== =================================================
+=========== ================ ===== ====== =================================================
 offset      name             reset access content
-=========== ================ ===== ===== =================================================
-0x1800      ``MODE``         0     RW    bit 0 SIMD, bit 1 master (with bit 0)
-0x1804      ``START_PC``     0     RW    bits 7:0 first address after a run command
-0x1808      ``STATUS``       \-    RO    see below
-0x180C      ``AG_BASE``      0     RW    bits 8:0 first sample of the kernel buffer
-0x1810      ``AG_STRIDE``    1     RW    bits 8:0 step between reads
-0x1814      ``AG_COUNT``     1     RW    bits 8:0 reads before the outer step (0 counts as 1)
-0x1818      ``AG_STEP``      0     RW    bits 8:0 outer step
-0x181C      ``KBUF``         0     RW    kernel buffer state, see below
-0x1820      ``FBUF``         0     RW    fill buffer state, see below
-=========== ================ ===== ===== =================================================
+=========== ================ ===== ====== =================================================
+0x1800      ``MODE``         0     RW     bit 0 SIMD, bit 1 master (with bit 0)
+0x1804      ``START_PC``     0     RW     bits 7:0 first address after a run command
+0x1808      ``STATUS``       \-    RO     see below
+0x180C      ``AG_BASE``      0     RW     bits 8:0 first sample of the kernel buffer
+0x1810      ``AG_STRIDE``    1     RW     bits 8:0 step between reads
+0x1814      ``AG_COUNT``     1     RW     bits 8:0 reads before the outer step (0 counts as 1)
+0x1818      ``AG_STEP``      0     RW     bits 8:0 outer step
+0x181C      ``KBUF``         0     RW     kernel buffer state, see below
+0x1820      ``FBUF``         0     RW     fill buffer state, see below
+=========== ================ ===== ====== =================================================
 
 ``STATUS``: bit 0 ``lane_running``, bit 1 halted, bit 2 the buffer that the
 kernel owns, bit 3 kernel buffer valid, bit 4 fill buffer full, bits 15:8 PC, bits 18:16 ``lane_id``.

@@ -105,7 +105,8 @@ Findings of the first review
      - moderate
      - The top is fed from 16 um pads on a 50 um pitch per rail, and the
        M8 and M9 mesh is sized for 1.5% at the full power density.
-     - ``ir`` check of both levels' sign-off runs
+     - ``ir`` check of ``lane_signoff_2`` (0.185%) and
+       ``cluster_signoff`` (0.819%)
 
 Findings of the second review
 -----------------------------

@@ -58,3 +58,7 @@ Not run on these views: sign-off, and the project's top scan check, which
 stops on this netlist at every scan output (``chain 32 reaches no scan input
 or output after 938 flops``), since the trace does not pass the ``scan_en``
 gate that the layout puts before each scan output port.
+
+The trace has since been made to pass that gate, and the top's scan shift
+simulation passes on the netlist of ``cluster_signoff`` (Project checks,
+Scan shift simulation).

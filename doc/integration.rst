@@ -35,9 +35,9 @@ You need both folders. The top's netlist instantiates ``slc_lane`` eight
 times as ``g_lane[0].u_lane`` to ``g_lane[7].u_lane``, its DEF places
 ``slc_lane`` by the lane's LEF, its GDS holds the lane's layout, and its
 Liberty holds the lanes through the lane's Liberty. Every view of a level
-comes from that level's ``build/LEVEL/11_finish.odb``. The databases of the build that
-both sign-offs read have the sha256 ``9e85968311b82a98`` (lane) and
-``5b1fa69ee738d7b5`` (top). Write the views with
+comes from that level's ``build/LEVEL/11_finish.odb``. The databases of
+the build that both sign-offs read have the sha256 ``9e85968311b82a98``
+(lane) and ``5b1fa69ee738d7b5`` (top). Write the views with
 ``make handoff LANE_RUN=lane_signoff_2 CLUSTER_RUN=cluster_signoff`` and
 check that the manifest gives these two values. Note that no hand-off of
 these databases has been recorded yet. The last one, run ``handoff``, wrote

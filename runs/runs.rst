@@ -163,3 +163,21 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0
      - 0
      - 3,716
+   * - ``clean_signoff``
+     - lane
+     - empty build to whole sign-off: PASS
+     - +47.9
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 2,807
+   * - ``clean_signoff``
+     - cluster
+     - empty build to whole sign-off: PASS
+     - +86.6
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 3,716

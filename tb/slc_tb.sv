@@ -2212,27 +2212,82 @@ module slc_tb;
     end
     $display("routes: %0d and %0d beats checked after closing beats held at the outputs", received[0], received[1]);
 
-    // Fill egress 8's output stages with a four-beat frame while m_axis0 is closed, then move it to lane 0. The
-    // egress discards until tuser, and lane 0's tuser beat must wait for room instead of entering a full stage.
+    // Fill the output stages of egress 8, then of egress 9, with a four-beat frame while its port is closed, then
+    // move it to lane 0. The egress discards until tuser, and lane 0's tuser beat must wait for room instead of
+    // entering a full stage.
     prog_frame(words, op(OP_SHR, KB, 0, -1, 1'b1));
     load_program(0, 0, words);
-    set_ag(0, 0, 1, 1, 1);
-    route(9, -1);
-    route(0, 9);
-    route(8, 8);
-    recv_pct[0] = 0;
-    queue_frame(0, 4);
+    for (int q = 0; q < 2; q++) begin
+      tuser_behind_full_egress(q);
+    end
+    $display("routes: lane 0 waited behind the full stages of a discarding egress, %0d and %0d beats checked",
+             received[0], received[1]);
+
+    // Multicast lane 0 to both outputs, with one egress moved to lane 0 in the middle of a frame while its stages
+    // are full behind a closed port. That egress discards the rest of the frame, which must go on at the other port.
+    for (int q = 0; q < 2; q++) begin
+      multicast_past_discard(q);
+    end
+    $display("routes: lane 0's frames went on past a discarding egress with full stages, %0d and %0d beats checked",
+             received[0], received[1]);
+  endtask
+
+  // Egress 8 + q holds a closed frame from s_axis q in its full stages when it moves to lane 0.
+  task automatic tuser_behind_full_egress(input int q);
+    route(9 - q, -1);
+    route(0, 9 - q);
+    route(8 + q, 8 + q);
+    recv_pct[q] = 0;
+    queue_frame(q, 4);
     wait_cycles(50);
-    route(8, 0);
+    route(8 + q, 0);
+    set_ag(0, 0, 1, 1, 1);
     wr(TOP + LANE_RUN, 8'h01);
-    queue_frame(1, 8);
+    queue_frame(1 - q, 8);
     wait_cycles(200);
-    recv_pct[0] = 100;
-    wait_drained(2000, "lane 0 behind a full egress");
+    recv_pct[q] = 100;
+    wait_drained(2000, $sformatf("lane 0 behind a full egress %0d", 8 + q));
+    wr(TOP + LANE_RUN, 0);
+    route(0, -1);
+    route(8 + q, -1);
+  endtask
+
+  // Egress 8 + q discards lane 0's frame behind its closed port while egress 9 - q carries it.
+  task automatic multicast_past_discard(input int q);
+    int open_port;
+    int mark;
+    int waited;
+    open_port = 1 - q;
+    route(8 + q, 8 + q);
+    recv_pct[q] = 0;
+    queue_frame(q, 4);
+    wait_cycles(50);
+    route(0, 8 + open_port);
+    route(8 + open_port, 0);
+    set_ag(0, 0, 1, 1, 1);
+    wr(TOP + LANE_RUN, 8'h01);
+
+    // move the closed egress once the frame has begun at the open port
+    mark = received[open_port];
+    queue_frame(open_port, 300);
+    waited = 0;
+    while (received[open_port] < mark + 20 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    route(8 + q, 0);
+    wait_expected(open_port, 0, 1000, $sformatf("m_axis%0d while egress %0d discards behind m_axis%0d", open_port,
+                                                8 + q, q));
+
+    // the next frame's tuser beat waits for room at the closed port, then both ports take the frame
+    queue_frame(open_port, 4);
+    wait_cycles(100);
+    recv_pct[q] = 100;
+    wait_drained(2000, $sformatf("lane 0 multicast after egress %0d discarded", 8 + q));
     wr(TOP + LANE_RUN, 0);
     route(0, -1);
     route(8, -1);
-    $display("routes: lane 0 waited behind the full stages of a discarding egress, %0d beats checked", received[0]);
+    route(9, -1);
   endtask
 
   // every operation, accumulator saturation, loops, HALT

@@ -1726,8 +1726,80 @@ module slc_tb;
     end
     group_feed_done = 1'b1;
     wait_drained(2000, "master swapping alone");
-    wr(TOP + LANE_RUN, 0);
     $display("simd_group: %0d lanes joined the group while SWAPs were on their way", 6 * (n_lanes - 1));
+
+    // Time lane 2's join against the master's SWAP, one cycle at a time, so that a join meets a SWAP for certain.
+    join_swap_sweep();
+    wr(TOP + LANE_RUN, 0);
+  endtask
+
+  // Lane 2 joins the group for one APB write, and a one-sample frame sent the given number of cycles after the
+  // pclk edge before that write lets the master's SWAP go.
+  task automatic join_on_swap(input int offset);
+    bit [31:0] rdata;
+    bit err [2];
+    bit aborted [2];
+    wait_cycles(100);
+    @(negedge pclk);
+    fork
+      apb_raw(1'b1, 17'(TOP + SIMD_MEMBERS), 32'h5, 4'hf, err[0], rdata, aborted[0]);
+      begin
+        repeat (offset) begin
+          @(negedge clk);
+        end
+        #(0.25 * period_ns);
+        queue_frame(0, 1);
+      end
+    join
+    apb_raw(1'b1, 17'(TOP + SIMD_MEMBERS), 32'h1, 4'hf, err[1], rdata, aborted[1]);
+    if (err[0] || err[1] || aborted[0] || aborted[1]) begin
+      fail($sformatf("simd_group: a SIMD_MEMBERS write for lane 2's join at offset %0d failed", offset));
+    end
+  endtask
+
+  // The master's SWAP reaches a joining lane if it leaves the master at most two cycles before the join takes
+  // effect, and leaves only while the group does not yet see the joining lane, which is four cycles in all. With
+  // lane 2's fill buffer preloaded full, the first offset at which lane 2 swaps is the first of those four. At that
+  // offset and the next three, the SWAP reaches lane 2 with its fill buffer empty and must leave its kernel buffer
+  // valid and unchanged.
+  task automatic join_swap_sweep();
+    bit [31:0] kbuf_value;
+    bit [31:0] swapped;
+    bit [31:0] seen;
+    bit err;
+    bit aborted;
+    int first;
+    kbuf_value = (1 << 24) | (1 << 16) | 1;
+    swapped = (1 << 25) | kbuf_value;
+    first = -1;
+
+    // find the first offset at which the SWAP reaches lane 2
+    for (int offset = 0; offset < 40 && first < 0; offset++) begin
+      wr(lane_addr(2, KBUF), kbuf_value);
+      wr(lane_addr(2, FBUF), (1 << 24) | (1 << 16) | 1);
+      join_on_swap(offset);
+      apb_raw(1'b0, 17'(lane_addr(2, KBUF)), 32'd0, 4'h0, err, seen, aborted);
+      if (err || aborted) begin
+        fail("simd_group: lane 2's KBUF read after a join failed");
+      end else if (seen == swapped) begin
+        first = offset;
+      end
+    end
+    if (first < 0) begin
+      fail("simd_group: no SWAP reached lane 2 during its join at any offset from 0 to 39 cycles");
+      return;
+    end
+
+    // the same SWAPs with lane 2's fill buffer empty
+    wr(lane_addr(2, FBUF), 0);
+    for (int offset = first; offset < first + 4; offset++) begin
+      wr(lane_addr(2, KBUF), kbuf_value);
+      join_on_swap(offset);
+      rd(lane_addr(2, KBUF));
+      rd(lane_addr(2, FBUF));
+    end
+    $display("simd_group: SWAPs reached lane 2 at join offsets from %0d cycles, 4 of them with its fill buffer empty",
+             first);
   endtask
 
   // registers, refusals, stream-buffer preload

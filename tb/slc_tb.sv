@@ -1731,6 +1731,8 @@ module slc_tb;
     // Time lane 2's join against the master's SWAP, one cycle at a time, so that a join meets a SWAP for certain.
     join_swap_sweep();
     wr(TOP + LANE_RUN, 0);
+
+    member_read_sweep();
   endtask
 
   // Lane 2 joins the group for one APB write, and a one-sample frame sent the given number of cycles after the
@@ -1801,6 +1803,128 @@ module slc_tb;
     $display("simd_group: SWAPs reached lane 2 at join offsets from %0d cycles, 4 of them with its fill buffer empty",
              first);
   endtask
+
+  // SIMD member 0, whose LANE_RUN bit is clear, has a burst of kernel reads begin while an APB read of its kernel
+  // buffer crosses. The burst moves one cycle against the read per offset, so the read meets every cycle around the
+  // member turning busy. It may be refused or complete, but a completed read returns the stored word, and the
+  // member's results must not change.
+  task automatic member_read_sweep();
+    bit [63:0] words[$];
+    bit [31:0] marker [2];
+    bit [31:0] rdata;
+    bit err;
+    bit aborted;
+    int buffer;
+    string pattern;
+
+    wr(TOP + SIMD_MEMBERS, 0);
+    reset_lanes();
+    for (int e = 0; e < 10; e++) begin
+      if (model.egress_exists(e)) begin
+        route(e, -1);
+      end
+    end
+
+    // mark word 200 of both stream buffers, beyond every frame
+    marker[0] = sample(4660, -1234);
+    marker[1] = sample(-3000, 2500);
+    for (int b = 0; b < 2; b++) begin
+      wr(lane_addr(0, (b == 0 ? SBUF0 : SBUF1) + 8 * 200), marker[b]);
+      wr(lane_addr(0, (b == 0 ? SBUF0 : SBUF1) + 8 * 200 + 4), ~marker[b]);
+    end
+
+    // Load master lane 1: SWAP, then 20 fetched words that are not broadcast, then a NOP and eight kernel reads.
+    // The burst starts with a NOP because a kernel read as the member's first operation can fall in the cycle in
+    // which the member accepts the read, and the design then gives the buffer to the read.
+    words.push_back(u_exec(op_ldi(1, sample(1, 0))));
+    for (int n = 0; n < 6; n++) begin
+      words.push_back(u_nop());
+    end
+    words.push_back(u_exec(op(OP_SWAP)));
+    for (int n = 0; n < 20; n++) begin
+      words.push_back({4'd4, 60'd0});
+    end
+    words.push_back(u_nop());
+    words.push_back(u_exec(op(OP_MUL, KB, 1)));
+    for (int n = 0; n < 7; n++) begin
+      words.push_back(u_exec(op(OP_MAC, KB, 1)));
+    end
+    words.push_back(u_exec(op(OP_MOVACC, 0, 0, -1, 1'b1)));
+    words.push_back(u_jump(7));
+    load_program(1, 0, words);
+    wr(lane_addr(0, MODE), 1);
+    wr(lane_addr(1, MODE), 3);
+    wr(lane_addr(3, MODE), 1);
+    set_ag(0, 0, 1, 1, 1);
+    set_ag(3, 0, 1, 1, 1);
+    route(0, 8);
+    route(3, 9);
+    route(8, 0);
+    route(9, 3);
+    wr(TOP + SIMD_MASTER, 1);
+    wr(TOP + SIMD_MEMBERS, 8'h09);
+    wr(TOP + LANE_RUN, 8'h02);
+
+    // Lane 0's frame is in place early. The last beat of lane 3's frame lets the SWAP go, and the read starts
+    // at the fifth pclk edge after the one that the offset counts from.
+    pattern = "";
+    for (int offset = 0; offset < 60; offset++) begin
+      queue_frame(0, 8, 10);
+      queue_frame(1, 7, 10, 1'b1, 1'b0);
+      wait_cycles(100);
+      buffer = model.lanes[0].kowner ? 0 : 1;
+      @(negedge pclk);
+      fork
+        begin
+          repeat (4) begin
+            @(negedge pclk);
+          end
+          apb_raw(1'b0, 17'(lane_addr(0, (buffer == 0 ? SBUF0 : SBUF1) + 8 * 200)), 32'd0, 4'h0, err, rdata, aborted);
+        end
+        begin
+          repeat (offset) begin
+            @(negedge clk);
+          end
+          #(0.25 * period_ns);
+          send_q[1].put(make_beat(random_sample(10), 1'b0, 1'b1));
+        end
+      join
+      if (aborted) begin
+        fail($sformatf("simd_group: member read at offset %0d did not complete", offset));
+      end else if (err) begin
+        pattern = {pattern, "R"};
+      end else begin
+        pattern = {pattern, "A"};
+        if (rdata != marker[buffer]) begin
+          fail($sformatf("simd_group: member read at offset %0d returned %08h, stored %08h", offset, rdata,
+                         marker[buffer]));
+        end
+      end
+      wait_drained(1000, $sformatf("member results at offset %0d", offset));
+    end
+    $display("simd_group: member reads by offset (R refused, A completed): %s", pattern);
+
+    // The sweep must cross the cycle in which the member turns busy: a refused read followed by a completed one.
+    if (!has_refused_then_completed(pattern)) begin
+      fail("simd_group: the member read sweep never went from a refused read to a completed one");
+    end
+    wr(TOP + LANE_RUN, 0);
+    wr(TOP + SIMD_MEMBERS, 0);
+    for (int e = 0; e < 10; e++) begin
+      if (model.egress_exists(e)) begin
+        route(e, -1);
+      end
+    end
+  endtask
+
+  function automatic bit has_refused_then_completed(string pattern);
+    for (int n = 0; n + 1 < pattern.len(); n++) begin
+      if (pattern[n] == "R" && pattern[n + 1] == "A") begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // registers, refusals, stream-buffer preload
 
@@ -2835,7 +2959,8 @@ module slc_tb;
     // Allow each run about twice its own length, so that a hung run costs little.
     case (test_name)
       "frames", "simd_backpressure", "stream_random": watchdog_cycles = 40000;
-      "latency", "simd_group", "routes", "resets": watchdog_cycles = 80000;
+      "latency", "routes", "resets": watchdog_cycles = 80000;
+      "simd_group": watchdog_cycles = 100000;
       "workload": watchdog_cycles = 120000;
       "alu": watchdog_cycles = 700000;
       default: watchdog_cycles = 400000;

@@ -28,6 +28,13 @@ from a random offset, so its edges fall at every phase of ``clk``. The
 bench drives and samples every port at the falling edge of its clock, so
 the result does not depend on the simulator's ordering at the rising edge.
 
+Within a run the two clocks keep their phase, because the bench drives
+both with fixed periods. An APB access started at a ``pclk`` edge
+therefore reaches the core a fixed number of ``clk`` cycles later, and a
+directed part can place a stream beat a chosen number of cycles after
+that edge. ``simd_group`` sweeps this offset one cycle at a time to time
+a join and a read against the operations that the beat releases.
+
 The stream sources offer beats at a set rate and keep ``tvalid`` and the
 data stable until the transfer. The sinks set ``tready`` at random with a
 set rate, or in bursts of 1 to 40 cycles that are either open or closed.
@@ -143,7 +150,19 @@ run                                    what it does and checks
                                        swaps on every one-sample frame as master and sole member, and each
                                        other lane joins the group 6 times for one APB write. A ``SWAP``
                                        already on its way reaches it with an empty fill buffer and must
-                                       leave its kernel buffer valid (``KBUF`` read back).
+                                       leave its kernel buffer valid (``KBUF`` read back). Then lane 2
+                                       joins for one write while a one-sample frame, sent 0 to 39
+                                       cycles after the ``pclk`` edge before the write, lets the
+                                       master's ``SWAP`` go. With lane 2's fill buffer preloaded full,
+                                       the first offset at which lane 2 swaps is the first whose
+                                       ``SWAP`` reaches it. At that offset and the next three the
+                                       ``SWAP`` meets an empty fill buffer, and ``KBUF`` must read back
+                                       unchanged. Last, lane 1 is master of members 0 and 3, and a read
+                                       of member 0's kernel buffer crosses while a burst of kernel
+                                       reads begins in member 0, moved one cycle per offset over 60
+                                       offsets. A read may be refused or complete, but a completed read
+                                       returns the stored word, the results must match the model, and
+                                       the sweep must pass from a refused read to a completed one.
 ``+test=apb``                          Every top and lane register written and read back, HALT on every
                                        lane with ``IRQ_STATUS``, ``IRQ_MASK`` and ``irq``, writes to
                                        read-only registers, unmapped addresses, partial strobes, lanes
@@ -166,9 +185,14 @@ run                                    what it does and checks
                                        out after the release. Then each lane is reset with four beats
                                        of an open frame held at its closed output and restarted at
                                        once, so that its next frame's ``tuser`` beat must wait behind
-                                       the pending closing beat. Last, a four-beat frame fills the output
-                                       stages of egress 8 behind a closed ``m_axis0`` before the egress
-                                       moves to lane 0, whose ``tuser`` beat must then wait for room.
+                                       the pending closing beat. Then a four-beat frame fills the output
+                                       stages of egress 8, and then of egress 9, behind its closed port
+                                       before the egress moves to lane 0, whose ``tuser`` beat must then
+                                       wait for room. Last, lane 0 feeds one output, and the other
+                                       egress, full behind its closed port, moves to lane 0 20 beats
+                                       into a 300-beat frame. It discards the rest of the frame, which
+                                       must reach the open port within 1,000 cycles. Both ports take
+                                       each role once.
 ``+test=alu``                          Accumulator saturation with 256, 257 and 512 full-scale terms,
                                        saturation back to exactly -1 and to the negative limit, a sum of
                                        exactly -2^39 in each part from a base with bit 20 set, ``MUL``
@@ -341,6 +365,13 @@ The model makes these choices. A run that depends on one of them is named.
   its end. The first access after ``presetn`` must complete normally.
 * An access cut by ``presetn`` may or may not have taken effect; the bench
   reads the register back and accepts either the old or the new value.
+* A memory access that reaches a SIMD member whose ``LANE_RUN`` bit is
+  clear, in the cycles in which the member turns busy, may be refused or
+  completed. The access rules of the interface description refuse it
+  while ``lane_running`` is set, but do not say in which cycle that is
+  judged. The bench accepts both outcomes, and checks that a completed
+  read returns the stored word and that the member's results do not
+  change (``simd_group``).
 * SIMD members need no ``LANE_RUN`` bit; only the master is started.
 * ``LDI`` never reads the kernel buffer, even with bit 31 set.
 * ``MACC`` takes conj(B) at full width, so a Q part of -32768 becomes
@@ -378,24 +409,20 @@ Not covered
   and a release from ``LANE_RESET`` while the lane's ``LANE_RUN`` bit is
   set. The bench drains or clears them first.
 * A ``SWAP`` sent while an earlier one is still waiting for the fill.
-* A ``SWAP`` that reaches a SIMD member whose fill buffer is not full,
-  other than by the member joining the group while the ``SWAP`` is on its
-  way (``simd_group``). Whether a given join meets a ``SWAP`` depends on
-  timing, and no join has yet been seen to meet one (see Results).
-* A memory access that reaches a SIMD member in the two cycles after it
-  turns busy. The top's own check has passed it, the lane refuses it, and
-  the interface description leaves the outcome to timing.
+* A ``SWAP`` that reaches a SIMD member whose fill buffer is not full
+  other than at a join (``simd_group``), for example just after an
+  ``FBUF`` write.
 
 Simulator constructs
 --------------------
 
 The bench runs in Verilator 5 with ``--binary --timing``. It uses classes
 without ``randomize``, queues inside classes, ``$urandom`` and
-``$urandom_range`` seeded from ``+seed``, ``fork ... join_none``, real
-delays and ``$value$plusargs``. It uses no DPI, writes no file and
-overrides no parameter. Beats are kept in small FIFO objects rather than
-in arrays of queues, because Verilator 5.046 loses or repeats entries of
-an array of queues indexed inside a loop.
+``$urandom_range`` seeded from ``+seed``, ``fork ... join_none`` and
+``fork ... join``, real delays and ``$value$plusargs``. It uses no DPI,
+writes no file and overrides no parameter. Beats are kept in small FIFO
+objects rather than in arrays of queues, because Verilator 5.046 loses or
+repeats entries of an array of queues indexed inside a loop.
 
 Results on the current RTL
 --------------------------

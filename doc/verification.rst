@@ -412,6 +412,7 @@ Not covered
 * A ``SWAP`` that reaches a SIMD member whose fill buffer is not full
   other than at a join (``simd_group``), for example just after an
   ``FBUF`` write.
+* The two design cases under Design findings below.
 
 Simulator constructs
 --------------------
@@ -427,30 +428,40 @@ repeats entries of an array of queues indexed inside a loop.
 Results on the current RTL
 --------------------------
 
-Every run passes. The twelve runs take 10.9 s of simulation together, of
-which ``alu`` takes 5.4 s and no other run more than 1.0 s. The directed
-run ``random_programs +ag_base=random +seed=142`` takes 2.0 s more. The
-sign-off command (``--only bench,coverage,mutants``) gives these figures:
+Every run passes. The figures below come from the sign-off command
+``signoff run signoff/cluster.toml --only bench,coverage,mutants`` and
+the same for ``signoff/lane.toml``, run on branch ``mutants`` at the
+commit that adds the member read sweep. On a machine busy with other runs
+the twelve runs took 21.5 s together in that run, of which ``alu`` took
+9.3 s and no other run more than 2.1 s. ``simd_group`` now runs 49,285
+cycles and ``routes`` 43,065, against 24,265 and 39,855 before the
+sweeps. The directed run ``random_programs +ag_base=random +seed=142``
+takes 2.0 s more.
 
 ============================= ==================== ====================
 check                         cluster              lane
 ============================= ==================== ====================
-line coverage                 775 of 775           483 of 483
-branch coverage               419 of 419           281 of 281
-mutants over all modules      28 of 30 caught      30 of 30 caught,
+line coverage                 777 of 777           483 of 483
+branch coverage               418 of 419           281 of 281
+mutants over all modules      30 of 30 caught      30 of 30 caught,
                                                    1 proved equivalent
-mutants in control logic      20 of 20 caught,     19 of 20 caught,
+mutants in control logic      20 of 20 caught,     20 of 20 caught,
                               2 proved equivalent  2 proved equivalent
 ============================= ==================== ====================
+
+The branch that the cluster misses is the ``else`` at
+``rtl/slc_cfg_master.v`` line 212, an answer dropped because the APB side
+was reset while the access was in the core. A coverage-only run at the
+commit that branch ``mutants`` starts from gives the same 777 lines and
+418 of 419 branches, so the sweeps lose nothing. The 775 lines and 419 of
+419 branches of the earlier table were not repeated there.
 
 Before the directed checks of ``alu``, ``apb``, ``routes`` and
 ``simd_group`` the cluster caught 27 and 20, and the lane 28 and 17. The
 whole sign-offs ``lane_signoff_2`` and ``cluster_signoff`` still ran the
-bench without those checks and give these earlier scores, with the same
-survivors. The cluster's coverage in that run is 777 of 777 lines and 418
-of 419 branches (the ``else`` at ``rtl/slc_cfg_master.v`` line 212). The
-release run ``clean_signoff`` runs the present bench. The
-checks caught these survivors:
+bench without those checks and give these earlier scores. The release
+run ``clean_signoff`` ran the bench as it was before the three sweeps
+below. The checks caught these survivors:
 
 * The operand check for a sum of exactly -2^39 in lane 1's accumulator
   adder (cluster), and the saturation of the Q part (lane), by the sum of
@@ -459,24 +470,101 @@ checks caught these survivors:
   on lane writes.
 * The loop number held in decode while a ``LOOP`` stalls, and bit 12 of
   loop 3's count (lane), by the loop counters in ``alu``.
+* Lane 0's ``tuser`` bit inverted in egress 9's discard term (cluster,
+  ``rtl/slc_switch.v`` line 100). A discarding egress 9 that cannot take
+  a beat then lets lane 0 pop a ``tuser`` beat and holds every other one.
+  Egress 8 had the case in ``routes``, but only egress 9 carries the
+  mutant. ``routes`` now fills egress 9's stages behind a closed
+  ``m_axis1`` before moving it to lane 0, so the ``tuser`` beat enters a
+  full stage and is lost, and it multicasts lane 0 past a discarding
+  egress in both directions.
+* ``~simd`` stuck at 1 in the kernel buffer release of lane 2 (cluster,
+  ``rtl/slc_stream_port.v`` line 100), so that a ``SWAP`` at a member
+  with its fill buffer not full clears the kernel buffer's valid flag.
+  The joins of ``simd_group`` had not met a ``SWAP`` on seeds 1 to 6.
+  The join sweep now meets one at the four offsets from 9 cycles, and the
+  mutant reads ``KBUF`` with bit 24 clear after each of them.
+* ``lane_running`` stuck at 0 in the lane's own busy check (lane,
+  ``rtl/slc_lane_regs.v`` line 104). The bench can place a read on a
+  chosen ``clk`` cycle relative to a stream beat after all (see
+  Testbench). The mutant completes the reads at offsets 24 to 26, in the
+  three cycles between the top's check and the lane's after member 0
+  turns busy, where the design refuses them. Each of these reads takes
+  the stream buffer from a kernel read, and member 0 pushes a wrong
+  result. The interface description allows either outcome of the read,
+  but not a changed result.
 
-Three survivors remain:
+No survivor remains. The sweeps print their outcomes. In the sign-off
+run the member read sweep gives, by offset from 0 to 59 (R refused, A
+completed)::
 
-* The ``tuser`` bit of lane 0 in the switch's discard term (cluster). It
-  changes which beat a discarding egress lets its source pop while the
-  egress cannot take it. The last part of ``routes`` aims at this case and
-  passes, but does not make the difference visible at the ports on seeds
-  1 to 4.
-* The SIMD-mode release of the kernel buffer in lane 2 (cluster). It needs
-  a ``SWAP`` at a member whose fill buffer is not full. The joins in
-  ``simd_group`` aim at it and pass, but did not catch it on seeds 1 to 6,
-  so no join has yet been seen to meet a ``SWAP`` in flight.
-* ``lane_running`` in the lane's own busy check (lane). The mutant
-  differs only for an access that reaches a SIMD member, with its
-  ``LANE_RUN`` bit clear, in the cycles between the top's busy check (on
-  ``lane_running`` registered once) and the lane's, when the member has
-  just turned busy. The design refuses such an access and the mutant
-  completes it. Both are allowed by the interface description, which
-  does not fix the cycle at which ``lane_running`` is judged, and the
-  bench cannot place an APB access on a given ``clk`` cycle. The mutant is
-  therefore not equivalent, and no test at the ports is known for it.
+    design     AAAAAAAARRRRRRRRRRRRRRRRRRRAAAAAAAAAAARRRRRRRRRRAAAAAAAAAAAA
+    mutant 90  AAAAAAAARRRRRRRRRRRRRRRRAAAAAAAAAAAAAARRRRRRRAAAAAAAAAAAAAAA
+
+The first refused span belongs to the burst of kernel reads and the
+second to the ``SWAP``, which no kernel read follows within three cycles.
+
+Each new check was seen to fail once. The mutants were run with the
+sign-off's own mutated bench, whose command stands in
+``mutants/runs/NUMBER.log.cmd`` of each sign-off run, for example
+``mutants/bench0/test=routes.sh +verilator+seed+1
++verilator+rand+reset+1 +test=routes +period_ns=1 +signoff_mutant=14``.
+The other bad inputs are faults switched on by a plusarg in a scratch
+copy of ``rtl/`` outside the repository, built with the present bench
+(``bench +test=NAME +FAULT +period_ns=1``):
+
+====================================== ============================== ============================================
+check                                  bad input                      first failing line
+====================================== ============================== ============================================
+``routes``, ``tuser`` behind egress 9  mutant 14 of the cluster       ``ERROR cycle 40398: m_axis1 beat 1741:
+                                                                      got 993cbdb7 , model 680cce9e tuser``
+``routes``, past discarding egress 8   lane 0's beats held while      ``ERROR cycle 42255: m_axis1 while egress
+                                       egress 8 discards              8 discards behind m_axis0: 266 beats still
+                                       (``+bad_hold8``)               expected at m_axis1 after 1000 cycles``
+``routes``, past discarding egress 9   the same at egress 9           ``ERROR cycle 43495: m_axis0 while egress
+                                       (``+bad_hold9``)               9 discards behind m_axis1: 266 beats still
+                                                                      expected at m_axis0 after 1000 cycles``
+``simd_group``, ``KBUF`` after a join  mutant 28 of the cluster       ``ERROR cycle 28605: APB read at 0581c:
+                                                                      00010001, model 01010001 (compared bits
+                                                                      ffffffff)``
+``simd_group``, a join meets a SWAP    the broadcast drops ``SWAP``   ``ERROR cycle 40205: simd_group: no SWAP
+                                       for lane 2 while lanes 0 and   reached lane 2 during its join at any
+                                       2 form the group               offset from 0 to 39 cycles``
+                                       (``+bad_swap2``)
+``simd_group``, member results         mutant 90 of the lane          ``ERROR cycle 41382: m_axis0 beat 37: got
+                                                                      0e45f599 tuser tlast, model 02eb0298 tuser
+                                                                      tlast``
+``simd_group``, member read data       stream buffer reads inverted   ``ERROR cycle 36605: simd_group: member
+                                       in SIMD mode                   read at offset 0 returned f63b0bb7, stored
+                                       (``+bad_rdata``)               09c4f448``
+``simd_group``, busy edge crossed      every memory access refused    ``ERROR cycle 48568: simd_group: the member
+                                       in SIMD mode                   read sweep never went from a refused read
+                                       (``+bad_refuse``)              to a completed one``
+====================================== ============================== ============================================
+
+Design findings
+---------------
+
+Two cases were found with a lane-level bench in a scratch folder while
+the member read sweep was written. Neither breaks an access rule of the
+interface description as written, but each changes data that no access
+should touch. The RTL is frozen, so both are open for the design, and the
+sign-off bench avoids them.
+
+* A SIMD member whose ``LANE_RUN`` bit is clear raises ``lane_running``
+  one cycle after an operation enters EX0, and the top judges it three
+  cycles before the lane does. A memory access that the lane checks in
+  the EX0 cycle of the member's first operation is therefore accepted,
+  and if that operation reads the kernel buffer, the configuration port
+  takes the buffer and the operation gets the addressed word instead of
+  its sample. In the scratch bench a ``MULR`` that reads sample 10 pushed
+  word 200 (``0x333``) when a read of word 200 was checked in its EX0
+  cycle, and the read completed without an error. The member read sweep
+  starts its burst with a ``NOP`` for this reason.
+* A memory access to a stopped lane's fill buffer in the cycle in which
+  the fill writes a word of an arriving frame takes the buffer, and the
+  word is not written. In the scratch bench the first word of a
+  two-sample frame kept its preloaded value when a read of word 100 of
+  the same buffer fell in that cycle. The access rules allow memory
+  accesses to a lane that is not running, also while its fill buffer
+  takes a frame.

@@ -28,6 +28,13 @@ from a random offset, so its edges fall at every phase of ``clk``. The
 bench drives and samples every port at the falling edge of its clock, so
 the result does not depend on the simulator's ordering at the rising edge.
 
+Within a run the two clocks keep their phase, because the bench drives
+both with fixed periods. An APB access started at a ``pclk`` edge
+therefore reaches the core a fixed number of ``clk`` cycles later, and a
+directed part can place a stream beat a chosen number of cycles after
+that edge. ``simd_group`` sweeps this offset one cycle at a time to time
+a join and a read against the operations that the beat releases.
+
 The stream sources offer beats at a set rate and keep ``tvalid`` and the
 data stable until the transfer. The sinks set ``tready`` at random with a
 set rate, or in bursts of 1 to 40 cycles that are either open or closed.
@@ -143,7 +150,19 @@ run                                    what it does and checks
                                        swaps on every one-sample frame as master and sole member, and each
                                        other lane joins the group 6 times for one APB write. A ``SWAP``
                                        already on its way reaches it with an empty fill buffer and must
-                                       leave its kernel buffer valid (``KBUF`` read back).
+                                       leave its kernel buffer valid (``KBUF`` read back). Then lane 2
+                                       joins for one write while a one-sample frame, sent 0 to 39
+                                       cycles after the ``pclk`` edge before the write, lets the
+                                       master's ``SWAP`` go. With lane 2's fill buffer preloaded full,
+                                       the first offset at which lane 2 swaps is the first whose
+                                       ``SWAP`` reaches it. At that offset and the next three the
+                                       ``SWAP`` meets an empty fill buffer, and ``KBUF`` must read back
+                                       unchanged. Last, lane 1 is master of members 0 and 3, and a read
+                                       of member 0's kernel buffer crosses while a burst of kernel
+                                       reads begins in member 0, moved one cycle per offset over 60
+                                       offsets. A read may be refused or complete, but a completed read
+                                       returns the stored word, the results must match the model, and
+                                       the sweep must pass from a refused read to a completed one.
 ``+test=apb``                          Every top and lane register written and read back, HALT on every
                                        lane with ``IRQ_STATUS``, ``IRQ_MASK`` and ``irq``, writes to
                                        read-only registers, unmapped addresses, partial strobes, lanes
@@ -166,9 +185,14 @@ run                                    what it does and checks
                                        out after the release. Then each lane is reset with four beats
                                        of an open frame held at its closed output and restarted at
                                        once, so that its next frame's ``tuser`` beat must wait behind
-                                       the pending closing beat. Last, a four-beat frame fills the output
-                                       stages of egress 8 behind a closed ``m_axis0`` before the egress
-                                       moves to lane 0, whose ``tuser`` beat must then wait for room.
+                                       the pending closing beat. Then a four-beat frame fills the output
+                                       stages of egress 8, and then of egress 9, behind its closed port
+                                       before the egress moves to lane 0, whose ``tuser`` beat must then
+                                       wait for room. Last, lane 0 feeds one output, and the other
+                                       egress, full behind its closed port, moves to lane 0 20 beats
+                                       into a 300-beat frame. It discards the rest of the frame, which
+                                       must reach the open port within 1,000 cycles. Both ports take
+                                       each role once.
 ``+test=alu``                          Accumulator saturation with 256, 257 and 512 full-scale terms,
                                        saturation back to exactly -1 and to the negative limit, a sum of
                                        exactly -2^39 in each part from a base with bit 20 set, ``MUL``
@@ -341,6 +365,13 @@ The model makes these choices. A run that depends on one of them is named.
   its end. The first access after ``presetn`` must complete normally.
 * An access cut by ``presetn`` may or may not have taken effect; the bench
   reads the register back and accepts either the old or the new value.
+* A memory access that reaches a SIMD member whose ``LANE_RUN`` bit is
+  clear, in the cycles in which the member turns busy, may be refused or
+  completed. The access rules of the interface description refuse it
+  while ``lane_running`` is set, but do not say in which cycle that is
+  judged. The bench accepts both outcomes, and checks that a completed
+  read returns the stored word and that the member's results do not
+  change (``simd_group``).
 * SIMD members need no ``LANE_RUN`` bit; only the master is started.
 * ``LDI`` never reads the kernel buffer, even with bit 31 set.
 * ``MACC`` takes conj(B) at full width, so a Q part of -32768 becomes
@@ -378,52 +409,59 @@ Not covered
   and a release from ``LANE_RESET`` while the lane's ``LANE_RUN`` bit is
   set. The bench drains or clears them first.
 * A ``SWAP`` sent while an earlier one is still waiting for the fill.
-* A ``SWAP`` that reaches a SIMD member whose fill buffer is not full,
-  other than by the member joining the group while the ``SWAP`` is on its
-  way (``simd_group``). Whether a given join meets a ``SWAP`` depends on
-  timing, and no join has yet been seen to meet one (see Results).
-* A memory access that reaches a SIMD member in the two cycles after it
-  turns busy. The top's own check has passed it, the lane refuses it, and
-  the interface description leaves the outcome to timing.
+* A ``SWAP`` that reaches a SIMD member whose fill buffer is not full
+  other than at a join (``simd_group``), for example just after an
+  ``FBUF`` write.
+* The two design cases under Design findings below.
 
 Simulator constructs
 --------------------
 
 The bench runs in Verilator 5 with ``--binary --timing``. It uses classes
 without ``randomize``, queues inside classes, ``$urandom`` and
-``$urandom_range`` seeded from ``+seed``, ``fork ... join_none``, real
-delays and ``$value$plusargs``. It uses no DPI, writes no file and
-overrides no parameter. Beats are kept in small FIFO objects rather than
-in arrays of queues, because Verilator 5.046 loses or repeats entries of
-an array of queues indexed inside a loop.
+``$urandom_range`` seeded from ``+seed``, ``fork ... join_none`` and
+``fork ... join``, real delays and ``$value$plusargs``. It uses no DPI,
+writes no file and overrides no parameter. Beats are kept in small FIFO
+objects rather than in arrays of queues, because Verilator 5.046 loses or
+repeats entries of an array of queues indexed inside a loop.
 
 Results on the current RTL
 --------------------------
 
-Every run passes. The twelve runs take 10.9 s of simulation together, of
-which ``alu`` takes 5.4 s and no other run more than 1.0 s. The directed
-run ``random_programs +ag_base=random +seed=142`` takes 2.0 s more. The
-sign-off command (``--only bench,coverage,mutants``) gives these figures:
+Every run passes. The figures below come from the sign-off command
+``signoff run signoff/cluster.toml --only bench,coverage,mutants`` and
+the same for ``signoff/lane.toml``, run on branch ``mutants`` at the
+commit that adds the member read sweep. On a machine busy with other runs
+the twelve runs took 21.5 s together in that run, of which ``alu`` took
+9.3 s and no other run more than 2.1 s. ``simd_group`` now runs 49,285
+cycles and ``routes`` 43,065, against 24,265 and 39,855 before the
+sweeps. The directed run ``random_programs +ag_base=random +seed=142``
+takes 2.0 s more.
 
 ============================= ==================== ====================
 check                         cluster              lane
 ============================= ==================== ====================
-line coverage                 775 of 775           483 of 483
-branch coverage               419 of 419           281 of 281
-mutants over all modules      28 of 30 caught      30 of 30 caught,
+line coverage                 777 of 777           483 of 483
+branch coverage               418 of 419           281 of 281
+mutants over all modules      30 of 30 caught      30 of 30 caught,
                                                    1 proved equivalent
-mutants in control logic      20 of 20 caught,     19 of 20 caught,
+mutants in control logic      20 of 20 caught,     20 of 20 caught,
                               2 proved equivalent  2 proved equivalent
 ============================= ==================== ====================
+
+The branch that the cluster misses is the ``else`` at
+``rtl/slc_cfg_master.v`` line 212, an answer dropped because the APB side
+was reset while the access was in the core. A coverage-only run at the
+commit that branch ``mutants`` starts from gives the same 777 lines and
+418 of 419 branches, so the sweeps lose nothing. The 775 lines and 419 of
+419 branches of the earlier table were not repeated there.
 
 Before the directed checks of ``alu``, ``apb``, ``routes`` and
 ``simd_group`` the cluster caught 27 and 20, and the lane 28 and 17. The
 whole sign-offs ``lane_signoff_2`` and ``cluster_signoff`` still ran the
-bench without those checks and give these earlier scores, with the same
-survivors. The cluster's coverage in that run is 777 of 777 lines and 418
-of 419 branches (the ``else`` at ``rtl/slc_cfg_master.v`` line 212). The
-release run ``clean_signoff`` runs the present bench. The
-checks caught these survivors:
+bench without those checks and give these earlier scores. The release
+run ``clean_signoff`` ran the bench as it was before the three sweeps
+below. The checks caught these survivors:
 
 * The operand check for a sum of exactly -2^39 in lane 1's accumulator
   adder (cluster), and the saturation of the Q part (lane), by the sum of
@@ -432,24 +470,101 @@ checks caught these survivors:
   on lane writes.
 * The loop number held in decode while a ``LOOP`` stalls, and bit 12 of
   loop 3's count (lane), by the loop counters in ``alu``.
+* Lane 0's ``tuser`` bit inverted in egress 9's discard term (cluster,
+  ``rtl/slc_switch.v`` line 100). A discarding egress 9 that cannot take
+  a beat then lets lane 0 pop a ``tuser`` beat and holds every other one.
+  Egress 8 had the case in ``routes``, but only egress 9 carries the
+  mutant. ``routes`` now fills egress 9's stages behind a closed
+  ``m_axis1`` before moving it to lane 0, so the ``tuser`` beat enters a
+  full stage and is lost, and it multicasts lane 0 past a discarding
+  egress in both directions.
+* ``~simd`` stuck at 1 in the kernel buffer release of lane 2 (cluster,
+  ``rtl/slc_stream_port.v`` line 100), so that a ``SWAP`` at a member
+  with its fill buffer not full clears the kernel buffer's valid flag.
+  The joins of ``simd_group`` had not met a ``SWAP`` on seeds 1 to 6.
+  The join sweep now meets one at the four offsets from 9 cycles, and the
+  mutant reads ``KBUF`` with bit 24 clear after each of them.
+* ``lane_running`` stuck at 0 in the lane's own busy check (lane,
+  ``rtl/slc_lane_regs.v`` line 104). The bench can place a read on a
+  chosen ``clk`` cycle relative to a stream beat after all (see
+  Testbench). The mutant completes the reads at offsets 24 to 26, in the
+  three cycles between the top's check and the lane's after member 0
+  turns busy, where the design refuses them. Each of these reads takes
+  the stream buffer from a kernel read, and member 0 pushes a wrong
+  result. The interface description allows either outcome of the read,
+  but not a changed result.
 
-Three survivors remain:
+No survivor remains. The sweeps print their outcomes. In the sign-off
+run the member read sweep gives, by offset from 0 to 59 (R refused, A
+completed)::
 
-* The ``tuser`` bit of lane 0 in the switch's discard term (cluster). It
-  changes which beat a discarding egress lets its source pop while the
-  egress cannot take it. The last part of ``routes`` aims at this case and
-  passes, but does not make the difference visible at the ports on seeds
-  1 to 4.
-* The SIMD-mode release of the kernel buffer in lane 2 (cluster). It needs
-  a ``SWAP`` at a member whose fill buffer is not full. The joins in
-  ``simd_group`` aim at it and pass, but did not catch it on seeds 1 to 6,
-  so no join has yet been seen to meet a ``SWAP`` in flight.
-* ``lane_running`` in the lane's own busy check (lane). The mutant
-  differs only for an access that reaches a SIMD member, with its
-  ``LANE_RUN`` bit clear, in the cycles between the top's busy check (on
-  ``lane_running`` registered once) and the lane's, when the member has
-  just turned busy. The design refuses such an access and the mutant
-  completes it. Both are allowed by the interface description, which
-  does not fix the cycle at which ``lane_running`` is judged, and the
-  bench cannot place an APB access on a given ``clk`` cycle. The mutant is
-  therefore not equivalent, and no test at the ports is known for it.
+    design     AAAAAAAARRRRRRRRRRRRRRRRRRRAAAAAAAAAAARRRRRRRRRRAAAAAAAAAAAA
+    mutant 90  AAAAAAAARRRRRRRRRRRRRRRRAAAAAAAAAAAAAARRRRRRRAAAAAAAAAAAAAAA
+
+The first refused span belongs to the burst of kernel reads and the
+second to the ``SWAP``, which no kernel read follows within three cycles.
+
+Each new check was seen to fail once. The mutants were run with the
+sign-off's own mutated bench, whose command stands in
+``mutants/runs/NUMBER.log.cmd`` of each sign-off run, for example
+``mutants/bench0/test=routes.sh +verilator+seed+1
++verilator+rand+reset+1 +test=routes +period_ns=1 +signoff_mutant=14``.
+The other bad inputs are faults switched on by a plusarg in a scratch
+copy of ``rtl/`` outside the repository, built with the present bench
+(``bench +test=NAME +FAULT +period_ns=1``):
+
+====================================== ============================== ============================================
+check                                  bad input                      first failing line
+====================================== ============================== ============================================
+``routes``, ``tuser`` behind egress 9  mutant 14 of the cluster       ``ERROR cycle 40398: m_axis1 beat 1741:
+                                                                      got 993cbdb7 , model 680cce9e tuser``
+``routes``, past discarding egress 8   lane 0's beats held while      ``ERROR cycle 42255: m_axis1 while egress
+                                       egress 8 discards              8 discards behind m_axis0: 266 beats still
+                                       (``+bad_hold8``)               expected at m_axis1 after 1000 cycles``
+``routes``, past discarding egress 9   the same at egress 9           ``ERROR cycle 43495: m_axis0 while egress
+                                       (``+bad_hold9``)               9 discards behind m_axis1: 266 beats still
+                                                                      expected at m_axis0 after 1000 cycles``
+``simd_group``, ``KBUF`` after a join  mutant 28 of the cluster       ``ERROR cycle 28605: APB read at 0581c:
+                                                                      00010001, model 01010001 (compared bits
+                                                                      ffffffff)``
+``simd_group``, a join meets a SWAP    the broadcast drops ``SWAP``   ``ERROR cycle 40205: simd_group: no SWAP
+                                       for lane 2 while lanes 0 and   reached lane 2 during its join at any
+                                       2 form the group               offset from 0 to 39 cycles``
+                                       (``+bad_swap2``)
+``simd_group``, member results         mutant 90 of the lane          ``ERROR cycle 41382: m_axis0 beat 37: got
+                                                                      0e45f599 tuser tlast, model 02eb0298 tuser
+                                                                      tlast``
+``simd_group``, member read data       stream buffer reads inverted   ``ERROR cycle 36605: simd_group: member
+                                       in SIMD mode                   read at offset 0 returned f63b0bb7, stored
+                                       (``+bad_rdata``)               09c4f448``
+``simd_group``, busy edge crossed      every memory access refused    ``ERROR cycle 48568: simd_group: the member
+                                       in SIMD mode                   read sweep never went from a refused read
+                                       (``+bad_refuse``)              to a completed one``
+====================================== ============================== ============================================
+
+Design findings
+---------------
+
+Two cases were found with a lane-level bench in a scratch folder while
+the member read sweep was written. Neither breaks an access rule of the
+interface description as written, but each changes data that no access
+should touch. The RTL is frozen, so both are open for the design, and the
+sign-off bench avoids them.
+
+* A SIMD member whose ``LANE_RUN`` bit is clear raises ``lane_running``
+  one cycle after an operation enters EX0, and the top judges it three
+  cycles before the lane does. A memory access that the lane checks in
+  the EX0 cycle of the member's first operation is therefore accepted,
+  and if that operation reads the kernel buffer, the configuration port
+  takes the buffer and the operation gets the addressed word instead of
+  its sample. In the scratch bench a ``MULR`` that reads sample 10 pushed
+  word 200 (``0x333``) when a read of word 200 was checked in its EX0
+  cycle, and the read completed without an error. The member read sweep
+  starts its burst with a ``NOP`` for this reason.
+* A memory access to a stopped lane's fill buffer in the cycle in which
+  the fill writes a word of an arriving frame takes the buffer, and the
+  word is not written. In the scratch bench the first word of a
+  two-sample frame kept its preloaded value when a read of word 100 of
+  the same buffer fell in that cycle. The access rules allow memory
+  accesses to a lane that is not running, also while its fill buffer
+  takes a frame.

@@ -1726,9 +1726,205 @@ module slc_tb;
     end
     group_feed_done = 1'b1;
     wait_drained(2000, "master swapping alone");
-    wr(TOP + LANE_RUN, 0);
     $display("simd_group: %0d lanes joined the group while SWAPs were on their way", 6 * (n_lanes - 1));
+
+    // Time lane 2's join against the master's SWAP, one cycle at a time, so that a join meets a SWAP for certain.
+    join_swap_sweep();
+    wr(TOP + LANE_RUN, 0);
+
+    member_read_sweep();
   endtask
+
+  // Lane 2 joins the group for one APB write, and a one-sample frame sent the given number of cycles after the
+  // pclk edge before that write lets the master's SWAP go.
+  task automatic join_on_swap(input int offset);
+    bit [31:0] rdata;
+    bit err [2];
+    bit aborted [2];
+    wait_cycles(100);
+    @(negedge pclk);
+    fork
+      apb_raw(1'b1, 17'(TOP + SIMD_MEMBERS), 32'h5, 4'hf, err[0], rdata, aborted[0]);
+      begin
+        repeat (offset) begin
+          @(negedge clk);
+        end
+        #(0.25 * period_ns);
+        queue_frame(0, 1);
+      end
+    join
+    apb_raw(1'b1, 17'(TOP + SIMD_MEMBERS), 32'h1, 4'hf, err[1], rdata, aborted[1]);
+    if (err[0] || err[1] || aborted[0] || aborted[1]) begin
+      fail($sformatf("simd_group: a SIMD_MEMBERS write for lane 2's join at offset %0d failed", offset));
+    end
+  endtask
+
+  // The master's SWAP reaches a joining lane if it leaves the master at most two cycles before the join takes
+  // effect, and leaves only while the group does not yet see the joining lane, which is four cycles in all. With
+  // lane 2's fill buffer preloaded full, the first offset at which lane 2 swaps is the first of those four. At that
+  // offset and the next three, the SWAP reaches lane 2 with its fill buffer empty and must leave its kernel buffer
+  // valid and unchanged.
+  task automatic join_swap_sweep();
+    bit [31:0] kbuf_value;
+    bit [31:0] swapped;
+    bit [31:0] seen;
+    bit err;
+    bit aborted;
+    int first;
+    kbuf_value = (1 << 24) | (1 << 16) | 1;
+    swapped = (1 << 25) | kbuf_value;
+    first = -1;
+
+    // find the first offset at which the SWAP reaches lane 2
+    for (int offset = 0; offset < 40 && first < 0; offset++) begin
+      wr(lane_addr(2, KBUF), kbuf_value);
+      wr(lane_addr(2, FBUF), (1 << 24) | (1 << 16) | 1);
+      join_on_swap(offset);
+      apb_raw(1'b0, 17'(lane_addr(2, KBUF)), 32'd0, 4'h0, err, seen, aborted);
+      if (err || aborted) begin
+        fail("simd_group: lane 2's KBUF read after a join failed");
+      end else if (seen == swapped) begin
+        first = offset;
+      end
+    end
+    if (first < 0) begin
+      fail("simd_group: no SWAP reached lane 2 during its join at any offset from 0 to 39 cycles");
+      return;
+    end
+
+    // the same SWAPs with lane 2's fill buffer empty
+    wr(lane_addr(2, FBUF), 0);
+    for (int offset = first; offset < first + 4; offset++) begin
+      wr(lane_addr(2, KBUF), kbuf_value);
+      join_on_swap(offset);
+      rd(lane_addr(2, KBUF));
+      rd(lane_addr(2, FBUF));
+    end
+    $display("simd_group: SWAPs reached lane 2 at join offsets from %0d cycles, 4 of them with its fill buffer empty",
+             first);
+  endtask
+
+  // SIMD member 0, whose LANE_RUN bit is clear, has a burst of kernel reads begin while an APB read of its kernel
+  // buffer crosses. The burst moves one cycle against the read per offset, so the read meets every cycle around the
+  // member turning busy. It may be refused or complete, but a completed read returns the stored word, and the
+  // member's results must not change.
+  task automatic member_read_sweep();
+    bit [63:0] words[$];
+    bit [31:0] marker [2];
+    bit [31:0] rdata;
+    bit err;
+    bit aborted;
+    int buffer;
+    string pattern;
+
+    wr(TOP + SIMD_MEMBERS, 0);
+    reset_lanes();
+    for (int e = 0; e < 10; e++) begin
+      if (model.egress_exists(e)) begin
+        route(e, -1);
+      end
+    end
+
+    // mark word 200 of both stream buffers, beyond every frame
+    marker[0] = sample(4660, -1234);
+    marker[1] = sample(-3000, 2500);
+    for (int b = 0; b < 2; b++) begin
+      wr(lane_addr(0, (b == 0 ? SBUF0 : SBUF1) + 8 * 200), marker[b]);
+      wr(lane_addr(0, (b == 0 ? SBUF0 : SBUF1) + 8 * 200 + 4), ~marker[b]);
+    end
+
+    // Load master lane 1: SWAP, then 20 fetched words that are not broadcast, then a NOP and eight kernel reads.
+    // The burst starts with a NOP because a kernel read as the member's first operation can fall in the cycle in
+    // which the member accepts the read, and the design then gives the buffer to the read.
+    words.push_back(u_exec(op_ldi(1, sample(1, 0))));
+    for (int n = 0; n < 6; n++) begin
+      words.push_back(u_nop());
+    end
+    words.push_back(u_exec(op(OP_SWAP)));
+    for (int n = 0; n < 20; n++) begin
+      words.push_back({4'd4, 60'd0});
+    end
+    words.push_back(u_nop());
+    words.push_back(u_exec(op(OP_MUL, KB, 1)));
+    for (int n = 0; n < 7; n++) begin
+      words.push_back(u_exec(op(OP_MAC, KB, 1)));
+    end
+    words.push_back(u_exec(op(OP_MOVACC, 0, 0, -1, 1'b1)));
+    words.push_back(u_jump(7));
+    load_program(1, 0, words);
+    wr(lane_addr(0, MODE), 1);
+    wr(lane_addr(1, MODE), 3);
+    wr(lane_addr(3, MODE), 1);
+    set_ag(0, 0, 1, 1, 1);
+    set_ag(3, 0, 1, 1, 1);
+    route(0, 8);
+    route(3, 9);
+    route(8, 0);
+    route(9, 3);
+    wr(TOP + SIMD_MASTER, 1);
+    wr(TOP + SIMD_MEMBERS, 8'h09);
+    wr(TOP + LANE_RUN, 8'h02);
+
+    // Lane 0's frame is in place early. The last beat of lane 3's frame lets the SWAP go, and the read starts
+    // at the fifth pclk edge after the one that the offset counts from.
+    pattern = "";
+    for (int offset = 0; offset < 60; offset++) begin
+      queue_frame(0, 8, 10);
+      queue_frame(1, 7, 10, 1'b1, 1'b0);
+      wait_cycles(100);
+      buffer = model.lanes[0].kowner ? 0 : 1;
+      @(negedge pclk);
+      fork
+        begin
+          repeat (4) begin
+            @(negedge pclk);
+          end
+          apb_raw(1'b0, 17'(lane_addr(0, (buffer == 0 ? SBUF0 : SBUF1) + 8 * 200)), 32'd0, 4'h0, err, rdata, aborted);
+        end
+        begin
+          repeat (offset) begin
+            @(negedge clk);
+          end
+          #(0.25 * period_ns);
+          send_q[1].put(make_beat(random_sample(10), 1'b0, 1'b1));
+        end
+      join
+      if (aborted) begin
+        fail($sformatf("simd_group: member read at offset %0d did not complete", offset));
+      end else if (err) begin
+        pattern = {pattern, "R"};
+      end else begin
+        pattern = {pattern, "A"};
+        if (rdata != marker[buffer]) begin
+          fail($sformatf("simd_group: member read at offset %0d returned %08h, stored %08h", offset, rdata,
+                         marker[buffer]));
+        end
+      end
+      wait_drained(1000, $sformatf("member results at offset %0d", offset));
+    end
+    $display("simd_group: member reads by offset (R refused, A completed): %s", pattern);
+
+    // The sweep must cross the cycle in which the member turns busy: a refused read followed by a completed one.
+    if (!has_refused_then_completed(pattern)) begin
+      fail("simd_group: the member read sweep never went from a refused read to a completed one");
+    end
+    wr(TOP + LANE_RUN, 0);
+    wr(TOP + SIMD_MEMBERS, 0);
+    for (int e = 0; e < 10; e++) begin
+      if (model.egress_exists(e)) begin
+        route(e, -1);
+      end
+    end
+  endtask
+
+  function automatic bit has_refused_then_completed(string pattern);
+    for (int n = 0; n + 1 < pattern.len(); n++) begin
+      if (pattern[n] == "R" && pattern[n + 1] == "A") begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // registers, refusals, stream-buffer preload
 
@@ -2212,27 +2408,82 @@ module slc_tb;
     end
     $display("routes: %0d and %0d beats checked after closing beats held at the outputs", received[0], received[1]);
 
-    // Fill egress 8's output stages with a four-beat frame while m_axis0 is closed, then move it to lane 0. The
-    // egress discards until tuser, and lane 0's tuser beat must wait for room instead of entering a full stage.
+    // Fill the output stages of egress 8, then of egress 9, with a four-beat frame while its port is closed, then
+    // move it to lane 0. The egress discards until tuser, and lane 0's tuser beat must wait for room instead of
+    // entering a full stage.
     prog_frame(words, op(OP_SHR, KB, 0, -1, 1'b1));
     load_program(0, 0, words);
-    set_ag(0, 0, 1, 1, 1);
-    route(9, -1);
-    route(0, 9);
-    route(8, 8);
-    recv_pct[0] = 0;
-    queue_frame(0, 4);
+    for (int q = 0; q < 2; q++) begin
+      tuser_behind_full_egress(q);
+    end
+    $display("routes: lane 0 waited behind the full stages of a discarding egress, %0d and %0d beats checked",
+             received[0], received[1]);
+
+    // Multicast lane 0 to both outputs, with one egress moved to lane 0 in the middle of a frame while its stages
+    // are full behind a closed port. That egress discards the rest of the frame, which must go on at the other port.
+    for (int q = 0; q < 2; q++) begin
+      multicast_past_discard(q);
+    end
+    $display("routes: lane 0's frames went on past a discarding egress with full stages, %0d and %0d beats checked",
+             received[0], received[1]);
+  endtask
+
+  // Egress 8 + q holds a closed frame from s_axis q in its full stages when it moves to lane 0.
+  task automatic tuser_behind_full_egress(input int q);
+    route(9 - q, -1);
+    route(0, 9 - q);
+    route(8 + q, 8 + q);
+    recv_pct[q] = 0;
+    queue_frame(q, 4);
     wait_cycles(50);
-    route(8, 0);
+    route(8 + q, 0);
+    set_ag(0, 0, 1, 1, 1);
     wr(TOP + LANE_RUN, 8'h01);
-    queue_frame(1, 8);
+    queue_frame(1 - q, 8);
     wait_cycles(200);
-    recv_pct[0] = 100;
-    wait_drained(2000, "lane 0 behind a full egress");
+    recv_pct[q] = 100;
+    wait_drained(2000, $sformatf("lane 0 behind a full egress %0d", 8 + q));
+    wr(TOP + LANE_RUN, 0);
+    route(0, -1);
+    route(8 + q, -1);
+  endtask
+
+  // Egress 8 + q discards lane 0's frame behind its closed port while egress 9 - q carries it.
+  task automatic multicast_past_discard(input int q);
+    int open_port;
+    int mark;
+    int waited;
+    open_port = 1 - q;
+    route(8 + q, 8 + q);
+    recv_pct[q] = 0;
+    queue_frame(q, 4);
+    wait_cycles(50);
+    route(0, 8 + open_port);
+    route(8 + open_port, 0);
+    set_ag(0, 0, 1, 1, 1);
+    wr(TOP + LANE_RUN, 8'h01);
+
+    // move the closed egress once the frame has begun at the open port
+    mark = received[open_port];
+    queue_frame(open_port, 300);
+    waited = 0;
+    while (received[open_port] < mark + 20 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    route(8 + q, 0);
+    wait_expected(open_port, 0, 1000, $sformatf("m_axis%0d while egress %0d discards behind m_axis%0d", open_port,
+                                                8 + q, q));
+
+    // the next frame's tuser beat waits for room at the closed port, then both ports take the frame
+    queue_frame(open_port, 4);
+    wait_cycles(100);
+    recv_pct[q] = 100;
+    wait_drained(2000, $sformatf("lane 0 multicast after egress %0d discarded", 8 + q));
     wr(TOP + LANE_RUN, 0);
     route(0, -1);
     route(8, -1);
-    $display("routes: lane 0 waited behind the full stages of a discarding egress, %0d beats checked", received[0]);
+    route(9, -1);
   endtask
 
   // every operation, accumulator saturation, loops, HALT
@@ -2708,7 +2959,8 @@ module slc_tb;
     // Allow each run about twice its own length, so that a hung run costs little.
     case (test_name)
       "frames", "simd_backpressure", "stream_random": watchdog_cycles = 40000;
-      "latency", "simd_group", "routes", "resets": watchdog_cycles = 80000;
+      "latency", "routes", "resets": watchdog_cycles = 80000;
+      "simd_group": watchdog_cycles = 100000;
       "workload": watchdog_cycles = 120000;
       "alu": watchdog_cycles = 700000;
       default: watchdog_cycles = 400000;

@@ -134,6 +134,7 @@ module slc_lane (
     .cfg_err      (cfg_err),
     .run_command  (run_command),
     .lane_running (lane_running),
+    .busy         (busy),
     .halted       (halted),
     .pc           (pc),
     .mode         (mode),

@@ -17,6 +17,7 @@ module slc_lane_regs (
   // run state
   input  wire        run_command,
   input  wire        lane_running,
+  input  wire        busy,
   input  wire        halted,
   input  wire [7:0]  pc,
 
@@ -101,7 +102,10 @@ module slc_lane_regs (
   wire       in_regs = (region == REGION_REGS) & (addr_a[10:8] == 3'd0) & (index <= REG_FBUF);
   wire       is_buffer_reg = in_regs & ((index == REG_KBUF) | (index == REG_FBUF));
   wire       is_status = in_regs & (index == REG_STATUS);
-  wire       stopped = ~run_command & ~lane_running;
+  // The datapath counts as running from the cycle in which an operation
+  // enters EX0, since lane_running follows it a cycle later and a SIMD
+  // member's first operation reads the kernel buffer in that cycle.
+  wire       stopped = ~run_command & ~lane_running & ~busy;
 
   // Refuse offsets that name no register, writes to STATUS, and memory access
   // or buffer-state writes unless the lane is stopped.

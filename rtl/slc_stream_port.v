@@ -50,6 +50,11 @@ module slc_stream_port (
   wire [33:0] head;
   wire        head_valid;
   reg         full;
+  reg         owner;
+
+  // A memory access to the fill's buffer holds the fill for that cycle, so
+  // that the arriving word is not lost.
+  wire        fill_blocked = mem_req & (mem_sel ^ owner);
 
   slc_skid #(.WIDTH(34)) u_skid (
     .clk       (clk),
@@ -59,7 +64,7 @@ module slc_stream_port (
     .in_ready  (skid_ready),
     .out_data  (head),
     .out_valid (head_valid),
-    .out_ready (~full)
+    .out_ready (~full & ~fill_blocked)
   );
 
   assign sw_in_ready = ready;
@@ -74,7 +79,7 @@ module slc_stream_port (
   wire        head_first = head[33];
   wire        head_last = head[32];
   wire [31:0] head_sample = head[31:0];
-  wire        accept = head_valid & ~full;
+  wire        accept = head_valid & ~full & ~fill_blocked;
   wire        store = accept & (aligned | head_first);
   wire        odd = fill_count[0];
   wire        closes = head_last | (fill_count[8:0] == 9'h1FF);
@@ -86,7 +91,6 @@ module slc_stream_port (
   wire [63:0] fill_wdata = odd ? {head_sample, held_sample} : {32'd0, head_sample};
 
   // kernel state
-  reg         owner;
   reg         kernel_valid;
   reg  [9:0]  kernel_count;
   reg         kernel_first;

@@ -119,6 +119,7 @@ module tb_lane_ctl;
     .cfg_err      (cfg_err),
     .run_command  (run_command),
     .lane_running (lane_running),
+    .busy         (busy),
     .halted       (halted),
     .pc           (pc),
     .mode         (mode),

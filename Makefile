@@ -51,11 +51,13 @@ bench-lanes:
 model:
 	$(MAKE) -C model model OUT=$(abspath $(BUILD))/model
 
-# whole sign-off of both levels from a clean checkout, then the project's own checks
+# whole sign-off of both levels from a clean checkout, then the project's own
+# checks; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 signoff: flow-lane views-lane flow-cluster
-	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 clean:

@@ -153,9 +153,10 @@ module slc_stream_port (
   end
 
   // Predict the skid's spare entry so that sw_in_ready is one flop that is low
-  // in reset and while the fill buffer is full.
+  // in reset and while the fill buffer is full. The head also stays while a
+  // memory access holds the fill.
   wire take = sw_in_valid & ready;
-  wire spare_next = head_valid & full & (take | ~skid_ready);
+  wire spare_next = head_valid & (full | fill_blocked) & (take | ~skid_ready);
 
   always @(posedge clk) begin
     if (!rst_n) begin

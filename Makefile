@@ -29,9 +29,9 @@ ci-signoff:
 ci-early: early-lane $(BUILD)/cluster/1_synth.v
 	$(SIGNOFF) run signoff/cluster.toml --early $(BUILD)/cluster/1_synth.v
 
-# unit tests of the switch, top control, lane control and datapath
+# unit tests of the switch, top control, lane control, datapath and lane memory access
 unit:
-	@for test in switch top lane_ctl datapath; do \
+	@for test in switch top lane_ctl datapath lane_findings; do \
 	    echo "unit test: $$test"; \
 	    OUT_DIR=$(abspath $(BUILD))/unit/$$test SIM_DIR=$(abspath $(BUILD))/unit/$$test \
 	        bash tests/unit/$$test/run.sh || exit 1; \

@@ -1833,9 +1833,8 @@ module slc_tb;
       wr(lane_addr(0, (b == 0 ? SBUF0 : SBUF1) + 8 * 200 + 4), ~marker[b]);
     end
 
-    // Load master lane 1: SWAP, then 20 fetched words that are not broadcast, then a NOP and eight kernel reads.
-    // The burst starts with a NOP because a kernel read as the member's first operation can fall in the cycle in
-    // which the member accepts the read, and the design then gives the buffer to the read.
+    // Load master lane 1: SWAP, then 20 fetched words that are not broadcast, then eight kernel reads. The first
+    // kernel read is the member's first operation, so one offset checks the read in the EX0 cycle of that read.
     words.push_back(u_exec(op_ldi(1, sample(1, 0))));
     for (int n = 0; n < 6; n++) begin
       words.push_back(u_nop());
@@ -1844,7 +1843,6 @@ module slc_tb;
     for (int n = 0; n < 20; n++) begin
       words.push_back({4'd4, 60'd0});
     end
-    words.push_back(u_nop());
     words.push_back(u_exec(op(OP_MUL, KB, 1)));
     for (int n = 0; n < 7; n++) begin
       words.push_back(u_exec(op(OP_MAC, KB, 1)));

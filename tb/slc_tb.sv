@@ -2141,6 +2141,84 @@ module slc_tb;
     model.core_reset = 1'b0;
     rd(TOP + IRQ_MASK);
     $display("apb: access during rst_n refused");
+
+    fill_access_sweep();
+  endtask
+
+  // Stopped lane 0 takes a five-sample frame while an APB access to word 200 of its fill buffer crosses the
+  // fill, one clk cycle later per offset, first as reads and then as writes. The access must complete, and
+  // every sample of the frame must be in the buffer afterwards and come out of the lane when it runs.
+  task automatic fill_access_sweep();
+    bit [63:0] words[$];
+    bit [31:0] rdata;
+    bit err;
+    int buffer;
+    int address;
+    int length;
+    int earlier;
+    length = 5;
+    earlier = received[0];
+
+    // echo each frame to m_axis0, started again for every frame
+    prog_frame(words, op(OP_SHR, KB, 0, -1, 1'b1));
+    load_program(0, 0, words);
+    wr(lane_addr(0, START_PC), 0);
+    wr(lane_addr(0, MODE), 0);
+    set_ag(0, 0, 1, 1, 1);
+    wr(lane_addr(0, KBUF), 0);
+    wr(lane_addr(0, FBUF), 0);
+    for (int b = 0; b < 2; b++) begin
+      wr(lane_addr(0, (b == 0 ? SBUF0 : SBUF1) + 8 * 200), random_sample(16));
+      wr(lane_addr(0, (b == 0 ? SBUF0 : SBUF1) + 8 * 200 + 4), random_sample(16));
+    end
+    route(0, 8);
+    route(8, 0);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = 30; offset < 70; offset++) begin
+        buffer = model.lanes[0].kowner ? 0 : 1;
+        address = lane_addr(0, (buffer == 0 ? SBUF0 : SBUF1) + 8 * 200);
+        if (pass == 1) begin
+          wr(address, random_sample(16));
+        end
+
+        // The access starts at the fifth pclk edge after the one that the offset counts from and reaches the
+        // lane about 60 cycles after it, so the frame's fill writes cross it within these offsets.
+        @(negedge pclk);
+        fork
+          begin
+            repeat (4) begin
+              @(negedge pclk);
+            end
+            apb_check(pass == 1, 17'(address + 4), random_sample(16), pass == 1 ? 4'hf : 4'h0, 1'b1, rdata, err);
+          end
+          begin
+            repeat (offset) begin
+              @(negedge clk);
+            end
+            #(0.25 * period_ns);
+            queue_frame(0, length);
+          end
+        join
+        wait_cycles(20);
+
+        // the frame has moved to the kernel side: read it back, then run the lane over it
+        for (int n = 0; n < length; n++) begin
+          rd(lane_addr(0, (buffer == 0 ? SBUF0 : SBUF1) + 8 * (n / 2) + 4 * (n % 2)));
+        end
+        if (pass == 1) begin
+          rd(address);
+          rd(address + 4);
+        end
+        wr(TOP + LANE_RUN, 1);
+        wait_drained(500, $sformatf("fill access sweep at offset %0d", offset));
+        wr(TOP + LANE_RUN, 0);
+      end
+    end
+    $display("apb: 80 frames filled a stopped lane across APB reads and writes of its fill buffer, %0d samples out",
+             received[0] - earlier);
+    route(8, -1);
+    route(0, -1);
   endtask
 
   // random tvalid and tready at all four ports

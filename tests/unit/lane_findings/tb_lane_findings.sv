@@ -94,6 +94,34 @@ module tb_lane_findings;
     end
   end
 
+  // frame source, one beat a cycle while sw_in_ready is high
+  int taken = 0;
+
+  always @(posedge clk) begin
+    if (sw_in_valid && sw_in_ready) begin
+      taken <= taken + 1;
+    end
+  end
+
+  function automatic logic [31:0] frame_sample(int n);
+    return sample(100 + n, -n);
+  endfunction
+
+  task automatic send_frame(input int length);
+    int earlier;
+    taken = 0;
+    @(negedge clk);
+    for (int n = 0; n < length; n++) begin
+      sw_in_data = {n == 0, n == length - 1, frame_sample(n)};
+      sw_in_valid = 1'b1;
+      earlier = taken;
+      do begin
+        @(negedge clk);
+      end while (taken == earlier);
+    end
+    sw_in_valid = 1'b0;
+  endtask
+
   function automatic void check(input bit ok, input string what);
     if (ok) begin
       passed++;
@@ -172,35 +200,31 @@ module tb_lane_findings;
                       pushed.size(), pushed.size() > 0 ? pushed[0][31:0] : 32'd0, sample(17, 0)));
     end
 
-    // A stopped lane takes a two-sample frame into SBUF1 while a read of word 100 of SBUF1 is requested
-    // from the cycle of the first beat to four cycles after. Word 0 must hold both samples afterwards.
+    // A stopped lane takes a five-sample frame at full rate into SBUF1 while a read of word 100 of SBUF1 is
+    // requested from the cycle of the first beat to seven cycles after. Every sample must be in the buffer
+    // afterwards.
     $display("-- fill against a memory read of the fill buffer");
-    for (int delay = -1; delay <= 3; delay++) begin
+    for (int delay = -1; delay <= 6; delay++) begin
       reset_lane();
-      cfg(1'b1, A_SBUF1, 32'hdead_0000);
-      cfg(1'b1, A_SBUF1 + 4, 32'hdead_0001);
+      for (int w = 0; w < 3; w++) begin
+        cfg(1'b1, A_SBUF1 + 8 * w, 32'hdead_0000 + 2 * w);
+        cfg(1'b1, A_SBUF1 + 8 * w + 4, 32'hdead_0001 + 2 * w);
+      end
       fork
-        begin
-          @(negedge clk);
-          sw_in_data = {1'b1, 1'b0, sample(2730, 0)};
-          sw_in_valid = 1'b1;
-          @(negedge clk);
-          sw_in_data = {1'b0, 1'b1, sample(3003, 0)};
-          @(negedge clk);
-          sw_in_valid = 1'b0;
-        end
+        send_frame(5);
         begin
           repeat (1 + delay) @(negedge clk);
           cfg_start(1'b0, A_SBUF1 + 8 * 100, 32'd0);
         end
       join
       repeat (10) @(negedge clk);
-      cfg(1'b0, A_SBUF1, 32'd0);
-      check(!answer_err && answer_data == sample(2730, 0),
-            $sformatf("delay %0d: word 0 low half %08h, frame sample %08h", delay, answer_data, sample(2730, 0)));
-      cfg(1'b0, A_SBUF1 + 4, 32'd0);
-      check(!answer_err && answer_data == sample(3003, 0),
-            $sformatf("delay %0d: word 0 high half %08h, frame sample %08h", delay, answer_data, sample(3003, 0)));
+      check(taken == 5, $sformatf("delay %0d: the lane took %0d of 5 beats", delay, taken));
+      for (int n = 0; n < 5; n++) begin
+        cfg(1'b0, A_SBUF1 + 8 * (n / 2) + 4 * (n % 2), 32'd0);
+        check(!answer_err && answer_data == frame_sample(n),
+              $sformatf("delay %0d: sample %0d reads %08h, frame sample %08h", delay, n, answer_data,
+                        frame_sample(n)));
+      end
     end
 
     $display("%0d passed, %0d failed", passed, failed);

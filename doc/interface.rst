@@ -193,6 +193,10 @@ access has crossed to ``clk`` and back. An access completes with
 * the core domain is in reset, or its release has not yet passed every
   reset register (``core_ready`` below).
 
+A SIMD member whose ``LANE_RUN`` bit is clear counts as running from the
+cycle in which its first operation enters EX0, a cycle before its
+``lane_running`` rises.
+
 A refused read returns 0. Unmapped offsets in the top window
 (0x28 to 0x3C and 0x60 to 0xFF) and in a lane window (``STATUS`` writes,
 0x1824 to 0x1FFF) are refused. Writes to ``LANE_STATUS`` and ``ID`` are
@@ -422,7 +426,9 @@ incoming samples in order, two to a word (the first in bits 31:0), and
 marks its buffer full on a beat with ``tlast`` or on the 512th sample. It
 stores the sample count and whether the frame began (``tuser``) or ended
 (``tlast``) in that buffer. ``sw_in_ready`` is low while the fill buffer is
-full. After a reset, beats are dropped until one with ``tuser``.
+full. After a reset, beats are dropped until one with ``tuser``. A memory
+access over APB to a stopped lane's fill buffer holds the fill for that
+cycle, so no arriving sample is lost.
 
 In streaming mode a ``SWAP`` releases the kernel buffer. The two buffers
 change owners in the cycle after the kernel buffer is released and the

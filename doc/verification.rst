@@ -33,7 +33,8 @@ both with fixed periods. An APB access started at a ``pclk`` edge
 therefore reaches the core a fixed number of ``clk`` cycles later, and a
 directed part can place a stream beat a chosen number of cycles after
 that edge. ``simd_group`` sweeps this offset one cycle at a time to time
-a join and a read against the operations that the beat releases.
+a join and a read against the operations that the beat releases, and
+``apb`` to time a memory access against the fill of a frame.
 
 The stream sources offer beats at a set rate and keep ``tvalid`` and the
 data stable until the transfer. The sinks set ``tready`` at random with a
@@ -159,8 +160,8 @@ run                                    what it does and checks
                                        ``SWAP`` meets an empty fill buffer, and ``KBUF`` must read back
                                        unchanged. Last, lane 1 is master of members 0 and 3, and a read
                                        of member 0's kernel buffer crosses while a burst of kernel
-                                       reads begins in member 0, moved one cycle per offset over 60
-                                       offsets. A read may be refused or complete, but a completed read
+                                       reads begins in member 0 with its first operation, moved one
+                                       cycle per offset over 60 offsets. A read may be refused or complete, but a completed read
                                        returns the stored word, the results must match the model, and
                                        the sweep must pass from a refused read to a completed one.
 ``+test=apb``                          Every top and lane register written and read back, HALT on every
@@ -171,7 +172,12 @@ run                                    what it does and checks
                                        buffers and the microcode written and read back in every lane,
                                        stream buffers written in halves and read back, both buffers
                                        preloaded through ``KBUF`` and ``FBUF`` and run, a write during
-                                       ``rst_n``.
+                                       ``rst_n``. Last, stopped lane 0 takes a five-sample frame while
+                                       an APB read of word 200 of its fill buffer crosses, the frame
+                                       sent 30 to 69 cycles after the ``pclk`` edge before the read,
+                                       then the same with a high-half write. The access must complete,
+                                       every sample must read back from the buffer, and the lane, run
+                                       after each frame, must push the frame as the model predicts.
 ``+test=stream_random``                Pass-through with ``tready`` = 1,1,0,1,1 repeated, then random
                                        ``tvalid`` and ``tready`` at all four ports; multicast from
                                        ``s_axis0`` to both outputs while ``s_axis1`` has no egress and
@@ -412,7 +418,6 @@ Not covered
 * A ``SWAP`` that reaches a SIMD member whose fill buffer is not full
   other than at a join (``simd_group``), for example just after an
   ``FBUF`` write.
-* The two design cases under Design findings below.
 
 Simulator constructs
 --------------------
@@ -428,7 +433,8 @@ repeats entries of an array of queues indexed inside a loop.
 Results on the current RTL
 --------------------------
 
-Every run passes. The figures below come from the sign-off command
+Every run passed on the RTL before the fix described under Design cases
+fixed in the RTL below. The figures below come from the sign-off command
 ``signoff run signoff/cluster.toml --only bench,coverage,mutants`` and
 the same for ``signoff/lane.toml``, run on branch ``mutants`` at the
 commit that adds the member read sweep. On a machine busy with other runs
@@ -542,29 +548,82 @@ check                                  bad input                      first fail
                                        (``+bad_refuse``)              to a completed one``
 ====================================== ============================== ============================================
 
-Design findings
----------------
+Design cases fixed in the RTL
+-----------------------------
 
-Two cases were found with a lane-level bench in a scratch folder while
-the member read sweep was written. Neither breaks an access rule of the
-interface description as written, but each changes data that no access
-should touch. The RTL is frozen, so both are open for the design, and the
-sign-off bench avoids them.
+Two design cases, found with a lane-level bench while the member read
+sweep was written, have been fixed in the RTL. A SIMD member with its
+``LANE_RUN`` bit clear accepted a memory access checked in the EX0 cycle
+of its first operation, and when that operation read the kernel buffer,
+the operation got the addressed word instead of its sample. A memory
+access to a stopped lane's fill buffer in the cycle in which the fill
+wrote a word of an arriving frame took the buffer, and the word was lost.
+The lane now refuses memory access from the cycle in which an operation
+enters EX0, and an access to the fill's buffer holds the fill for that
+cycle.
 
-* A SIMD member whose ``LANE_RUN`` bit is clear raises ``lane_running``
-  one cycle after an operation enters EX0, and the top judges it three
-  cycles before the lane does. A memory access that the lane checks in
-  the EX0 cycle of the member's first operation is therefore accepted,
-  and if that operation reads the kernel buffer, the configuration port
-  takes the buffer and the operation gets the addressed word instead of
-  its sample. In the scratch bench a ``MULR`` that reads sample 10 pushed
-  word 200 (``0x333``) when a read of word 200 was checked in its EX0
-  cycle, and the read completed without an error. The member read sweep
-  starts its burst with a ``NOP`` for this reason.
-* A memory access to a stopped lane's fill buffer in the cycle in which
-  the fill writes a word of an arriving frame takes the buffer, and the
-  word is not written. In the scratch bench the first word of a
-  two-sample frame kept its preloaded value when a read of word 100 of
-  the same buffer fell in that cycle. The access rules allow memory
-  accesses to a lane that is not running, also while its fill buffer
-  takes a frame.
+``simd_group`` checks the first case: the member read sweep no longer
+starts its kernel burst with a ``NOP``, so one offset checks the read in
+the EX0 cycle of the member's first kernel read. ``apb`` checks the second
+case with the fill sweep described under Runs. The lane-level unit test
+``tests/unit/lane_findings/run.sh`` (in ``make unit``) checks both at the
+lane's ports. It sends the member's first operation from one cycle
+before a memory read to two cycles after, and requests a read of the fill
+buffer from the cycle of a five-sample frame's first beat to seven cycles
+after it.
+
+Each check was seen to fail on a scratch copy of ``rtl/`` from before the
+fix, built with the present bench and unit test:
+
+============================================ ==============================================================
+command                                      first failing line before the fix
+============================================ ==============================================================
+``tb/run_verilator.sh "+test=simd_group"``   ``ERROR cycle 41864: m_axis0 beat 40: got f9590cec tuser tlast,
+                                             model fc98fbd1 tuser tlast``
+``tb/run_verilator.sh "+test=apb"``          ``ERROR cycle 82605: APB read at 00810: 9831b40d, model
+                                             c917d5c3 (compared bits ffffffff)``
+``tests/unit/lane_findings/run.sh``          ``FAIL at cycle 189: delay 0: member pushed 1 results, first
+                                             00000333, expected one of 00000011``, and for the fill
+                                             ``FAIL at cycle 528: delay 0: sample 0 reads dead0000, frame
+                                             sample 00000064``
+============================================ ==============================================================
+
+On the fixed RTL ``simd_group`` passes (``simd_group: 0 errors at cycle
+49145``) and so does the unit test's kernel-read case. The member read
+sweep gives, by offset from 0 to 59, before the fix and after it::
+
+    before  AAAAAAAAARRRRRRRRRRRRRRRRRRAAAAAAAAAAARRRRRRRRRRAAAAAAAAAAAA
+    fixed   AAAAAAAAARRRRRRRRRRRRRRRRRRRAAAAAAAAAARRRRRRRRRRRAAAAAAAAAAA
+
+Offset 27 checks the read in the EX0 cycle of the member's first kernel
+read, and offset 48 in the EX0 cycle of the ``SWAP``. The RTL before the
+fix completed both, and at offset 27 member 0 pushed a wrong result (its
+beat 40 at ``m_axis0`` above).
+
+Open: a beat dropped while the fill is held
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The fill checks still fail on the fixed RTL, so ``apb`` and the unit test
+stay in as listed misses. When an access holds the fill while the
+input skid buffer has a beat waiting, the skid buffer's spare entry fills
+and its own ready flop falls, but ``sw_in_ready`` is predicted from the
+fill buffer's full flag alone and stays high. The next beat is then
+accepted at ``sw_in`` and dropped, so the frame closes one sample short,
+or not at all if the lost beat carried ``tlast``:
+
+============================================ ==============================================================
+command                                      first failing lines on the fixed RTL
+============================================ ==============================================================
+``tb/run_verilator.sh "+test=apb"``          ``ERROR cycle 83685: APB read at 00810: c917d5c3, model
+                                             9f51ac75 (compared bits ffffffff)``, then ``ERROR cycle 84245:
+                                             fill access sweep at offset 53: not drained after 500 cycles
+                                             (to send 0/0, expected 5/0)`` with lane 0's ``FBUF`` at
+                                             ``00010004``: four samples and no ``tlast``
+``tests/unit/lane_findings/run.sh``          ``FAIL at cycle 452: delay -1: sample 2 reads fffd0067, frame
+                                             sample fffe0066``, and ``50 passed, 6 failed``
+============================================ ==============================================================
+
+In a scratch copy of ``rtl/`` in which the stream port also counts a held
+fill in that prediction (``head_valid & (full | fill_blocked) & (take |
+~skid_ready)``), the unit test passes with ``56 passed, 0 failed``. The
+RTL is frozen for verification, so the change is left to the design.

@@ -627,3 +627,13 @@ In a scratch copy of ``rtl/`` in which the stream port also counts a held
 fill in that prediction (``head_valid & (full | fill_blocked) & (take |
 ~skid_ready)``), the unit test passes with ``56 passed, 0 failed``. The
 RTL is frozen for verification, so the change is left to the design.
+
+The sign-off command ``signoff run signoff/cluster.toml --only
+bench,coverage,mutants -j 2`` on branch ``findings`` ends with ``SIGNOFF
+FAIL cluster (not signed off)``: ``bench`` passes 15 of 16 items and
+fails ``run/test=apb`` with the line above, and ``coverage`` and
+``mutants`` stop with an error because they need every run to pass. The
+same for ``signoff/lane.toml`` ends with ``SIGNOFF FAIL lane (not signed
+off)`` and ``bench`` at 14 of 15 items. No coverage or mutant score exists
+for the fixed RTL until the dropped beat is fixed, and the figures under
+Results on the current RTL above still belong to the RTL before the fix.

@@ -625,8 +625,10 @@ command                                      first failing lines on the fixed RT
 
 In a scratch copy of ``rtl/`` in which the stream port also counts a held
 fill in that prediction (``head_valid & (full | fill_blocked) & (take |
-~skid_ready)``), the unit test passes with ``56 passed, 0 failed``. The
-RTL is frozen for verification, so the change is left to the design.
+~skid_ready)``), the unit test passes with ``56 passed, 0 failed``, and
+the bench built on that copy passes ``apb`` (``apb: 0 errors at cycle
+121365``, against 69,705 cycles before the fill sweep). The RTL is frozen
+for verification, so the change is left to the design.
 
 The sign-off command ``signoff run signoff/cluster.toml --only
 bench,coverage,mutants -j 2`` on branch ``findings`` ends with ``SIGNOFF

@@ -600,19 +600,20 @@ read, and offset 48 in the EX0 cycle of the ``SWAP``. The RTL before the
 fix completed both, and at offset 27 member 0 pushed a wrong result (its
 beat 40 at ``m_axis0`` above).
 
-Open: a beat dropped while the fill is held
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+A beat dropped by the first fill fix
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The fill checks still fail on the fixed RTL, so ``apb`` and the unit test
-stay in as listed misses. When an access holds the fill while the
-input skid buffer has a beat waiting, the skid buffer's spare entry fills
-and its own ready flop falls, but ``sw_in_ready`` is predicted from the
-fill buffer's full flag alone and stays high. The next beat is then
-accepted at ``sw_in`` and dropped, so the frame closes one sample short,
-or not at all if the lost beat carried ``tlast``:
+The first form of the fill fix (commit ``3b74e40``) held the fill but
+still predicted ``sw_in_ready`` from the fill buffer's full flag alone.
+When an access held the fill while the input skid buffer had a beat
+waiting, the skid buffer's spare entry filled and its own ready flop fell,
+but ``sw_in_ready`` stayed high, so the next beat was accepted at
+``sw_in`` and dropped. The frame then closed one sample short, or not at
+all if the lost beat carried ``tlast``. The fill checks failed on that
+form:
 
 ============================================ ==============================================================
-command                                      first failing lines on the fixed RTL
+command                                      first failing lines on commit ``3b74e40``
 ============================================ ==============================================================
 ``tb/run_verilator.sh "+test=apb"``          ``ERROR cycle 83685: APB read at 00810: c917d5c3, model
                                              9f51ac75 (compared bits ffffffff)``, then ``ERROR cycle 84245:
@@ -623,19 +624,8 @@ command                                      first failing lines on the fixed RT
                                              sample fffe0066``, and ``50 passed, 6 failed``
 ============================================ ==============================================================
 
-In a scratch copy of ``rtl/`` in which the stream port also counts a held
-fill in that prediction (``head_valid & (full | fill_blocked) & (take |
-~skid_ready)``), the unit test passes with ``56 passed, 0 failed``, and
-the bench built on that copy passes ``apb`` (``apb: 0 errors at cycle
-121365``, against 69,705 cycles before the fill sweep). The RTL is frozen
-for verification, so the change is left to the design.
-
-The sign-off command ``signoff run signoff/cluster.toml --only
-bench,coverage,mutants -j 2`` on branch ``findings`` ends with ``SIGNOFF
-FAIL cluster (not signed off)``: ``bench`` passes 15 of 16 items and
-fails ``run/test=apb`` with the line above, and ``coverage`` and
-``mutants`` stop with an error because they need every run to pass. The
-same for ``signoff/lane.toml`` ends with ``SIGNOFF FAIL lane (not signed
-off)`` and ``bench`` at 14 of 15 items. No coverage or mutant score exists
-for the fixed RTL until the dropped beat is fixed, and the figures under
-Results on the current RTL above still belong to the RTL before the fix.
+The stream port now counts a held fill in that prediction
+(``head_valid & (full | fill_blocked) & (take | ~skid_ready)``, commit
+``c618b98``). On that RTL the unit test gives ``56 passed, 0 failed`` and
+``apb`` passes (``apb: 0 errors at cycle 121365``, against 69,705 cycles
+before the fill sweep).

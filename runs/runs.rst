@@ -181,3 +181,21 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0
      - 0
      - 3,716
+   * - ``lane_access_fix``
+     - lane
+     - empty build to whole sign-off: PASS, release bars: PASS
+     - +56.3
+     - 0
+     - +12.3 (FF); 1,482 hold cells
+     - 0
+     - 0
+     - see record
+   * - ``lane_access_fix``
+     - cluster
+     - empty build to whole sign-off: PASS; release run not ended
+     - +170.2
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - see record

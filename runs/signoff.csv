@@ -5,36 +5,36 @@ cluster,bench_hop_latency_min_cycles,4
 cluster,bench_lanes,8
 cluster,bench_simd_cmacs_per_kcycle,7976.6
 cluster,bench_stream_samples_per_kcycle,996
-cluster,cell_area_um2,3715.63
-cluster,core_area_um2,92093
-cluster,die_area_um2,94878.8
+cluster,cell_area_um2,3618.01
+cluster,core_area_um2,91998.8
+cluster,die_area_um2,94782.8
 cluster,excepted_endpoints,380
 cluster,exceptions,14
-cluster,hold_slack_ns,0.012364
+cluster,hold_slack_ns,0.01017
 cluster,hop_latency_spread_cycles,0
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,313.328
-cluster,setup_slack_ns,0.086646
+cluster,power_mw,313.065
+cluster,setup_slack_ns,0.17021
 cluster,simd_cmacs_per_lane_kcycle,997.075
 cluster,synth_cells,14863
 cluster,timed_endpoints,17865
-cluster,wire_length_um,321979
+cluster,wire_length_um,322359
 lane,bench_broadcast_skew_cycles,0
 lane,bench_hop_latency_max_cycles,4
 lane,bench_hop_latency_min_cycles,4
 lane,bench_lanes,8
 lane,bench_simd_cmacs_per_kcycle,7976.6
 lane,bench_stream_samples_per_kcycle,996
-lane,cell_area_um2,2806.69
-lane,core_area_um2,8991.59
-lane,die_area_um2,9405.89
+lane,cell_area_um2,2804.57
+lane,core_area_um2,8981.35
+lane,die_area_um2,9395.42
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.010966
+lane,hold_slack_ns,0.012304
 lane,period_ns,1
-lane,power_mw,38.1044
-lane,setup_slack_ns,0.047864
-lane,synth_cells,14216
+lane,power_mw,38.0723
+lane,setup_slack_ns,0.056321
+lane,synth_cells,14084
 lane,timed_endpoints,16070
-lane,wire_length_um,110974
+lane,wire_length_um,112056

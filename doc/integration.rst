@@ -10,13 +10,10 @@ interrupt and 37 scan chains. Ports and registers are described in the
 interface description, the floorplan and grid in the specification.
 
 The block is fed through its own M9 straps from pads above it and uses
-every metal layer, so no SoC signal may cross it. Its figures come from the
-whole sign-off runs of both levels in the run table (Layout runs): the lane
-of run ``lane_signoff_2`` (SIGNOFF PASS) and the top of run
-``cluster_signoff``, in which every check passed but two pending rows that
-no longer covered a miss. Those rows were then removed, so nothing is
-pending. The release run of both levels from an empty build is
-``clean_signoff``.
+every metal layer, so no SoC signal may cross it. Its figures are those
+of release 1.0 (run table, Release 1.0), whose build both levels' whole
+sign-offs passed from an empty ``build/`` (``clean_signoff``) and again
+under the release bars. Nothing is pending.
 
 Hand-off views
 --------------
@@ -37,12 +34,10 @@ times as ``g_lane[0].u_lane`` to ``g_lane[7].u_lane``, its DEF places
 Liberty holds the lanes through the lane's Liberty. Every view of a level
 comes from that level's ``build/LEVEL/11_finish.odb``. The databases of
 the build that both sign-offs read have the sha256 ``9e85968311b82a98``
-(lane) and ``5b1fa69ee738d7b5`` (top). Write the views with
-``make handoff LANE_RUN=lane_signoff_2 CLUSTER_RUN=cluster_signoff`` and
-check that the manifest gives these two values. Note that no hand-off of
-these databases has been recorded yet. The last one, run ``handoff``, wrote
-the views of the earlier databases of ``lane_hold_margin`` and
-``cluster_gds`` C10.
+(lane) and ``5b1fa69ee738d7b5`` (top). The views of release 1.0 were
+written with ``make handoff LANE_RUN=clean_signoff CLUSTER_RUN=clean_signoff``
+from that build, and the release record gives the checksums of the GDS,
+netlist and LEF of each level. Compare them with your copy.
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +470,13 @@ Known limits
   checks the sum of a lane's two outer hops, not their split. The split is
   measured only by the separate monitor build of ``make bench-lanes``,
   which neither sign-off nor CI runs (Verification plan, Hop latency).
-* Two mutants of the cluster and one of the lane are not caught by the
-  bench. They are listed with what was tried in the verification plan
-  (Results on the current RTL).
-* No hand-off of the signed-off databases has been recorded yet (see
-  Hand-off views).
+* Two cases lose data on a memory access through the configuration port
+  (Verification plan, Design findings). A memory access that a SIMD member
+  checks in the cycle its first operation enters EX0 takes the kernel
+  buffer from that operation, and an access to a stopped lane's fill
+  buffer in the cycle in which the fill writes a word loses that word.
+  With release 1.0, access no memory of a SIMD member while its group may
+  run, and no fill buffer of a stopped lane while a frame may arrive at it.
+* The release runs of 1.0 left two mutants of the cluster and one control
+  mutant of the lane uncaught. The bench has since gained the timed sweeps
+  that catch them (Verification plan, Results on the current RTL).

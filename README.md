@@ -24,23 +24,27 @@ and `doc/images/lane.png`.
 
 ## Status
 
-Both levels are laid out, routed and signed off at the specification's
-targets. The figures below come from commit `b04951d` and the runs named
-in each row.
+**Release 1.0** is commit `e083ab6`. Both levels are laid out, routed and
+signed off at the specification's targets, and nothing is pending
+(`signoff/pending` is empty).
 
-- Lane (`slc_lane`): **SIGNOFF PASS**, whole run `lane_signoff_2`
-  (`runs/lane_signoff.rst`).
-- Top (`slc_cluster`): whole run `cluster_signoff`
-  (`runs/cluster_signoff.rst`). Every check passed; the run's verdict was
-  FAIL only because two rows of `signoff/pending` no longer covered a miss,
-  and both rows were then removed. `signoff/pending` is empty.
-- The release run from a clean checkout (`make signoff`, run
-  `clean_signoff`) is recorded in `runs/clean_signoff.rst` once it ends.
+- `make signoff` from a fresh clone with an empty `build/` (run
+  `clean_signoff`, 75 minutes): **SIGNOFF PASS** for the lane
+  (`slc_lane`) and for the top (`slc_cluster`), then every project check
+  passing (`runs/clean_signoff.rst`).
+- The release bars (`signoff run signoff/NAME.toml --release`) on the same
+  build: **SIGNOFF PASS** at both levels (`runs/release_1_0.rst`).
+- The hand-off views of that build (`make handoff`) pass their own checks;
+  the release record gives their checksums.
 - Project checks on the final databases: scan shift through all 37 chains,
   four-state reset, flat timing of both levels, target table, read levels,
   SLVT share and memory map all pass (`make checks`).
 
-RTL freeze is at commit `3f6feb3`, and the RTL has not changed since.
+Every figure below is that of the release build. The runs that first made
+them, `lane_signoff_2` and `cluster_signoff`, gave the same figures, and
+the release runs compared them with `runs/signoff.csv`. RTL freeze is at
+commit `3f6feb3`, and release 1.0 has that RTL. Two data-loss cases on
+configuration-port accesses were found after the release (see Open items).
 
 ## Targets and results
 
@@ -72,8 +76,8 @@ assumed 2.5 mW and are estimates too.
 | stream rate | one sample a cycle a port | 996 per 1,000 cycles | `cluster_signoff` bench |
 | broadcast skew | same cycle at every lane | 0 | `cluster_signoff` bench |
 | latency with the original memories | unchanged | the cycle-exact checks pass on the rebanked and on the original 256 x 64 memories | `make bench`, `make bench-original` |
-| mutants | survivors get better tests | cluster 28 of 30 (control 20 of 20), lane 30 of 30 | `doc/verification.rst` |
-| coverage | (plan) 100% lines and branches | 100% at both levels | `cluster_signoff`, `lane_signoff_2` |
+| mutants | survivors get better tests | release runs: cluster 28 of 30 (control 20 of 20), lane 30 of 30 (control 19 of 20); present bench: 30 of 30 and 20 of 20 at both levels | `clean_signoff`, `doc/verification.rst` |
+| coverage | (plan) 100% lines and branches | lane 100% and 100%; top 100% of lines, 418 of 419 branches | `clean_signoff` |
 
 The IR figures assume the SoC's pads as the plan gives them (16 um on a
 50 um pitch for each rail), with both rails sharing each pad row and the
@@ -83,9 +87,18 @@ drop reached 1.51% in the drop trial (`runs/cluster_feed.rst`).
 
 ## Open items and known limits
 
-- Two cluster mutants survive (lane 0's `tuser` in the switch's discard
-  term, and a SIMD release in lane 2), and one lane control mutant whose
-  difference the interface allows. `doc/verification.rst` lists them.
+- Two cases lose data on a memory access through the configuration port
+  (Design findings in `doc/verification.rst`): an access that a SIMD
+  member checks in the cycle its first operation enters EX0 takes the
+  kernel buffer from that operation, and an access to a stopped lane's
+  fill buffer in the cycle the fill writes a word loses the word. Software
+  avoids both by accessing no memory of a SIMD member while its group may
+  run, and no fill buffer of a stopped lane while a frame may arrive.
+- The release runs killed 28 of the cluster's 30 mutants and 30 of the
+  lane's (19 of its 20 control mutants). The testbench has since gained
+  timed sweeps that kill the three survivors (`doc/verification.rst`,
+  Results on the current RTL); they ran in the sign-off's function checks,
+  not in a whole run.
 - The sign-off bench sees the west-to-lane and lane-to-east hops only as
   sums at the ports. A monitor on the lane boundary measures each kind in a
   build of its own (`make bench-lanes`), which CI does not run.

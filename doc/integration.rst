@@ -477,6 +477,8 @@ Known limits
   buffer in the cycle in which the fill writes a word loses that word.
   With release 1.0, access no memory of a SIMD member while its group may
   run, and no fill buffer of a stopped lane while a frame may arrive at it.
+  The RTL at the head of main fixes both (run ``lane_access_fix``), but its
+  top-level release run has not been completed.
 * The release runs of 1.0 left two mutants of the cluster and one control
   mutant of the lane uncaught. The bench has since gained the timed sweeps
   that catch them (Verification plan, Results on the current RTL).

@@ -40,11 +40,21 @@ signed off at the specification's targets, and nothing is pending
   four-state reset, flat timing of both levels, target table, read levels,
   SLVT share and memory map all pass (`make checks`).
 
-Every figure below is that of the release build. The runs that first made
+**Head of main** holds the lane memory-access fix (`runs/lane_access_fix.rst`):
+both levels built from an empty `build/` at commit `036a51b` give SIGNOFF
+PASS in whole runs, the lane passes the release bars, and every project
+check passes. The top's run with the release bars had not ended when the
+results were committed, so the fixed RTL is not yet a release. Its main
+figures: lane setup +56.3 ps, hold +12.3 ps, 1,482 hold cells; top setup
++170.2 ps, hold +10.2 ps, IR drop 0.82% `VDD`; flat setup +51.8 ps, hold
++10.1 ps; mutants 30 of 30 at both levels (lane control 19 of 20).
+
+Every figure below is that of the release 1.0 build. The runs that first made
 them, `lane_signoff_2` and `cluster_signoff`, gave the same figures, and
 the release runs compared them with `runs/signoff.csv`. RTL freeze is at
 commit `3f6feb3`, and release 1.0 has that RTL. Two data-loss cases on
-configuration-port accesses were found after the release (see Open items).
+configuration-port accesses were found after the release and are fixed in
+the RTL at the head of main (see Open items).
 
 ## Targets and results
 
@@ -87,18 +97,15 @@ drop reached 1.51% in the drop trial (`runs/cluster_feed.rst`).
 
 ## Open items and known limits
 
-- Two cases lose data on a memory access through the configuration port
-  (Design findings in `doc/verification.rst`): an access that a SIMD
-  member checks in the cycle its first operation enters EX0 takes the
-  kernel buffer from that operation, and an access to a stopped lane's
-  fill buffer in the cycle the fill writes a word loses the word. Software
-  avoids both by accessing no memory of a SIMD member while its group may
-  run, and no fill buffer of a stopped lane while a frame may arrive.
-- The release runs killed 28 of the cluster's 30 mutants and 30 of the
-  lane's (19 of its 20 control mutants). The testbench has since gained
-  timed sweeps that kill the three survivors (`doc/verification.rst`,
-  Results on the current RTL); they ran in the sign-off's function checks,
-  not in a whole run.
+- Release 1.0 loses data in two cases of a memory access through the
+  configuration port (Design cases fixed in the RTL, in
+  `doc/verification.rst`). With 1.0, access no memory of a SIMD member
+  while its group may run, and no fill buffer of a stopped lane while a
+  frame may arrive. The RTL at the head of main fixes both; its top-level
+  release run has not been completed.
+- On the fixed RTL the lane's control mutant 90 (`lane_running` in the
+  lane's own busy check) survives again; release 1.0 left two cluster
+  mutants and that one uncaught.
 - The sign-off bench sees the west-to-lane and lane-to-east hops only as
   sums at the ports. A monitor on the lane boundary measures each kind in a
   build of its own (`make bench-lanes`), which CI does not run.

@@ -9,6 +9,7 @@ set checks {
     4_scan_swap {}
     5_gplace {clocked timed}
     6_scan_stitch {}
+    6_spares {}
     7_dplace {placement power_grid clocked timed}
     views_placed {}
     8_cts {placement clocked timed}
@@ -17,6 +18,7 @@ set checks {
     11_finish {placement power_grid routed route_violations antennas clocked timed}
     12_views {}
     12_sdc {}
+    12_spares {}
 }
 # A stage that loads several corners lets the end checks take the first,
 # the slow one, where they name none (STA-1556). The kit's LEF has no

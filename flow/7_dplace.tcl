@@ -1,7 +1,7 @@
 # Design repair and detailed placement
 
 source flow/load.tcl
-read_db $build/6_scan_stitch.odb
+read_db $build/6_spares.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

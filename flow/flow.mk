@@ -35,6 +35,12 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py $(2)
 	$$(call gds_merge,$(1),$(2),$(3))
 doc/images/$(1).png: $(BUILD)/$(1)/final.def flow/picture.tcl
 	$$(call picture,$(1),$(3))
+doc/images/$(1)_spares.png: $(BUILD)/$(1)/final.def flow/spares_picture.py
+	@echo "picture: $(1) spares"
+	@env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/spares_picture.py -rd def_path=$(BUILD)/$(1)/final.def \
+	    -rd out=$$@ -rd width_px=600 -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call macro_views,lef,lane) $(3)" \
+	    > $(BUILD)/$(1)/logs/spares_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/spares_picture.log; exit 1; }
+	@grep -h "^picture: " $(BUILD)/$(1)/logs/spares_picture.log
 endef
 
 CORNERS = slow typical fast
@@ -93,7 +99,8 @@ $(eval $(call flow_stage,lane,3_pdn,$(BUILD)/lane/2_floorplan.odb,3_pdn.odb))
 $(eval $(call flow_stage,lane,4_scan_swap,$(BUILD)/lane/3_pdn.odb,4_scan_swap.odb))
 $(eval $(call flow_stage,lane,5_gplace,$(BUILD)/lane/4_scan_swap.odb,5_gplace.odb))
 $(eval $(call flow_stage,lane,6_scan_stitch,$(BUILD)/lane/5_gplace.odb,6_scan_stitch.odb))
-$(eval $(call flow_stage,lane,7_dplace,$(BUILD)/lane/6_scan_stitch.odb,7_dplace.odb))
+$(eval $(call flow_stage,lane,6_spares,$(BUILD)/lane/6_scan_stitch.odb,6_spares.odb))
+$(eval $(call flow_stage,lane,7_dplace,$(BUILD)/lane/6_spares.odb,7_dplace.odb))
 
 # Write each corner's view in a session of its own, which loads that corner
 # alone.
@@ -132,12 +139,24 @@ $(BUILD)/$(1)/12_sdc_$(3).stamp: $(BUILD)/$(1)/11_finish.odb flow/12_sdc.tcl flo
 $(BUILD)/$(1)/final/$(2)_$(3).sdc: $(BUILD)/$(1)/12_sdc_$(3).stamp
 	$$(call pnr_stage,$(1),12_sdc,,$(3))
 endef
+# The list of spare cells, from the final database
+# $(1) level, $(2) top
+define spare_list
+$(BUILD)/$(1)/12_spares.stamp: $(BUILD)/$(1)/11_finish.odb flow/12_spares.tcl flow/load.tcl flow/$(1)/config.tcl tools/stage.tcl FORCE
+	$$(call stamp,$(BUILD)/$(1)/11_finish.odb flow/12_spares.tcl flow/load.tcl flow/$(1)/config.tcl tools/stage.tcl,$(FLOW_ENV))
+$(BUILD)/$(1)/final/$(2)_spares.tsv: $(BUILD)/$(1)/12_spares.stamp
+	$$(call pnr_stage,$(1),12_spares)
+endef
+$(eval $(call spare_list,lane,slc_lane))
+$(eval $(call spare_list,cluster,slc_cluster))
+
 $(foreach corner,$(CORNERS),$(eval $(call routed_view,lane,slc_lane,$(corner))))
 $(foreach mode,$(MODES),$(eval $(call mode_sdc,lane,slc_lane,$(mode))))
 $(BUILD)/lane/final/slc_lane.lef: $(BUILD)/lane/final/slc_lane_slow.lib ;
 
-flow-lane: $(BUILD)/lane/final.gds doc/images/lane.png
-views-lane: $(BUILD)/lane/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane/final/slc_lane_$(corner).lib)
+flow-lane: $(BUILD)/lane/final.gds doc/images/lane.png doc/images/lane_spares.png
+views-lane: $(BUILD)/lane/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane/final/slc_lane_$(corner).lib) \
+    $(BUILD)/lane/final/slc_lane_spares.tsv
 
 # The top is placed from the lane's routed views. views-placed-lane and a
 # BUILD of their own let it start from the placed lane instead.
@@ -147,7 +166,8 @@ $(eval $(call flow_stage,cluster,3_pdn,$(BUILD)/cluster/2_floorplan.odb $(CLUSTE
 $(eval $(call flow_stage,cluster,4_scan_swap,$(BUILD)/cluster/3_pdn.odb $(CLUSTER_VIEWS),4_scan_swap.odb))
 $(eval $(call flow_stage,cluster,5_gplace,$(BUILD)/cluster/4_scan_swap.odb $(CLUSTER_VIEWS),5_gplace.odb))
 $(eval $(call flow_stage,cluster,6_scan_stitch,$(BUILD)/cluster/5_gplace.odb $(CLUSTER_VIEWS),6_scan_stitch.odb))
-$(eval $(call flow_stage,cluster,7_dplace,$(BUILD)/cluster/6_scan_stitch.odb $(CLUSTER_VIEWS),7_dplace.odb))
+$(eval $(call flow_stage,cluster,6_spares,$(BUILD)/cluster/6_scan_stitch.odb $(CLUSTER_VIEWS),6_spares.odb))
+$(eval $(call flow_stage,cluster,7_dplace,$(BUILD)/cluster/6_spares.odb $(CLUSTER_VIEWS),7_dplace.odb))
 
 $(eval $(call flow_stage,cluster,8_cts,$(BUILD)/cluster/7_dplace.odb $(CLUSTER_VIEWS),8_cts.odb))
 $(eval $(call flow_stage,cluster,9_grt,$(BUILD)/cluster/8_cts.odb $(CLUSTER_VIEWS),9_grt.odb))
@@ -157,7 +177,7 @@ $(eval $(call finish_files,cluster,$(BUILD)/lane/final.gds,$(BUILD)/lane/final/s
 
 $(BUILD)/cluster/5_gplace.def: $(BUILD)/cluster/5_gplace.odb ;
 gplace-cluster: $(BUILD)/cluster/5_gplace.odb
-flow-cluster: $(BUILD)/cluster/final.gds doc/images/cluster.png doc/images/cluster_floorplan.png
+flow-cluster: $(BUILD)/cluster/final.gds doc/images/cluster.png doc/images/cluster_floorplan.png doc/images/cluster_spares.png
 
 # Floorplan picture of the top with its lanes, macros and pin groups, and no
 # supply layers
@@ -173,7 +193,8 @@ doc/images/cluster_floorplan.png: $(BUILD)/cluster/final.def $(BUILD)/lane/final
 $(foreach corner,$(CORNERS),$(eval $(call routed_view,cluster,slc_cluster,$(corner),$(CLUSTER_VIEWS))))
 $(foreach mode,$(MODES),$(eval $(call mode_sdc,cluster,slc_cluster,$(mode),$(CLUSTER_VIEWS))))
 $(BUILD)/cluster/final/slc_cluster.lef: $(BUILD)/cluster/final/slc_cluster_slow.lib ;
-views-cluster: $(BUILD)/cluster/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/cluster/final/slc_cluster_$(corner).lib)
+views-cluster: $(BUILD)/cluster/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/cluster/final/slc_cluster_$(corner).lib) \
+    $(BUILD)/cluster/final/slc_cluster_spares.tsv
 
 # Package feed points of the top, printed for [power] of its sign-off
 # configuration. Run it again whenever the top's floorplan or grid changes.
@@ -199,7 +220,7 @@ ir-trial-cluster: $(BUILD)/cluster/$(TRIAL_STAGE).odb
 # a manifest. LANE_RUN and CLUSTER_RUN name the runs of runs/ whose
 # databases they are.
 # $(1) level, $(2) top
-handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final/$(2).lef \
+handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final/$(2).lef $(BUILD)/$(1)/final/$(2)_spares.tsv \
     $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/$(2)_$(corner).lib $(BUILD)/$(1)/final_$(corner).spef) \
     $(foreach mode,$(MODES),$(BUILD)/$(1)/final/$(2)_$(mode).sdc)
 LANE_RUN ?=

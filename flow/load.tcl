@@ -180,7 +180,12 @@ proc repair_hold {} {
         set_disable_timing -from CLK -to SI $flops
         repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
         unset_disable_timing -from CLK -to SI $flops
-        set buffers [get_cells -filter "ref_name =~ BUF*" *]
+        set buffers {}
+        foreach cell [get_cells -filter "ref_name =~ BUF*" *] {
+            if {![string match spare_* [get_name $cell]]} {
+                lappend buffers $cell
+            }
+        }
         set delay_cells [get_lib_cells $::hold_delay_cells]
         set_dont_touch $buffers
         unset_dont_use $delay_cells

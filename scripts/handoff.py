@@ -162,6 +162,21 @@ def check_level(level, top, files, lane_ports):
             if stray:
                 fail(f"{level}: {key} names a file or a library of the session: {stray[0]}")
 
+    # Find every listed spare in the DEF as the same cell at the same place.
+    placed = {name: (cell, x, y) for name, cell, x, y in re.findall(
+        r"^\s*-\s+(spare_\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+        text(files["def"]), re.M)}
+    listed = [line.split("\t") for line in text(files["spares"]).splitlines()[2:] if line.strip()]
+    scale = int(units.group(1))
+    for row in listed:
+        name, cell, x, y = row[0], row[1], float(row[3]), float(row[4])
+        found = placed.get(name)
+        if not found or found[0] != cell or abs(int(found[1]) / scale - x) > 1e-3 or abs(int(found[2]) / scale - y) > 1e-3:
+            fail(f"{level}: spare {name} of the list is not placed so in the DEF")
+    if not listed or len(listed) != len(placed):
+        fail(f"{level}: the spare list holds {len(listed)} cells, the DEF {len(placed)}")
+    print(f"handoff: {level} lists {len(listed)} spare cells, each placed so in the DEF")
+
     cells, references = gds_cells(files["gds"])
     if top not in cells or top in references:
         fail(f"{level}: the GDS has no top cell {top}")
@@ -200,7 +215,9 @@ def main():
         views = [("gds", "layout", "", f"{folder}/final.gds", f"{top}.gds", "GDS merge (flow/gds_merge.py)"),
                  ("def", "placed and routed design", "", f"{folder}/final.def", f"{top}.def", "flow/11_finish.tcl"),
                  ("netlist", "netlist", "", f"{folder}/final.v", f"{top}.v", "flow/11_finish.tcl"),
-                 ("lef", "abstract", "", f"{folder}/final/{top}.lef", f"{top}.lef", "flow/12_views.tcl, slow session")]
+                 ("lef", "abstract", "", f"{folder}/final/{top}.lef", f"{top}.lef", "flow/12_views.tcl, slow session"),
+                 ("spares", "spare cell list", "", f"{folder}/final/{top}_spares.tsv", f"{top}_spares.tsv",
+                  "flow/12_spares.tcl")]
         for corner in CORNERS:
             views.append((f"lib {corner}", "timing model", corner, f"{folder}/final/{top}_{corner}.lib",
                           f"{top}_{corner}.lib", f"flow/12_views.tcl, {corner} session"))

@@ -95,6 +95,34 @@ set sync_cells {*_sync.stage*}
 # toggle the package pins.
 set scan_out_gate AND2x2_ASAP7_75t_L
 
+# Spare cells: a group of gates, two flops and its own tie cells on a grid
+# over the logic, for changes in the metal layers alone. The kit has no 2:1
+# mux, so AO22 with a spare inverter on its select takes that place. NAND2
+# and OAI22 inputs go to the tie-high net and all others to the tie-low net,
+# so that both nets stay drawn beside every group.
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_cells {
+    {NAND2x1_ASAP7_75t_L high} {NAND2x1_ASAP7_75t_L high}
+    {NOR2x1_ASAP7_75t_L low} {NOR2x1_ASAP7_75t_L low}
+    {INVx1_ASAP7_75t_L low} {INVx1_ASAP7_75t_L low} {BUFx2_ASAP7_75t_L low}
+    {AOI22x1_ASAP7_75t_L low} {OAI22x1_ASAP7_75t_L high} {AO22x1_ASAP7_75t_L low}
+    {XOR2x1_ASAP7_75t_L low} {DFFHQNx1_ASAP7_75t_L low} {DFFHQNx1_ASAP7_75t_L low}
+}
+set spare_reach 20.0
+
+# Regions in um as x0 y0 x1 y1 and the groups across and up: the spine,
+# which holds the switch and the broadcast, the channel between lanes 1 and
+# 2 up to the APB logic, and the mouths of the channels between lanes 1 and
+# 2 and lanes 2 and 3, where switch stages spill out of the spine. The
+# other channels carry wires only.
+set spare_regions {
+    {2.2 100.1 424.4 122.1 13 1}
+    {208.1 124.1 217.6 200.0 1 2}
+    {208.1 80.0 217.6 99.0 1 1}
+    {316.5 80.0 326.0 140.0 1 2}
+}
+
 # Clock tree: LVT buffers, and wires estimated on M7, which the trunk
 # routes on. The top has no SRAM of its own.
 set clock_wire_layer M7

@@ -83,6 +83,26 @@ set scan_out_gate {}
 # Stitch the chains again by the tree's leaves once the tree stands.
 set scan_leaf_order 1
 
+# Spare cells: a group of gates, two flops and its own tie cells on a grid
+# over the logic, for changes in the metal layers alone. The kit has no 2:1
+# mux, so AO22 with a spare inverter on its select takes that place. NAND2
+# and OAI22 inputs go to the tie-high net and all others to the tie-low net,
+# so that both nets stay drawn beside every group.
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_cells {
+    {NAND2x1_ASAP7_75t_L high} {NAND2x1_ASAP7_75t_L high}
+    {NOR2x1_ASAP7_75t_L low} {NOR2x1_ASAP7_75t_L low}
+    {INVx1_ASAP7_75t_L low} {INVx1_ASAP7_75t_L low} {BUFx2_ASAP7_75t_L low}
+    {AOI22x1_ASAP7_75t_L low} {OAI22x1_ASAP7_75t_L high} {AO22x1_ASAP7_75t_L low}
+    {XOR2x1_ASAP7_75t_L low} {DFFHQNx1_ASAP7_75t_L low} {DFFHQNx1_ASAP7_75t_L low}
+}
+set spare_reach 20.0
+
+# Regions in um as x0 y0 x1 y1 and the groups across and up: the logic
+# between the microcode and stream buffer columns, outside their halos.
+set spare_regions {{11.5 1.1 77.1 95.8 2 5}}
+
 # Clock tree: LVT buffers only, so that an SRAM clock pin can hang on any
 # register net of the tree, and wires estimated on M5, which the clock
 # routes on, rather than by the platform's mean.

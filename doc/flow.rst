@@ -52,6 +52,7 @@ stage                  work
 ``4_scan_swap``        plain flops to scan flops
 ``5_gplace``           timing-driven global placement, constraint and supply checks
 ``6_scan_stitch``      scan chains by location
+``6_spares``           spare cell groups on a grid over the logic, tied and kept from repair
 ``7_dplace``           port buffers, design repair and detailed placement
 ``8_cts``              clock tree, chains again by leaf, setup and hold repair at the slow and fast corners
 ``9_grt``              global routing, antenna check, repair on the routes
@@ -59,6 +60,7 @@ stage                  work
 ``11_finish``          fill, checks, ``final.def``, netlist, constraints and parasitics
 ``12_views``           routed abstract and timing models, one session a corner
 ``12_sdc``             constraints of each mode as sign-off reads them, one session a mode
+``12_spares``          list of the spare cells in the final database, for the hand-off
 ====================== ==================================================================
 
 After ``11_finish``, make streams ``final.gds`` from ``final.def`` with
@@ -309,6 +311,70 @@ pins do not follow the last flop of each chain. The buffer is placed with
 the gate, because port buffering leaves out ports that a mode holds
 constant. Repair builds a buffer tree on
 ``scan_en``, which the modes otherwise hold constant.
+
+Spare cells
+-----------
+
+Each level carries spare cells, so that a fault found after tape-out can be
+mended in the metal and via layers alone. ``6_spares`` adds them after scan
+stitching, once global placement has shown where the logic lies, and
+before detailed placement legalises them.
+
+A group holds 15 cells:
+
+=============================== ======= ===============
+cell                            count   inputs on
+=============================== ======= ===============
+``NAND2x1``                     2       tie-high
+``NOR2x1``                      2       tie-low
+``INVx1``                       2       tie-low
+``BUFx2``                       1       tie-low
+``AOI22x1``                     1       tie-low
+``OAI22x1``                     1       tie-high
+``AO22x1``                      1       tie-low
+``XOR2x1``                      1       tie-low
+``DFFHQNx1``                    2       tie-low (``D`` and ``CLK``)
+``TIEHIx1``, ``TIELOx1``        1 each  -
+=============================== ======= ===============
+
+The kit has no 2:1 mux, so ``AO22x1`` with a spare inverter on its select
+serves as one. Every cell is LVT. The outputs are left open. Both tie nets
+are drawn beside each group, so that a change can take a 0 or a 1 from the
+group itself.
+
+The groups lie on a regular grid over each level's logic, about 1% of the
+logic cells in all, and none over a macro or a lane, which the stage checks:
+
+======== ======= ============================================= ============
+level    groups  grid                                          cells
+======== ======= ============================================= ============
+lane     10      2 x 5 between the microcode and stream buffer 150 of 14,774
+                 columns (x 11.5 to 77.1 um)
+top      18      13 along the spine, 2 in the channel between  270 of 18,327
+                 lanes 1 and 2 up to the APB logic, 1 and 2 at
+                 the channel mouths where switch stages spill
+                 out of the spine
+======== ======= ============================================= ============
+
+The pitch keeps every cell inside a region within 20 um of a group
+(``spare_reach``), and the stage stops if one is farther. The other
+channels between lanes carry wires only and hold no group. The stage
+prints, for each unit, its farthest cell from a group.
+
+Spares are named ``spare_NN_CELL_I`` (group ``NN``), their tie nets
+``spare_NN_lo`` and ``spare_NN_hi``, so that ``spare_*`` finds them all.
+The gates, tie cells and tie nets are set dont-touch, which keeps them out
+of repair, resizing and buffer removal. The flops stay free, because the
+tree builder stops on a register that it may not touch, but with ``CLK``
+and ``D`` on a tie net they are on no clock, no chain and no timing path,
+so the tree, the scan stitch and hold repair pass them by. The hold repair
+procedure keeps the dont-touch of spare buffers when it frees the others.
+
+``12_spares`` writes ``final/slc_lane_spares.tsv`` and
+``final/slc_cluster_spares.tsv`` from the final database with each spare's
+cell, group, place and tie nets, and stops if a spare input has left its
+group's tie nets or a spare drives a net. ``doc/images/LEVEL_spares.png``
+marks the groups (``flow/spares_picture.py``).
 
 Checks
 ------

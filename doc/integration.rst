@@ -408,7 +408,8 @@ Scan and test mode
 ------------------
 
 The block has 37 scan chains, ``scan_in[k]`` to ``scan_out[k]``. Every
-flip-flop but the synchroniser stages is a scan flip-flop, and each chain
+flip-flop but the synchroniser stages and the spare flops is a scan
+flip-flop, and each chain
 holds one clock's flops, so no lock-up latch is needed. For shift, hold
 ``scan_en`` and ``scan_mode`` at 1 and run both clocks at up to 100 MHz.
 ``scan_mode`` also bypasses the reset synchronisers. Every scan output
@@ -447,6 +448,52 @@ every corner. The kit has no layout of the macros either, so their cells in
 both GDS files are empty: you must merge the memory release's layouts under
 the names ``fakeram7_256x32`` and ``fakeram7_128x64``. Each macro is taken
 to draw 2.5 mW at 1.0 GHz.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a change in the metal and via layers
+alone: 10 groups in each lane (80 in the block) and 18 in the top, 15 cells
+a group. A group has two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, a
+``BUFx2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1`` (a 2:1 mux with
+one of the inverters, since the kit has no mux cell), an ``XOR2x1``, two
+``DFFHQNx1`` and its own ``TIEHIx1`` and ``TIELOx1``, all LVT. The inputs
+of the ``NAND2x1`` and ``OAI22x1`` cells are on the group's tie-high net,
+every other input, the flops' ``D`` and ``CLK`` included, on its tie-low
+net, and the outputs are open.
+
+In each lane the groups form a 2 x 5 grid between the microcode and stream
+buffer columns. In the top, 13 lie along the spine, two in the channel
+between lanes 1 and 2 up to the APB logic, and three at the mouths of the
+channels between lanes 1 and 2 and lanes 2 and 3. Every cell inside those
+regions was within 20 um of a group at placement. ``doc/images/lane_spares.png``
+and ``doc/images/cluster_spares.png`` mark them.
+
+``slc_lane_spares.tsv`` and ``slc_cluster_spares.tsv`` in the hand-off list
+every spare by instance, cell, group, lower-left corner in the level's own
+coordinates (um), orientation, tie nets and dont-touch state. They are
+written from the final database. The names follow ``spare_NN_CELL_I``, with
+tie nets ``spare_NN_lo`` and ``spare_NN_hi``, so ``spare_*`` finds them in
+the netlist, the DEF and the database. A lane's spares appear in the top
+under the lane's instance, for example ``g_lane[2].u_lane/spare_04_xor2x1_10``,
+at the lane's place and orientation.
+
+For a metal-only change:
+
+1. Synthesise the corrected RTL and find the gates that the change needs.
+2. In the routed database, pick spares of the needed cells in the groups
+   nearest the logic to be changed.
+3. Disconnect each chosen input from its tie net and connect it, and the
+   spare's output, to the design's nets. A spare flop takes ``CLK`` from
+   the nearest leaf net of the clock tree, which changes that leaf's load,
+   so the tree's skew must be checked again.
+4. Destroy the wires of every touched net, route them incrementally, and
+   keep the placement and the base layers unchanged.
+5. Extract, time at every corner and mode, check the netlist against the
+   corrected RTL, and run both sign-offs again.
+
+The spares are dont-touch apart from the flops, which the tree builder
+requires free. Take off the dont-touch of a spare before you connect it.
 
 Known limits
 ------------

@@ -3,7 +3,7 @@
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 
-.PHONY: checks scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels slvt-share check-cases memory-map
+.PHONY: checks scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels slvt-share check-cases memory-map cell-counts
 
 checks: scan-sim-lane scan-sim-cluster xprop flat-timing targets read-levels slvt-share check-cases memory-map
 
@@ -132,3 +132,10 @@ memory-map: $(CHECKS_DIR)/cells/cells.v
 	    || { echo "memory map: FAIL"; exit 1; }
 	$(call map_simulation,$(CHECKS_DIR)/cells/cells.v $(SIM_MODELS) $(LANE_NETLIST) \
 	    $(CHECKS_DIR)/memory_map/map_tb.sv,$(CHECKS_DIR)/memory_map/simulation.log)
+
+# Cells of both routed levels by unit and by the flow step that added them.
+# It reads the macro list that the flow wrote and never starts the flow, so
+# it also runs on a finished build elsewhere (BUILD=folder).
+cell-counts:
+	@python3 scripts/cell_counts.py $(BUILD) \
+	    --lefs "$(CELL_LEFS) $(call macro_views,lef,lane) $(BUILD)/lane/final/slc_lane.lef"

@@ -167,6 +167,7 @@ def check_level(level, top, files, lane_ports):
         r"^\s*-\s+(spare_\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
         text(files["def"]), re.M)}
     listed = [line.split("\t") for line in text(files["spares"]).splitlines()[2:] if line.strip()]
+    before = len(errors)
     scale = int(units.group(1))
     for row in listed:
         name, cell, x, y = row[0], row[1], float(row[3]), float(row[4])
@@ -175,7 +176,8 @@ def check_level(level, top, files, lane_ports):
             fail(f"{level}: spare {name} of the list is not placed so in the DEF")
     if not listed or len(listed) != len(placed):
         fail(f"{level}: the spare list holds {len(listed)} cells, the DEF {len(placed)}")
-    print(f"handoff: {level} lists {len(listed)} spare cells, each placed so in the DEF")
+    if len(errors) == before:
+        print(f"handoff: {level} lists {len(listed)} spare cells, each placed so in the DEF")
 
     cells, references = gds_cells(files["gds"])
     if top not in cells or top in references:

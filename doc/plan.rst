@@ -90,6 +90,290 @@ interface, and the read latency is unchanged. The memory map gives the
 split and the address and bit mapping of
 each memory.
 
+Size
+----
+
+The specification estimates about 24,000 placed cells a lane and about
+17,000 in the top (Function), about 209,000 in all at eight lanes. The
+measured counts below are from the build of commit ``b2d14cc``, which has
+the RTL and flow of the head of main and on which run ``spare_cells`` ran
+the whole sign-off of each level with ``--record``. A placed cell is
+counted as the target check counts it: every standard cell of the routed
+level, tie cells and buffers included, but no filler, decap or tap cell,
+and neither the SRAM macros nor the lanes in the top. ``make cell-counts`` prints these tables from
+``build/``, and ``make cell-counts BUILD=folder`` from another build.
+
+The placed counts include the spare cells, 150 a lane and 270 in the top,
+without which a lane places 16,947 cells, the top 27,001 and the cluster
+162,577 at eight lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - specification
+     - synthesised
+     - placed
+   * - lane
+     - about 24,000
+     - 14,084
+     - 17,097
+   * - top
+     - about 17,000
+     - 14,863
+     - 27,271
+   * - eight lanes and the top
+     - about 209,000
+     - 127,535
+     - 164,047
+
+Release 1.0 placed 17,019 cells a lane, 28,063 in the top and 164,215 in
+all, and run ``lane_access_fix`` placed 16,988, 27,015 and 162,919 before
+spare cells.
+
+Cells by unit
+^^^^^^^^^^^^^
+
+Registers, clock gates and macros keep their hierarchical names through
+synthesis, so they are counted by name. Every other cell of the flat
+netlist is counted with the unit whose registers or macro inputs it feeds,
+nearest first. A cell that drives only ports or lane pins, such as the
+inverter behind a flip-flop's QN output, goes to the unit that drives it.
+The register file's two read multiplexers, about 550 cells, feed the
+operand registers of the issue stages and are counted there. The placed
+column holds the cells of synthesis that remain in the routed level, under
+their own names but often resized.
+
+.. list-table:: Lane
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - clock gates
+     - synthesised
+     - placed
+     - placed area (um2)
+   * - sequencer
+     - 281
+     - 0
+     - 1,240
+     - 1,234
+     - 191.4
+   * - lane registers
+     - 194
+     - 0
+     - 870
+     - 867
+     - 139.2
+   * - microcode wrapper
+     - 0
+     - 0
+     - 176
+     - 176
+     - 16.1
+   * - register file
+     - 512
+     - 16
+     - 884
+     - 868
+     - 228.2
+   * - complex MAC and ALU
+     - 1,304
+     - 0
+     - 6,723
+     - 6,711
+     - 1,091.5
+   * - stream buffer wrappers
+     - 2
+     - 0
+     - 265
+     - 263
+     - 29.2
+   * - output queue
+     - 1,116
+     - 30
+     - 2,000
+     - 1,998
+     - 516.1
+   * - stream port (skid buffer, address generator, fill and kernel control)
+     - 175
+     - 0
+     - 756
+     - 753
+     - 120.5
+   * - issue and operand stages
+     - 237
+     - 0
+     - 1,170
+     - 1,164
+     - 192.8
+   * - lane logic
+     - 3,821
+     - 46
+     - 14,084
+     - 14,034
+     - 2,525.1
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - clock gates
+     - synthesised
+     - placed
+     - placed area (um2)
+   * - switch ingress and crossbar input stages
+     - 1,428
+     - 0
+     - 4,719
+     - 4,687
+     - 845.2
+   * - switch crossbar output and egress stages
+     - 1,560
+     - 0
+     - 7,427
+     - 6,740
+     - 1,199.4
+   * - broadcast fan-out
+     - 443
+     - 0
+     - 720
+     - 694
+     - 189.4
+   * - APB slave
+     - 92
+     - 0
+     - 336
+     - 334
+     - 52.2
+   * - configuration bus and top registers
+     - 296
+     - 0
+     - 1,584
+     - 1,523
+     - 202.9
+   * - reset control
+     - 38
+     - 0
+     - 77
+     - 77
+     - 16.4
+   * - top logic
+     - 3,857
+     - 0
+     - 14,863
+     - 14,055
+     - 2,505.6
+
+Cells that the layout adds
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The layout flow names the cells that it adds by the step that adds them,
+so the placed cells split by origin as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin
+     - lane
+     - top
+   * - logic of synthesis
+     - 14,034
+     - 14,055
+   * - logic rebuilt by timing repair
+     - 17
+     - 459
+   * - tie cells split per load
+     - 154
+     - 26
+   * - port buffers
+     - 268
+     - 159
+   * - scan output buffers and gates
+     - 0
+     - 74
+   * - clock tree buffers
+     - 319
+     - 215
+   * - buffers of timing-driven placement
+     - 730
+     - 2,914
+   * - slew and wire-length repair buffers
+     - 0
+     - 6,739
+   * - hold buffers
+     - 1,425
+     - 2,360
+   * - spare cells
+     - 150
+     - 270
+   * - placed cells
+     - 17,097
+     - 27,271
+   * - placed cell area (um2)
+     - 2,817.9
+     - 3,650.1
+   * - decap and filler, not counted
+     - 24,294
+     - 60,420
+   * - taps, not counted
+     - 1,073
+     - 5,182
+   * - macros and blocks, not counted
+     - 6 SRAM macros
+     - 8 lanes
+
+Differences from the estimate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The specification gives no estimate by unit, so each level is compared as
+a whole. Both levels hold every unit that the specification lists, and no
+cell was added to reach an estimate.
+
+A lane places 17,097 cells, 29% fewer than the estimate, but its cell area
+is the planned one. The architecture plan (Floorplan) sizes a lane with
+about 2,900 um2 of cells, and the routed lane has 2,818 um2. Its average
+placed cell is therefore 0.165 um2, not the 0.121 um2 that the two
+estimates imply together. This follows from what the lane contains:
+
+* Its state is held in 3,821 scan flip-flops, 22% of its cells and half its
+  cell area, because an ASAP7 ``SDFHx1`` takes 0.36 um2, about eight
+  inverters.
+* The register file and the output queue write through clock gates, so a
+  stored bit needs no hold multiplexer. Besides its read multiplexers, the
+  register file has 356 logic cells for its 512 flip-flops, and the queue
+  854 for its 1,116.
+* The four 16 x 16 multipliers of the MAC compress their partial products
+  in 1,257 full-adder cells (``FAx1``), each a single cell. Selects map
+  onto ASAP7's AND-OR cells, and ``AO32x1`` alone is 1,704 cells of the
+  lane's synthesis.
+* The three memories are six SRAM macros, and their wrappers add 441
+  cells.
+
+The layout adds 3,063 cells to the lane, 18% of what it places, 150 of
+them spares. Of its 1,425 hold buffers, 560 lie on paths into the SRAM
+macros' address, write-data and enable inputs, which have a 50 ps hold time
+before the 10% derate, and 182 on scan hops.
+
+The top places 27,271 cells, 60% more than the estimate, although its
+synthesised logic of 14,863 cells is 13% below it. The difference is the
+buffering that the layout adds. Besides the 270 spare cells, the layout
+adds 12,946 cells to the top, 47% of what it places.
+The top's logic lies in the spine of a die 426.5 um wide, and its nets reach
+2,176 lane pins (272 a lane) and cross the lanes on M6 and M7. After global
+routing, repair found 4,948 nets into or over the lanes whose edges had to
+be made sharper and 917 long wires, and it inserted 6,569 buffers on 5,443
+nets. Timing-driven global placement had already kept 2,914 buffers for
+slew, load and fan-out. Of the 2,360 hold buffers, 1,362 are on scan hops,
+which the top repairs to its full 16 ps hold margin. Timing repair rebuilt
+431 cones of logic, so 808 cells of synthesis, 687 of them in the switch's
+egress stages, are replaced by 459 rebuilt cells.
+
+At eight lanes the cluster places 164,047 cells, 22% fewer than the
+estimate of 209,000, because the eight lanes' 55,224 cells below their
+estimate outweigh the top's 10,271 above its own.
+
 Clocks, modes and resets
 ------------------------
 

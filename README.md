@@ -49,7 +49,8 @@ figures: lane setup +56.3 ps, hold +12.3 ps, 1,482 hold cells; top setup
 +170.2 ps, hold +10.2 ps, IR drop 0.82% `VDD`; flat setup +51.8 ps, hold
 +10.1 ps; mutants 30 of 30 at both levels (lane control 19 of 20).
 
-Every figure below is that of the release 1.0 build. The runs that first made
+Every figure below is that of the release 1.0 build, except that the cells
+row gives the head of main, spare cells included, beside it. The runs that first made
 them, `lane_signoff_2` and `cluster_signoff`, gave the same figures, and
 the release runs compared them with `runs/signoff.csv`. RTL freeze is at
 commit `3f6feb3`, and release 1.0 has that RTL. Two data-loss cases on
@@ -70,7 +71,7 @@ assumed 2.5 mW and are estimates too.
 | APB clock | 100 MHz, asynchronous | met, crossings pass, bounded to 1.0 ns | `cluster_signoff` |
 | scan shift | 100 MHz | shift mode timed at both levels; 37 chains shift with 0 wrong bits | `cluster_signoff`, `make scan-sim-cluster` |
 | lanes | 6 to 8 | 8 | `cluster_signoff` |
-| cells | lane about 24,000 (estimate) | lane 14,216 synthesised, 17,019 placed; 164,215 placed in all | `lane_signoff_2`, `make targets` |
+| cells | lane about 24,000, top about 17,000, about 209,000 in all (estimates) | head of main: lane 17,097 placed incl. 150 spares (14,084 synthesised), top 27,271 incl. 270 spares (14,863), 164,047 in all at 8 lanes; release 1.0: lane 17,019, top 28,063, 164,215 in all | `spare_cells`, `make cell-counts`; `lane_signoff_2`, `cluster_signoff` |
 | hold cells in a lane | fewer than 1,500 (plan) | 1,422 (was about 4,600) | `lane_hold_cells`, `lane_signoff_2` |
 | SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | `make check-macros-lane` |
 | read latency | one cycle, at most 6 gates after the macro | at most 5 gate levels after any macro | `make read-levels` |
@@ -132,6 +133,7 @@ PASS from that command counts as signed off.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with a manifest |
 | `make signoff` | both levels from a clean checkout, the whole sign-off of each, then the project's own checks |
 | `make checks` | scan shift, four-state reset, flat timing, targets, read levels, SLVT share and memory map |
+| `make cell-counts` | cells of both routed levels by unit and by the layout step that added them |
 | `make ir-trial-cluster` | a drop trial of the top's grid before routing |
 
 `build/` holds every result and is never committed. The test command of
@@ -139,7 +141,7 @@ CI is `make test`.
 
 ## Documents
 
-- `doc/plan.rst`: the specification with its floorplan, clocking and power grid
+- `doc/plan.rst`: the specification with its size, floorplan, clocking and power grid
 - `doc/interface.rst`: ports, registers, microinstructions and timing
 - `doc/integration.rst`: integration notes for placing the cluster in the SoC
 - `doc/memory_map.rst`: each original memory and its macros

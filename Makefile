@@ -8,15 +8,16 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all test ci ci-signoff ci-early unit bench bench-original bench-lanes model signoff clean
+.PHONY: all test ci ci-signoff ci-early unit bench bench-original bench-lanes bench-access formal-lane model signoff clean
 
 all: flow-lane flow-cluster
 
-# The test command of CI: unit tests and the planted cases of the netlist
+# The test command of CI: unit tests, the proof of the lane access check,
+# the planted cases of the netlist
 # checks, function checks of both levels, the lane through global placement
 # with its equivalence proof, and early sign-off of both.
 test: ci
-ci: unit check-cases ci-signoff ci-flow ci-early
+ci: unit formal-lane check-cases ci-signoff ci-flow ci-early
 
 # function sign-off of both levels
 ci-signoff:
@@ -46,6 +47,18 @@ bench-original:
 # the latency run with a monitor on every lane's switch ports, outside sign-off's bench
 bench-lanes:
 	BENCH_EXTRA=tb/slc_lane_monitor.sv SCRATCH=$(BUILD)/bench_lanes bash tb/run_verilator.sh "+test=latency"
+
+# every run with the lane access check bound into every lane, outside sign-off's bench
+bench-access:
+	BENCH_EXTRA=tb/slc_lane_access_check.sv SCRATCH=$(BUILD)/bench_access THREADS=4 bash tb/run_verilator.sh
+	@awk '/access check:/ {requests[FILENAME] += $$6; running[FILENAME] += $$9} \
+	    END {for (file in requests) printf "%s: %d guarded requests, %d with lane_running set\n", file, requests[file], running[file]}' \
+	    $(BUILD)/bench_access/*.log | sort
+
+# proof of the lane access check on the top's configuration master and one lane
+formal-lane:
+	@mkdir -p $(BUILD)/formal
+	cd tests/formal && sby -f --prefix $(abspath $(BUILD))/formal/lane_access lane_access.sby
 
 # Murphi models of the switch's flow control, outside CI
 model:

@@ -629,3 +629,84 @@ The stream port now counts a held fill in that prediction
 ``c618b98``). On that RTL the unit test gives ``56 passed, 0 failed`` and
 ``apb`` passes (``apb: 0 errors at cycle 121365``, against 69,705 cycles
 before the fill sweep).
+
+Lane mutant 90 after the fix
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Since the fix, the lane takes a memory access only when
+``~run_command & ~lane_running & ~busy`` (``rtl/slc_lane_regs.v`` line
+108). Mutant 90 of the lane holds ``lane_running`` at 0 in that term and
+survives the sign-off, which gives 19 of 20 control mutants caught and 1
+proved equivalent (``signoff run signoff/lane.toml --only
+bench,coverage,mutants``). The sign-off's own proof takes the lane alone
+with free inputs, and there the mutant does change an answer, for example
+for a read that reaches the lane in the cycle after ``lane_run`` falls.
+Inside the cluster no such access reaches the lane, so no test of the
+cluster bench can catch the mutant.
+
+The term decides an answer only for a memory access or a ``KBUF`` or
+``FBUF`` write that the lane's slave judges in a cycle with
+``lane_running`` set and ``run_command`` and ``busy`` clear. The
+configuration master decodes such an access in cycle d and sends it only
+if the lane's ``LANE_RUN`` bit is clear and its copy of ``lane_running``,
+registered from cycle d - 1, is clear. The lane judges the access in
+cycle d + 2. Only a decode writes ``LANE_RUN`` and decodes are at least
+three cycles apart, so ``run_command`` is clear from d - 1 and the
+sequencer starts and sends nothing from then on. ``lane_running`` in
+d + 2 then comes from ``busy`` in d + 1, or from the broadcast flight
+registers, whose operations were sent by d - 2 and had already set
+``lane_running`` in d - 1. ``busy`` stays set for the seven cycles from
+an operation's entry to EX0 to its write-back. If it is set in d + 1 and
+clear in d + 2, the last operation entered EX0 in d - 5, so ``busy`` was
+set in d - 2 and ``lane_running`` in d - 1, and the master refused the
+access. Every access that the term could decide is therefore refused by
+``run_command`` or ``busy`` as well, and the mutant is equivalent in the
+cluster. This argument leaves out resets of the top and of the lane,
+which the proof below lets fall in any cycle.
+
+``tb/slc_lane_access_check.sv`` states this as an assertion that is bound
+into every ``slc_lane_regs``: a memory access or buffer write with
+``lane_running`` set also sees ``run_command`` or ``busy``. You can check
+it two ways:
+
+* ``make formal-lane`` proves it by k-induction (SymbiYosys, smtbmc with
+  Yices, Yosys's ``read_slang``) on ``tests/formal/lane_access.sv``, the
+  configuration master with 8 lanes driving lane 0. The APB side of the
+  crossing, the answers and status of lanes 1 to 7, ``lane_ready``, lane
+  0's stream, broadcast and group inputs and both resets are free in
+  every cycle after the first. The microcode memory, register file, CMAC
+  and stream port are cut out, so their outputs are free too, which only
+  widens what the sequencer and datapath can do. The proof passes the
+  base case to depth 24 and the induction step, in about 2 s. A cover
+  task reaches an access with ``lane_running`` set and ``run_command``
+  clear at step 12, so the assertion is not vacuous. ``make test`` runs
+  it, so CI holds the proof.
+* ``make bench-access`` builds the cluster bench with the assertion and
+  runs all 13 runs. It is not part of the sign-off bench, because that
+  bench may not reach inside the design.
+
+============================================ =================================================
+run                                          result on the current RTL
+============================================ =================================================
+``make formal-lane``                         ``successful proof by k-induction``, cover
+                                             reached at step 12
+``make bench-access``                        ``13 passed, 0 failed``, 9,874 accesses checked,
+                                             6 of them with ``lane_running`` set (all in
+                                             ``simd_group``, with ``busy`` set)
+============================================ =================================================
+
+Both were seen to fail on a scratch copy of ``rtl/slc_cfg_master.v`` in
+which the master checks ``LANE_RUN`` alone and not its copy of
+``lane_running``:
+
+============================================ =================================================
+run on the scratch copy                      first failing line
+============================================ =================================================
+the proof                                    ``failed assertion ... slc_lane_access_check.sv:
+                                             33.7-34.126 step 16``
+``simd_group`` with the assertion            ``Assertion failed in
+                                             slc_tb.dut.g_lane[0].u_lane.u_regs.u_access_check:
+                                             lane 0: memory access or buffer write with
+                                             lane_running set and run_command and busy
+                                             clear``, at 38,846 ns
+============================================ =================================================

@@ -118,7 +118,7 @@ drop reached 1.51% in the drop trial (`runs/cluster_feed.rst`).
 
 You need the machine's installed tools: the synthesis tool, the router,
 the simulator and the equivalence checker named in `tools/README.rst`,
-OpenROAD, KLayout, Verilator, Yosys, the ASAP7 platform in `$FLOW_HOME`,
+OpenROAD, KLayout, Verilator, Yosys with its slang front end, SymbiYosys with Yices (for `make formal-lane`), the ASAP7 platform in `$FLOW_HOME`,
 and the `signoff` command, which is the project's sign-off. Only SIGNOFF
 PASS from that command counts as signed off.
 
@@ -128,6 +128,8 @@ PASS from that command counts as signed off.
 | `make bench` | the testbench runs in Verilator, with the directed seed of the random programs |
 | `make bench-original` | the same runs on the original 256 x 64 memories |
 | `make bench-lanes` | the runs with a monitor on every lane boundary, for the hop kinds |
+| `make bench-access` | every run with the lane access check bound into every lane |
+| `make formal-lane` | the proof of the lane access check on the configuration master and one lane, part of `make test` |
 | `make model` | the Murphi models of the switch's flow control (outside CI) |
 | `make flow-lane views-lane flow-cluster` | both levels to GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with a manifest |

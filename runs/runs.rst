@@ -199,3 +199,21 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0
      - 0
      - see record
+   * - ``spare_cells``
+     - lane
+     - spare cells, whole sign-off: PASS
+     - +47.3
+     - 0
+     - +8.8 (FF); 1,425 hold cells
+     - 2 tracks
+     - 0
+     - 2,818
+   * - ``spare_cells``
+     - cluster
+     - spare cells, whole sign-off: PASS
+     - +136.6
+     - 0
+     - +14.1 (FF)
+     - 39 tracks
+     - 0
+     - 3,650

@@ -5,36 +5,36 @@ cluster,bench_hop_latency_min_cycles,4
 cluster,bench_lanes,8
 cluster,bench_simd_cmacs_per_kcycle,7976.6
 cluster,bench_stream_samples_per_kcycle,996
-cluster,cell_area_um2,3618.01
+cluster,cell_area_um2,3650.06
 cluster,core_area_um2,91998.8
 cluster,die_area_um2,94782.8
 cluster,excepted_endpoints,380
 cluster,exceptions,14
-cluster,hold_slack_ns,0.01017
+cluster,hold_slack_ns,0.014061
 cluster,hop_latency_spread_cycles,0
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,313.065
-cluster,setup_slack_ns,0.17021
+cluster,power_mw,313.114
+cluster,setup_slack_ns,0.136613
 cluster,simd_cmacs_per_lane_kcycle,997.075
 cluster,synth_cells,14863
 cluster,timed_endpoints,17865
-cluster,wire_length_um,322359
+cluster,wire_length_um,322779
 lane,bench_broadcast_skew_cycles,0
 lane,bench_hop_latency_max_cycles,4
 lane,bench_hop_latency_min_cycles,4
 lane,bench_lanes,8
 lane,bench_simd_cmacs_per_kcycle,7976.6
 lane,bench_stream_samples_per_kcycle,996
-lane,cell_area_um2,2804.57
+lane,cell_area_um2,2817.91
 lane,core_area_um2,8981.35
 lane,die_area_um2,9395.42
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.012304
+lane,hold_slack_ns,0.008782
 lane,period_ns,1
-lane,power_mw,38.0723
-lane,setup_slack_ns,0.056321
+lane,power_mw,38.0783
+lane,setup_slack_ns,0.047296
 lane,synth_cells,14084
 lane,timed_endpoints,16070
-lane,wire_length_um,112056
+lane,wire_length_um,111991

@@ -352,8 +352,9 @@ lane     10      2 x 5 between the microcode and stream buffer 150 of 14,774
                  columns (x 11.5 to 77.1 um)
 top      18      13 along the spine, 2 in the channel between  270 of 18,327
                  lanes 1 and 2 up to the APB logic, 1 and 2 at
-                 the channel mouths where switch stages spill
-                 out of the spine
+                 the mouths of the channels between lanes 5
+                 and 6, 6 and 7, and 2 and 3, where switch
+                 stages spill out of the spine
 ======== ======= ============================================= ============
 
 The pitch keeps every cell inside a region within 20 um of a group

@@ -45,8 +45,9 @@ Over the whole block, 8 x 150 + 270 = 1,470 spare cells stand beside
 136,519 logic cells, 1.08%. The top takes more than 1% because its logic
 lies in a long, narrow spine, and a grid that keeps every cell of the
 spine within 20 um of a group needs 13 groups along it. Its last three
-groups sit at the mouths of the channels between lanes 1 and 2 and lanes 2
-and 3, where switch stages spill out of the spine. The farthest cell of
+groups sit where the channels between lanes 5 and 6, lanes 6 and 7 and
+lanes 2 and 3 open onto the spine, since switch stages spill out of it
+there. The farthest cell of
 each unit from a group, at global placement:
 
 ========= ================================ ==========

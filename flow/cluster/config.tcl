@@ -113,9 +113,9 @@ set spare_reach 20.0
 
 # Regions in um as x0 y0 x1 y1 and the groups across and up: the spine,
 # which holds the switch and the broadcast, the channel between lanes 1 and
-# 2 up to the APB logic, and the mouths of the channels between lanes 1 and
-# 2 and lanes 2 and 3, where switch stages spill out of the spine. The
-# other channels carry wires only.
+# 2 up to the APB logic, and the mouths of the channels between lanes 5 and
+# 6, lanes 6 and 7 and lanes 2 and 3, where switch stages spill out of the
+# spine. The other channels carry wires only.
 set spare_regions {
     {2.2 100.1 424.4 122.1 13 1}
     {208.1 124.1 217.6 200.0 1 2}

@@ -1,7 +1,7 @@
 Integrating the stream lane cluster
 ===================================
 
-The cluster (``slc_cluster``) is a hardened block of 426.978 x 222.210 um
+The cluster (``slc_cluster``) is a hardened block of 426.546 x 222.210 um
 that holds eight hardened lanes (``slc_lane``) around a shared spine. You
 place six of them in the SoC. Each copy needs a core clock ``clk`` at
 1.0 GHz, an APB clock ``pclk`` at 100 MHz that is asynchronous to it, two
@@ -11,9 +11,10 @@ interface description, the floorplan and grid in the specification.
 
 The block is fed through its own M9 straps from pads above it and uses
 every metal layer, so no SoC signal may cross it. Its figures are those
-of release 1.0 (run table, Release 1.0), whose build both levels' whole
-sign-offs passed from an empty ``build/`` (``clean_signoff``) and again
-under the release bars. Nothing is pending.
+of release 1.1 (run table, Release 1.1), which is release 1.0 with the
+memory-access fix in the RTL and spare cells at both levels. Both levels'
+whole sign-offs passed on its build (``spare_cells``), and the release
+record gives the checksums of its views.
 
 Hand-off views
 --------------
@@ -25,17 +26,18 @@ comes from with that database's sha256, the run, and a note. Give the runs
 as ``LANE_RUN`` and ``CLUSTER_RUN``, or the manifest says ``not named``.
 Before it writes anything, the target checks that every view names its
 design, that the LEF, the Liberty and the netlist have the same ports, that
-the LEF has the die of the DEF, and that each lane of the top connects only
-pins of ``slc_lane``. It stops on any miss.
+the LEF has the die of the DEF, that each lane of the top connects only
+pins of ``slc_lane``, and that the spare list holds every spare of the DEF
+at its place. It stops on any miss.
 
 You need both folders. The top's netlist instantiates ``slc_lane`` eight
 times as ``g_lane[0].u_lane`` to ``g_lane[7].u_lane``, its DEF places
 ``slc_lane`` by the lane's LEF, its GDS holds the lane's layout, and its
 Liberty holds the lanes through the lane's Liberty. Every view of a level
 comes from that level's ``build/LEVEL/11_finish.odb``. The databases of
-the build that both sign-offs read have the sha256 ``9e85968311b82a98``
-(lane) and ``5b1fa69ee738d7b5`` (top). The views of release 1.0 were
-written with ``make handoff LANE_RUN=clean_signoff CLUSTER_RUN=clean_signoff``
+the build that both sign-offs read have the sha256 ``41fe02b54282aa74``
+(lane) and ``a11e6621ae27fb4d`` (top). The views of release 1.1 are
+written with ``make handoff LANE_RUN=spare_cells CLUSTER_RUN=spare_cells``
 from that build, and the release record gives the checksums of the GDS,
 netlist and LEF of each level. Compare them with your copy.
 
@@ -50,72 +52,82 @@ netlist and LEF of each level. Compare them with your copy.
    * - layout
      - ``lane/slc_lane.gds``
      - GDS merge (``flow/gds_merge.py``) from ``final.def``
-     - ``lane_signoff_2``
+     - ``spare_cells``
      - SRAM cells empty
    * - placed and routed design
      - ``lane/slc_lane.def``
      - ``flow/11_finish.tcl``
-     - ``lane_signoff_2``
+     - ``spare_cells``
      -
    * - netlist
      - ``lane/slc_lane.v``
      - ``flow/11_finish.tcl``
-     - ``lane_signoff_2``
+     - ``spare_cells``
      -
    * - abstract
      - ``lane/slc_lane.lef``
      - ``flow/12_views.tcl``, slow session
-     - ``lane_signoff_2``
+     - ``spare_cells``
      -
+   * - spare cell list
+     - ``lane/slc_lane_spares.tsv``
+     - ``flow/12_spares.tcl``
+     - ``spare_cells``
+     - see Spare cells
    * - timing models
      - ``lane/slc_lane_slow.lib``, ``lane/slc_lane_typical.lib``, ``lane/slc_lane_fast.lib``
      - ``flow/12_views.tcl``, a session a corner
-     - ``lane_signoff_2``
+     - ``spare_cells``
      - estimate: rests on the SRAM macros' typical-only Liberty
    * - parasitics
      - ``lane/slc_lane_slow.spef``, ``lane/slc_lane_typical.spef``, ``lane/slc_lane_fast.spef``
      - ``flow/11_finish.tcl``
-     - ``lane_signoff_2``
+     - ``spare_cells``
      -
    * - constraints
      - ``lane/slc_lane_func.sdc``, ``lane/slc_lane_shift.sdc``
      - ``flow/12_sdc.tcl``, a session a mode
-     - ``lane_signoff_2``
+     - ``spare_cells``
      -
    * - layout
      - ``cluster/slc_cluster.gds``
      - GDS merge (``flow/gds_merge.py``) from ``final.def``
-     - ``cluster_signoff``
+     - ``spare_cells``
      - holds the lane's layout, SRAM cells empty
    * - placed and routed design
      - ``cluster/slc_cluster.def``
      - ``flow/11_finish.tcl``
-     - ``cluster_signoff``
+     - ``spare_cells``
      - places ``slc_lane`` by its LEF
    * - netlist
      - ``cluster/slc_cluster.v``
      - ``flow/11_finish.tcl``
-     - ``cluster_signoff``
+     - ``spare_cells``
      - instantiates ``slc_lane``
    * - abstract
      - ``cluster/slc_cluster.lef``
      - ``flow/12_views.tcl``, slow session
-     - ``cluster_signoff``
+     - ``spare_cells``
      -
+   * - spare cell list
+     - ``cluster/slc_cluster_spares.tsv``
+     - ``flow/12_spares.tcl``
+     - ``spare_cells``
+     - the top's own spares, the lanes' are in the lane's list
    * - timing models
      - ``cluster/slc_cluster_slow.lib``, ``cluster/slc_cluster_typical.lib``, ``cluster/slc_cluster_fast.lib``
      - ``flow/12_views.tcl``, a session a corner
-     - ``cluster_signoff``
+     - ``spare_cells``
      - estimate: rests on the lane's Liberty
    * - parasitics
      - ``cluster/slc_cluster_slow.spef``, ``cluster/slc_cluster_typical.spef``, ``cluster/slc_cluster_fast.spef``
      - ``flow/11_finish.tcl``
-     - ``cluster_signoff``
+     - ``spare_cells``
      - the top's nets only
    * - constraints
      - ``cluster/slc_cluster_func.sdc``, ``cluster/slc_cluster_shift.sdc``
      - ``flow/12_sdc.tcl``, a session a mode
-     - ``cluster_signoff``
+     - ``spare_cells``
      -
 
 Each timing model is written in a session that loads its corner alone,
@@ -133,14 +145,14 @@ Outline and placement
 ---------------------
 
 =============================== ============================================
-item                            value (DEF of ``cluster_signoff``)
+item                            value (DEF of ``spare_cells``)
 =============================== ============================================
-die                             426.978 x 222.210 um, origin at (0, 0)
+die                             426.546 x 222.210 um, origin at (0, 0)
 core margin                     2.16 um
-lanes                           97.038 x 96.930 um each, four in a row
+lanes                           96.930 x 96.930 um each, four in a row
 north row (lanes 0 to 3)        R0 (``N``) at y = 123.120 um
 south row (lanes 4 to 7)        mirrored (``FS``) at y = 2.160 um
-lane columns                    x = 2.160, 110.592, 219.024, 327.456 um
+lane columns                    x = 2.160, 110.160, 218.592, 327.024 um
 =============================== ============================================
 
 The abstract is one ``CLASS BLOCK`` macro with its pins on the die edge.
@@ -169,22 +181,22 @@ pin is in ``slc_cluster.lef``.
      - 72
      - west, beside the spine
      - M4, M6
-     - y = 106.284 to 113.040
+     - y = 106.512 to 113.040
    * - ``m_axis0_*``, ``m_axis1_*``
      - 72
      - east, beside the spine
      - M4, M6
-     - y = 106.668 to 114.832
+     - y = 106.860 to 114.348
    * - ``apb_*``, ``irq``, ``pclk``, ``presetn``
      - 93
      - north, above the channel between lanes 1 and 2
      - M5, M7
-     - x = 209.580 to 217.260
+     - x = 209.004 to 217.360
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 78
      - south, below the channel between lanes 5 and 6
      - M5, M7
-     - x = 207.756 to 219.180 (``clk`` at 218.316)
+     - x = 207.564 to 218.988 (``clk`` at 218.124)
    * - ``VDD``, ``VSS``
      - 70 straps each
      - whole die
@@ -226,8 +238,8 @@ rail under it. ``flow/feed_points.tcl`` lays that array from ``pad_size``,
 gives a feed point on every strap of the rail that lies wholly under a pad,
 at the pad's centre and 1 um in from both its ends.
 ``make feed-points-cluster`` prints these points for the ``[power]`` table
-of the top's sign-off configuration, and ``cluster_signoff`` was run with
-exactly them (run ``cluster_feed``):
+of the top's sign-off configuration, and the top's sign-off of
+``spare_cells`` was run with exactly them (run ``cluster_feed``):
 
 ======== ============================ ======= ==== ====== ============
 rail     first pad centre (um)        columns rows pads   feed points
@@ -238,11 +250,11 @@ rail     first pad centre (um)        columns rows pads   feed points
 
 The other pads of each rail follow at 50 um in x and in y, so the pad rows
 lie at y = 8, 58, 108, 158 and 208 um. Your package must place the
-cluster with its pads at exactly these positions. On the final grid, a
-sweep of 30 other offsets of the array gave up to 1.51% on ``VDD`` in the
-drop trial, which is run in the sign-off's solver (``cluster_feed``). That
-is just over the top's 1.5%, so the drop figures below hold only for this
-array. If the floorplan or the grid changes, print the points again,
+cluster with its pads at exactly these positions. On the grid of release
+1.0, whose straps release 1.1 keeps, a sweep of 30 other offsets of the
+array gave up to 1.51% on ``VDD`` in the drop trial, which is run in the
+sign-off's solver (``cluster_feed``). That is just over the top's 1.5%,
+so the drop figures below hold only for this array. If the floorplan or the grid changes, print the points again,
 replace the table and run the top's IR drop again.
 
 The static drop is shared between the two levels:
@@ -256,22 +268,26 @@ The static drop is shared between the two levels:
      - run
    * - lane
      - 0.5%
-     - 0.185% ``VDD`` (1.30 mV), 0.185% ``VSS``
-     - ``lane_signoff_2``
+     - 0.182% ``VDD`` (1.28 mV), 0.186% ``VSS`` (1.30 mV)
+     - ``spare_cells``
    * - top
      - 1.5%
-     - 0.819% ``VDD`` (5.73 mV), 0.813% ``VSS`` (5.69 mV)
-     - ``cluster_signoff``
+     - 0.820% ``VDD`` (5.74 mV), 0.809% ``VSS`` (5.66 mV)
+     - ``spare_cells``
    * - both
      - 2.0%
-     - at most 1.00% on each rail
+     - 1.002% ``VDD``, 0.995% ``VSS``
      - the two above added
 
-The top's worst points are at ``g_lane[1].u_lane`` on ``VDD`` and at
-``g_lane[3].u_lane`` on ``VSS``, with each lane drawing the 38.1 mW of its
-own workload run (``lane_signoff_2``). One cluster draws 313.3 mW
-(``cluster_signoff``). The macros' power is only what their Liberty and
-the lane's figure give, so power and drop are estimates.
+The top's worst points are in ``g_lane[1].u_lane`` on ``VDD``, at
+(159.252, 171.589) um, and in ``g_lane[3].u_lane`` on ``VSS``, at
+(375.732, 171.578) um, with each lane drawing the 38.1 mW of its own
+workload run. The lane's worst points on both rails are at the stream
+buffer bank ``u_dp.u_sport.u_sbuf0.u_bank0``, at (87.490, 85.008) um on
+``VDD`` and (87.490, 84.624) um on ``VSS`` in the lane's own coordinates.
+One cluster draws 313.1 mW. The macros' power is only what their Liberty
+and the lane's figure give, so power and drop are estimates. All these
+figures are from the sign-offs of ``spare_cells``.
 
 Clocks
 ------
@@ -287,9 +303,9 @@ the clocks check of each level's sign-off gives it with extracted wires
 ========= ======== ======= ======= ======= =====================
 level     clock    SS      TT      FF      run
 ========= ======== ======= ======= ======= =====================
-top       ``clk``  392.7   294.9   238.1   ``cluster_signoff``
-top       ``pclk`` 93.9    67.4    52.0    ``cluster_signoff``
-lane      ``clk``  179.4   132.8   106.1   ``lane_signoff_2``
+top       ``clk``  372.2   274.2   217.9   ``spare_cells``
+top       ``pclk`` 93.9    67.4    52.1    ``spare_cells``
+lane      ``clk``  195.7   145.3   116.5   ``spare_cells``
 ========= ======== ======= ======= ======= =====================
 
 The top's means count its own port registers, not the lanes'. The top's
@@ -334,10 +350,10 @@ The scan figures are for ``func`` and ``shift``. In ``func`` nothing
 samples the scan ports, so they get a token 100 ps. The block was closed
 with every input driven by ``BUFx2_ASAP7_75t_L`` and 10 fF on every output,
 so drive no weaker and load no more. Timed flat with every lane on the
-databases of ``cluster_signoff``, the least hold at FF is +8.5 ps, from
-``scan_in[34]`` into the first flop of chain 34, and a stream input keeps
-+9.7 ps into the ingress skid buffer of ``s_axis1`` (Project checks,
-Flat timing).
+databases of ``spare_cells``, the least hold at FF is +8.8 ps, on a path
+inside the lanes (into ``u_dp.u_cmac.m3_i_sum[32]``), so every path
+between the levels and from the ports keeps at least that (Project
+checks, Flat timing).
 
 Resets
 ------
@@ -419,14 +435,14 @@ mode.
 ========== ======== ======================================== ==================== ==============
 chains     clock    content                                  flops                inverted
 ========== ======== ======================================== ==================== ==============
-4i to 4i+3 ``clk``  lane i's chains 0 to 3 (i = 0 to 7)      962, 947, 957, 955   no, yes, yes, yes
+4i to 4i+3 ``clk``  lane i's chains 0 to 3 (i = 0 to 7)      961, 953, 947, 960   yes, yes, yes, no
 32 to 35   ``clk``  the top's registers                      938, 939, 938, 939   no, yes, no, yes
 36         ``pclk`` the top's ``pclk`` registers             89                   yes
 ========== ======== ======================================== ==================== ==============
 
 The lengths and inversions come from the project's scan shift simulation
-of the final netlists that ``lane_signoff_2`` and ``cluster_signoff``
-read, which shifted a pattern through all 37 chains of the top flat with
+of the final netlists that both sign-offs of ``spare_cells`` read,
+which shifted a pattern through all 37 chains of the top flat with
 its lanes and passed (Project checks, Scan shift simulation). The ASAP7
 scan flip-flop has only an inverted output, so a chain with an odd number
 of flops and no inverter inverts.
@@ -464,10 +480,11 @@ net, and the outputs are open.
 
 In each lane the groups form a 2 x 5 grid between the microcode and stream
 buffer columns. In the top, 13 lie along the spine, two in the channel
-between lanes 1 and 2 up to the APB logic, and three at the mouths of the
-channels between lanes 1 and 2 and lanes 2 and 3. Every cell inside those
-regions was within 20 um of a group at placement. ``doc/images/lane_spares.png``
-and ``doc/images/cluster_spares.png`` mark them.
+between lanes 1 and 2 up to the APB logic, and three where the channels
+between lanes 5 and 6, lanes 2 and 3 and lanes 6 and 7 open onto the
+spine. Every cell inside those regions was within 20 um of a group at
+placement. ``doc/images/lane_spares.png`` and
+``doc/images/cluster_spares.png`` mark them.
 
 ``slc_lane_spares.tsv`` and ``slc_cluster_spares.tsv`` in the hand-off list
 every spare by instance, cell, group, lower-left corner in the level's own
@@ -517,15 +534,9 @@ Known limits
   checks the sum of a lane's two outer hops, not their split. The split is
   measured only by the separate monitor build of ``make bench-lanes``,
   which neither sign-off nor CI runs (Verification plan, Hop latency).
-* Two cases lose data on a memory access through the configuration port
-  (Verification plan, Design findings). A memory access that a SIMD member
-  checks in the cycle its first operation enters EX0 takes the kernel
-  buffer from that operation, and an access to a stopped lane's fill
-  buffer in the cycle in which the fill writes a word loses that word.
-  With release 1.0, access no memory of a SIMD member while its group may
-  run, and no fill buffer of a stopped lane while a frame may arrive at it.
-  The RTL at the head of main fixes both (run ``lane_access_fix``), but its
-  top-level release run has not been completed.
-* The release runs of 1.0 left two mutants of the cluster and one control
-  mutant of the lane uncaught. The bench has since gained the timed sweeps
-  that catch them (Verification plan, Results on the current RTL).
+* Release 1.0 (commit ``e083ab6``) is superseded, because it loses data
+  in the two cases that release 1.1 fixes (Verification plan, Design
+  cases fixed in the RTL).
+* Lane control mutant 90 survives the lane's own sign-off. It is proved
+  equivalent in the cluster by ``make formal-lane`` (Verification plan,
+  Lane mutant 90 after the fix).

@@ -8,7 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all test ci ci-signoff ci-early unit bench bench-original bench-lanes bench-access formal-lane model signoff clean
+.PHONY: all test ci ci-signoff ci-early unit bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff clean
 
 all: flow-lane flow-cluster
 
@@ -59,6 +59,16 @@ bench-access:
 formal-lane:
 	@mkdir -p $(BUILD)/formal
 	cd tests/formal && sby -f --prefix $(abspath $(BUILD))/formal/lane_access lane_access.sby
+# every run with a check bound into the configuration master that the
+# excluded answer-drop branch stays unreached, outside sign-off's bench
+bench-answer:
+	BENCH_EXTRA=tb/slc_cfg_answer_check.sv SCRATCH=$(BUILD)/bench_answer bash tb/run_verilator.sh
+
+# Prove the same check at the documented clocks, and see it fail with a 3 ns
+# pclk. Outside CI.
+formal-answer:
+	@mkdir -p $(BUILD)/formal
+	cd tests/formal/cfg_answer && sby -f --prefix $(abspath $(BUILD))/formal/cfg_answer cfg_answer.sby
 
 # Murphi models of the switch's flow control, outside CI
 model:

@@ -110,6 +110,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location in the layout flow"
 
+# Proved by make formal at the documented clocks and reset widths; make
+# bench-answer checks in every run that the branch stays unreached.
+[[coverage.exclude]]
+module = "slc_cfg_master"
+text = ["if (answer_wanted) begin"]
+reason = "The answer of an access in the core is dropped only if presetn reaches clk while the access runs, which the documented clocks rule out. The request toggle and the APB reset flag leave pclk flops through two-stage synchronisers of one depth, so presetn arrives with a request, which then never starts, or a pclk cycle (ten clk cycles) after it, when the access has ended within six, and a request taken while the core is reset is cleared before it restarts. Only synchronisers that resolve a cycle apart in silicon reach the branch."
+
 # crossings
 [[crossing]]
 scheme = "reset"

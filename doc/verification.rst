@@ -98,6 +98,12 @@ runs at most, so this run stays outside the designs' plusargs. A single run
 of a built bench is ``bench +test=NAME [+reset=KIND] [+seed=N]
 +period_ns=1``.
 
+``make bench-answer`` builds the bench with ``tb/slc_cfg_answer_check.sv``
+bound into the configuration master and runs every run. The check fails a
+run that reaches the branch that sign-off's coverage excludes (see Coverage
+exclusion). Sign-off's bench may not reach inside the design, so the check
+stays outside it.
+
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. A run stops with
 ``BENCH FAIL`` after 40 errors, and its watchdog stops it at about twice
 its normal length. The twelve runs take about 11 s of simulation together.
@@ -404,6 +410,8 @@ The model makes these choices. A run that depends on one of them is named.
 Not covered
 -----------
 
+* An access in the core cut by ``presetn``, which the documented clocks
+  rule out (see Coverage exclusion).
 * The SIMD broadcast latency of four cycles. The split of a lane's two
   outer hops is measured only by ``make bench-lanes`` (see above).
 * Scan shift. ``scan_en`` is held low; the scan simulation is separate.
@@ -433,34 +441,108 @@ repeats entries of an array of queues indexed inside a loop.
 Results on the current RTL
 --------------------------
 
-Every run passed on the RTL before the fix described under Design cases
-fixed in the RTL below. The figures below come from the sign-off command
-``signoff run signoff/cluster.toml --only bench,coverage,mutants`` and
-the same for ``signoff/lane.toml``, run on branch ``mutants`` at the
-commit that adds the member read sweep. On a machine busy with other runs
-the twelve runs took 21.5 s together in that run, of which ``alu`` took
-9.3 s and no other run more than 2.1 s. ``simd_group`` now runs 49,285
-cycles and ``routes`` 43,065, against 24,265 and 39,855 before the
-sweeps. The directed run ``random_programs +ag_base=random +seed=142``
-takes 2.0 s more.
+Every run passes on the release 1.1 RTL. The figures below come from the
+sign-off runs of release 1.1 (``runs/release_1_1.rst``), which run the
+bench, coverage and mutants as part of each level's whole sign-off. The
+lane's own sign-off judges the lane alone with free inputs, and there its
+control mutant 90 survives. It is proved equivalent in the cluster (Lane
+mutant 90 after the fix). ``simd_group`` runs 49,285 cycles and ``routes``
+43,065, against 24,265 and 39,855 before the timed sweeps. The directed
+run ``random_programs +ag_base=random +seed=142`` takes 2.0 s more.
 
 ============================= ==================== ====================
 check                         cluster              lane
 ============================= ==================== ====================
-line coverage                 777 of 777           483 of 483
-branch coverage               418 of 419           281 of 281
+line coverage                 775 of 775           483 of 483
+branch coverage               417 of 417           281 of 281
 mutants over all modules      30 of 30 caught      30 of 30 caught,
                                                    1 proved equivalent
-mutants in control logic      20 of 20 caught,     20 of 20 caught,
-                              2 proved equivalent  2 proved equivalent
+mutants in control logic      20 of 20 caught,     19 of 20 caught,
+                              2 proved equivalent  1 proved equivalent;
+                                                   mutant 90 equivalent
+                                                   in the cluster
 ============================= ==================== ====================
 
-The branch that the cluster misses is the ``else`` at
-``rtl/slc_cfg_master.v`` line 212, an answer dropped because the APB side
-was reset while the access was in the core. A coverage-only run at the
-commit that branch ``mutants`` starts from gives the same 777 lines and
-418 of 419 branches, so the sweeps lose nothing. The 775 lines and 419 of
-419 branches of the earlier table were not repeated there.
+The cluster's coverage rows come from ``signoff run signoff/cluster.toml
+--only bench,coverage`` on the present RTL and bench, with the exclusion
+described below. In that run the bench check took 254 s, the build
+included, of which the twelve runs took 25.0 s of simulation, and the
+coverage check took 266 s beside it. Without the exclusion the same
+command gives 777 of 777 lines and 418 of 419 branches. The missed branch
+is the ``else`` of ``if (answer_wanted)`` at ``rtl/slc_cfg_master.v`` line
+212, an answer dropped because the APB side was reset while the access was
+in the core. Sign-off matches an exclusion by its source text, so the
+``if`` arm of that line, which every completed access takes, leaves the
+count as well. That is why both figures fall by two. The 419 of 419
+branches of an earlier table were measured before commit ``3f6feb3``
+registered the APB reset on ``pclk``, when ``presetn`` could reach ``clk``
+between ``pclk`` edges.
+
+Coverage exclusion
+^^^^^^^^^^^^^^^^^^
+
+The configuration master drops the answer of an access if ``apb_ready``
+falls while the access is in the core. At the documented clocks no input
+does that in RTL simulation:
+
+* The request toggle and the APB reset flag are ``pclk`` flops, and each
+  passes a two-stage synchroniser into ``clk``. A reset flag that falls at
+  the edge that launches a request reaches ``clk`` in the same cycle as
+  the request, which then never starts. One that falls a ``pclk`` cycle
+  later arrives ten ``clk`` cycles after the request, and an access leaves
+  the core within six.
+* A request taken while the core is being reset, before ``core_ready``
+  has fallen in ``pclk``, is cleared about 35 ns after ``rst_n`` falls,
+  which is before a core reset of 50 ns ends.
+
+In silicon the two synchronisers can resolve a cycle apart, and the branch
+then keeps the dropped answer away from the next access. It therefore stays
+in the RTL, and the top's sign-off configuration excludes it from coverage
+with the reason above.
+
+``make formal-answer`` proves the exclusion with SymbiYosys
+(``tests/formal/cfg_answer``). The harness connects the APB slave, the
+configuration master, the reset control and each lane's configuration
+slave (``slc_lane_regs``) as the cluster does, and the check of
+``tb/slc_cfg_answer_check.sv`` is bound into ``slc_cfg_master``. Every APB
+input, both reset pins and the lanes' other inputs are free, under these
+assumptions:
+
+* ``clk`` at 1 ns, and ``pclk`` at 10 ns from any phase in steps of
+  0.5 ns, so that its edges fall between ``clk`` edges or on one.
+* Each reset is low over at least four rising edges of ``pclk``, which its
+  minimum of 50 ns ensures, also at the start.
+* ``scan_mode`` is low.
+
+The proof (``abc pdr``) took 285 s alone and 1,120 s beside a simulator
+build. Note that it holds for exactly ten ``clk`` cycles per ``pclk``
+cycle. An earlier form that allowed any ``pclk`` slower than 100 MHz
+reached the branch. There ``pclk`` held one level for 26 ns while
+``rst_n`` was low, a request was taken on the stale ``core_ready`` and
+started once the core was released, and ``presetn`` then cut it.
+
+``make bench-answer`` passed all 13 runs with the same cycle counts as
+without the check. The runs took 22.3 s together, and the whole target 17
+minutes on a busy machine, nearly all of it the build. ``make formal-answer`` also
+runs a second task with a 3 ns ``pclk``, which must fail. Neither target
+is part of CI, and sign-off's own bench is unchanged. Both checks were
+seen to fail on a bad input:
+
+================================================ ================================ ================================================
+command                                          bad input                        first failing line
+================================================ ================================ ================================================
+``make formal-answer``, task ``fast_pclk``       ``pclk`` at 3 ns                 ``failed assertion ...
+                                                                                  answer_wanted_when_staged at
+                                                                                  slc_cfg_answer_check.sv:24.7-25.110 step 63``,
+                                                                                  with ``presetn`` low while an access to lane
+                                                                                  0 waits for its answer
+``bench +test=resets +reset=apb +period_ns=1``   the bench built with the check   ``[5455000] %Error: slc_cfg_answer_check.sv:25:
+                                                 on a scratch copy of ``rtl/``    Assertion failed in
+                                                 whose APB reset flag passes a    slc_tb.dut.u_cfg.u_answer_check.answer_wanted_when_staged:
+                                                 third synchroniser stage, as     excluded branch reached``
+                                                 when the two synchronisers
+                                                 resolve a cycle apart
+================================================ ================================ ================================================
 
 Before the directed checks of ``alu``, ``apb``, ``routes`` and
 ``simd_group`` the cluster caught 27 and 20, and the lane 28 and 17. The

@@ -110,7 +110,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location in the layout flow"
 
-# Proved by make formal at the documented clocks and reset widths; make
+# Proved by make formal-answer at the documented clocks and reset widths; make
 # bench-answer checks in every run that the branch stays unreached.
 [[coverage.exclude]]
 module = "slc_cfg_master"

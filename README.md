@@ -11,51 +11,48 @@ six macros a lane, 48 in all.
 
 ![cluster floorplan](doc/images/cluster_floorplan.png)
 
-The top as routed (427.0 x 222.2 um), drawn from its final DEF without the
+The top as routed (426.5 x 222.2 um), drawn from its final DEF without the
 supply layers. The north lanes are placed in R0 and the south lanes
 mirrored (MX), so that every lane's pin edge (red) faces the 24 um spine.
 Blue boxes are the six SRAM macros of each lane: the two microcode banks
 on the west edge and the four stream-buffer banks on the east edge. The
-channels between lanes are 11.4 um. Pin groups and their pin counts are
+channels between lanes are 11.5 um. Pin groups and their pin counts are
 labelled: streams in on the west, streams out on the east, APB on the
 north and clock, reset and scan on the south. `make flow-cluster` draws
 it; the full layout pictures of both levels are `doc/images/cluster.png`
-and `doc/images/lane.png`.
+and `doc/images/lane.png`, and `doc/images/lane_spares.png` and
+`doc/images/cluster_spares.png` mark the spare cells.
 
 ## Status
 
-**Release 1.0** is commit `e083ab6`. Both levels are laid out, routed and
-signed off at the specification's targets, and nothing is pending
-(`signoff/pending` is empty).
+**Release 1.1** is commit `8cfd26c`: the lane memory-access fix
+(`runs/lane_access_fix.rst`) and spare cells at both levels for
+metal-only changes (`runs/spare_cells.rst`). Both levels are laid out,
+routed and signed off at the specification's targets, and nothing is
+pending (`signoff/pending` is empty).
 
-- `make signoff` from a fresh clone with an empty `build/` (run
-  `clean_signoff`, 75 minutes): **SIGNOFF PASS** for the lane
-  (`slc_lane`) and for the top (`slc_cluster`), then every project check
-  passing (`runs/clean_signoff.rst`).
-- The release bars (`signoff run signoff/NAME.toml --release`) on the same
-  build: **SIGNOFF PASS** at both levels (`runs/release_1_0.rst`).
-- The hand-off views of that build (`make handoff`) pass their own checks;
-  the release record gives their checksums.
-- Project checks on the final databases: scan shift through all 37 chains,
-  four-state reset, flat timing of both levels, target table, read levels,
-  SLVT share and memory map all pass (`make checks`).
+- `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of `8cfd26c`
+  with an empty `build/` (53 minutes): **SIGNOFF PASS** under the release
+  bars for the lane (`slc_lane`) and for the top (`slc_cluster`), then
+  every project check passing (`runs/release_1_1.rst`).
+- `make handoff` from that build: 26 views with the spare-cell lists,
+  `handoff: PASS`; the release record gives their checksums.
+- The figures are those of the whole `--record` sign-offs of run
+  `spare_cells`, whose build has the same databases, byte for byte.
+- Commits after `8cfd26c` change only documents, run records, the tools'
+  step list and one comment in `signoff/cluster.toml`.
 
-**Head of main** holds the lane memory-access fix (`runs/lane_access_fix.rst`):
-both levels built from an empty `build/` at commit `036a51b` give SIGNOFF
-PASS in whole runs, the lane passes the release bars, and every project
-check passes. The top's run with the release bars had not ended when the
-results were committed, so the fixed RTL is not yet a release. Its main
-figures: lane setup +56.3 ps, hold +12.3 ps, 1,482 hold cells; top setup
-+170.2 ps, hold +10.2 ps, IR drop 0.82% `VDD`; flat setup +51.8 ps, hold
-+10.1 ps; mutants 30 of 30 at both levels (lane control 19 of 20).
+**Release 1.0** (commit `e083ab6`, `runs/release_1_0.rst`) is superseded.
+It loses data in two cases of a memory access through the configuration
+port (Design cases fixed in the RTL, in `doc/verification.rst`): a memory
+access that a SIMD member checks in the cycle its first operation enters
+EX0 takes the kernel buffer from that operation, and an access to a
+stopped lane's fill buffer in the cycle in which the fill writes a word
+loses that word. Release 1.1 fixes both.
 
-Every figure below is that of the release 1.0 build, except that the cells
-row gives the head of main, spare cells included, beside it. The runs that first made
-them, `lane_signoff_2` and `cluster_signoff`, gave the same figures, and
-the release runs compared them with `runs/signoff.csv`. RTL freeze is at
-commit `3f6feb3`, and release 1.0 has that RTL. Two data-loss cases on
-configuration-port accesses were found after the release and are fixed in
-the RTL at the head of main (see Open items).
+Every figure below is that of the release 1.1 build (runs `spare_cells` and `release_1_1`).
+RTL freeze is at commit `3f6feb3`; the memory-access fix is the only RTL
+change since, made for failing tests (`runs/lane_access_fix.rst`).
 
 ## Targets and results
 
@@ -66,29 +63,30 @@ assumed 2.5 mW and are estimates too.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | setup +47.9 ps (lane), +86.6 ps (top); flat +46.4 ps | `lane_signoff_2`, `cluster_signoff`, `make flat-timing` |
-| hold | 8 ps uncertainty | +11.0 ps (lane), +12.4 ps (top) at FF in both modes; flat +8.5 ps | same |
-| APB clock | 100 MHz, asynchronous | met, crossings pass, bounded to 1.0 ns | `cluster_signoff` |
-| scan shift | 100 MHz | shift mode timed at both levels; 37 chains shift with 0 wrong bits | `cluster_signoff`, `make scan-sim-cluster` |
-| lanes | 6 to 8 | 8 | `cluster_signoff` |
-| cells | lane about 24,000, top about 17,000, about 209,000 in all (estimates) | head of main: lane 17,097 placed incl. 150 spares (14,084 synthesised), top 27,271 incl. 270 spares (14,863), 164,047 in all at 8 lanes; release 1.0: lane 17,019, top 28,063, 164,215 in all | `spare_cells`, `make cell-counts`; `lane_signoff_2`, `cluster_signoff` |
-| hold cells in a lane | fewer than 1,500 (plan) | 1,422 (was about 4,600) | `lane_hold_cells`, `lane_signoff_2` |
+| core clock | 1.0 GHz at SS | setup +47.3 ps (lane), +136.6 ps (top); flat +40.2 ps | `spare_cells`, `make flat-timing` |
+| hold | 8 ps uncertainty | +8.8 ps (lane), +14.1 ps (top) at FF in both modes; flat +8.8 ps | same |
+| APB clock | 100 MHz, asynchronous | met, crossings pass, bounded to 1.0 ns | `spare_cells` |
+| scan shift | 100 MHz | shift mode timed at both levels; 37 chains shift with 0 wrong bits | `spare_cells`, `make scan-sim-cluster` |
+| lanes | 6 to 8 | 8 | `spare_cells` |
+| cells | lane about 24,000, top about 17,000, about 209,000 in all (estimates) | lane 17,097 placed incl. 150 spares (14,084 synthesised), top 27,271 incl. 270 spares (14,863), 164,047 in all at 8 lanes; release 1.0: lane 17,019, top 28,063, 164,215 in all | `spare_cells`, `make cell-counts`; `clean_signoff` |
+| spare cells | (none) | 10 groups of 15 a lane, 18 in the top; 1,470 in the block, 1.08% of logic cells | `spare_cells` |
+| hold cells in a lane | fewer than 1,500 (plan) | 1,425 (was about 4,600) | `spare_cells`, `make cell-counts` |
 | SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | `make check-macros-lane` |
 | read latency | one cycle, at most 6 gates after the macro | at most 5 gate levels after any macro | `make read-levels` |
-| SLVT share | at most 25% of cells | lane 1.49%, top 4.82% of logic cells, routed | `make slvt-share` |
-| outline | about 2 to 1 | 427.0 x 222.2 um, 1.92 to 1, 94,879 um2 (goal at most 96,000) | `cluster_signoff` |
-| lane outline | starts at 52% utilisation | 97.0 x 96.9 um, 9,406 um2 (goal at most 9,500); 55.4% routed | `lane_signoff_2` |
-| channels between lanes | at most 12 um | 11.4 um | `make targets` |
-| routing layers | lane M1-M5, top to M7, M8-M9 power | as specified | `lane_signoff_2`, `cluster_signoff` |
-| static IR drop | 2% a rail over both levels (0.5% lane, 1.5% top) | lane 0.185%; top 0.819% `VDD`, 0.813% `VSS`; sum at most 1.00% | `lane_signoff_2`, `cluster_signoff` |
-| power | (none) | 313.3 mW a cluster, 38.10 mW a lane | `cluster_signoff`, `lane_signoff_2` |
-| switch hop latency | equal for every kind, at most 6 cycles | 4 for all four kinds | `cluster_signoff` bench, `make bench-lanes` |
-| SIMD rate | 8 complex MACs a cycle | 7,976.6 per 1,000 cycles (997 a lane) | `cluster_signoff` bench |
-| stream rate | one sample a cycle a port | 996 per 1,000 cycles | `cluster_signoff` bench |
-| broadcast skew | same cycle at every lane | 0 | `cluster_signoff` bench |
+| SLVT share | at most 25% of cells | lane 1.29%, top 4.48% of logic cells, routed | `make slvt-share` |
+| outline | about 2 to 1 | 426.5 x 222.2 um, 1.92 to 1, 94,783 um2 (goal at most 96,000) | `spare_cells` |
+| lane outline | starts at 52% utilisation | 96.9 x 96.9 um, 9,395 um2 (goal at most 9,500); 55.6% routed | `spare_cells` |
+| channels between lanes | at most 12 um | 11.5 um | `make targets` |
+| routing layers | lane M1-M5, top to M7, M8-M9 power | as specified | `spare_cells` |
+| static IR drop | 2% a rail over both levels (0.5% lane, 1.5% top) | lane 0.186%; top 0.820% `VDD`, 0.809% `VSS`; sum at most 1.01% | `spare_cells` |
+| power | (none) | 313.1 mW a cluster, 38.08 mW a lane | `spare_cells` |
+| switch hop latency | equal for every kind, at most 6 cycles | 4 for all four kinds | `spare_cells` bench, `make bench-lanes` |
+| SIMD rate | 8 complex MACs a cycle | 7,976.6 per 1,000 cycles (997 a lane) | `spare_cells` bench |
+| stream rate | one sample a cycle a port | 996 per 1,000 cycles | `spare_cells` bench |
+| broadcast skew | same cycle at every lane | 0 | `spare_cells` bench |
 | latency with the original memories | unchanged | the cycle-exact checks pass on the rebanked and on the original 256 x 64 memories | `make bench`, `make bench-original` |
-| mutants | survivors get better tests | release runs: cluster 28 of 30 (control 20 of 20), lane 30 of 30 (control 19 of 20); present bench: 30 of 30 and 20 of 20 at both levels | `clean_signoff`, `doc/verification.rst` |
-| coverage | (plan) 100% lines and branches | lane 100% and 100%; top 100% of lines, 418 of 419 branches | `clean_signoff` |
+| mutants | survivors get better tests | cluster 30 of 30 (control 20 of 20); lane 30 of 30 (control 19 of 20, survivor 90 proved equivalent in the cluster by `make formal-lane`) | `spare_cells`, `doc/verification.rst` |
+| coverage | (plan) 100% lines and branches | lane 483 of 483 lines, 281 of 281 branches; top 775 of 775 lines, 417 of 417 branches, with one line excluded for a branch that the documented clocks cannot reach (`make formal-answer`) | `release_1_1`, `doc/verification.rst` |
 
 The IR figures assume the SoC's pads as the plan gives them (16 um on a
 50 um pitch for each rail), with both rails sharing each pad row and the
@@ -98,21 +96,18 @@ drop reached 1.51% in the drop trial (`runs/cluster_feed.rst`).
 
 ## Open items and known limits
 
-- Release 1.0 loses data in two cases of a memory access through the
-  configuration port (Design cases fixed in the RTL, in
-  `doc/verification.rst`). With 1.0, access no memory of a SIMD member
-  while its group may run, and no fill buffer of a stopped lane while a
-  frame may arrive. The RTL at the head of main fixes both; its top-level
-  release run has not been completed.
-- On the fixed RTL the lane's control mutant 90 (`lane_running` in the
-  lane's own busy check) survives again; release 1.0 left two cluster
-  mutants and that one uncaught.
+- Lane control mutant 90 (`lane_running` in the lane's own stopped term)
+  survives the lane's sign-off, which judges the lane alone; it is proved
+  equivalent in the cluster (`make formal-lane`, in CI).
 - The sign-off bench sees the west-to-lane and lane-to-east hops only as
   sums at the ports. A monitor on the lane boundary measures each kind in a
   build of its own (`make bench-lanes`), which CI does not run.
 - The lanes' and the top's timing models carry the functional mode only.
 - Every figure that touches an SRAM macro rests on its typical-only
   Liberty view and is an estimate.
+- The lane's worst hold end, a scan hop, reads +8.8 ps at FF, below the
+  10 ps that the lane's repair margins aimed to leave; flat timing reads
+  the same.
 
 ## Using the repository
 
@@ -130,6 +125,8 @@ PASS from that command counts as signed off.
 | `make bench-lanes` | the runs with a monitor on every lane boundary, for the hop kinds |
 | `make bench-access` | every run with the lane access check bound into every lane |
 | `make formal-lane` | the proof of the lane access check on the configuration master and one lane, part of `make test` |
+| `make bench-answer` | every run with the check that the excluded answer-drop branch of the configuration master stays unreached |
+| `make formal-answer` | the proof of that check at the documented clocks, and its expected failure at a 3 ns `pclk` (outside CI, about 5 minutes) |
 | `make model` | the Murphi models of the switch's flow control (outside CI) |
 | `make flow-lane views-lane flow-cluster` | both levels to GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with a manifest |

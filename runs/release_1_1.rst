@@ -26,8 +26,8 @@ step                            verdict       end (UTC)
 both levels to GDS and views    done          18:29
 lane sign-off, ``--release``    SIGNOFF PASS  18:48, 29 passed, 5 N/A
 top sign-off, ``--release``     SIGNOFF PASS  19:17, 30 passed, 4 N/A
-``make checks``                 every check passes
-``make handoff``                ``handoff: PASS``, 26 views
+``make checks``                 PASS          every check passes
+``make handoff``                PASS          ``handoff: PASS``, 26 views
 =============================== ============= ==========================
 
 Both reports give ``release: true`` and nothing left unrun. The ``record``

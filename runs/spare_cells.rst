@@ -24,7 +24,7 @@ run                                 verdict       time
 =================================== ============= =================
 lane, ``--record``                  SIGNOFF PASS  36 min, alongside
 top, ``--record``                   SIGNOFF PASS  40 min, alongside
-``make checks``                     every check passes
+``make checks``                     PASS          every check passes
 =================================== ============= =================
 
 Spare cells

@@ -32,8 +32,12 @@ set allowed {STA-1556 ANT-9700 DRT-9890 STA-3793}
 # The top's model leaves out its crossing exceptions with -to (LPN-0006).
 # They bound register-to-register paths only, which a model holds none of:
 # no path from an input or to an output ends at or starts from their pins.
-if {$::env(STAGE) eq "12_views" && $::env(FLOW_LEVEL) eq "cluster"} {
+if {$::env(STAGE) eq "12_views" && [string match cluster* $::env(FLOW_LEVEL)]} {
     lappend allowed LPN-0006
+}
+# The stages of an ECO name their own checks and messages.
+if {[string match eco_* $::env(STAGE)]} {
+    source tools/eco_stage.tcl
 }
 check_run -allow $allowed [dict get $checks $::env(STAGE)]
 

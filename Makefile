@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all test ci ci-signoff ci-early unit bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff clean
 

@@ -1,0 +1,61 @@
+# Release 1.2: metal-only ECO of the top on the release 1.1 database
+
+ECO_DIR = $(BUILD)/eco
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_RTL = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
+
+.PHONY: eco-src eco-bench
+
+# Copy the frozen RTL and testbench and apply the ECO's patches to the copy.
+$(ECO_DIR)/src.stamp: $(RTL) $(wildcard tb/*.sv tb/*.f tb/*.sh tb/models/*.v) $(ECO_PATCHES) FORCE
+	$(call stamp,$(RTL) $(wildcard tb/*.sv tb/*.f tb/*.sh tb/models/*.v) $(ECO_PATCHES),)
+$(ECO_DIR)/rtl/slc_top_regs.v: $(ECO_DIR)/src.stamp
+	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	@mkdir -p $(ECO_DIR)
+	@cp -r rtl tb $(ECO_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; \
+	done
+	@touch $@
+eco-src: $(ECO_DIR)/rtl/slc_top_regs.v
+
+# the patched testbench on the patched RTL
+eco-bench: eco-src
+	SCRATCH=$(abspath $(ECO_DIR))/bench bash $(ECO_DIR)/tb/run_verilator.sh
+
+# synthesis of the patched RTL, which the ECO's equivalence check compares
+# the patched layout with
+ECO_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
+$(BUILD)/cluster_eco/1_synth.stamp: $(ECO_DIR)/rtl/slc_top_regs.v tools/synth.tcl $(wildcard constraints/*.sdc) $(TECH_DIR)/sram_macros.tsv FORCE
+	$(call stamp,$(ECO_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) $(TECH_DIR)/sram_macros.tsv,$(SLOW_LIBS))
+$(BUILD)/cluster_eco/1_synth.v: RTL = $(ECO_RTL)
+$(BUILD)/cluster_eco/1_synth.v: $(BUILD)/cluster_eco/1_synth.stamp
+	$(call synthesize,cluster_eco,slc_cluster,constraints/cluster_func.sdc,slc_lane)
+
+# nets of the release 1.1 netlist that the patch joins
+$(BUILD)/cluster_eco/eco_terms.tcl: $(BUILD)/cluster/final.v eco/find_nets.py
+	@mkdir -p $(@D)/logs
+	@python3 eco/find_nets.py $< $@ $(SLOW_LIBS) > $(@D)/logs/eco_terms.log 2>&1 \
+	    || { tail -20 $(@D)/logs/eco_terms.log; exit 1; }
+	@grep -h "^eco terms: " $(@D)/logs/eco_terms.log
+
+# The ECO's stages: the edits on the routed 1.1 top, the route of the
+# changed nets alone, and the rebuilt database with its checks and files.
+ECO_STAGE_FILES = tools/eco_stage.tcl eco/patch.tcl eco/trim_wires.py
+$(eval $(call flow_stage,cluster_eco,eco_connect,$(BUILD)/cluster/11_finish.odb $(BUILD)/cluster_eco/eco_terms.tcl $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),eco_connect.odb))
+$(eval $(call flow_stage,cluster_eco,eco_route,$(BUILD)/cluster_eco/eco_connect.odb $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),eco_route.def))
+$(eval $(call flow_stage,cluster_eco,eco_finish,$(BUILD)/cluster_eco/eco_route.def $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),11_finish.odb))
+$(eval $(call finish_files,cluster_eco,$(BUILD)/lane/final.gds,$(BUILD)/lane/final/slc_lane.lef))
+$(BUILD)/cluster_eco/eco_connect.def: $(BUILD)/cluster_eco/eco_connect.odb ;
+
+# the patched top's views, as for the top of release 1.1
+$(foreach corner,$(CORNERS),$(eval $(call routed_view,cluster_eco,slc_cluster,$(corner),$(CLUSTER_VIEWS))))
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,cluster_eco,slc_cluster,$(mode),$(CLUSTER_VIEWS))))
+$(eval $(call spare_list,cluster_eco,slc_cluster))
+$(BUILD)/cluster_eco/final/slc_cluster.lef: $(BUILD)/cluster_eco/final/slc_cluster_slow.lib ;
+
+.PHONY: flow-eco views-eco
+flow-eco: $(BUILD)/cluster_eco/final.gds $(BUILD)/cluster_eco/1_synth.v
+views-eco: $(BUILD)/cluster_eco/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/cluster_eco/final/slc_cluster_$(corner).lib) \
+    $(BUILD)/cluster_eco/final/slc_cluster_spares.tsv

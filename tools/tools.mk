@@ -155,7 +155,7 @@ endef
 define targets_run
 env $(FLOW_ENV) THREADS=$(CHECK_THREADS) FLOW_LEVEL=$$level BUILD_DIR=$(BUILD)/$$level CHECK_STAGE=$$stage \
     TARGETS_SUMMARY=$(CHECKS_DIR)/targets_$$level.txt \
-    $$([ $$level = cluster ] && echo TARGETS_LANE_SUMMARY=$(CHECKS_DIR)/targets_lane.txt) \
+    $$(case $$level in cluster*) echo TARGETS_LANE_SUMMARY=$(CHECKS_DIR)/targets_lane.txt;; esac) \
     $(PNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl \
     > $(CHECKS_DIR)/targets_$$level.log 2>&1
 endef

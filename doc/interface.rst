@@ -142,7 +142,7 @@ offset      name             reset access content
 0x50        ``LANE_STATUS``  \-    RO     bits 7:0 ``lane_running`` of each lane
 0x54        ``IRQ_STATUS``   0     W1C    bits 7:0 set by ``lane_irq``
 0x58        ``IRQ_MASK``     0     RW     bits 7:0
-0x5C        ``ID``           \-    RO     bits 7:0 ``N_LANES``, bits 31:16 0x5C1A
+0x5C        ``ID``           \-    RO     bits 7:0 ``N_LANES``, 15:8 metal revision, 31:16 0x5C1A
 =========== ================ ===== ====== ===========================================================
 
 Ports 0 to 7 of the switch are the lanes, port 8 is ``s_axis0`` on ingress
@@ -190,6 +190,7 @@ access has crossed to ``clk`` and back. An access completes with
   or ``FBUF``, while that lane's ``LANE_RUN`` bit or its ``lane_running``
   is set;
 * it targets a lane held in reset by ``LANE_RESET``;
+* it is a write to ``LANE_STATUS`` or ``ID``, from metal revision 1;
 * the core domain is in reset, or its release has not yet passed every
   reset register (``core_ready`` below).
 
@@ -199,8 +200,9 @@ cycle in which its first operation enters EX0, a cycle before its
 
 A refused read returns 0. Unmapped offsets in the top window
 (0x28 to 0x3C and 0x60 to 0xFF) and in a lane window (``STATUS`` writes,
-0x1824 to 0x1FFF) are refused. Writes to ``LANE_STATUS`` and ``ID`` are
-ignored. A lane answers ``cfg_req`` with ``cfg_ack`` three cycles later. Lane registers other than ``KBUF`` and ``FBUF``
+0x1824 to 0x1FFF) are refused. In metal revision 0, writes to
+``LANE_STATUS`` and ``ID`` complete without ``apb_pslverr`` and have no
+effect. A lane answers ``cfg_req`` with ``cfg_ack`` three cycles later. Lane registers other than ``KBUF`` and ``FBUF``
 can be read and written while the lane runs; a write takes effect in the
 cycle after ``cfg_req`` reaches the lane.
 
@@ -484,3 +486,21 @@ reset          minimum low   effect alone
 
 50 ns covers five ``pclk`` cycles, enough for each reset to pass the other
 domain's two-stage synchroniser and clear its half of the handshake.
+
+Revisions
+---------
+
+``ID`` bits 15:8 give the metal revision, so that you can tell the
+releases apart in software. The revisions differ only in the ``ID`` value
+and in the answer to a write to ``LANE_STATUS`` or ``ID``, which has no
+effect in either revision.
+
+======== ======== ================ ==============================================
+release  revision ``ID`` (8 lanes) write to ``LANE_STATUS`` or ``ID``
+======== ======== ================ ==============================================
+1.1      0        0x5C1A0008       ignored, completes without ``apb_pslverr``
+1.2      1        0x5C1A0108       refused, completes with ``apb_pslverr``
+======== ======== ================ ==============================================
+
+If your software must run on both revisions, do not write these two
+registers, or accept either answer.

@@ -120,8 +120,11 @@ if missing:
     print(f"gds: error: no layout for {' '.join(sorted(missing))}")
     sys.exit(1)
 
+# Write no dates into the stream, so that the file's checksum repeats from
+# one build of the same layout to the next.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out, save)
 print(f"gds: wrote {out}, {len(used)} cells under {top.name}")

@@ -133,6 +133,14 @@ $(BUILD)/$(1)/12_views_$(3).stamp: $(BUILD)/$(1)/11_finish.odb flow/12_views.tcl
 $(BUILD)/$(1)/final/$(2)_$(3).lib: $(BUILD)/$(1)/12_views_$(3).stamp
 	$$(call pnr_stage,$(1),12_views,$(3))
 endef
+# Timing models of the shift mode, for timing scan shift on the models
+# $(1) level, $(2) top, $(3) corner, $(4) views of hardened blocks
+define shift_view
+$(BUILD)/$(1)/12_views_shift_$(3).stamp: $(BUILD)/$(1)/11_finish.odb flow/12_views.tcl flow/load.tcl flow/$(1)/config.tcl tools/stage.tcl $(wildcard constraints/*.sdc) $(4) FORCE
+	$$(call stamp,$(BUILD)/$(1)/11_finish.odb $(BUILD)/$(1)/final_$(3).spef flow/12_views.tcl flow/load.tcl flow/$(1)/config.tcl tools/stage.tcl $(wildcard constraints/*.sdc) $(4),$(FLOW_ENV) $(3) shift)
+$(BUILD)/$(1)/final/$(2)_shift_$(3).lib: $(BUILD)/$(1)/12_views_shift_$(3).stamp
+	$$(call pnr_stage,$(1),12_views,$(3),shift)
+endef
 define mode_sdc
 $(BUILD)/$(1)/12_sdc_$(3).stamp: $(BUILD)/$(1)/11_finish.odb flow/12_sdc.tcl flow/load.tcl flow/$(1)/config.tcl tools/stage.tcl $(wildcard constraints/*.sdc) $(4) FORCE
 	$$(call stamp,$(BUILD)/$(1)/11_finish.odb $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef) flow/12_sdc.tcl flow/load.tcl flow/$(1)/config.tcl tools/stage.tcl $(wildcard constraints/*.sdc) $(4),$(FLOW_ENV) $(3))
@@ -151,12 +159,13 @@ $(eval $(call spare_list,lane,slc_lane))
 $(eval $(call spare_list,cluster,slc_cluster))
 
 $(foreach corner,$(CORNERS),$(eval $(call routed_view,lane,slc_lane,$(corner))))
+$(foreach corner,$(CORNERS),$(eval $(call shift_view,lane,slc_lane,$(corner))))
 $(foreach mode,$(MODES),$(eval $(call mode_sdc,lane,slc_lane,$(mode))))
 $(BUILD)/lane/final/slc_lane.lef: $(BUILD)/lane/final/slc_lane_slow.lib ;
 
 flow-lane: $(BUILD)/lane/final.gds doc/images/lane.png doc/images/lane_spares.png
 views-lane: $(BUILD)/lane/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane/final/slc_lane_$(corner).lib) \
-    $(BUILD)/lane/final/slc_lane_spares.tsv
+    $(foreach corner,$(CORNERS),$(BUILD)/lane/final/slc_lane_shift_$(corner).lib) $(BUILD)/lane/final/slc_lane_spares.tsv
 
 # The top is placed from the lane's routed views. views-placed-lane and a
 # BUILD of their own let it start from the placed lane instead.
@@ -191,10 +200,11 @@ doc/images/cluster_floorplan.png: $(BUILD)/cluster/final.def $(BUILD)/lane/final
 
 # The top's own routed views, which the chip places, read the lane's.
 $(foreach corner,$(CORNERS),$(eval $(call routed_view,cluster,slc_cluster,$(corner),$(CLUSTER_VIEWS))))
+$(foreach corner,$(CORNERS),$(eval $(call shift_view,cluster,slc_cluster,$(corner),$(CLUSTER_VIEWS))))
 $(foreach mode,$(MODES),$(eval $(call mode_sdc,cluster,slc_cluster,$(mode),$(CLUSTER_VIEWS))))
 $(BUILD)/cluster/final/slc_cluster.lef: $(BUILD)/cluster/final/slc_cluster_slow.lib ;
 views-cluster: $(BUILD)/cluster/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/cluster/final/slc_cluster_$(corner).lib) \
-    $(BUILD)/cluster/final/slc_cluster_spares.tsv
+    $(foreach corner,$(CORNERS),$(BUILD)/cluster/final/slc_cluster_shift_$(corner).lib) $(BUILD)/cluster/final/slc_cluster_spares.tsv
 
 # Package feed points of the top, printed for [power] of its sign-off
 # configuration. Run it again whenever the top's floorplan or grid changes.
@@ -215,18 +225,24 @@ ir-trial-cluster: $(BUILD)/cluster/$(TRIAL_STAGE).odb
 	    || { tail -20 $(BUILD)/trial/ir.log; exit 1; }
 	@grep -E "^Net|Worstcase IR drop|Percentage drop" $(BUILD)/trial/ir.log
 
-# Hand-off: layout, abstract, timing views, netlist, parasitics and
-# constraints of each level, as the level above or the chip takes them, with
-# a manifest. LANE_RUN and CLUSTER_RUN name the runs of runs/ whose
-# databases they are.
+# Hand-off: layout, abstract, timing views of both modes, netlist,
+# parasitics and constraints of each level, as the level above or the chip
+# takes them, with a manifest. LANE_RUN and CLUSTER_RUN name the runs of
+# runs/ whose databases they are. The top comes from the ECO of release
+# 1.2, and the lane must be the very files of the release 1.1 hand-off;
+# TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE= gives the hand-off of 1.1.
 # $(1) level, $(2) top
 handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final/$(2).lef $(BUILD)/$(1)/final/$(2)_spares.tsv \
-    $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/$(2)_$(corner).lib $(BUILD)/$(1)/final_$(corner).spef) \
+    $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/$(2)_$(corner).lib $(BUILD)/$(1)/final/$(2)_shift_$(corner).lib $(BUILD)/$(1)/final_$(corner).spef) \
     $(foreach mode,$(MODES),$(BUILD)/$(1)/final/$(2)_$(mode).sdc)
 LANE_RUN ?=
 CLUSTER_RUN ?=
-handoff: $(call handoff_views,lane,slc_lane) $(call handoff_views,cluster,slc_cluster) scripts/handoff.py
-	python3 scripts/handoff.py $(BUILD) $(BUILD)/handoff "lane=$(LANE_RUN)" "cluster=$(CLUSTER_RUN)"
+TOP_BUILD ?= cluster_eco
+RELEASE ?= 1.2
+HANDOFF_BASE ?= runs/handoff_1_1.tsv
+handoff: $(call handoff_views,lane,slc_lane) $(call handoff_views,$(TOP_BUILD),slc_cluster) scripts/handoff.py
+	python3 scripts/handoff.py $(BUILD) $(BUILD)/handoff "lane=$(LANE_RUN)" "cluster=$(CLUSTER_RUN)" top=$(TOP_BUILD) \
+	    release=$(RELEASE) $(if $(HANDOFF_BASE),unchanged=lane base=$(HANDOFF_BASE))
 
 # checks
 check-macros-lane: $(BUILD)/lane/1_synth.v

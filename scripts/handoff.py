@@ -10,6 +10,7 @@ import sys
 import tomllib
 
 LEVELS = [("lane", "slc_lane"), ("cluster", "slc_cluster")]
+FLOW_LEVELS = {"cluster_eco": "cluster"}
 CORNERS = ["slow", "typical", "fast"]
 SRAM = "the SRAM macros' typical-only Liberty, derated 10%"
 NOTES = {
@@ -52,18 +53,32 @@ def base(name):
     return re.sub(r"\[\d+\]$", "", name.strip("\\ "))
 
 
-# Read the modes and their files from the level's sign-off configuration,
-# and the files that the flow reads for each mode from its settings.
-def modes(level):
-    with open(f"signoff/{level}.toml", "rb") as data:
-        found = {mode["name"]: mode["sdc"] for mode in tomllib.load(data).get("mode", [])}
+# Read the modes and their files from the level's sign-off configuration
+# and the files it includes, and the files that the flow reads for each
+# mode from its settings.
+def configuration(path):
+    with open(path, "rb") as data:
+        settings = tomllib.load(data)
+    included = settings.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in configuration(name).items():
+            if isinstance(value, list) and isinstance(settings.get(key), list):
+                settings[key] = settings[key] + value
+            else:
+                settings.setdefault(key, value)
+    return settings
+
+
+def modes(folder):
+    found = {mode["name"]: mode["sdc"] for mode in configuration(f"signoff/{folder}.toml").get("mode", [])}
+    level = FLOW_LEVELS.get(folder, folder)
     settings = text(f"flow/{level}/config.tcl")
     for name, files in found.items():
         flow = re.findall(rf"^set sdc_{name} (\S+)", settings, re.M)
         if flow != files:
-            fail(f"{level}: sign-off reads {files} in mode {name}, the flow {flow}")
+            fail(f"{folder}: sign-off reads {files} in mode {name}, the flow {flow}")
     if not found:
-        fail(f"{level}: signoff/{level}.toml names no mode")
+        fail(f"{folder}: signoff/{folder}.toml names no mode")
     return list(found)
 
 
@@ -140,15 +155,16 @@ def check_level(level, top, files, lane_ports):
         fail(f"{level}: netlist and LEF ports differ: {sorted(ports ^ pins)[:8]}")
 
     for corner in CORNERS:
-        liberty = text(files[f"lib {corner}"])
-        if not re.search(rf"^library \({top}_{corner}\)", liberty, re.M):
-            fail(f"{level}: the {corner} Liberty's library is not {top}_{corner}")
-        cell = re.search(rf'^\s*cell \("?{top}"?\)(.*)', liberty, re.M | re.S)
-        if not cell:
-            fail(f"{level}: the {corner} Liberty has no cell {top}")
-        elif liberty_pins(cell.group(1)) != ports:
-            fail(f"{level}: the {corner} Liberty's pins differ from the netlist's: "
-                 f"{sorted(liberty_pins(cell.group(1)) ^ ports)[:8]}")
+        for key, library in ((f"lib {corner}", f"{top}_{corner}"), (f"lib shift {corner}", f"{top}_shift_{corner}")):
+            liberty = text(files[key])
+            if not re.search(rf"^library \({library}\)", liberty, re.M):
+                fail(f"{level}: the {key} Liberty's library is not {library}")
+            cell = re.search(rf'^\s*cell \("?{top}"?\)(.*)', liberty, re.M | re.S)
+            if not cell:
+                fail(f"{level}: the {key} Liberty has no cell {top}")
+            elif liberty_pins(cell.group(1)) != ports:
+                fail(f"{level}: the {key} Liberty's pins differ from the netlist's: "
+                     f"{sorted(liberty_pins(cell.group(1)) ^ ports)[:8]}")
         spef = text(files[f"spef {corner}"])[:2000]
         if f'*DESIGN "{top}"' not in spef:
             fail(f"{level}: the {corner} SPEF is not of {top}")
@@ -177,7 +193,9 @@ def check_level(level, top, files, lane_ports):
     if not listed or len(listed) != len(placed):
         fail(f"{level}: the spare list holds {len(listed)} cells, the DEF {len(placed)}")
     if len(errors) == before:
-        print(f"handoff: {level} lists {len(listed)} spare cells, each placed so in the DEF")
+        used = [row[0] for row in listed if row[-1] == "used"]
+        print(f"handoff: {level} lists {len(listed)} spare cells, each placed so in the DEF, "
+              f"{len(used)} used{': ' + ' '.join(used) if used else ''}")
 
     cells, references = gds_cells(files["gds"])
     if top not in cells or top in references:
@@ -205,6 +223,19 @@ def check_level(level, top, files, lane_ports):
 def main():
     build, out = sys.argv[1], sys.argv[2]
     runs = dict(argument.split("=", 1) for argument in sys.argv[3:])
+
+    # The top's views may come from another build folder, such as an ECO's,
+    # and a level named unchanged must hand off the very files of the base
+    # hand-off's manifest.
+    folders = {"lane": "lane", "cluster": runs.pop("top", "") or "cluster"}
+    release = runs.pop("release", "")
+    unchanged = runs.pop("unchanged", "").split()
+    base = {}
+    base_path = runs.pop("base", "")
+    if base_path:
+        for line in text(base_path).splitlines()[2:]:
+            fields = line.split("\t")
+            base[fields[3]] = fields[5]
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
                              capture_output=True, text=True).stdout.strip()
@@ -212,11 +243,13 @@ def main():
     rows = []
     lane_ports = None
     for level, top in LEVELS:
-        folder = f"{build}/{level}"
+        folder = f"{build}/{folders[level]}"
         database = f"{folder}/11_finish.odb"
         views = [("gds", "layout", "", f"{folder}/final.gds", f"{top}.gds", "GDS merge (flow/gds_merge.py)"),
-                 ("def", "placed and routed design", "", f"{folder}/final.def", f"{top}.def", "flow/11_finish.tcl"),
-                 ("netlist", "netlist", "", f"{folder}/final.v", f"{top}.v", "flow/11_finish.tcl"),
+                 ("def", "placed and routed design", "", f"{folder}/final.def", f"{top}.def",
+                  "flow/eco_finish.tcl" if folders[level] != level else "flow/11_finish.tcl"),
+                 ("netlist", "netlist", "", f"{folder}/final.v", f"{top}.v",
+                  "flow/eco_finish.tcl" if folders[level] != level else "flow/11_finish.tcl"),
                  ("lef", "abstract", "", f"{folder}/final/{top}.lef", f"{top}.lef", "flow/12_views.tcl, slow session"),
                  ("spares", "spare cell list", "", f"{folder}/final/{top}_spares.tsv", f"{top}_spares.tsv",
                   "flow/12_spares.tcl")]
@@ -224,9 +257,14 @@ def main():
             views.append((f"lib {corner}", "timing model", corner, f"{folder}/final/{top}_{corner}.lib",
                           f"{top}_{corner}.lib", f"flow/12_views.tcl, {corner} session"))
         for corner in CORNERS:
+            views.append((f"lib shift {corner}", "timing model, shift mode", corner,
+                          f"{folder}/final/{top}_shift_{corner}.lib", f"{top}_shift_{corner}.lib",
+                          f"flow/12_views.tcl, {corner} session in the shift mode"))
+        finish = "flow/eco_finish.tcl" if folders[level] != level else "flow/11_finish.tcl"
+        for corner in CORNERS:
             views.append((f"spef {corner}", "parasitics", corner, f"{folder}/final_{corner}.spef",
-                          f"{top}_{corner}.spef", "flow/11_finish.tcl"))
-        for mode in modes(level):
+                          f"{top}_{corner}.spef", finish))
+        for mode in modes(folders[level]):
             views.append((f"sdc {mode}", "constraints", mode, f"{folder}/final/{top}_{mode}.sdc",
                           f"{top}_{mode}.sdc", f"flow/12_sdc.tcl, {mode} session"))
 
@@ -243,11 +281,18 @@ def main():
             lane_ports = ports
         database_sum = sha256(database)[:16]
         run = runs.get(level) or "not named"
+        before = len(errors)
         for key, view, where, path, name, writer in views:
             note = NOTES[level].get(key.split()[0], "-").replace("CORNER", where)
+            if level in unchanged:
+                if base.get(f"{level}/{name}") != sha256(path)[:16]:
+                    fail(f"{level}: {name} differs from the base hand-off ({base.get(f'{level}/{name}', 'not in it')})")
+                note = "same file as the base hand-off" + ("" if note == "-" else f"; {note}")
             rows.append([level, view, where or "-", f"{level}/{name}", str(os.path.getsize(path)), sha256(path)[:16],
                          writer, f"{database} {database_sum}", run, note])
             rows[-1].append(path)
+        if level in unchanged and len(errors) == before:
+            print(f"handoff: every {level} view is the same file as in {base_path}")
 
     if errors:
         print(f"handoff: FAIL, {len(errors)} errors")
@@ -260,7 +305,9 @@ def main():
         shutil.copyfile(row.pop(), f"{out}/{row[3]}")
     with open(f"{out}/manifest.tsv", "w") as manifest:
         state = "with uncommitted changes" if changed else "clean"
-        manifest.write(f"# hand-off of slc_cluster and slc_lane, commit {commit} ({state})\n")
+        label = f"release {release}, " if release else ""
+        manifest.write(f"# hand-off of slc_cluster and slc_lane, {label}commit {commit} ({state}), "
+                       f"written by scripts/handoff.py\n")
         manifest.write("\t".join(["level", "view", "corner or mode", "file", "bytes", "sha256", "written by",
                                   "database", "run", "note"]) + "\n")
         for row in rows:

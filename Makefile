@@ -75,14 +75,18 @@ formal-answer:
 model:
 	$(MAKE) -C model model OUT=$(abspath $(BUILD))/model
 
-# whole sign-off of both levels from a clean checkout, then the project's own
-# checks; SIGNOFF_FLAGS=--release applies the release bars
+# whole sign-off of both levels of release 1.1 and of the top after the ECO
+# of release 1.2, from a clean checkout, then the project's own checks on
+# both; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: flow-lane views-lane flow-cluster
+signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco
 	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/cluster_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
+	$(MAKE) checks-eco
 
 clean:
-	rm -rf $(BUILD)/lane $(BUILD)/cluster $(BUILD)/signoff $(BUILD)/unit $(BUILD)/model $(BUILD)/checks $(BUILD)/handoff
+	rm -rf $(BUILD)/lane $(BUILD)/cluster $(BUILD)/cluster_eco $(BUILD)/eco $(BUILD)/signoff $(BUILD)/unit $(BUILD)/model \
+	    $(BUILD)/checks $(BUILD)/checks_eco $(BUILD)/handoff

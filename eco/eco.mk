@@ -51,11 +51,52 @@ $(BUILD)/cluster_eco/eco_connect.def: $(BUILD)/cluster_eco/eco_connect.odb ;
 
 # the patched top's views, as for the top of release 1.1
 $(foreach corner,$(CORNERS),$(eval $(call routed_view,cluster_eco,slc_cluster,$(corner),$(CLUSTER_VIEWS))))
+$(foreach corner,$(CORNERS),$(eval $(call shift_view,cluster_eco,slc_cluster,$(corner),$(CLUSTER_VIEWS))))
 $(foreach mode,$(MODES),$(eval $(call mode_sdc,cluster_eco,slc_cluster,$(mode),$(CLUSTER_VIEWS))))
 $(eval $(call spare_list,cluster_eco,slc_cluster))
 $(BUILD)/cluster_eco/final/slc_cluster.lef: $(BUILD)/cluster_eco/final/slc_cluster_slow.lib ;
 
 .PHONY: flow-eco views-eco
-flow-eco: $(BUILD)/cluster_eco/final.gds $(BUILD)/cluster_eco/1_synth.v
 views-eco: $(BUILD)/cluster_eco/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/cluster_eco/final/slc_cluster_$(corner).lib) \
-    $(BUILD)/cluster_eco/final/slc_cluster_spares.tsv
+    $(foreach corner,$(CORNERS),$(BUILD)/cluster_eco/final/slc_cluster_shift_$(corner).lib) \
+    $(foreach mode,$(MODES),$(BUILD)/cluster_eco/final/slc_cluster_$(mode).sdc) $(BUILD)/cluster_eco/final/slc_cluster_spares.tsv
+
+# Run the ECO's stages again on the built 1.1 top, without the flow's
+# dependencies, as a planted fault in eco/patch.tcl needs.
+.PHONY: eco-rerun
+eco-rerun:
+	$(call pnr_stage,cluster_eco,eco_connect)
+	$(call pnr_stage,cluster_eco,eco_route)
+	$(call pnr_stage,cluster_eco,eco_finish)
+
+# The project's checks on the patched top, with the lane of release 1.1
+.PHONY: checks-eco
+checks-eco:
+	@$(MAKE) --no-print-directory checks CHECKS_DIR=$(BUILD)/checks_eco \
+	    CLUSTER_NETLIST=$(BUILD)/cluster_eco/final.v SLVT_CLUSTER_NETLIST=$(BUILD)/cluster_eco/final.v \
+	    XPROP_RTL="$(ECO_RTL)" FLAT_ROUTED=1 FLAT_NETLISTS="$(BUILD)/lane/final.v $(BUILD)/cluster_eco/final.v" \
+	    FLAT_SPEFS='$(BUILD)/lane/final_$$$$corner.spef $(BUILD)/cluster_eco/final_$$$$corner.spef' \
+	    TARGET_LEVELS="lane cluster_eco"
+
+# What the ECO changed against release 1.1: nets and layers by the DEF,
+# masks by the GDS, and its picture
+ECO_REPORTS = $(BUILD)/cluster_eco/reports/eco_layers.rpt $(BUILD)/cluster_eco/reports/eco_masks.rpt
+$(BUILD)/cluster_eco/reports/eco_layers.rpt: $(BUILD)/cluster/final.def $(BUILD)/cluster_eco/final.def eco/compare_layers.py
+	@python3 eco/compare_layers.py $(BUILD)/cluster/final.def $(BUILD)/cluster_eco/final.def > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -v " unchanged " $@
+$(BUILD)/cluster_eco/reports/eco_masks.rpt: $(BUILD)/cluster/final.gds $(BUILD)/cluster_eco/final.gds eco/compare_masks.py
+	@klayout -zz -r eco/compare_masks.py -rd start=$(BUILD)/cluster/final.gds -rd final=$(BUILD)/cluster_eco/final.gds \
+	    -rd top=slc_cluster -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -v " unchanged, " $@
+doc/images/cluster_eco_change.png: $(BUILD)/cluster_eco/final.def flow/eco_picture.py eco/compare_layers.py
+	@echo "picture: cluster ECO"
+	@env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd def_path=$(BUILD)/cluster_eco/final.def \
+	    -rd nets=$(BUILD)/cluster_eco/eco_nets.txt -rd out=$@ -rd width_px=600 \
+	    -rd lefs="$(CELL_LEFS) $(BUILD)/lane/final/slc_lane.lef" > $(BUILD)/cluster_eco/logs/eco_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/cluster_eco/logs/eco_picture.log; exit 1; }
+	@grep -h "^picture: " $(BUILD)/cluster_eco/logs/eco_picture.log
+
+# the patched top, its views and reports
+flow-eco: $(BUILD)/cluster_eco/final.gds $(BUILD)/cluster_eco/1_synth.v $(ECO_REPORTS) doc/images/cluster_eco_change.png

@@ -80,11 +80,12 @@ flat-timing: $(TECH_DIR)/sram_macros.tsv
 
 # Targets that sign-off does not measure, at the latest stage of each level.
 # The lane's run keeps its figures for the top's, which prints the table.
+TARGET_LEVELS ?= lane cluster
 targets: $(TECH_DIR)/sram_macros.tsv
 	@mkdir -p $(CHECKS_DIR)
-	@rm -f $(CHECKS_DIR)/targets_lane.txt $(CHECKS_DIR)/targets_cluster.txt
+	@rm -f $(foreach level,$(TARGET_LEVELS),$(CHECKS_DIR)/targets_$(level).txt)
 	@status=0; \
-	for level in lane cluster; do \
+	for level in $(TARGET_LEVELS); do \
 	    stage=$$([ -f $(BUILD)/$$level/11_finish.odb ] && echo 11_finish || echo 7_dplace); \
 	    if [ ! -f $(BUILD)/$$level/$$stage.odb ]; then \
 	        echo "error: $(BUILD)/$$level/$$stage.odb is missing"; status=1; continue; \

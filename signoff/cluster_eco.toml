@@ -8,3 +8,40 @@ patience = 3
 synth = "build/cluster_eco/1_synth.v"
 def = "build/cluster_eco/final.def"
 gds = "build/cluster_eco/final.gds"
+
+# The ECO changes the metal and via layers up to M3 alone: the spare gates
+# join the logic through M1 pins, V1, M2, V2 and M3, and every wire that it
+# does not touch is held where release 1.1 put it.
+[frozen]
+start = "build/cluster/final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "outline", "ports"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change on the spare cells of release 1.1, routed on M2 and M3"
+
+# no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# A wrong ECO: the revision bit's gate keeps its input on the tie net, so
+# ID reads revision 0 and the layout differs from the patched RTL.
+[[fault]]
+patch = "tests/faults/eco_tied_input.patch"
+build = "make eco-rerun"
+fails = "equiv"
+needs = ["build/cluster/11_finish.odb"]

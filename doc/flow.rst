@@ -373,9 +373,87 @@ procedure keeps the dont-touch of spare buffers when it frees the others.
 
 ``12_spares`` writes ``final/slc_lane_spares.tsv`` and
 ``final/slc_cluster_spares.tsv`` from the final database with each spare's
-cell, group, place and tie nets, and stops if a spare input has left its
-group's tie nets or a spare drives a net. ``doc/images/LEVEL_spares.png``
-marks the groups (``flow/spares_picture.py``).
+cell, group, place and tie nets. A spare whose output drives logic is
+marked ``used``; a free spare whose input has left its group's tie nets
+stops the stage. ``doc/images/LEVEL_spares.png`` marks the groups
+(``flow/spares_picture.py``).
+
+Metal-only ECO
+--------------
+
+Release 1.2 changes two answers of the top's register interface (Interface
+of the stream lane cluster, Revisions) in the metal and via layers alone,
+as an ECO on the routed top of release 1.1. The RTL, testbench and scripts
+of 1.1 stay as they are, so that make still rebuilds the 1.1 databases.
+The RTL and testbench changes are patches, ``eco/rtl.patch`` and
+``eco/tb.patch``, which ``make eco-src`` applies to a copy in
+``build/eco``. Synthesis of the patched copy gives
+``build/cluster_eco/1_synth.v``, which the ECO's equivalence check compares
+the patched layout with.
+
+No tool computes the functional patch. The patched RTL changes the next
+state of two registers of the configuration master. ``u_cfg.stage_err`` is
+also set by a top write to ``LANE_STATUS`` or ``ID``, and
+``u_cfg.stage_rdata[8]`` is also set when ``ID`` is read, which gives
+revision 1 in bits 15:8. The 1.1 netlist already computes every term that
+the two cones need, so four gates of one spare group carry the change:
+
+=================================== ============================================ ==================
+function                            gate and inputs                              spare (group 13)
+=================================== ============================================ ==================
+word is ``LANE_STATUS`` or ``ID``   NAND2 of (word is not 0x14), (word is not    ``nand2x1_0``
+                                    0x17)
+error, inverted                     AOI22 of (top write, that word), (1.1 error, ``aoi22x1_7``
+                                    tie-high)
+next ``stage_err``                  INV                                          ``invx1_4``
+next ``stage_rdata[8]``             AO22 of (``ID`` read in the top decode,      ``ao22x1_9``
+                                    tie-high), (1.1 bit 8, tie-high)
+=================================== ============================================ ==================
+
+``eco/patch.tcl`` holds this table. ``eco/find_nets.py`` names the nets of
+the 1.1 netlist that compute each term: it evaluates every net that depends
+only on the registers ``u_cfg.cap_addr[7:2]``, ``cap_addr[16]``,
+``decoding`` and ``cap_write`` over all their values, from the cells'
+Liberty functions, and takes the net of a logic gate that equals the term.
+It stops if no net does.
+
+The ECO runs as three stages of the level ``cluster_eco``:
+
+================ ==============================================================
+stage            work
+================ ==============================================================
+``eco_connect``  reads the routed 1.1 top, takes the spare group nearest to the
+                 two registers, wires the first free spare of each master as
+                 the table says, moves the registers' ``D`` inputs to the new
+                 nets, and lists the changed nets
+``eco_route``    routes the changed nets alone (below)
+``eco_finish``   reads the result, runs the end checks of a routed stage,
+                 extracts, writes ``final.def``, ``final.v`` and the
+                 parasitics, and reports the paths through each used spare
+================ ==============================================================
+
+The router moves other nets' wires to make way, whatever their type or
+dont-touch, so ``eco_route`` works on a copy that holds them.
+It reads the edited design from its DEF and turns every net that the ECO
+did not change into a special net, with its wires as special wires, which
+the router must route around and cannot move. A net that lost a pin keeps
+its wire, but ``eco/trim_wires.py`` first cuts it back from the lost pin on
+M1 to M3, so that it does not end on a pin that now belongs to another net.
+Where that part also reaches a pin that stays, the whole wire goes. The
+changed nets keep the level's layers, so that the router leaves their M4 to
+M7 wires as they are, but their new wires are held to M2 and M3
+(``eco_signal_layers``). Once they are routed, the held nets get their own
+wires back.
+
+``eco/compare_layers.py`` compares the final DEF with 1.1 by cells, net
+connections and shapes on each layer, and ``eco/compare_masks.py`` compares
+the GDS files: every cell below the top, the top's own shapes on each layer
+by XOR, and the top's instances, where the router's vias are cells. The
+second gives the masks that change. ``doc/images/cluster_eco_change.png``
+shows the neighbourhood of the change (``flow/eco_picture.py``).
+``make flow-eco`` builds all of it, ``make views-eco`` the patched top's
+views, and ``make checks-eco`` runs the project's checks on the patched
+top with the 1.1 lane. The run record ``eco_1_2`` gives the figures.
 
 Checks
 ------

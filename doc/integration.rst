@@ -10,11 +10,13 @@ interrupt and 37 scan chains. Ports and registers are described in the
 interface description, the floorplan and grid in the specification.
 
 The block is fed through its own M9 straps from pads above it and uses
-every metal layer, so no SoC signal may cross it. Its figures are those
-of release 1.1 (run table, Release 1.1), which is release 1.0 with the
-memory-access fix in the RTL and spare cells at both levels. Both levels'
-whole sign-offs passed on its build (``spare_cells``), and the release
-record gives the checksums of its views.
+every metal layer, so no SoC signal may cross it. This guide describes
+release 1.2 (run table, Release 1.2), a metal-only ECO of release 1.1 that
+changes two answers of the top's registers (interface description,
+Revisions) on four spare cells, in M1, V1, M2, V2 and M3 alone. The lanes
+and the top's base layers and upper metal are those of release 1.1, which
+is release 1.0 with the memory-access fix in the RTL and spare cells at
+both levels. The release records give the checksums of the views.
 
 Hand-off views
 --------------
@@ -33,13 +35,17 @@ at its place. It stops on any miss.
 You need both folders. The top's netlist instantiates ``slc_lane`` eight
 times as ``g_lane[0].u_lane`` to ``g_lane[7].u_lane``, its DEF places
 ``slc_lane`` by the lane's LEF, its GDS holds the lane's layout, and its
-Liberty holds the lanes through the lane's Liberty. Every view of a level
-comes from that level's ``build/LEVEL/11_finish.odb``. The databases of
-the build that both sign-offs read have the sha256 ``41fe02b54282aa74``
-(lane) and ``a11e6621ae27fb4d`` (top). The views of release 1.1 are
-written with ``make handoff LANE_RUN=spare_cells CLUSTER_RUN=spare_cells``
-from that build, and the release record gives the checksums of the GDS,
-netlist and LEF of each level. Compare them with your copy.
+Liberty holds the lanes through the lane's Liberty. The lane's views come
+from ``build/lane/11_finish.odb`` (sha256 ``41fe02b54282aa74``, as in
+release 1.1) and the top's from the ECO's ``build/cluster_eco/11_finish.odb``.
+
+``make handoff`` writes release 1.2. It also holds every lane view to the
+very file of the release 1.1 hand-off, by the checksums of
+``runs/handoff_1_1.tsv``, notes that in the manifest, and stops on any
+difference. ``make handoff TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE=``
+writes release 1.1, with the top from ``build/cluster/11_finish.odb``
+(sha256 ``a11e6621ae27fb4d``). The GDS files are written without dates,
+so a rebuild gives the same checksums. Compare them with your copy.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +85,11 @@ netlist and LEF of each level. Compare them with your copy.
      - ``flow/12_views.tcl``, a session a corner
      - ``spare_cells``
      - estimate: rests on the SRAM macros' typical-only Liberty
+   * - timing models, shift mode
+     - ``lane/slc_lane_shift_slow.lib``, ``lane/slc_lane_shift_typical.lib``, ``lane/slc_lane_shift_fast.lib``
+     - ``flow/12_views.tcl``, a session a corner
+     - ``spare_cells``
+     - as above
    * - parasitics
      - ``lane/slc_lane_slow.spef``, ``lane/slc_lane_typical.spef``, ``lane/slc_lane_fast.spef``
      - ``flow/11_finish.tcl``
@@ -92,48 +103,55 @@ netlist and LEF of each level. Compare them with your copy.
    * - layout
      - ``cluster/slc_cluster.gds``
      - GDS merge (``flow/gds_merge.py``) from ``final.def``
-     - ``spare_cells``
+     - ``eco_1_2``
      - holds the lane's layout, SRAM cells empty
    * - placed and routed design
      - ``cluster/slc_cluster.def``
-     - ``flow/11_finish.tcl``
-     - ``spare_cells``
+     - ``flow/eco_finish.tcl``
+     - ``eco_1_2``
      - places ``slc_lane`` by its LEF
    * - netlist
      - ``cluster/slc_cluster.v``
-     - ``flow/11_finish.tcl``
-     - ``spare_cells``
+     - ``flow/eco_finish.tcl``
+     - ``eco_1_2``
      - instantiates ``slc_lane``
    * - abstract
      - ``cluster/slc_cluster.lef``
      - ``flow/12_views.tcl``, slow session
-     - ``spare_cells``
+     - ``eco_1_2``
      -
    * - spare cell list
      - ``cluster/slc_cluster_spares.tsv``
      - ``flow/12_spares.tcl``
-     - ``spare_cells``
+     - ``eco_1_2``
      - the top's own spares, the lanes' are in the lane's list
    * - timing models
      - ``cluster/slc_cluster_slow.lib``, ``cluster/slc_cluster_typical.lib``, ``cluster/slc_cluster_fast.lib``
      - ``flow/12_views.tcl``, a session a corner
-     - ``spare_cells``
+     - ``eco_1_2``
      - estimate: rests on the lane's Liberty
+   * - timing models, shift mode
+     - ``cluster/slc_cluster_shift_slow.lib``, ``cluster/slc_cluster_shift_typical.lib``, ``cluster/slc_cluster_shift_fast.lib``
+     - ``flow/12_views.tcl``, a session a corner
+     - ``eco_1_2``
+     - as above
    * - parasitics
      - ``cluster/slc_cluster_slow.spef``, ``cluster/slc_cluster_typical.spef``, ``cluster/slc_cluster_fast.spef``
-     - ``flow/11_finish.tcl``
-     - ``spare_cells``
+     - ``flow/eco_finish.tcl``
+     - ``eco_1_2``
      - the top's nets only
    * - constraints
      - ``cluster/slc_cluster_func.sdc``, ``cluster/slc_cluster_shift.sdc``
      - ``flow/12_sdc.tcl``, a session a mode
-     - ``spare_cells``
+     - ``eco_1_2``
      -
 
 Each timing model is written in a session that loads its corner alone,
-from the functional constraints without their driving cells, so that the
-driver of a port is not counted into its arcs. The models carry the
-functional mode only. The constraints are the files that the level's
+from a mode's constraints without their driving cells, so that the driver
+of a port is not counted into its arcs. The models named by corner alone
+are of the functional mode. The shift mode's models time scan shift at the
+test clock of 10 ns, with ``scan_en`` held high, so that you can time the
+SoC's scan chains through the block on models. The constraints are the files that the level's
 sign-off reads for each mode (``constraints/LEVEL_MODE.sdc``), read on the
 routed level with every corner's parasitics and written out resolved, so
 they need nothing from the sign-off installation. The kit has one set of
@@ -488,8 +506,11 @@ placement. ``doc/images/lane_spares.png`` and
 
 ``slc_lane_spares.tsv`` and ``slc_cluster_spares.tsv`` in the hand-off list
 every spare by instance, cell, group, lower-left corner in the level's own
-coordinates (um), orientation, tie nets and dont-touch state. They are
-written from the final database. The names follow ``spare_NN_CELL_I``, with
+coordinates (um), orientation, input nets and state (``dont_touch``,
+``free`` or ``used``). They are written from the final database. In
+release 1.2 four spares of the top's group 13 (``nand2x1_0``,
+``aoi22x1_7``, ``invx1_4`` and ``ao22x1_9``) carry the ECO, and the top's
+list marks them ``used``. The names follow ``spare_NN_CELL_I``, with
 tie nets ``spare_NN_lo`` and ``spare_NN_hi``, so ``spare_*`` finds them in
 the netlist, the DEF and the database. A lane's spares appear in the top
 under the lane's instance, for example ``g_lane[2].u_lane/spare_04_xor2x1_10``,
@@ -522,10 +543,9 @@ Known limits
 * The Liberty models and every macro path rest on the SRAM macros'
   typical-only view, derated by 10%, so they are estimates at the slow and
   fast corners. The GDS files have empty SRAM cells.
-* The timing models carry the functional mode only. Time ``shift`` on the
-  netlists, parasitics and constraints. The top's model also leaves out the
-  crossing exceptions that end inside the block, which bound
-  register-to-register paths only (Tools, Notes on the tools).
+* The top's timing models leave out the crossing exceptions that end inside
+  the block, which bound register-to-register paths only (Tools, Notes on
+  the tools).
 * The SDC's reference pins are chosen over the three corners in one
   session, while sign-off chooses one at each corner, so a port figure
   timed on these files can differ from sign-off's by the difference in

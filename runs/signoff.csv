@@ -20,6 +20,27 @@ cluster,simd_cmacs_per_lane_kcycle,997.075
 cluster,synth_cells,14863
 cluster,timed_endpoints,17865
 cluster,wire_length_um,322779
+cluster_eco,bench_broadcast_skew_cycles,0
+cluster_eco,bench_hop_latency_max_cycles,4
+cluster_eco,bench_hop_latency_min_cycles,4
+cluster_eco,bench_lanes,8
+cluster_eco,bench_simd_cmacs_per_kcycle,7976.6
+cluster_eco,bench_stream_samples_per_kcycle,996
+cluster_eco,cell_area_um2,3650.06
+cluster_eco,core_area_um2,91998.8
+cluster_eco,die_area_um2,94782.8
+cluster_eco,excepted_endpoints,380
+cluster_eco,exceptions,14
+cluster_eco,hold_slack_ns,0.014061
+cluster_eco,hop_latency_spread_cycles,0
+cluster_eco,max_delays_ns,1
+cluster_eco,period_ns,1
+cluster_eco,power_mw,313.114
+cluster_eco,setup_slack_ns,0.134226
+cluster_eco,simd_cmacs_per_lane_kcycle,997.075
+cluster_eco,synth_cells,14870
+cluster_eco,timed_endpoints,17865
+cluster_eco,wire_length_um,322874
 lane,bench_broadcast_skew_cycles,0
 lane,bench_hop_latency_max_cycles,4
 lane,bench_hop_latency_min_cycles,4

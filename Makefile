@@ -14,18 +14,22 @@ include eco/eco.mk
 all: flow-lane flow-cluster
 
 # The test command of CI: unit tests, the proof of the lane access check,
-# the planted cases of the netlist
-# checks, function checks of both levels, the lane through global placement
-# with its equivalence proof, and early sign-off of both.
+# the planted cases of the netlist checks, the patched top unit test and
+# its mutants of the ECO, function checks of both levels and of the patched
+# top, the lane through global placement with its equivalence proof, and
+# early sign-off of both.
 test: ci
-ci: unit formal-lane check-cases ci-signoff ci-flow ci-early
+ci: unit formal-lane check-cases eco-unit eco-mutants ci-signoff ci-flow ci-early
 
-# function sign-off of both levels
+# function sign-off of both levels and of the patched top
 ci-signoff:
 	@echo "sign-off: lane lock, design, bench, coverage, mutants"
 	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,coverage,mutants
 	@echo "sign-off: cluster lock, design, bench, coverage, mutants"
 	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,coverage,mutants
+	@echo "sign-off: patched cluster of the ECO, lock, design, bench, coverage, mutants"
+	$(MAKE) --no-print-directory eco-src
+	$(SIGNOFF) run signoff/cluster_eco.toml --only lock,design,bench,coverage,mutants
 
 # early sign-off: constraints and taps of the placed lane, the top's netlist
 ci-early: early-lane $(BUILD)/cluster/1_synth.v

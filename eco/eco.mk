@@ -1,18 +1,21 @@
 # Release 1.2: metal-only ECO of the top on the release 1.1 database
 
 ECO_DIR = $(BUILD)/eco
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
-ECO_RTL = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
+ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/unit.patch
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
+ECO_SOURCES = $(RTL) $(wildcard tb/*.sv tb/*.f tb/*.sh tb/models/*.v tests/unit/top/*) $(ECO_PATCHES)
 
-.PHONY: eco-src eco-bench
+.PHONY: eco-src eco-bench eco-unit eco-mutants
 
-# Copy the frozen RTL and testbench and apply the ECO's patches to the copy.
-$(ECO_DIR)/src.stamp: $(RTL) $(wildcard tb/*.sv tb/*.f tb/*.sh tb/models/*.v) $(ECO_PATCHES) FORCE
-	$(call stamp,$(RTL) $(wildcard tb/*.sv tb/*.f tb/*.sh tb/models/*.v) $(ECO_PATCHES),)
+# Copy the frozen RTL, testbench and top unit test and apply the ECO's
+# patches to the copy.
+$(ECO_DIR)/src.stamp: $(ECO_SOURCES) FORCE
+	$(call stamp,$(ECO_SOURCES),)
 $(ECO_DIR)/rtl/slc_top_regs.v: $(ECO_DIR)/src.stamp
-	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	@mkdir -p $(ECO_DIR)
+	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
+	@mkdir -p $(ECO_DIR)/tests/unit
 	@cp -r rtl tb $(ECO_DIR)/
+	@cp -r tests/unit/top $(ECO_DIR)/tests/unit/
 	@for patch in $(ECO_PATCHES); do \
 	    echo "eco: applying $$patch"; \
 	    patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; \
@@ -20,16 +23,22 @@ $(ECO_DIR)/rtl/slc_top_regs.v: $(ECO_DIR)/src.stamp
 	@touch $@
 eco-src: $(ECO_DIR)/rtl/slc_top_regs.v
 
-# the patched testbench on the patched RTL
+# the patched testbench and top unit test on the patched RTL
 eco-bench: eco-src
 	SCRATCH=$(abspath $(ECO_DIR))/bench bash $(ECO_DIR)/tb/run_verilator.sh
+eco-unit: eco-src
+	OUT_DIR=$(abspath $(ECO_DIR))/unit bash $(ECO_DIR)/tests/unit/top/run.sh
+
+# Mutants of the ECO's new logic, each of which the patched top unit test
+# must catch
+eco-mutants: eco-src
+	bash eco/mutants.sh $(ECO_DIR) $(BUILD)/eco_mutants
 
 # synthesis of the patched RTL, which the ECO's equivalence check compares
 # the patched layout with
-ECO_RTL := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
 $(BUILD)/cluster_eco/1_synth.stamp: $(ECO_DIR)/rtl/slc_top_regs.v tools/synth.tcl $(wildcard constraints/*.sdc) $(TECH_DIR)/sram_macros.tsv FORCE
-	$(call stamp,$(ECO_RTL) tools/synth.tcl $(wildcard constraints/*.sdc) $(TECH_DIR)/sram_macros.tsv,$(SLOW_LIBS))
-$(BUILD)/cluster_eco/1_synth.v: RTL = $(ECO_RTL)
+	$(call stamp,$(ECO_RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(TECH_DIR)/sram_macros.tsv,$(SLOW_LIBS))
+$(BUILD)/cluster_eco/1_synth.v: RTL = $(ECO_RTL_FILES)
 $(BUILD)/cluster_eco/1_synth.v: $(BUILD)/cluster_eco/1_synth.stamp
 	$(call synthesize,cluster_eco,slc_cluster,constraints/cluster_func.sdc,slc_lane)
 
@@ -74,7 +83,7 @@ eco-rerun:
 checks-eco:
 	@$(MAKE) --no-print-directory checks CHECKS_DIR=$(BUILD)/checks_eco \
 	    CLUSTER_NETLIST=$(BUILD)/cluster_eco/final.v SLVT_CLUSTER_NETLIST=$(BUILD)/cluster_eco/final.v \
-	    XPROP_RTL="$(ECO_RTL)" FLAT_ROUTED=1 FLAT_NETLISTS="$(BUILD)/lane/final.v $(BUILD)/cluster_eco/final.v" \
+	    XPROP_RTL="$(ECO_RTL_FILES)" FLAT_ROUTED=1 FLAT_NETLISTS="$(BUILD)/lane/final.v $(BUILD)/cluster_eco/final.v" \
 	    FLAT_SPEFS='$(BUILD)/lane/final_$$$$corner.spef $(BUILD)/cluster_eco/final_$$$$corner.spef' \
 	    TARGET_LEVELS="lane cluster_eco"
 

@@ -792,3 +792,32 @@ the proof                                    ``failed assertion ... slc_lane_acc
                                              lane_running set and run_command and busy
                                              clear``, at 38,846 ns
 ============================================ =================================================
+
+Release 1.2 bench
+-----------------
+
+Release 1.2 refuses writes to ``LANE_STATUS`` and ``ID`` and reads the
+metal revision 1 in ``ID`` bits 15:8 (Interface of the stream lane cluster,
+Revisions). The RTL, bench and top unit test of release 1.1 stay as they
+are, and the changes are patches in ``eco/`` that ``make eco-src`` applies
+to a copy in ``build/eco``. The patched model answers both writes with an
+error and gives ``ID`` its revision, and the patched bench checks it:
+
+* every run reads ``ID`` at the start and requires bits 15:8 to be 1;
+* ``apb`` writes ``LANE_STATUS`` and ``ID``, requires ``apb_pslverr`` for
+  each and reads both back unchanged, then reads ``LANE_RUN``;
+* ``simd_group`` writes 0 to ``LANE_STATUS`` while lane 7 runs, requires
+  ``apb_pslverr`` and reads bit 7 still set;
+* the ``rst_n`` sweep of ``resets`` requires the whole 1.2 ``ID`` value.
+
+On the release 1.1 RTL the patched bench fails ``apb``, ``simd_group`` and
+``resets`` with the core reset (``runs/eco_1_2.rst`` gives the lines).
+``signoff/cluster_eco.toml`` runs the patched bench, its coverage and the
+cluster's mutants on the patched RTL, and CI runs its function checks.
+The sign-off's random draw of mutants is over the whole cluster, so
+``make eco-mutants`` plants seven mutants in the new logic and requires
+the patched top unit test (``make eco-unit``) to catch each; it does.
+
+The formal proofs and the extra bench builds (``bench-access``,
+``bench-answer``, ``bench-lanes``) read the frozen RTL and were not run on
+the patched copy.

@@ -235,3 +235,12 @@ Each run's record is the ``.rst`` file named in the first column.
      - 39 tracks
      - 0
      - 3,650
+   * - ``eco_1_2``
+     - cluster (ECO)
+     - metal-only ECO on the release 1.1 top, whole sign-off: PASS
+     - +134.2
+     - 0
+     - +14.1 (FF)
+     - 0 (12 nets rerouted)
+     - 0
+     - 3,650 (no cell changed)

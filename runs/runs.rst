@@ -244,3 +244,30 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0 (12 nets rerouted)
      - 0
      - 3,650 (no cell changed)
+   * - ``release_1_2``
+     - lane
+     - empty build to whole sign-off under the release bars: PASS
+     - +47.3
+     - 0
+     - +8.8 (FF); 1,425 hold cells
+     - 2 tracks
+     - 0
+     - 2,818
+   * - ``release_1_2``
+     - cluster (1.1)
+     - empty build to whole sign-off under the release bars: PASS
+     - +136.6
+     - 0
+     - +14.1 (FF)
+     - 39 tracks
+     - 0
+     - 3,650
+   * - ``release_1_2``
+     - cluster (ECO)
+     - empty build, ECO, whole sign-off under the release bars: PASS
+     - +134.2
+     - 0
+     - +14.1 (FF)
+     - 0 (12 nets rerouted)
+     - 0
+     - 3,650 (no cell changed)

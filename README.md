@@ -20,39 +20,55 @@ channels between lanes are 11.5 um. Pin groups and their pin counts are
 labelled: streams in on the west, streams out on the east, APB on the
 north and clock, reset and scan on the south. `make flow-cluster` draws
 it; the full layout pictures of both levels are `doc/images/cluster.png`
-and `doc/images/lane.png`, and `doc/images/lane_spares.png` and
-`doc/images/cluster_spares.png` mark the spare cells.
+and `doc/images/lane.png`, `doc/images/lane_spares.png` and
+`doc/images/cluster_spares.png` mark the spare cells, and
+`doc/images/cluster_eco_change.png` shows the metal-only change of
+release 1.2 on four of them.
 
 ## Status
 
-**Release 1.1** is commit `8cfd26c`: the lane memory-access fix
-(`runs/lane_access_fix.rst`) and spare cells at both levels for
-metal-only changes (`runs/spare_cells.rst`). Both levels are laid out,
-routed and signed off at the specification's targets, and nothing is
-pending (`signoff/pending` is empty).
+**Release 1.2** is commit `63de0f8`: a metal-only ECO of release 1.1 on
+its routed top. A write to the top's read-only `LANE_STATUS` or `ID` now
+ends with `apb_pslverr` and no effect, and `ID` bits 15:8 read the metal
+revision, 1 (`doc/interface.rst`, Revisions). Four spare cells of the
+top's group 13 carry the change, and only M1, V1, M2, V2 and M3 differ
+from 1.1: no cell is added, removed, moved or resized, and the lanes are
+the very files of 1.1 (`runs/eco_1_2.rst`). The frozen RTL, bench and
+scripts of 1.1 are unchanged; the change is the patches and scripts of
+`eco/` and the stages `flow/eco_*.tcl`.
 
-- `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of `8cfd26c`
-  with an empty `build/` (53 minutes): **SIGNOFF PASS** under the release
-  bars for the lane (`slc_lane`) and for the top (`slc_cluster`), then
-  every project check passing (`runs/release_1_1.rst`).
-- `make handoff` from that build: 26 views with the spare-cell lists,
-  `handoff: PASS`; the release record gives their checksums.
-- The figures are those of the whole `--record` sign-offs of run
-  `spare_cells`, whose build has the same databases, byte for byte.
-- Commits after `8cfd26c` change only documents, run records, the tools'
-  step list and one comment in `signoff/cluster.toml`.
+- `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of `63de0f8`
+  with an empty `build/` (61 minutes): **SIGNOFF PASS** under the release
+  bars for the lane, for the 1.1 top and for the patched top
+  (`cluster_eco`, 32 passed), then every project check passing on 1.1 and
+  on the patched top (`runs/release_1_2.rst`).
+- `make handoff` from that build: 32 views with the shift-mode Liberty of
+  both levels, `handoff: PASS`, every lane view the same file as in the
+  1.1 hand-off; the release record gives the top's checksums.
+- The ECO's whole `--record` sign-off (`eco_1_2`): SIGNOFF PASS, 31
+  passed, with the frozen table (base layers, placement, clock tree, pins,
+  outline, ports and V3 to M9 unchanged) and a planted wrong ECO caught.
+- Commits after `63de0f8` change only documents and run records.
+
+**Release 1.1** is commit `8cfd26c`, the base-layer release that 1.2
+patches: the lane memory-access fix (`runs/lane_access_fix.rst`) and spare
+cells at both levels (`runs/spare_cells.rst`), signed off at both levels
+under the release bars (`runs/release_1_1.rst`). `make` still rebuilds its
+databases byte for byte (sha256 `41fe02b54282aa74` lane,
+`a11e6621ae27fb4d` top), and `make handoff TOP_BUILD=cluster RELEASE=1.1
+HANDOFF_BASE=` writes its hand-off. Its GDS files are now written without
+dates, so their checksums differ from those in its record;
+`runs/handoff_1_1.tsv` gives the checksums of its views as built now.
 
 **Release 1.0** (commit `e083ab6`, `runs/release_1_0.rst`) is superseded.
 It loses data in two cases of a memory access through the configuration
-port (Design cases fixed in the RTL, in `doc/verification.rst`): a memory
-access that a SIMD member checks in the cycle its first operation enters
-EX0 takes the kernel buffer from that operation, and an access to a
-stopped lane's fill buffer in the cycle in which the fill writes a word
-loses that word. Release 1.1 fixes both.
+port (Design cases fixed in the RTL, in `doc/verification.rst`), which
+release 1.1 fixes.
 
-Every figure below is that of the release 1.1 build (runs `spare_cells` and `release_1_1`).
-RTL freeze is at commit `3f6feb3`; the memory-access fix is the only RTL
-change since, made for failing tests (`runs/lane_access_fix.rst`).
+Every figure below is that of the release 1.1 build (runs `spare_cells`
+and `release_1_1`), except where a row names the ECO (`eco_1_2`). RTL
+freeze is at commit `3f6feb3`; the memory-access fix is the only RTL
+change since, made for failing tests, and release 1.2 patches a copy.
 
 ## Targets and results
 
@@ -63,13 +79,14 @@ assumed 2.5 mW and are estimates too.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS | setup +47.3 ps (lane), +136.6 ps (top); flat +40.2 ps | `spare_cells`, `make flat-timing` |
-| hold | 8 ps uncertainty | +8.8 ps (lane), +14.1 ps (top) at FF in both modes; flat +8.8 ps | same |
+| core clock | 1.0 GHz at SS | setup +47.3 ps (lane), +136.6 ps (top); flat +40.2 ps; 1.2 top +134.2 ps, on the changed path | `spare_cells`, `make flat-timing`; `eco_1_2` |
+| hold | 8 ps uncertainty | +8.8 ps (lane), +14.1 ps (top) at FF in both modes; flat +8.8 ps; 1.2 top +14.1 ps | same; `eco_1_2` |
 | APB clock | 100 MHz, asynchronous | met, crossings pass, bounded to 1.0 ns | `spare_cells` |
 | scan shift | 100 MHz | shift mode timed at both levels; 37 chains shift with 0 wrong bits | `spare_cells`, `make scan-sim-cluster` |
 | lanes | 6 to 8 | 8 | `spare_cells` |
 | cells | lane about 24,000, top about 17,000, about 209,000 in all (estimates) | lane 17,097 placed incl. 150 spares (14,084 synthesised), top 27,271 incl. 270 spares (14,863), 164,047 in all at 8 lanes; release 1.0: lane 17,019, top 28,063, 164,215 in all | `spare_cells`, `make cell-counts`; `clean_signoff` |
-| spare cells | (none) | 10 groups of 15 a lane, 18 in the top; 1,470 in the block, 1.08% of logic cells | `spare_cells` |
+| spare cells | (none) | 10 groups of 15 a lane, 18 in the top; 1,470 in the block, 1.08% of logic cells; 4 used by the 1.2 ECO | `spare_cells`, `eco_1_2` |
+| metal-only ECO (1.2) | base layers of 1.1, fewest masks | 5 masks change (M1, V1, M2, V2, M3); 0 cells added, removed, moved or resized; 12 nets rerouted | `eco_1_2`, `make flow-eco` |
 | hold cells in a lane | fewer than 1,500 (plan) | 1,425 (was about 4,600) | `spare_cells`, `make cell-counts` |
 | SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | `make check-macros-lane` |
 | read latency | one cycle, at most 6 gates after the macro | at most 5 gate levels after any macro | `make read-levels` |
@@ -78,14 +95,14 @@ assumed 2.5 mW and are estimates too.
 | lane outline | starts at 52% utilisation | 96.9 x 96.9 um, 9,395 um2 (goal at most 9,500); 55.6% routed | `spare_cells` |
 | channels between lanes | at most 12 um | 11.5 um | `make targets` |
 | routing layers | lane M1-M5, top to M7, M8-M9 power | as specified | `spare_cells` |
-| static IR drop | 2% a rail over both levels (0.5% lane, 1.5% top) | lane 0.186%; top 0.820% `VDD`, 0.809% `VSS`; sum at most 1.01% | `spare_cells` |
+| static IR drop | 2% a rail over both levels (0.5% lane, 1.5% top) | lane 0.186%; top 0.820% `VDD`, 0.809% `VSS` (the same in 1.2); sum at most 1.01% | `spare_cells`, `eco_1_2` |
 | power | (none) | 313.1 mW a cluster, 38.08 mW a lane | `spare_cells` |
 | switch hop latency | equal for every kind, at most 6 cycles | 4 for all four kinds | `spare_cells` bench, `make bench-lanes` |
 | SIMD rate | 8 complex MACs a cycle | 7,976.6 per 1,000 cycles (997 a lane) | `spare_cells` bench |
 | stream rate | one sample a cycle a port | 996 per 1,000 cycles | `spare_cells` bench |
 | broadcast skew | same cycle at every lane | 0 | `spare_cells` bench |
 | latency with the original memories | unchanged | the cycle-exact checks pass on the rebanked and on the original 256 x 64 memories | `make bench`, `make bench-original` |
-| mutants | survivors get better tests | cluster 30 of 30 (control 20 of 20); lane 30 of 30 (control 19 of 20, survivor 90 proved equivalent in the cluster by `make formal-lane`) | `spare_cells`, `doc/verification.rst` |
+| mutants | survivors get better tests | cluster 30 of 30 (control 20 of 20); lane 30 of 30 (control 19 of 20, survivor 90 proved equivalent in the cluster by `make formal-lane`); 1.2 cluster 30 of 30 (20 of 20), and 7 of 7 planted in the ECO's logic | `spare_cells`, `eco_1_2`, `make eco-mutants` |
 | coverage | (plan) 100% lines and branches | lane 483 of 483 lines, 281 of 281 branches; top 775 of 775 lines, 417 of 417 branches, with one line excluded for a branch that the documented clocks cannot reach (`make formal-answer`) | `release_1_1`, `doc/verification.rst` |
 
 The IR figures assume the SoC's pads as the plan gives them (16 um on a
@@ -102,7 +119,13 @@ drop reached 1.51% in the drop trial (`runs/cluster_feed.rst`).
 - The sign-off bench sees the west-to-lane and lane-to-east hops only as
   sums at the ports. A monitor on the lane boundary measures each kind in a
   build of its own (`make bench-lanes`), which CI does not run.
-- The lanes' and the top's timing models carry the functional mode only.
+- The revision bit's path of the 1.2 ECO is now the top's worst setup
+  path (+134.2 ps, 2.4 ps below 1.1's worst), because it runs 29 um from
+  a lane's answer through the 1.1 OR3 and the new AO22 on M2 and M3.
+- The sign-off's mutants of the 1.2 top fell outside the new logic; the
+  seven planted by `make eco-mutants` are all caught by the patched top
+  unit test. The formal proofs and the extra bench builds read the frozen
+  RTL and were not run on the patched copy.
 - Every figure that touches an SRAM macro rests on its typical-only
   Liberty view and is an estimate.
 - The lane's worst hold end, a scan hop, reads +8.8 ps at FF, below the
@@ -119,7 +142,7 @@ PASS from that command counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite: unit tests, the planted cases of the netlist checks, function sign-off of both levels (lock, design, bench, coverage, mutants), the lane through global placement with its floorplan and scan checks and its equivalence proof, and early sign-off of both levels |
+| `make test` | the CI suite: unit tests, the planted cases of the netlist checks, the patched top unit test and the ECO's mutants, function sign-off of both levels and of the patched top (lock, design, bench, coverage, mutants), the lane through global placement with its floorplan and scan checks and its equivalence proof, and early sign-off of both levels |
 | `make bench` | the testbench runs in Verilator, with the directed seed of the random programs |
 | `make bench-original` | the same runs on the original 256 x 64 memories |
 | `make bench-lanes` | the runs with a monitor on every lane boundary, for the hop kinds |
@@ -128,10 +151,13 @@ PASS from that command counts as signed off.
 | `make bench-answer` | every run with the check that the excluded answer-drop branch of the configuration master stays unreached |
 | `make formal-answer` | the proof of that check at the documented clocks, and its expected failure at a 3 ns `pclk` (outside CI, about 5 minutes) |
 | `make model` | the Murphi models of the switch's flow control (outside CI) |
-| `make flow-lane views-lane flow-cluster` | both levels to GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with a manifest |
-| `make signoff` | both levels from a clean checkout, the whole sign-off of each, then the project's own checks |
-| `make checks` | scan shift, four-state reset, flat timing, targets, read levels, SLVT share and memory map |
+| `make flow-lane views-lane flow-cluster` | both levels of release 1.1 to GDS |
+| `make flow-eco views-eco` | the release 1.2 ECO on the routed 1.1 top, its views, its comparison with 1.1 and its picture |
+| `make eco-bench`, `make eco-unit`, `make eco-mutants` | the patched bench and top unit test on the patched RTL, and the mutants of the ECO's logic |
+| `make handoff` | release 1.2: GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of each level, with a manifest; the lane held to the 1.1 files |
+| `make handoff TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE=` | the same for release 1.1 |
+| `make signoff` | both levels and the ECO from a clean checkout, the whole sign-off of each, then the project's own checks on 1.1 and on the patched top |
+| `make checks`, `make checks-eco` | scan shift, four-state reset, flat timing, targets, read levels, SLVT share and memory map, on 1.1 and on the patched top |
 | `make cell-counts` | cells of both routed levels by unit and by the layout step that added them |
 | `make ir-trial-cluster` | a drop trial of the top's grid before routing |
 

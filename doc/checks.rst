@@ -38,6 +38,7 @@ target                 what it runs                                      time
 ``check-cases``        planted netlists of the two checks above          25 s
 ``memory-map``         the memory map against the lane's netlist         3 s
 ``checks``             all of the above
+``checks-eco``         all of the above on the top of release 1.2
 ====================== ================================================= ========
 
 Each check prints its progress and ends with a line ``NAME: PASS`` or
@@ -49,6 +50,11 @@ placement, which the check writes from ``7_dplace.odb`` into
 ``CHECKS_DIR/LEVEL/placed.v``. ``LANE_NETLIST`` and ``CLUSTER_NETLIST`` name
 another netlist, and ``XPROP_RTL`` another set of RTL files, for example a
 copy in which you have planted a fault.
+
+``checks-eco`` runs every check again with the patched top of release 1.2
+(``build/cluster_eco``), its patched RTL and the lane of release 1.1, into
+``build/checks_eco``; ``TARGET_LEVELS`` names the levels of the target
+check.
 
 The read level and SLVT checks read the routed netlists only and fail while
 they are missing. ``READ_LEVELS_NETLIST``, ``SLVT_LANE_NETLIST`` and

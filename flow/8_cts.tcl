@@ -192,10 +192,19 @@ if {[info exists scan_leaf_order] && $scan_leaf_order} {
             incr taken [lindex $leaf 3]
         }
 
+        # Find every chain's head and tail before any chain is wired again,
+        # because the first flop of one chain may lie in another's stripe.
+        set heads {}
+        set tails {}
+        foreach index $indexes {
+            lappend heads [chain_head $index]
+            lappend tails [chain_tail $index]
+        }
+
         for {set stripe 0} {$stripe < $stripes} {incr stripe} {
             set index [lindex $indexes $stripe]
-            set head [chain_head $index]
-            set tail [chain_tail $index]
+            set head [lindex $heads $stripe]
+            set tail [lindex $tails $stripe]
 
             # Go up the west half and down the east half, leaf by leaf, so
             # that the chain starts and ends at the south.

@@ -1,0 +1,103 @@
+# The 1.2 GHz grade: the levels lane_1200 and cluster_1200, built from the
+# grade's file lists, constraints and settings beside those of release 1.1,
+# which stay as they are.
+
+GRADE_SDC = constraints/grade_1200
+
+.PHONY: grade-start
+
+# Time the routed levels of release 1.1 at the grade's period before any
+# change: each endpoint with its unit and kind of path at the slow corner
+# (setup) and the fast one (hold), in both modes, and a trial with every
+# cell of the failing setup paths in SLVT, timed again at both corners.
+GRADE_START_DIR = $(BUILD)/grade_start
+# $(1) level, $(2) mode, $(3) corner, $(4) SLVT trial settings
+grade_start_run = env $(FLOW_ENV) THREADS=2 FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(3) \
+    START_SDC=$(GRADE_SDC)/$(1)_$(2).sdc START_MODE=$(2) START_OUT=$(GRADE_START_DIR)/$(1) $(4) \
+    $(PNR) -threads 2 -no_splash -exit scripts/grade_start.tcl > $(GRADE_START_DIR)/$(1)/$(2)_$(3).log 2>&1 \
+    || { tail -20 $(GRADE_START_DIR)/$(1)/$(2)_$(3).log; exit 1; }
+grade-start: $(BUILD)/lane/final_slow.spef $(BUILD)/cluster/final_slow.spef
+	@rm -rf $(GRADE_START_DIR)
+	@mkdir -p $(GRADE_START_DIR)/lane $(GRADE_START_DIR)/cluster
+	@for level in lane cluster; do \
+	    ( $(call grade_start_run,$${level},func,slow,START_SWAP=$(GRADE_START_DIR)/$${level}/slvt_cells.txt START_SWAP_WRITE=1) && \
+	      $(call grade_start_run,$${level},func,fast,START_SWAP=$(GRADE_START_DIR)/$${level}/slvt_cells.txt) ) & \
+	    ( $(call grade_start_run,$${level},shift,slow,) && $(call grade_start_run,$${level},shift,fast,) ) & \
+	done; wait
+	@grep -h "^start: " $(GRADE_START_DIR)/*/*.log
+
+# File lists: each unit that the grade changes is a file of the same module
+# name and ports in rtl/grade_1200, named in place of the base file; a unit
+# that only the grade has joins the list.
+GRADE_UNITS := $(sort $(wildcard rtl/grade_1200/*.v))
+GRADE_RTL := $(sort $(filter-out $(addprefix rtl/,$(notdir $(GRADE_UNITS))),$(RTL)) $(GRADE_UNITS))
+# settings that the grade's stages read beside their own, and the final
+# DEF of release 1.1, whose pins the grade's floorplan takes
+GRADE_LANE_INPUTS = $(wildcard $(GRADE_SDC)/*.sdc) $(wildcard flow/lane/*.tcl) flow/pins_from_def.tcl $(BUILD)/lane/final.def
+GRADE_CLUSTER_INPUTS = $(wildcard $(GRADE_SDC)/*.sdc) $(wildcard flow/cluster/*.tcl) flow/pins_from_def.tcl $(BUILD)/cluster/final.def
+
+.PHONY: synth-lane_1200 synth-cluster_1200 flow-lane_1200 gplace-lane_1200 views-lane_1200 flow-cluster_1200 gplace-cluster_1200 \
+    views-cluster_1200 flow-grade views-grade grade-rtl
+
+grade-rtl:
+	@printf '%s\n' $(GRADE_RTL)
+
+# synthesis at the grade's period
+$(BUILD)/lane_1200/1_synth.stamp: $(GRADE_RTL) tools/synth.tcl $(GRADE_LANE_INPUTS) $(TECH_DIR)/sram_macros.tsv FORCE
+	$(call stamp,$(GRADE_RTL) tools/synth.tcl $(GRADE_LANE_INPUTS) $(TECH_DIR)/sram_macros.tsv,$(SLOW_LIBS))
+$(BUILD)/lane_1200/1_synth.v: private RTL = $(GRADE_RTL)
+$(BUILD)/lane_1200/1_synth.v: $(BUILD)/lane_1200/1_synth.stamp
+	$(call synthesize,lane_1200,slc_lane,$(GRADE_SDC)/lane_func.sdc,)
+	@tclsh scripts/check_withdrawn.tcl $(TECH_DIR)/sram_withdrawn.txt $@
+synth-lane_1200: $(BUILD)/lane_1200/1_synth.v
+
+$(BUILD)/cluster_1200/1_synth.stamp: $(GRADE_RTL) tools/synth.tcl $(GRADE_CLUSTER_INPUTS) $(TECH_DIR)/sram_macros.tsv FORCE
+	$(call stamp,$(GRADE_RTL) tools/synth.tcl $(GRADE_CLUSTER_INPUTS) $(TECH_DIR)/sram_macros.tsv,$(SLOW_LIBS))
+$(BUILD)/cluster_1200/1_synth.v: private RTL = $(GRADE_RTL)
+$(BUILD)/cluster_1200/1_synth.v: $(BUILD)/cluster_1200/1_synth.stamp
+	$(call synthesize,cluster_1200,slc_cluster,$(GRADE_SDC)/cluster_func.sdc,slc_lane)
+	@tclsh scripts/check_withdrawn.tcl $(TECH_DIR)/sram_withdrawn.txt $@
+synth-cluster_1200: $(BUILD)/cluster_1200/1_synth.v
+
+# layout stages of the lane, as the 1.0 GHz lane's
+GRADE_LANE_STAGES = 2_floorplan:1_synth.v 3_pdn:2_floorplan.odb 4_scan_swap:3_pdn.odb 5_gplace:4_scan_swap.odb \
+    6_scan_stitch:5_gplace.odb 6_spares:6_scan_stitch.odb 7_dplace:6_spares.odb 8_cts:7_dplace.odb 9_grt:8_cts.odb \
+    10_route:9_grt.odb 11_finish:10_route.odb
+$(foreach step,$(GRADE_LANE_STAGES),$(eval $(call flow_stage,lane_1200,$(word 1,$(subst :, ,$(step))),\
+    $(BUILD)/lane_1200/$(word 2,$(subst :, ,$(step))) $(GRADE_LANE_INPUTS),$(word 1,$(subst :, ,$(step))).odb)))
+$(eval $(call finish_files,lane_1200))
+$(BUILD)/lane_1200/5_gplace.def: $(BUILD)/lane_1200/5_gplace.odb ;
+$(BUILD)/lane_1200/7_dplace.def: $(BUILD)/lane_1200/7_dplace.odb ;
+gplace-lane_1200: $(BUILD)/lane_1200/5_gplace.odb
+
+$(eval $(call spare_list,lane_1200,slc_lane))
+$(foreach corner,$(CORNERS),$(eval $(call routed_view,lane_1200,slc_lane,$(corner),$(GRADE_LANE_INPUTS))))
+$(foreach corner,$(CORNERS),$(eval $(call shift_view,lane_1200,slc_lane,$(corner),$(GRADE_LANE_INPUTS))))
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,lane_1200,slc_lane,$(mode),$(GRADE_LANE_INPUTS))))
+$(BUILD)/lane_1200/final/slc_lane.lef: $(BUILD)/lane_1200/final/slc_lane_slow.lib ;
+
+flow-lane_1200: $(BUILD)/lane_1200/final.gds doc/images/lane_1200.png doc/images/lane_1200_spares.png
+views-lane_1200: $(BUILD)/lane_1200/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane_1200/final/slc_lane_$(corner).lib) \
+    $(foreach corner,$(CORNERS),$(BUILD)/lane_1200/final/slc_lane_shift_$(corner).lib) $(BUILD)/lane_1200/final/slc_lane_spares.tsv
+
+# layout stages of the top, from the grade's routed lane
+CLUSTER_1200_VIEWS = $(BUILD)/lane_1200/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane_1200/final/slc_lane_$(corner).lib)
+$(foreach step,$(GRADE_LANE_STAGES),$(eval $(call flow_stage,cluster_1200,$(word 1,$(subst :, ,$(step))),\
+    $(BUILD)/cluster_1200/$(word 2,$(subst :, ,$(step))) $(CLUSTER_1200_VIEWS) $(GRADE_CLUSTER_INPUTS),$(word 1,$(subst :, ,$(step))).odb)))
+$(eval $(call finish_files,cluster_1200,$(BUILD)/lane_1200/final.gds,$(BUILD)/lane_1200/final/slc_lane.lef))
+$(BUILD)/cluster_1200/5_gplace.def: $(BUILD)/cluster_1200/5_gplace.odb ;
+$(BUILD)/cluster_1200/7_dplace.def: $(BUILD)/cluster_1200/7_dplace.odb ;
+gplace-cluster_1200: $(BUILD)/cluster_1200/5_gplace.odb
+
+$(eval $(call spare_list,cluster_1200,slc_cluster))
+$(foreach corner,$(CORNERS),$(eval $(call routed_view,cluster_1200,slc_cluster,$(corner),$(CLUSTER_1200_VIEWS) $(GRADE_CLUSTER_INPUTS))))
+$(foreach corner,$(CORNERS),$(eval $(call shift_view,cluster_1200,slc_cluster,$(corner),$(CLUSTER_1200_VIEWS) $(GRADE_CLUSTER_INPUTS))))
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,cluster_1200,slc_cluster,$(mode),$(CLUSTER_1200_VIEWS) $(GRADE_CLUSTER_INPUTS))))
+$(BUILD)/cluster_1200/final/slc_cluster.lef: $(BUILD)/cluster_1200/final/slc_cluster_slow.lib ;
+
+flow-cluster_1200: $(BUILD)/cluster_1200/final.gds doc/images/cluster_1200.png doc/images/cluster_1200_spares.png
+views-cluster_1200: $(BUILD)/cluster_1200/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/cluster_1200/final/slc_cluster_$(corner).lib) \
+    $(foreach corner,$(CORNERS),$(BUILD)/cluster_1200/final/slc_cluster_shift_$(corner).lib) $(BUILD)/cluster_1200/final/slc_cluster_spares.tsv
+
+flow-grade: flow-lane_1200 flow-cluster_1200
+views-grade: views-lane_1200 views-cluster_1200

@@ -45,8 +45,10 @@ if {![llength $lanes]} {
 
 # The top's constraints count port budgets from the clock tree's mean
 # arrival, so they need the built tree before they are read.
+# FLAT_SDC_DIR names the folder of another grade's constraints.
 set ::clock_tree_built $routed
-read_sdc constraints/cluster_$mode.sdc
+set sdc_dir [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "constraints"}]
+read_sdc $sdc_dir/cluster_$mode.sdc
 if {$routed} {
     set_propagated_clock [all_clocks]
 }
@@ -107,6 +109,18 @@ report_checks -path_delay max -group_path_count 5 -format end > $report.setup.rp
 report_checks -path_delay max -fields {slew cap fanout} >> $report.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $report.hold.rpt
 report_checks -path_delay min -fields {slew cap fanout} >> $report.hold.rpt
+# FLAT_ENDPOINTS=1 lists every endpoint's worst path too, for a plan.
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+    set side [expr {$corner eq "fast" ? "min" : "max"}]
+    set channel [open $report.endpoints.tsv w]
+    puts $channel "slack_ps\tstart\tend"
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -slack_max 1e6] {
+        puts $channel [format "%.1f\t%s\t%s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    close $channel
+}
 set channel [open $report.txt w]
 puts $channel $row
 close $channel

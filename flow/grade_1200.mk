@@ -25,6 +25,12 @@ grade-start: $(BUILD)/lane/final_slow.spef $(BUILD)/cluster/final_slow.spef
 	    ( $(call grade_start_run,$${level},shift,slow,) && $(call grade_start_run,$${level},shift,fast,) ) & \
 	done; wait
 	@grep -h "^start: " $(GRADE_START_DIR)/*/*.log
+	@FLAT_SDC_DIR=$(GRADE_SDC) FLAT_ENDPOINTS=1 $(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(GRADE_START_DIR)/checks \
+	    FLAT_ROUTED=1 FLAT_NETLISTS="$(BUILD)/lane/final.v $(BUILD)/cluster/final.v" \
+	    FLAT_SPEFS='$(BUILD)/lane/final_$$$$corner.spef $(BUILD)/cluster/final_$$$$corner.spef' \
+	    || echo "start: flat timing of release 1.1 fails at the grade's period"
+	@python3 scripts/grade_start_summary.py $(GRADE_START_DIR) > $(GRADE_START_DIR)/summary.rst
+	@echo "start: tables in $(GRADE_START_DIR)/summary.rst"
 
 # File lists: each unit that the grade changes is a file of the same module
 # name and ports in rtl/grade_1200, named in place of the base file; a unit

@@ -1,7 +1,7 @@
 # Pins at the places of another layout
 
-# Replace each signal pin's shapes by those that the DEF at pin_source gives
-# it, so that a grade drops into the place of the release it follows. The
+# Replace each signal pin's shapes and placement status by those that the
+# DEF at pin_source gives it, so that a grade drops into the place of the release it follows. The
 # pin placer weighs the pins' nets, so it would move them with the netlist.
 proc pins_from_def {path} {
     global block
@@ -18,7 +18,7 @@ proc pins_from_def {path} {
             continue
         }
         set shapes [regexp -inline -all {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry]
-        if {![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\M} $entry -> x y] || ![llength $shapes]} {
+        if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\M} $entry -> status x y] || ![llength $shapes]} {
             error "pin $name in $path has no shape placed north"
         }
         set bterm [$block findBTerm $name]
@@ -33,7 +33,7 @@ proc pins_from_def {path} {
             odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
                 [expr {$x + $x1}] [expr {$y + $y1}]
         }
-        $bpin setPlacementStatus PLACED
+        $bpin setPlacementStatus $status
         incr placed
     }
     set ports 0

@@ -159,3 +159,43 @@ env $(FLOW_ENV) THREADS=$(CHECK_THREADS) FLOW_LEVEL=$$level BUILD_DIR=$(BUILD)/$
     $(PNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl \
     > $(CHECKS_DIR)/targets_$$level.log 2>&1
 endef
+
+# Equivalence of a unit that a grade replaces with the base unit, as a shell
+# command that a loop over the units repeats. It prints one line and ends
+# with the checker's exit code, or 100 where a side could not be built.
+# The checker takes word-level cells on the golden side only, so the grade
+# side goes in as the generic gates of its RTL, written before any
+# optimisation, against the base unit's reference.
+# $(1) name, $(2) top, $(3) base files, $(4) grade files, $(5) clocks, $(6) resets, $(7) output folder
+define unit_equivalence
+( rm -rf $(7) && mkdir -p $(7)/in || exit 100; \
+  $(SYNTH) ref --top $(2) --findings $(7)/findings.txt -o $(7)/in/base.v $(3) > $(7)/base_ref.log 2>&1 \
+      || { echo "equivalence: $(1): no reference of the base unit, see $(7)/base_ref.log"; exit 100; }; \
+  $(SYNTH) -e "set_thread_count $(THREADS)" "read_liberty $(SLOW_LIBS)" "read_rtl -top $(2) $(4)" \
+      "synthesize -dump blast=$(7)/in/grade.gates.v -stop_after blast" > $(7)/grade_gates.log 2>&1 \
+      && test -s $(7)/in/grade.gates.v \
+      || { echo "equivalence: $(1): no gates of the grade unit, see $(7)/grade_gates.log"; exit 100; }; \
+  printf '%s\n' \
+      "input_paths:" \
+      "  - ['in/base.v', 'in/base.v.boxes']" \
+      "  - ['in/grade.gates.v']" \
+      "verilog_design1_top: '$(2)'" \
+      "verilog_design2_top: '$(2)'" \
+      "mode: replace" \
+      $(if $(6),"reset: {$(6)}" "reset_cycles: 2") \
+      "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case)\b' $(7)/findings.txt && echo dont_care || echo free)" \
+      "coarse_cells: true" \
+      "fine_cells: both" \
+      $(if $(5),"clock: [$(5)]") \
+      $(if $(findstring $(comma),$(5)),"control_rule: off") \
+      "threads: $(THREADS)" \
+      "budget_wall_s: 900" \
+      > $(7)/job.yaml; \
+  cd $$(realpath $(7)) || exit 100; \
+  start=$$(date +%s%N); \
+  $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; \
+  echo "equivalence: $(1): $$(sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' eqcheck.log | tail -1) (exit $$status," \
+      "$$(awk -v start=$$start -v stop=$$(date +%s%N) 'BEGIN { printf "%.1f", (stop - start) / 1e9 }') s)"; \
+  exit $$status )
+endef

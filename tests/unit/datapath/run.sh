@@ -13,16 +13,45 @@ rtl=(
   slc_dp_addr_gen slc_dp_out_queue
   slc_skid slc_clock_gate slc_sbuf_mem
 )
+# Take a grade's own file where it has one, and add the modules that only the
+# grade has. Without GRADE_DIR the base files are built.
+grade=${GRADE_DIR:-}
+if [ -n "$grade" ] && [ ! -d "$grade" ]; then
+  echo "error: no grade folder $grade"
+  exit 1
+fi
 sources=()
+taken=()
 for name in "${rtl[@]}"; do
-  sources+=("$root/rtl/$name.v")
+  if [ -n "$grade" ] && [ -f "$grade/$name.v" ]; then
+    sources+=("$grade/$name.v")
+    taken+=("$name")
+  else
+    sources+=("$root/rtl/$name.v")
+  fi
 done
+if [ -n "$grade" ]; then
+  if [ "${#taken[@]}" = 0 ]; then
+    echo "error: $grade replaces no unit of the datapath"
+    exit 1
+  fi
+  for file in "$grade"/*.v; do
+    [ -f "$root/rtl/$(basename "$file")" ] || sources+=("$file")
+  done
+  echo "taking ${taken[*]} from $grade"
+fi
 models=("$root/tb/models/ICGx1_ASAP7_75t_L.v" "$root/tb/models/fakeram7_128x64.v")
 mkdir -p "$build"
 
 # The clock gate model holds a latch on purpose; only that file is waived.
 echo "linting the datapath RTL"
 printf '`verilator_config\nlint_off -rule LATCH -file "*ICGx1_ASAP7_75t_L.v"\n' > "$build/models.vlt"
+
+# The grade leaves the carry out of its prefix adders open, which -Wall
+# reports. That rule alone is waived, on the grade's files alone.
+if [ -n "$grade" ]; then
+  printf 'lint_off -rule PINCONNECTEMPTY -file "%s/*"\n' "$grade" >> "$build/models.vlt"
+fi
 verilator --lint-only -Wall --top-module slc_datapath "$build/models.vlt" "${sources[@]}" "${models[@]}"
 
 # Build without the gate pass and without C++ optimisation. The run takes under a

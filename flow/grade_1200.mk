@@ -107,3 +107,27 @@ views-cluster_1200: $(BUILD)/cluster_1200/final/slc_cluster.lef $(foreach corner
 
 flow-grade: flow-lane_1200 flow-cluster_1200
 views-grade: views-lane_1200 views-cluster_1200
+
+# The grade's outline, pins and block places against release 1.1, in the
+# final DEF and the LEF of each level; and the same check on a copy of the
+# grade's lane DEF with one pin moved by one track, which must fail.
+.PHONY: grade-outline grade-outline-fault
+grade-outline: $(BUILD)/lane/final.def $(BUILD)/lane/final/slc_lane.lef $(BUILD)/lane_1200/final.def \
+    $(BUILD)/lane_1200/final/slc_lane.lef $(BUILD)/cluster/final.def $(BUILD)/cluster/final/slc_cluster.lef \
+    $(BUILD)/cluster_1200/final.def $(BUILD)/cluster_1200/final/slc_cluster.lef
+	@status=0; \
+	python3 scripts/compare_outline.py --level lane --macro slc_lane $(BUILD)/lane/final.def $(BUILD)/lane_1200/final.def \
+	    $(BUILD)/lane/final/slc_lane.lef $(BUILD)/lane_1200/final/slc_lane.lef || status=1; \
+	python3 scripts/compare_outline.py --level cluster --macro slc_cluster $(BUILD)/cluster/final.def $(BUILD)/cluster_1200/final.def \
+	    $(BUILD)/cluster/final/slc_cluster.lef $(BUILD)/cluster_1200/final/slc_cluster.lef || status=1; \
+	if [ $$status = 0 ]; then echo "grade outline: PASS"; else echo "grade outline: FAIL"; exit 1; fi
+grade-outline-fault: $(BUILD)/lane/final.def $(BUILD)/lane/final/slc_lane.lef $(BUILD)/lane_1200/final.def $(BUILD)/lane_1200/final/slc_lane.lef
+	@mkdir -p $(BUILD)/grade_outline_fault
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    moved = re.sub(r"(\n    - sw_in_data\[0\] [^;]*?PLACED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 144), text, count=1); \
+	    open(sys.argv[2], "w").write(moved)' $(BUILD)/lane_1200/final.def $(BUILD)/grade_outline_fault/final.def
+	@! cmp -s $(BUILD)/lane_1200/final.def $(BUILD)/grade_outline_fault/final.def || { echo "grade outline fault: pin not moved"; exit 1; }
+	@if python3 scripts/compare_outline.py --level lane --macro slc_lane $(BUILD)/lane/final.def $(BUILD)/grade_outline_fault/final.def \
+	    $(BUILD)/lane/final/slc_lane.lef $(BUILD)/lane_1200/final/slc_lane.lef; then \
+	    echo "grade outline fault: FAIL, a moved pin passed"; exit 1; \
+	else echo "grade outline fault: PASS, the moved pin was found"; fi

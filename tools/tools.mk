@@ -151,11 +151,13 @@ env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ROUTED=$(1) FLAT_LIBS="$$libs" \
 endef
 
 # One run of the target check, as a shell command that a loop over the
-# levels repeats. The shell variables level and stage name the run.
+# levels repeats. The shell variables level and stage name the run, and a
+# top reads the figures of the lane level TARGETS_LANE_LEVEL.
+TARGETS_LANE_LEVEL ?= lane
 define targets_run
 env $(FLOW_ENV) THREADS=$(CHECK_THREADS) FLOW_LEVEL=$$level BUILD_DIR=$(BUILD)/$$level CHECK_STAGE=$$stage \
     TARGETS_SUMMARY=$(CHECKS_DIR)/targets_$$level.txt \
-    $$(case $$level in cluster*) echo TARGETS_LANE_SUMMARY=$(CHECKS_DIR)/targets_lane.txt;; esac) \
+    $$(case $$level in cluster*) echo TARGETS_LANE_SUMMARY=$(CHECKS_DIR)/targets_$(TARGETS_LANE_LEVEL).txt;; esac) \
     $(PNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_targets.tcl \
     > $(CHECKS_DIR)/targets_$$level.log 2>&1
 endef

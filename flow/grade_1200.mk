@@ -131,3 +131,16 @@ grade-outline-fault: $(BUILD)/lane/final.def $(BUILD)/lane/final/slc_lane.lef $(
 	    $(BUILD)/lane/final/slc_lane.lef $(BUILD)/lane_1200/final/slc_lane.lef; then \
 	    echo "grade outline fault: FAIL, a moved pin passed"; exit 1; \
 	else echo "grade outline fault: PASS, the moved pin was found"; fi
+
+# The project's checks on the grade: scan shift, four-state reset on the
+# grade's RTL, flat timing across both levels at the grade's period, target
+# table, read levels, SLVT share and memory map.
+.PHONY: checks-grade
+checks-grade:
+	@FLAT_SDC_DIR=$(GRADE_SDC) $(MAKE) --no-print-directory checks CHECKS_DIR=$(BUILD)/checks_1200 \
+	    LANE_NETLIST=$(BUILD)/lane_1200/final.v CLUSTER_NETLIST=$(BUILD)/cluster_1200/final.v \
+	    SLVT_LANE_NETLIST=$(BUILD)/lane_1200/final.v SLVT_CLUSTER_NETLIST=$(BUILD)/cluster_1200/final.v \
+	    SLVT_LANE_LEF=$(BUILD)/lane_1200/final/slc_lane.lef READ_LEVELS_NETLIST=$(BUILD)/lane_1200/final.v \
+	    XPROP_RTL="$(GRADE_RTL)" FLAT_ROUTED=1 FLAT_NETLISTS="$(BUILD)/lane_1200/final.v $(BUILD)/cluster_1200/final.v" \
+	    FLAT_SPEFS='$(BUILD)/lane_1200/final_$$$$corner.spef $(BUILD)/cluster_1200/final_$$$$corner.spef' \
+	    TARGET_LEVELS="lane_1200 cluster_1200" TARGETS_LANE_LEVEL=lane_1200

@@ -108,12 +108,13 @@ read-levels: $(TECH_DIR)/sram_macros.tsv
 # SLVT share of the logic cells of each routed level
 SLVT_LANE_NETLIST ?= $(BUILD)/lane/final.v
 SLVT_CLUSTER_NETLIST ?= $(BUILD)/cluster/final.v
+SLVT_LANE_LEF ?= $(BUILD)/lane/final/slc_lane.lef
 
 slvt-share: $(TECH_DIR)/sram_macros.tsv
 	@status=0; \
 	python3 scripts/slvt_share.py --level lane --lefs "$(CELL_LEFS) $(call macro_views,lef,lane)" \
 	    $(SLVT_LANE_NETLIST) || status=1; \
-	python3 scripts/slvt_share.py --level top --lefs "$(CELL_LEFS) $(BUILD)/lane/final/slc_lane.lef" \
+	python3 scripts/slvt_share.py --level top --lefs "$(CELL_LEFS) $(SLVT_LANE_LEF)" \
 	    $(SLVT_CLUSTER_NETLIST) || status=1; \
 	if [ $$status = 0 ]; then echo "slvt share: PASS, both levels"; else echo "slvt share: FAIL"; exit 1; fi
 

@@ -542,3 +542,87 @@ RTL freeze
 The RTL is frozen at commit ``3f6feb3``. A later RTL change needs a reason
 from a report, a review or a failing test, and is recorded in ``runs/``.
 Coverage of lines and branches is part of CI from the freeze on.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same cluster at a core period of 0.833 ns at SS,
+0.63 V and 100 C, for the SoC's faster bin. Function, cycle behaviour,
+outline, pin positions, the APB and scan clocks, uncertainties, the
+cluster's port budgets and the IR-drop shares are those of the 1.0 GHz
+grade, so either grade drops into the same place and runs the same
+software. At eight lanes it completes 9.57 G complex MACs a second in SIMD
+mode (7,976.6 per 1,000 cycles) and carries 1.196 G samples a second on
+each stream port (996 per 1,000 cycles).
+
+The routed databases of release 1.1 were timed at 0.833 ns before any
+change (``runs/grade_1200_start.rst``, run ``grade_start``). The lane
+failed by 126.8 ps on 479 endpoints, the top by 30.6 ps on 15, every one in
+the functional mode, and hold at FF stayed at +6.8 ps (lane) and +14.7 ps
+(top). The table gives each failing kind of path, its cause and the change
+made for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack at 0.833 ns
+     - cause
+     - change
+   * - multiply-accumulate: ALU add into ``m2_sums``, product add into
+       ``ac_product_i/q``, accumulate loop, rounding into ``wb_doubled_i/q``
+     - -126.8, -122.2, -28.7, -77.7 ps
+     - each carry-propagate add is a ripple of ``FAx1`` cells (33 carries in
+       the product add), which SLVT alone leaves 110.9 ps short
+     - Kogge-Stone parallel-prefix adders (``slc_dp_prefix_add``) in the
+       grade's ``slc_cmac``, ``slc_dp_acc_add`` and ``slc_dp_round``, with
+       the same registers, proved equal to the base units
+   * - stream buffer writes and the output queue's head (``u_dp.u_sport``)
+     - -88.4 ps
+     - logic depth and the wires to the banks' west pins
+     - synthesis and repair at 0.833 ns, with SLVT where the slack needs
+       it (the SLVT trial alone reaches +8.0 ps)
+   * - sequencer loop counters and the microcode address through the bank
+       select (``u_seq``, ``u_ucode``)
+     - -81.5, -22.0 ps
+     - decrement and compare behind the decode; the bank select in the
+       address path
+     - synthesis and repair at 0.833 ns (the trial leaves -6.2 ps, which
+       synthesis at the new period restructures)
+   * - register-file read into the issue stage (``u_dp.u_rf``)
+     - +10.4 ps
+     - not failing
+     - none
+   * - top: egress skid buffers behind ``m_axis*_tready``
+     - -30.6 ps
+     - the ready enable fans out to 34 data bits through three buffers,
+       and the east egress is clocked 50 ps before the mean arrival
+     - synthesis and repair at 0.833 ns; the switch hops (+23.3 ps) and the
+       west-to-east pass-through keep their four register stages
+
+No change adds a register stage, so every hop stays four cycles and the
+bench and model run unchanged with ``+period_ns=0.833``.
+
+A lane's ports keep half the period each way, 416 ps, as the 1.0 GHz
+grade gives 500 of its 1,000 ps. The cluster's ports keep the SoC's
+budgets of 450 ps in and 500 ps out on the streams and 4 ns on APB, and the
+crossings are bounded by one core period, 0.833 ns.
+
+The floorplan, power grid and clock structure are those of release 1.1,
+because no report of the grade calls for a change. The lane's core keeps
+1.1's 1,755 sites across, and the pins of both levels are placed from
+1.1's final DEF, since the pin placer would move them with the netlist.
+The clock trees keep 1.1's targets: LVT buffers, a bound of 40 ps of skew
+(4.8% of the period), wires estimated on M5 in the lane and M7 in the top;
+the lane's tree had 26 ps of skew and about 190 ps of insertion delay.
+
+SLVT is used only where a path needs it, within the specification's cap of
+25% of the cells of each level. The SLVT trial swapped 1,625 cells of the
+lane, about 4% of its logic, and 44 of the top; the grade's synthesis and
+repair choose fewer once the adders are parallel-prefix.
+
+Power scales with the clock. The 1.0 GHz lane drew 38.05 mW and the top
+313 mW, so the grade is expected near 46 mW a lane and 375 mW in all, with
+the macros at 3.0 mW each. IR drop scales with it, from 0.235% to about
+0.28% in the lane (limit 0.5%) and from 0.82% to about 1.0% at the top
+(limit 1.5%).

@@ -144,3 +144,13 @@ checks-grade:
 	    XPROP_RTL="$(GRADE_RTL)" FLAT_ROUTED=1 FLAT_NETLISTS="$(BUILD)/lane_1200/final.v $(BUILD)/cluster_1200/final.v" \
 	    FLAT_SPEFS='$(BUILD)/lane_1200/final_$$$$corner.spef $(BUILD)/cluster_1200/final_$$$$corner.spef' \
 	    TARGET_LEVELS="lane_1200 cluster_1200" TARGETS_LANE_LEVEL=lane_1200
+
+# Hand-off of the grade: both levels' views with a manifest, after the
+# check that its outline, pins and LEF ports equal release 1.1's. LANE_RUN
+# and CLUSTER_RUN name the runs of runs/ whose databases they are.
+GRADE_RELEASE ?= 2.0
+.PHONY: handoff-grade
+handoff-grade: $(call handoff_views,lane_1200,slc_lane) $(call handoff_views,cluster_1200,slc_cluster) scripts/handoff.py
+	@$(MAKE) --no-print-directory grade-outline
+	python3 scripts/handoff.py $(BUILD) $(BUILD)/handoff_1200 "lane=$(LANE_RUN)" "cluster=$(CLUSTER_RUN)" \
+	    lane_build=lane_1200 top=cluster_1200 release=$(GRADE_RELEASE)

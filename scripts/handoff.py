@@ -227,7 +227,7 @@ def main():
     # The top's views may come from another build folder, such as an ECO's,
     # and a level named unchanged must hand off the very files of the base
     # hand-off's manifest.
-    folders = {"lane": "lane", "cluster": runs.pop("top", "") or "cluster"}
+    folders = {"lane": runs.pop("lane_build", "") or "lane", "cluster": runs.pop("top", "") or "cluster"}
     release = runs.pop("release", "")
     unchanged = runs.pop("unchanged", "").split()
     base = {}
@@ -247,9 +247,9 @@ def main():
         database = f"{folder}/11_finish.odb"
         views = [("gds", "layout", "", f"{folder}/final.gds", f"{top}.gds", "GDS merge (flow/gds_merge.py)"),
                  ("def", "placed and routed design", "", f"{folder}/final.def", f"{top}.def",
-                  "flow/eco_finish.tcl" if folders[level] != level else "flow/11_finish.tcl"),
+                  "flow/eco_finish.tcl" if folders[level].endswith("_eco") else "flow/11_finish.tcl"),
                  ("netlist", "netlist", "", f"{folder}/final.v", f"{top}.v",
-                  "flow/eco_finish.tcl" if folders[level] != level else "flow/11_finish.tcl"),
+                  "flow/eco_finish.tcl" if folders[level].endswith("_eco") else "flow/11_finish.tcl"),
                  ("lef", "abstract", "", f"{folder}/final/{top}.lef", f"{top}.lef", "flow/12_views.tcl, slow session"),
                  ("spares", "spare cell list", "", f"{folder}/final/{top}_spares.tsv", f"{top}_spares.tsv",
                   "flow/12_spares.tcl")]
@@ -260,7 +260,7 @@ def main():
             views.append((f"lib shift {corner}", "timing model, shift mode", corner,
                           f"{folder}/final/{top}_shift_{corner}.lib", f"{top}_shift_{corner}.lib",
                           f"flow/12_views.tcl, {corner} session in the shift mode"))
-        finish = "flow/eco_finish.tcl" if folders[level] != level else "flow/11_finish.tcl"
+        finish = "flow/eco_finish.tcl" if folders[level].endswith("_eco") else "flow/11_finish.tcl"
         for corner in CORNERS:
             views.append((f"spef {corner}", "parasitics", corner, f"{folder}/final_{corner}.spef",
                           f"{top}_{corner}.spef", finish))

@@ -455,6 +455,70 @@ shows the neighbourhood of the change (``flow/eco_picture.py``).
 views, and ``make checks-eco`` runs the project's checks on the patched
 top with the 1.1 lane. The run record ``eco_1_2`` gives the figures.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade builds the levels ``lane_1200`` and ``cluster_1200`` in
+``build/lane_1200`` and ``build/cluster_1200`` with the stages of release
+1.1, from the grade's file lists, constraints and settings
+(``flow/grade_1200.mk``). Nothing that release 1.1 and its ECO build from
+changes, so ``make`` still rebuilds them to the same databases.
+
+A unit that the grade changes is a file of the same module name and ports
+in ``rtl/grade_1200``, which the grade's file list names in place of the
+base file (``make grade-rtl`` prints the list). A module that only the
+grade has joins the list.
+
+====================== ===================================== =====================================
+file                   replaces                              change
+====================== ===================================== =====================================
+``slc_dp_prefix_add``  (new)                                 Kogge-Stone adder, ``WIDTH`` bits
+``slc_cmac``           ``rtl/slc_cmac.v``                    ALU and product adds by the prefix adder
+``slc_dp_acc_add``     ``rtl/slc_dp_acc_add.v``              low 33-bit add by the prefix adder
+``slc_dp_round``       ``rtl/slc_dp_round.v``                rounding increment by the prefix adder
+====================== ===================================== =====================================
+
+The grade's constraints are in ``constraints/grade_1200``, with the names
+of the base files. They differ in the period of ``clk`` (833 ps), the
+lane's port budgets (416 ps, ``lane_budget``) and the crossing bounds
+(833 ps), and the top's port budgets are shared (``cluster_ports.sdc``).
+``flow/lane_1200/config.tcl`` and ``flow/cluster_1200/config.tcl`` source
+the 1.0 GHz settings and set these variables:
+
+================ ================================================= ===========================================
+variable         value                                             reason
+================ ================================================= ===========================================
+``sdc_func``     ``constraints/grade_1200/LEVEL_func.sdc``         the grade's period and budgets
+``sdc_shift``    ``constraints/grade_1200/LEVEL_shift.sdc``        the grade's lane budgets and crossings
+``core_sites``   1755 (lane)                                       the lane core of release 1.1
+``pin_source``   ``../lane/final.def``, ``../cluster/final.def``   pins of release 1.1
+``block_views``  ``slc_lane ../lane_1200/final/slc_lane``          the grade's lane in the grade's top
+================ ================================================= ===========================================
+
+The lane's floorplan sizes the core width by the utilisation, so
+``flow/lane_1200/floorplan.tcl`` derives the utilisation that gives
+``core_sites`` from the grade's cell area and then runs the lane's own
+floorplan. The pin placer weighs each pin's net, so it would move the pins
+with the netlist. Both grade floorplans therefore place every signal pin
+with its shape and status from release 1.1's final DEF
+(``flow/pins_from_def.tcl``), which makes the grade depend on that build.
+
+=============================================== ===================================================
+target                                          result
+=============================================== ===================================================
+``grade-start``                                 release 1.1 timed at 0.833 ns, ``build/grade_start``
+``flow-lane_1200``, ``flow-cluster_1200``       each grade level to ``final.gds`` and its picture
+``views-lane_1200``, ``views-cluster_1200``     routed abstract and timing models of both modes
+``grade-equiv``, ``grade-equiv-fault``          each replaced unit proved equal to the base unit,
+                                                and the proof seen failing on a planted fault
+``grade-unit``, ``grade-mutants``               datapath and prefix adder unit tests on the
+                                                grade's files, and mutants of the new logic
+``grade-outline``, ``grade-outline-fault``      outline, pins, block places and LEF ports against
+                                                release 1.1, and the check on a moved pin
+``checks-grade``                                the project's checks on the grade
+``handoff-grade``                               ``build/handoff_1200`` with both levels' views
+=============================================== ===================================================
+
 Checks
 ------
 

@@ -13,17 +13,18 @@ include tests/grade_1200/tests.mk
 
 .PHONY: all test ci ci-signoff ci-early unit bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff clean
 
-all: flow-lane flow-cluster
+all: flow-lane flow-cluster flow-eco flow-grade
 
 # The test command of CI: unit tests, the proof of the lane access check,
 # the planted cases of the netlist checks, the patched top unit test and
-# its mutants of the ECO, function checks of both levels and of the patched
-# top, the lane through global placement with its equivalence proof, and
-# early sign-off of both.
+# its mutants of the ECO, the 1.2 GHz grade's unit proofs, unit tests and
+# mutants, function checks of both levels, of the patched top and of both
+# levels of the grade, the lane through global placement with its
+# equivalence proof, and early sign-off of both.
 test: ci
-ci: unit formal-lane check-cases eco-unit eco-mutants ci-signoff ci-flow ci-early
+ci: unit formal-lane check-cases eco-unit eco-mutants grade-equiv grade-equiv-fault grade-unit grade-mutants ci-signoff ci-flow ci-early
 
-# function sign-off of both levels and of the patched top
+# function sign-off of both levels, of the patched top and of the grade
 ci-signoff:
 	@echo "sign-off: lane lock, design, bench, coverage, mutants"
 	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,coverage,mutants
@@ -32,6 +33,9 @@ ci-signoff:
 	@echo "sign-off: patched cluster of the ECO, lock, design, bench, coverage, mutants"
 	$(MAKE) --no-print-directory eco-src
 	$(SIGNOFF) run signoff/cluster_eco.toml --only lock,design,bench,coverage,mutants
+	@echo "sign-off: 1.2 GHz grade's lane and top, lock, design, bench, coverage, mutants"
+	$(SIGNOFF) run signoff/lane_1200.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/lane_1200
+	$(SIGNOFF) run signoff/cluster_1200.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/cluster_1200
 
 # early sign-off: constraints and taps of the placed lane, the top's netlist
 ci-early: early-lane $(BUILD)/cluster/1_synth.v
@@ -81,18 +85,25 @@ formal-answer:
 model:
 	$(MAKE) -C model model OUT=$(abspath $(BUILD))/model
 
-# whole sign-off of both levels of release 1.1 and of the top after the ECO
-# of release 1.2, from a clean checkout, then the project's own checks on
-# both; SIGNOFF_FLAGS=--release applies the release bars
+# whole sign-off of both levels of release 1.1, of the top after the ECO of
+# release 1.2 and of both levels of the 1.2 GHz grade, from a clean
+# checkout, then the project's own checks on each; SIGNOFF_FLAGS=--release
+# applies the release bars
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco
+signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow-grade views-grade
 	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/cluster_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/lane_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/cluster_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	$(MAKE) checks-eco
+	$(MAKE) checks-grade
+	$(MAKE) grade-outline
 
 clean:
 	rm -rf $(BUILD)/lane $(BUILD)/cluster $(BUILD)/cluster_eco $(BUILD)/eco $(BUILD)/signoff $(BUILD)/unit $(BUILD)/model \
-	    $(BUILD)/checks $(BUILD)/checks_eco $(BUILD)/handoff
+	    $(BUILD)/checks $(BUILD)/checks_eco $(BUILD)/handoff $(BUILD)/lane_1200 $(BUILD)/cluster_1200 $(BUILD)/checks_1200 \
+	    $(BUILD)/handoff_1200 $(BUILD)/grade_start $(BUILD)/grade_equiv $(BUILD)/grade_equiv_fault $(BUILD)/grade_unit \
+	    $(BUILD)/grade_mutants $(BUILD)/grade_outline_fault $(BUILD)/signoff_ci

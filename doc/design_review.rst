@@ -164,3 +164,73 @@ where the case held.
 The second review changed the lane's ports (``lane_run`` and
 ``lane_running`` were added) and moved the run bit from the lane to the
 top. These changes were checked against the cases above.
+
+Risks of the 1.2 GHz grade
+--------------------------
+
+These risks come from timing release 1.1 at the grade's period
+(``runs/grade_1200_start.rst``) and from the first grade builds. Each names
+the run or check that covers it; ``grade_1200`` is the grade's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The ripple adds of the multiply-accumulate (ALU add, product add,
+       accumulator and rounding) miss 0.833 ns by up to 126.8 ps, and SLVT
+       alone leaves the product add 110.9 ps short.
+     - serious
+     - Kogge-Stone adders in the grade's ``slc_cmac``, ``slc_dp_acc_add``
+       and ``slc_dp_round``, with the same registers and cycles.
+     - ``grade_start``, ``make grade-equiv``, ``grade_1200``
+   * - G2
+     - A replaced unit that differs from the base unit in a corner case
+       changes the cycle behaviour that the software relies on.
+     - serious
+     - Each replaced unit is proved equal to the base unit, and the proof
+       is seen failing on a planted fault; the locked bench runs unchanged
+       at 0.833 ns.
+     - ``make grade-equiv-fault``, ``make grade-mutants``, ``grade_1200``
+   * - G3
+     - The pin placer weighs each pin's net, and the lane's floorplan sizes
+       the core by the cell area, so a new netlist moves pins and outline
+       and the grade no longer drops into 1.1's place.
+     - serious
+     - The grade's floorplans keep 1.1's core sites and place every pin
+       from 1.1's final DEF.
+     - ``make grade-outline``, ``make grade-outline-fault``
+   * - G4
+     - The top's egress skid buffers behind ``m_axis*_tready`` miss by
+       30.6 ps: the ready fans out to 34 enables and the east egress is
+       clocked early.
+     - moderate
+     - Synthesis and repair at the grade's period.
+     - ``grade_1200``, ``make checks-grade`` (flat timing)
+   * - G5
+     - SLVT for the short paths raises leakage and takes hold margin at
+       FF, where the lane keeps only +6.8 ps before any change.
+     - moderate
+     - SLVT only where synthesis or repair needs it, within the 25% cap;
+       hold repaired in both modes with 1.1's margins.
+     - ``make checks-grade`` (SLVT share), ``grade_1200``
+   * - G6
+     - A lane draws about 20% more power at 1.2 GHz, which raises the top's
+       drop towards its 1.5% share.
+     - moderate
+     - The grid of release 1.1 kept; the drop is judged with each lane's
+       own power at the grade's clock and the macros at 3.0 mW.
+     - ``grade_1200``
+   * - G7
+     - A grade's settings reach release 1.1's build. A make variable of the
+       grade's synthesis once reached 1.1's lane through a shared
+       prerequisite and synthesised it from the grade's RTL.
+     - serious
+     - The grade's file list is private to its own synthesis targets, and
+       release 1.1 is rebuilt and held to its database checksums.
+     - release 2.0 record

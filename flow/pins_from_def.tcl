@@ -33,7 +33,7 @@ proc pins_from_def {path} {
             odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
                 [expr {$x + $x1}] [expr {$y + $y1}]
         }
-        $bpin setPlacementStatus $status
+        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
         incr placed
     }
     set ports 0

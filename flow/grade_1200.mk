@@ -4,7 +4,7 @@
 
 GRADE_SDC = constraints/grade_1200
 
-.PHONY: grade-start
+.PHONY: grade-start grade-end
 
 # Time the routed levels of release 1.1 at the grade's period before any
 # change: each endpoint with its unit and kind of path at the slow corner
@@ -31,6 +31,25 @@ grade-start: $(BUILD)/lane/final_slow.spef $(BUILD)/cluster/final_slow.spef
 	    || echo "start: flat timing of release 1.1 fails at the grade's period"
 	@python3 scripts/grade_start_summary.py $(GRADE_START_DIR) > $(GRADE_START_DIR)/summary.rst
 	@echo "start: tables in $(GRADE_START_DIR)/summary.rst"
+
+# The same endpoint lists on the grade's routed levels, and the worst slack
+# of each kind of path that failed at the start, before and after.
+GRADE_END_DIR = $(BUILD)/grade_end
+grade-end: $(BUILD)/lane_1200/final_slow.spef $(BUILD)/cluster_1200/final_slow.spef
+	@rm -rf $(GRADE_END_DIR)
+	@mkdir -p $(GRADE_END_DIR)/lane_1200 $(GRADE_END_DIR)/cluster_1200
+	@for level in lane_1200 cluster_1200; do \
+	    $(call grade_end_run,$${level},func,slow) & $(call grade_end_run,$${level},func,fast) & \
+	    $(call grade_end_run,$${level},shift,slow) & $(call grade_end_run,$${level},shift,fast) & \
+	done; wait
+	@grep -h "^start: " $(GRADE_END_DIR)/*/*.log
+	@python3 scripts/grade_paths.py $(GRADE_START_DIR) $(GRADE_END_DIR) > $(GRADE_END_DIR)/paths.rst
+	@echo "end: tables in $(GRADE_END_DIR)/paths.rst"
+# $(1) level as the shell variable level, $(2) mode, $(3) corner
+grade_end_run = env $(FLOW_ENV) THREADS=2 FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(3) \
+    START_SDC=$(GRADE_SDC)/$${level%_1200}_$(2).sdc START_MODE=$(2) START_OUT=$(GRADE_END_DIR)/$(1) \
+    $(PNR) -threads 2 -no_splash -exit scripts/grade_start.tcl > $(GRADE_END_DIR)/$(1)/$(2)_$(3).log 2>&1 \
+    || { tail -20 $(GRADE_END_DIR)/$(1)/$(2)_$(3).log; exit 1; }
 
 # File lists: each unit that the grade changes is a file of the same module
 # name and ports in rtl/grade_1200, named in place of the base file; a unit

@@ -11,7 +11,7 @@ include eco/eco.mk
 include flow/grade_1200.mk
 include tests/grade_1200/tests.mk
 
-.PHONY: all test ci ci-signoff ci-early unit bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff clean
+.PHONY: all test ci ci-signoff ci-early unit unit-mutant bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff clean
 
 all: flow-lane flow-cluster flow-eco flow-grade
 
@@ -22,7 +22,7 @@ all: flow-lane flow-cluster flow-eco flow-grade
 # levels of the grade, the lane through global placement with its
 # equivalence proof, and early sign-off of both.
 test: ci
-ci: unit formal-lane check-cases eco-unit eco-mutants grade-equiv grade-equiv-fault grade-unit grade-mutants ci-signoff ci-flow ci-early
+ci: unit unit-mutant formal-lane check-cases eco-unit eco-mutants grade-equiv grade-equiv-fault grade-unit grade-mutants ci-signoff ci-flow ci-early
 
 # function sign-off of both levels, of the patched top and of the grade
 ci-signoff:
@@ -43,11 +43,17 @@ ci-early: early-lane $(BUILD)/cluster/1_synth.v
 
 # unit tests of the switch, top control, lane control, datapath and lane memory access
 unit:
-	@for test in switch top lane_ctl datapath lane_findings; do \
+	@for test in switch top lane_ctl lane_regs datapath lane_findings; do \
 	    echo "unit test: $$test"; \
 	    OUT_DIR=$(abspath $(BUILD))/unit/$$test SIM_DIR=$(abspath $(BUILD))/unit/$$test \
 	        bash tests/unit/$$test/run.sh || exit 1; \
 	done
+
+# The lane registers' unit test on a copy with the lane's surviving
+# sign-off mutant (lane_running left out of the stopped term): it must fail
+# there and pass on the RTL.
+unit-mutant:
+	OUT_DIR=$(abspath $(BUILD))/unit_mutant bash tests/unit/lane_regs/mutant.sh
 
 # the cluster testbench, on the rebanked memories and on the original ones
 bench:

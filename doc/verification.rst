@@ -592,6 +592,15 @@ completed)::
 The first refused span belongs to the burst of kernel reads and the
 second to the ``SWAP``, which no kernel read follows within three cycles.
 
+The lane's own sign-off, which runs the bench at the grade's period too,
+still leaves mutant 90 a survivor, because there the top's check refuses
+the same accesses first. The unit test of the lane registers
+(``tests/unit/lane_regs``) drives ``run_command``, ``busy`` and
+``lane_running`` one at a time and requires every memory access and
+buffer-state write to be refused while any of them is set, and read in the
+decode cycle. ``make unit-mutant`` (in CI) runs it on a copy with the
+mutant, where 24 of its 342 checks fail, and on the RTL, where all pass.
+
 Each new check was seen to fail once. The mutants were run with the
 sign-off's own mutated bench, whose command stands in
 ``mutants/runs/NUMBER.log.cmd`` of each sign-off run, for example

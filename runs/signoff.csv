@@ -20,6 +20,29 @@ cluster,simd_cmacs_per_lane_kcycle,997.075
 cluster,synth_cells,14863
 cluster,timed_endpoints,17865
 cluster,wire_length_um,322779
+cluster_1200,bench_broadcast_skew_cycles,0
+cluster_1200,bench_hop_latency_max_cycles,4
+cluster_1200,bench_hop_latency_min_cycles,4
+cluster_1200,bench_lanes,8
+cluster_1200,bench_simd_cmacs_per_kcycle,7976.6
+cluster_1200,bench_stream_samples_per_kcycle,996
+cluster_1200,cell_area_um2,3673.87
+cluster_1200,core_area_um2,91998.8
+cluster_1200,die_area_um2,94782.8
+cluster_1200,excepted_endpoints,380
+cluster_1200,exceptions,14
+cluster_1200,hold_slack_ns,0.0135
+cluster_1200,hop_latency_spread_cycles,0
+cluster_1200,max_delays_ns,0.833
+cluster_1200,period_ns,0.833
+cluster_1200,power_mw,373.027
+cluster_1200,setup_slack_ns,0.036423
+cluster_1200,simd_cmacs_per_lane_kcycle,997.075
+cluster_1200,simd_gcmacs_per_s,9.57575
+cluster_1200,stream_gsamples_per_port_s,1.19568
+cluster_1200,synth_cells,14898
+cluster_1200,timed_endpoints,17867
+cluster_1200,wire_length_um,324007
 cluster_eco,bench_broadcast_skew_cycles,0
 cluster_eco,bench_hop_latency_max_cycles,4
 cluster_eco,bench_hop_latency_min_cycles,4
@@ -59,3 +82,21 @@ lane,setup_slack_ns,0.047296
 lane,synth_cells,14084
 lane,timed_endpoints,16070
 lane,wire_length_um,111991
+lane_1200,bench_broadcast_skew_cycles,0
+lane_1200,bench_hop_latency_max_cycles,4
+lane_1200,bench_hop_latency_min_cycles,4
+lane_1200,bench_lanes,8
+lane_1200,bench_simd_cmacs_per_kcycle,7976.6
+lane_1200,bench_stream_samples_per_kcycle,996
+lane_1200,cell_area_um2,2887.12
+lane_1200,core_area_um2,8981.35
+lane_1200,die_area_um2,9395.42
+lane_1200,excepted_endpoints,0
+lane_1200,exceptions,2
+lane_1200,hold_slack_ns,0.013199
+lane_1200,period_ns,0.833
+lane_1200,power_mw,45.357
+lane_1200,setup_slack_ns,0.051666
+lane_1200,synth_cells,15006
+lane_1200,timed_endpoints,16070
+lane_1200,wire_length_um,116587

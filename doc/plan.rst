@@ -618,11 +618,13 @@ the lane's tree had 26 ps of skew and about 190 ps of insertion delay.
 
 SLVT is used only where a path needs it, within the specification's cap of
 25% of the cells of each level. The SLVT trial swapped 1,625 cells of the
-lane, about 4% of its logic, and 44 of the top; the grade's synthesis and
-repair choose fewer once the adders are parallel-prefix.
+lane, about 4% of its logic, and 44 of the top. With the adders
+parallel-prefix, the grade's synthesis and repair put 0.38% of the lane's
+logic cells and 5.81% of the top's in SLVT (run ``grade_1200``).
 
 Power scales with the clock. The 1.0 GHz lane drew 38.05 mW and the top
 313 mW, so the grade is expected near 46 mW a lane and 375 mW in all, with
 the macros at 3.0 mW each. IR drop scales with it, from 0.235% to about
 0.28% in the lane (limit 0.5%) and from 0.82% to about 1.0% at the top
-(limit 1.5%).
+(limit 1.5%). The grade's sign-off measured 45.36 mW a lane, 373.0 mW in
+all, and 0.223% and 0.976% of drop (run ``grade_1200``).

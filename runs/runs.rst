@@ -271,3 +271,39 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0 (12 nets rerouted)
      - 0
      - 3,650 (no cell changed)
+   * - ``grade_start``
+     - lane (1.1 at 0.833 ns)
+     - release 1.1's routed lane timed at the grade's period
+     - -126.8
+     - -15,768
+     - +6.8 (FF)
+     - -
+     - -
+     - 2,807
+   * - ``grade_start``
+     - cluster (1.1 at 0.833 ns)
+     - release 1.1's routed top timed at the grade's period
+     - -30.6
+     - -419
+     - +14.7 (FF)
+     - -
+     - -
+     - 3,650
+   * - ``grade_1200``
+     - lane_1200
+     - first build at 0.833 ns to whole sign-off with ``--record``: PASS
+     - +51.7
+     - 0
+     - +13.2 (FF); 1,452 hold cells
+     - 0
+     - 0
+     - 2,887
+   * - ``grade_1200``
+     - cluster_1200
+     - first build at 0.833 ns to whole sign-off with ``--record``: PASS
+     - +36.4
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 3,674

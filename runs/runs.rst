@@ -295,7 +295,7 @@ Each run's record is the ``.rst`` file named in the first column.
      - +51.7
      - 0
      - +13.2 (FF); 1,452 hold cells
-     - 0
+     - 5 tracks
      - 0
      - 2,887
    * - ``grade_1200``
@@ -304,6 +304,6 @@ Each run's record is the ``.rst`` file named in the first column.
      - +36.4
      - 0
      - +13.5 (FF)
-     - 0
+     - 39 tracks
      - 0
      - 3,674

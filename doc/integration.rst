@@ -16,7 +16,9 @@ changes two answers of the top's registers (interface description,
 Revisions) on four spare cells, in M1, V1, M2, V2 and M3 alone. The lanes
 and the top's base layers and upper metal are those of release 1.1, which
 is release 1.0 with the memory-access fix in the RTL and spare cells at
-both levels. The release records give the checksums of the views.
+both levels. The release records give the checksums of the views. The
+1.2 GHz grade, release 2.0, takes the same place and is described in its
+own section.
 
 Hand-off views
 --------------
@@ -532,6 +534,52 @@ For a metal-only change:
 
 The spares are dont-touch apart from the flops, which the tree builder
 requires free. Take off the dont-touch of a spare before you connect it.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade (release 2.0) is the same cluster at a ``clk`` period of
+0.833 ns at SS, for the SoC's faster bin. It is a new set of masks at both
+levels, and it drops into the place of the 1.0 GHz grade: you can swap one
+for the other without moving anything or changing software.
+
+These are the same as in the 1.0 GHz grade, and ``make grade-outline``
+checks the first four against release 1.1's DEF and LEF of each level:
+
+* the die (426.546 x 222.210 um) and the lane outline (96.930 x 96.930 um);
+* every signal pin, with its layer, shape and position, and the LEF ports;
+* the places of the eight lanes and of each lane's six SRAM macros;
+* the power grid, the M9 straps and the pad array of Power;
+* the routing layers, the ``pclk`` and scan clocks, the uncertainties and
+  the port budgets at the cluster's edge;
+* the function, registers and cycle behaviour, with every hop at 4 cycles;
+* the 37 scan chains and the spare cell groups.
+
+These differ:
+
+============================== ======================= =======================
+figure                         1.0 GHz (release 1.2)   1.2 GHz (release 2.0)
+============================== ======================= =======================
+``clk`` in ``func``            1.0 ns                  0.833 ns
+crossing bound                 1.0 ns                  0.833 ns
+SIMD rate, 8 lanes             7.98 G complex MACs/s   9.58 G complex MACs/s
+stream rate a port             0.996 G samples/s       1.196 G samples/s
+power                          313.1 mW                373.0 mW
+static IR drop (limit 1.5%)    0.820%                  0.976%
+setup WNS at SS                +134.2 ps               +36.4 ps
+hold WNS at FF                 +14.1 ps                +13.5 ps
+top ``clk`` mean arrival, SS   372.2 ps                371.8 ps
+top ``clk`` mean arrival, FF   217.9 ps                219.4 ps
+lane ``clk`` mean arrival, SS  195.7 ps                197.2 ps
+============================== ======================= =======================
+
+The grade's own figures are from its whole sign-off ``grade_1200``, where
+each lane draws 45.36 mW and each SRAM macro 3.0 mW. ``make
+handoff-grade`` writes its views to ``build/handoff_1200`` in the same
+form as ``make handoff``: GDS, DEF, netlist, LEF, Liberty of both modes at
+each corner, SPEF and SDC of each level, the spare lists and a manifest.
+Its SDC and Liberty carry the 0.833 ns clock; take the timing of the grade
+only from its own views.
 
 Known limits
 ------------

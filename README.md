@@ -6,7 +6,8 @@ partitions, each with a microcode sequencer, a complex register file, a
 pipelined complex multiply-accumulate unit and a stream port over
 ping-pong buffers, sit around a shared top with a 10-port stream switch,
 the SIMD broadcast fan-out and an APB configuration block. It is built on
-ASAP7 at 1.0 GHz, with its memories rebanked onto the new SRAM release:
+ASAP7 in two grades, 1.0 GHz and 1.2 GHz, on the same outline, pins and
+cycle behaviour, with its memories rebanked onto the new SRAM release:
 six macros a lane, 48 in all.
 
 ![cluster floorplan](doc/images/cluster_floorplan.png)
@@ -25,7 +26,44 @@ and `doc/images/lane.png`, `doc/images/lane_spares.png` and
 `doc/images/cluster_eco_change.png` shows the metal-only change of
 release 1.2 on four of them.
 
+## Grades and releases
+
+| grade | release | commit | what it is | build it with |
+|---|---|---|---|---|
+| 1.0 GHz | **1.2** | `63de0f8` | metal-only ECO of release 1.1 (two register answers, four spare cells) | `make flow-lane views-lane flow-cluster views-cluster flow-eco views-eco`, then `make handoff` |
+| 1.0 GHz | 1.1 | `8cfd26c` | the base layers that 1.2 patches | the same stages without the ECO, then `make handoff TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE=` |
+| 1.2 GHz | **2.0** | see below | new masks at both levels, 0.833 ns at SS, the same outline, pins and software | `make flow-grade views-grade`, then `make handoff-grade` |
+
+Either grade drops into the same place in the SoC (`doc/integration.rst`,
+The 1.2 GHz grade). `make signoff` builds release 1.1, the 1.2 ECO and the
+1.2 GHz grade from a clean checkout and runs the whole sign-off of all
+five levels and the project's checks on each. `make` alone builds all
+three layouts.
+
 ## Status
+
+### 1.2 GHz grade
+
+The 1.2 GHz grade builds the levels `lane_1200` and `cluster_1200` from
+the grade's file lists (`rtl/grade_1200`: the multiply-accumulate,
+accumulator adder and rounding with Kogge-Stone adders in place of ripple
+adds, each proved equal to the unit that it replaces), its constraints
+(`constraints/grade_1200`) and settings (`flow/lane_1200`,
+`flow/cluster_1200`); release 1.1 and its ECO build unchanged
+(`doc/flow.rst`, 1.2 GHz grade). Release 1.1 timed at 0.833 ns failed by
+126.8 ps in the lane and 30.6 ps in the top (`runs/grade_1200_start.rst`);
+the grade's plan is in `doc/plan.rst`, 1.2 GHz grade.
+
+- Whole sign-off with `--record` (`grade_1200`, `runs/grade_1200.rst`):
+  **SIGNOFF PASS** `lane_1200` (28 passed) and `cluster_1200` (29 passed)
+  on the first build at 0.833 ns, setup +51.7 and +36.4 ps at SS, hold
+  +13.2 and +13.5 ps at FF in both modes, 45.36 mW a lane and 373.0 mW in
+  all, IR drop 0.223% and 0.976%.
+- `make checks-grade` (flat timing +35.1 ps at 0.833 ns), `make
+  grade-outline` (die, pins, lane and macro places and LEF ports equal to
+  1.1's), `make grade-equiv` and `make handoff-grade` pass.
+
+### 1.0 GHz grade
 
 **Release 1.2** is commit `63de0f8`: a metal-only ECO of release 1.1 on
 its routed top. A write to the top's read-only `LANE_STATUS` or `ID` now
@@ -77,33 +115,33 @@ a 10% derate on the SRAM macros' typical-only view, so a figure that rests
 on a macro path is an estimate. Power and IR drop rest on the macros'
 assumed 2.5 mW and are estimates too.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 1.0 GHz at SS | setup +47.3 ps (lane), +136.6 ps (top); flat +40.2 ps; 1.2 top +134.2 ps, on the changed path | `spare_cells`, `make flat-timing`; `eco_1_2` |
-| hold | 8 ps uncertainty | +8.8 ps (lane), +14.1 ps (top) at FF in both modes; flat +8.8 ps; 1.2 top +14.1 ps | same; `eco_1_2` |
-| APB clock | 100 MHz, asynchronous | met, crossings pass, bounded to 1.0 ns | `spare_cells` |
-| scan shift | 100 MHz | shift mode timed at both levels; 37 chains shift with 0 wrong bits | `spare_cells`, `make scan-sim-cluster` |
-| lanes | 6 to 8 | 8 | `spare_cells` |
-| cells | lane about 24,000, top about 17,000, about 209,000 in all (estimates) | lane 17,097 placed incl. 150 spares (14,084 synthesised), top 27,271 incl. 270 spares (14,863), 164,047 in all at 8 lanes; release 1.0: lane 17,019, top 28,063, 164,215 in all | `spare_cells`, `make cell-counts`; `clean_signoff` |
-| spare cells | (none) | 10 groups of 15 a lane, 18 in the top; 1,470 in the block, 1.08% of logic cells; 4 used by the 1.2 ECO | `spare_cells`, `eco_1_2` |
-| metal-only ECO (1.2) | base layers of 1.1, fewest masks | 5 masks change (M1, V1, M2, V2, M3); 0 cells added, removed, moved or resized; 12 nets rerouted | `eco_1_2`, `make flow-eco` |
-| hold cells in a lane | fewer than 1,500 (plan) | 1,425 (was about 4,600) | `spare_cells`, `make cell-counts` |
-| SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | `make check-macros-lane` |
-| read latency | one cycle, at most 6 gates after the macro | at most 5 gate levels after any macro | `make read-levels` |
-| SLVT share | at most 25% of cells | lane 1.29%, top 4.48% of logic cells, routed | `make slvt-share` |
-| outline | about 2 to 1 | 426.5 x 222.2 um, 1.92 to 1, 94,783 um2 (goal at most 96,000) | `spare_cells` |
-| lane outline | starts at 52% utilisation | 96.9 x 96.9 um, 9,395 um2 (goal at most 9,500); 55.6% routed | `spare_cells` |
-| channels between lanes | at most 12 um | 11.5 um | `make targets` |
-| routing layers | lane M1-M5, top to M7, M8-M9 power | as specified | `spare_cells` |
-| static IR drop | 2% a rail over both levels (0.5% lane, 1.5% top) | lane 0.186%; top 0.820% `VDD`, 0.809% `VSS` (the same in 1.2); sum at most 1.01% | `spare_cells`, `eco_1_2` |
-| power | (none) | 313.1 mW a cluster, 38.08 mW a lane | `spare_cells` |
-| switch hop latency | equal for every kind, at most 6 cycles | 4 for all four kinds | `spare_cells` bench, `make bench-lanes` |
-| SIMD rate | 8 complex MACs a cycle | 7,976.6 per 1,000 cycles (997 a lane) | `spare_cells` bench |
-| stream rate | one sample a cycle a port | 996 per 1,000 cycles | `spare_cells` bench |
-| broadcast skew | same cycle at every lane | 0 | `spare_cells` bench |
-| latency with the original memories | unchanged | the cycle-exact checks pass on the rebanked and on the original 256 x 64 memories | `make bench`, `make bench-original` |
-| mutants | survivors get better tests | cluster 30 of 30 (control 20 of 20); lane 30 of 30 (control 19 of 20, survivor 90 proved equivalent in the cluster by `make formal-lane`); 1.2 cluster 30 of 30 (20 of 20), and 7 of 7 planted in the ECO's logic | `spare_cells`, `eco_1_2`, `make eco-mutants` |
-| coverage | (plan) 100% lines and branches | lane 483 of 483 lines, 281 of 281 branches; top 775 of 775 lines, 417 of 417 branches, with one line excluded for a branch that the documented clocks cannot reach (`make formal-answer`) | `release_1_1`, `doc/verification.rst` |
+| target | specification | 1.0 GHz grade (releases 1.1 and 1.2) | 1.2 GHz grade (release 2.0, run `grade_1200`) | run |
+|---|---|---|---|---|
+| core clock | 1.0 GHz at SS; the 1.2 GHz grade 0.833 ns | setup +47.3 ps (lane), +136.6 ps (top); flat +40.2 ps; 1.2 top +134.2 ps, on the changed path | 0.833 ns at SS: setup +51.7 ps (lane), +36.4 ps (top); flat +35.1 ps | `spare_cells`, `make flat-timing`; `eco_1_2` |
+| hold | 8 ps uncertainty | +8.8 ps (lane), +14.1 ps (top) at FF in both modes; flat +8.8 ps; 1.2 top +14.1 ps | +13.2 ps (lane), +13.5 ps (top) at FF in both modes; flat +10.5 ps | same; `eco_1_2` |
+| APB clock | 100 MHz, asynchronous | met, crossings pass, bounded to 1.0 ns | met, crossings pass, bounded to 0.833 ns | `spare_cells` |
+| scan shift | 100 MHz | shift mode timed at both levels; 37 chains shift with 0 wrong bits | shift mode timed at both levels; 37 chains shift with 0 wrong bits | `spare_cells`, `make scan-sim-cluster` |
+| lanes | 6 to 8 | 8 | 8 | `spare_cells` |
+| cells | lane about 24,000, top about 17,000, about 209,000 in all (estimates) | lane 17,097 placed incl. 150 spares (14,084 synthesised), top 27,271 incl. 270 spares (14,863), 164,047 in all at 8 lanes; release 1.0: lane 17,019, top 28,063, 164,215 in all | lane 17,968 placed incl. 150 spares (15,006 synthesised), top 27,051 incl. 270 spares (14,898) | `spare_cells`, `make cell-counts`; `clean_signoff` |
+| spare cells | (none) | 10 groups of 15 a lane, 18 in the top; 1,470 in the block, 1.08% of logic cells; 4 used by the 1.2 ECO | as in 1.1, none used | `spare_cells`, `eco_1_2` |
+| metal-only ECO (1.2) | base layers of 1.1, fewest masks | 5 masks change (M1, V1, M2, V2, M3); 0 cells added, removed, moved or resized; 12 nets rerouted | (new masks at both levels) | `eco_1_2`, `make flow-eco` |
+| hold cells in a lane | fewer than 1,500 (plan) | 1,425 (was about 4,600) | 1,452 | `spare_cells`, `make cell-counts` |
+| SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | 48, none withdrawn, at 3.0 mW each | `make check-macros-lane` |
+| read latency | one cycle, at most 6 gates after the macro | at most 5 gate levels after any macro | at most 5 gate levels after any macro | `make read-levels` |
+| SLVT share | at most 25% of cells | lane 1.29%, top 4.48% of logic cells, routed | lane 0.38%, top 5.81% of logic cells, routed | `make slvt-share` |
+| outline | about 2 to 1 | 426.5 x 222.2 um, 1.92 to 1, 94,783 um2 (goal at most 96,000) | the same die, pins and lane places as 1.1 (`make grade-outline`) | `spare_cells` |
+| lane outline | starts at 52% utilisation | 96.9 x 96.9 um, 9,395 um2 (goal at most 9,500); 55.6% routed | the same as 1.1, 56.4% routed | `spare_cells` |
+| channels between lanes | at most 12 um | 11.5 um | 11.5 um | `make targets` |
+| routing layers | lane M1-M5, top to M7, M8-M9 power | as specified | as specified | `spare_cells` |
+| static IR drop | 2% a rail over both levels (0.5% lane, 1.5% top) | lane 0.186%; top 0.820% `VDD`, 0.809% `VSS` (the same in 1.2); sum at most 1.01% | lane 0.223%, top 0.976% | `spare_cells`, `eco_1_2` |
+| power | (none) | 313.1 mW a cluster, 38.08 mW a lane | 373.0 mW a cluster, 45.36 mW a lane | `spare_cells` |
+| switch hop latency | equal for every kind, at most 6 cycles | 4 for all four kinds | 4 for all four kinds | `spare_cells` bench, `make bench-lanes` |
+| SIMD rate | 8 complex MACs a cycle | 7,976.6 per 1,000 cycles (997 a lane) | 7,976.6 per 1,000 cycles, 9.58 G complex MACs a second (goal 9.5) | `spare_cells` bench |
+| stream rate | one sample a cycle a port | 996 per 1,000 cycles | 996 per 1,000 cycles, 1.196 G samples a second a port (goal 1.18) | `spare_cells` bench |
+| broadcast skew | same cycle at every lane | 0 | 0 | `spare_cells` bench |
+| latency with the original memories | unchanged | the cycle-exact checks pass on the rebanked and on the original 256 x 64 memories | the grade changes no memory wrapper | `make bench`, `make bench-original` |
+| mutants | survivors get better tests | cluster 30 of 30 (control 20 of 20); lane 30 of 30 (control 19 of 20, survivor 90 proved equivalent in the cluster by `make formal-lane`); 1.2 cluster 30 of 30 (20 of 20), and 7 of 7 planted in the ECO's logic | all random mutants of both levels, top control 100%; lane control mutant 90 survives sign-off and is killed by `make unit-mutant`; 10 of 10 planted in the grade's adders (`make grade-mutants`) | `spare_cells`, `eco_1_2`, `make eco-mutants` |
+| coverage | (plan) 100% lines and branches | lane 483 of 483 lines, 281 of 281 branches; top 775 of 775 lines, 417 of 417 branches, with one line excluded for a branch that the documented clocks cannot reach (`make formal-answer`) | 100% of lines and branches at both levels | `release_1_1`, `doc/verification.rst` |
 
 The IR figures assume the SoC's pads as the plan gives them (16 um on a
 50 um pitch for each rail), with both rails sharing each pad row and the
@@ -114,8 +152,17 @@ drop reached 1.51% in the drop trial (`runs/cluster_feed.rst`).
 ## Open items and known limits
 
 - Lane control mutant 90 (`lane_running` in the lane's own stopped term)
-  survives the lane's sign-off, which judges the lane alone; it is proved
-  equivalent in the cluster (`make formal-lane`, in CI).
+  survives the lane's sign-off in both grades, which judges the lane
+  alone; it is proved equivalent in the cluster (`make formal-lane`), and
+  the lane registers' unit test now kills it (`make unit-mutant`), both in
+  CI.
+- The 1.2 GHz grade's formal proofs (`make formal-lane`, `make
+  formal-answer`) and the extra bench builds (`make bench-lanes`,
+  `bench-access`, `bench-answer`) read the base RTL; the grade changes
+  none of the units they cover, but they were not run on the grade's file
+  list.
+- The grade's top keeps +36.4 ps of setup at SS, its least margin, on the
+  stream input budget of 450 ps into the ingress skid, as in 1.1.
 - The sign-off bench sees the west-to-lane and lane-to-east hops only as
   sums at the ports. A monitor on the lane boundary measures each kind in a
   build of its own (`make bench-lanes`), which CI does not run.
@@ -142,7 +189,7 @@ PASS from that command counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite: unit tests, the planted cases of the netlist checks, the patched top unit test and the ECO's mutants, function sign-off of both levels and of the patched top (lock, design, bench, coverage, mutants), the lane through global placement with its floorplan and scan checks and its equivalence proof, and early sign-off of both levels |
+| `make test` | the CI suite: unit tests and the surviving mutant's unit test, the planted cases of the netlist checks, the patched top unit test and the ECO's mutants, the grade's unit proofs, unit tests and mutants, function sign-off of both levels, of the patched top and of both grade levels (lock, design, bench, coverage, mutants), the lane through global placement with its floorplan and scan checks and its equivalence proof, and early sign-off of both levels |
 | `make bench` | the testbench runs in Verilator, with the directed seed of the random programs |
 | `make bench-original` | the same runs on the original 256 x 64 memories |
 | `make bench-lanes` | the runs with a monitor on every lane boundary, for the hop kinds |
@@ -156,7 +203,13 @@ PASS from that command counts as signed off.
 | `make eco-bench`, `make eco-unit`, `make eco-mutants` | the patched bench and top unit test on the patched RTL, and the mutants of the ECO's logic |
 | `make handoff` | release 1.2: GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of each level, with a manifest; the lane held to the 1.1 files |
 | `make handoff TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE=` | the same for release 1.1 |
-| `make signoff` | both levels and the ECO from a clean checkout, the whole sign-off of each, then the project's own checks on 1.1 and on the patched top |
+| `make signoff` | both levels of 1.1, the ECO and both levels of the 1.2 GHz grade from a clean checkout, the whole sign-off of each, then the project's own checks on 1.1, on the patched top and on the grade |
+| `make flow-grade views-grade` | both levels of the 1.2 GHz grade to GDS and their views |
+| `make grade-start`, `make grade-end` | release 1.1 timed at 0.833 ns before any change, and the grade's paths before and after |
+| `make grade-equiv`, `make grade-equiv-fault`, `make grade-unit`, `make grade-mutants` | each replaced unit proved equal to the base unit (and seen failing on a planted fault), the datapath and prefix adder unit tests on the grade's files, and mutants of the grade's adders |
+| `make grade-outline`, `make grade-outline-fault` | the grade's die, pins, block places and LEF ports against 1.1's, and the same check on a moved pin |
+| `make checks-grade`, `make handoff-grade` | the project's checks on the grade, and its hand-off in `build/handoff_1200` |
+| `make unit-mutant` | the lane registers' unit test on a copy with the lane's surviving sign-off mutant, which it must catch |
 | `make checks`, `make checks-eco` | scan shift, four-state reset, flat timing, targets, read levels, SLVT share and memory map, on 1.1 and on the patched top |
 | `make cell-counts` | cells of both routed levels by unit and by the layout step that added them |
 | `make ir-trial-cluster` | a drop trial of the top's grid before routing |

@@ -39,6 +39,7 @@ target                 what it runs                                      time
 ``memory-map``         the memory map against the lane's netlist         3 s
 ``checks``             all of the above
 ``checks-eco``         all of the above on the top of release 1.2
+``checks-grade``       all of the above on the 1.2 GHz grade
 ====================== ================================================= ========
 
 Each check prints its progress and ends with a line ``NAME: PASS`` or
@@ -55,6 +56,14 @@ copy in which you have planted a fault.
 (``build/cluster_eco``), its patched RTL and the lane of release 1.1, into
 ``build/checks_eco``; ``TARGET_LEVELS`` names the levels of the target
 check.
+
+``checks-grade`` runs every check on both levels of the 1.2 GHz grade
+(``build/lane_1200``, ``build/cluster_1200``) and its RTL, into
+``build/checks_1200``. Flat timing reads the grade's constraints from
+``FLAT_SDC_DIR`` (``constraints/grade_1200``), and the top's target check
+reads the lane's figures of ``TARGETS_LANE_LEVEL`` (``lane_1200``).
+``FLAT_ENDPOINTS=1`` makes flat timing list every endpoint's worst path as
+well, which ``make grade-start`` uses.
 
 The read level and SLVT checks read the routed netlists only and fail while
 they are missing. ``READ_LEVELS_NETLIST``, ``SLVT_LANE_NETLIST`` and

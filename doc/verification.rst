@@ -830,3 +830,28 @@ the patched top unit test (``make eco-unit``) to catch each; it does.
 The formal proofs and the extra bench builds (``bench-access``,
 ``bench-answer``, ``bench-lanes``) read the frozen RTL and were not run on
 the patched copy.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is judged by the bench and model of ``tb/`` as they
+stand, unchanged. Its sign-off runs every bench run with the grade's file
+list and ``+period_ns=0.833``, so ``pclk`` stays at 10 ns and is twelve
+core cycles, and every run passed with the figures of the 1.0 GHz grade
+(run ``grade_1200``). No grade change adds a register, so the latencies
+that the bench measures are unchanged.
+
+Each unit that the grade replaces is proved equal to the base unit by the
+equivalence checker (``make grade-equiv``): the base unit's reference
+netlist against the grade unit's generic gates, with the same registers,
+on ``clk`` after two cycles of reset. A planted fault in one prefix merge
+of the adder (``tests/faults/grade_prefix_merge.patch``) makes all three
+proofs fail (``make grade-equiv-fault``). The datapath unit test runs on
+the grade's files (``GRADE_DIR``), and ``tests/unit/prefix_add`` checks the
+adder against ``+`` at 8 bits exhaustively and at 16, 17 and 33 bits with
+random and directed carry chains (``make grade-unit``, 440,619 checks).
+``make grade-mutants`` plants ten mutants in the adder and in the grade's
+carry wiring, and the unit tests catch all ten. Sign-off's coverage and
+mutants of the grade are those of the 1.0 GHz grade: 100% of lines and
+branches, every random mutant caught, and the lane's control mutant 90
+left as in the 1.0 GHz lane and killed by ``make unit-mutant``.

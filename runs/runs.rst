@@ -307,3 +307,21 @@ Each run's record is the ``.rst`` file named in the first column.
      - 39 tracks
      - 0
      - 3,674
+   * - ``release_2_0``
+     - lane_1200
+     - empty build to whole sign-off under the release bars: PASS
+     - +51.7
+     - 0
+     - +13.2 (FF); 1,452 hold cells
+     - 5 tracks
+     - 0
+     - 2,887
+   * - ``release_2_0``
+     - cluster_1200
+     - empty build to whole sign-off under the release bars: PASS
+     - +36.4
+     - 0
+     - +13.5 (FF)
+     - 39 tracks
+     - 0
+     - 3,674

@@ -32,7 +32,7 @@ release 1.2 on four of them.
 |---|---|---|---|---|
 | 1.0 GHz | **1.2** | `63de0f8` | metal-only ECO of release 1.1 (two register answers, four spare cells) | `make flow-lane views-lane flow-cluster views-cluster flow-eco views-eco`, then `make handoff` |
 | 1.0 GHz | 1.1 | `8cfd26c` | the base layers that 1.2 patches | the same stages without the ECO, then `make handoff TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE=` |
-| 1.2 GHz | **2.0** | see below | new masks at both levels, 0.833 ns at SS, the same outline, pins and software | `make flow-grade views-grade`, then `make handoff-grade` |
+| 1.2 GHz | **2.0** | `49d045c` | new masks at both levels, 0.833 ns at SS, the same outline, pins and software | `make flow-grade views-grade`, then `make handoff-grade` |
 
 Either grade drops into the same place in the SoC (`doc/integration.rst`,
 The 1.2 GHz grade). `make signoff` builds release 1.1, the 1.2 ECO and the
@@ -62,6 +62,17 @@ the grade's plan is in `doc/plan.rst`, 1.2 GHz grade.
 - `make checks-grade` (flat timing +35.1 ps at 0.833 ns), `make
   grade-outline` (die, pins, lane and macro places and LEF ports equal to
   1.1's), `make grade-equiv` and `make handoff-grade` pass.
+- **Release 2.0** is commit `49d045c`. `make signoff
+  SIGNOFF_FLAGS=--release` from a fresh clone with an empty `build/` (104
+  minutes): SIGNOFF PASS under the release bars for `lane`, `cluster`,
+  `cluster_eco`, `lane_1200` and `cluster_1200`, every project check
+  passing on 1.1, on the patched top and on the grade, and the outline
+  check; then `make handoff` (lane as in 1.1) and `make handoff-grade`
+  (32 views) passed, and all five databases had the checksums of their
+  records (`runs/release_2_0.rst`). The `lock` check had no locked copy
+  beside that clone and was not applicable there; `signoff lock` passes
+  in the working checkout. Commits after `49d045c` change only documents
+  and run records.
 
 ### 1.0 GHz grade
 

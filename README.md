@@ -32,7 +32,7 @@ release 1.2 on four of them.
 |---|---|---|---|---|
 | 1.0 GHz | **1.2** | `63de0f8` | metal-only ECO of release 1.1 (two register answers, four spare cells) | `make flow-lane views-lane flow-cluster views-cluster flow-eco views-eco`, then `make handoff` |
 | 1.0 GHz | 1.1 | `8cfd26c` | the base layers that 1.2 patches | the same stages without the ECO, then `make handoff TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE=` |
-| 1.2 GHz | **2.0** | `49d045c` | new masks at both levels, 0.833 ns at SS, the same outline, pins and software | `make flow-grade views-grade`, then `make handoff-grade` |
+| 1.2 GHz | **2.0** | `49d045c` | new masks at both levels, 0.833 ns at SS, the same outline and pins; registers of revision 0 (as 1.1) | `make flow-grade views-grade`, then `make handoff-grade` |
 
 Either grade drops into the same place in the SoC (`doc/integration.rst`,
 The 1.2 GHz grade). `make signoff` builds release 1.1, the 1.2 ECO and the
@@ -161,6 +161,13 @@ edge. The integration notes give the array; at other offsets the top's
 drop reached 1.51% in the drop trial (`runs/cluster_feed.rst`).
 
 ## Open items and known limits
+
+- Release 2.0 (1.2 GHz) gives the register answers of release 1.1
+  (revision 0): `ID` reads 0x5C1A0008 and a write to `LANE_STATUS` or `ID`
+  completes without `apb_pslverr`, while release 1.2 (1.0 GHz) reads
+  0x5C1A0108 and refuses those writes (`doc/interface.rst`, Revisions).
+  Until the grade has release 1.2's change, software that must run on
+  either grade must not write those two registers.
 
 - Lane control mutant 90 (`lane_running` in the lane's own stopped term)
   survives the lane's sign-off in both grades, which judges the lane

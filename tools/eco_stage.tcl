@@ -12,3 +12,6 @@ dict set checks eco_finish {placement power_grid routed route_violations antenna
 proc eco_net_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# The timing trial of the spare groups changes nothing that it writes.
+dict set checks eco_trial {}

@@ -9,6 +9,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
 include flow/grade_1200.mk
+include eco/eco_1200.mk
 include tests/grade_1200/tests.mk
 
 .PHONY: all test ci ci-signoff ci-early unit unit-mutant bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff clean

@@ -3,24 +3,27 @@
 ECO_DIR = $(BUILD)/eco
 ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/unit.patch
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
-ECO_SOURCES = $(RTL) $(wildcard tb/*.sv tb/*.f tb/*.sh tb/models/*.v tests/unit/top/*) $(ECO_PATCHES)
+ECO_BENCH_SOURCES = $(wildcard tb/*.sv tb/*.f tb/*.sh tb/models/*.v tests/unit/top/*) $(ECO_PATCHES)
 
 .PHONY: eco-src eco-bench eco-unit eco-mutants
 
 # Copy the frozen RTL, testbench and top unit test and apply the ECO's
-# patches to the copy.
-$(ECO_DIR)/src.stamp: $(ECO_SOURCES) FORCE
-	$(call stamp,$(ECO_SOURCES),)
-$(ECO_DIR)/rtl/slc_top_regs.v: $(ECO_DIR)/src.stamp
-	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
-	@mkdir -p $(ECO_DIR)/tests/unit
-	@cp -r rtl tb $(ECO_DIR)/
-	@cp -r tests/unit/top $(ECO_DIR)/tests/unit/
+# patches to the copy. $(1) copy folder, $(2) RTL files of the base
+define eco_copy
+$(1)/src.stamp: $(2) $(ECO_BENCH_SOURCES) FORCE
+	$$(call stamp,$(2) $(ECO_BENCH_SOURCES),)
+$(1)/rtl/slc_top_regs.v: $(1)/src.stamp
+	@rm -rf $(1)/rtl $(1)/tb $(1)/tests
+	@mkdir -p $(1)/tests/unit
+	@cp -r rtl tb $(1)/
+	@cp -r tests/unit/top $(1)/tests/unit/
 	@for patch in $(ECO_PATCHES); do \
-	    echo "eco: applying $$patch"; \
-	    patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; \
+	    echo "eco: applying $$$$patch to $(1)"; \
+	    patch -p1 -s -d $(1) < $$$$patch || exit 1; \
 	done
-	@touch $@
+	@touch $$@
+endef
+$(eval $(call eco_copy,$(ECO_DIR),$(RTL)))
 eco-src: $(ECO_DIR)/rtl/slc_top_regs.v
 
 # the patched testbench and top unit test on the patched RTL
@@ -51,7 +54,7 @@ $(BUILD)/cluster_eco/eco_terms.tcl: $(BUILD)/cluster/final.v eco/find_nets.py
 
 # The ECO's stages: the edits on the routed 1.1 top, the route of the
 # changed nets alone, and the rebuilt database with its checks and files.
-ECO_STAGE_FILES = tools/eco_stage.tcl eco/patch.tcl eco/trim_wires.py
+ECO_STAGE_FILES = tools/eco_stage.tcl eco/patch.tcl eco/trim_wires.py flow/eco_edit.tcl
 $(eval $(call flow_stage,cluster_eco,eco_connect,$(BUILD)/cluster/11_finish.odb $(BUILD)/cluster_eco/eco_terms.tcl $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),eco_connect.odb))
 $(eval $(call flow_stage,cluster_eco,eco_route,$(BUILD)/cluster_eco/eco_connect.odb $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),eco_route.def))
 $(eval $(call flow_stage,cluster_eco,eco_finish,$(BUILD)/cluster_eco/eco_route.def $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),11_finish.odb))

@@ -16,3 +16,10 @@ set eco_registers {
     u_cfg.stage_err       eco_stage_err_next
     u_cfg.stage_rdata[8]  eco_stage_rdata_8_next
 }
+
+# A netlist without a net for "word is not ID" takes it from the ID read
+# term through a spare inverter, which is the same term under a top write.
+if {![info exists eco_term(not_id)]} {
+    set eco_gates [string map {"B not_id Y" "B eco_not_id Y"} $eco_gates]
+    set eco_gates [linsert $eco_gates 0 not_id INVx1_ASAP7_75t_L {A id_read Y eco_not_id}]
+}

@@ -74,10 +74,26 @@ puts "eco route: [llength $held] nets held as $boxes special shapes"
 # layers for their new wires.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 eco_net_layers $eco_signal_layers [dict keys $changed]
+# Where the level gives a keep-out, block the layers above the ECO's in it
+# for this route alone.
+set keepouts {}
+if {[info exists eco_keepout]} {
+    lassign $eco_keepout layers box
+    set tech [[ord::get_db] getTech]
+    lassign [lmap value $box {expr {round($value * [$block getDbUnitsPerMicron])}}] x1 y1 x2 y2
+    foreach name $layers {
+        lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2]
+    }
+    puts "eco route: [llength $keepouts] keep-outs on $layers over $box um"
+}
 global_route -critical_nets_percentage 0
 set_thread_count $route_threads
 detailed_route -no_timing -output_drc $build/reports/eco_route_drc.rpt -droute_end_iter $route_iterations
 set_thread_count $::env(THREADS)
+
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 
 # Give the held nets their own wires back.
 foreach entry $held {

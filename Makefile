@@ -14,7 +14,7 @@ include tests/grade_1200/tests.mk
 
 .PHONY: all test ci ci-signoff ci-early unit unit-mutant bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff clean
 
-all: flow-lane flow-cluster flow-eco flow-grade
+all: flow-lane flow-cluster flow-eco flow-grade flow-eco-1200
 
 # The test command of CI: unit tests, the proof of the lane access check,
 # the planted cases of the netlist checks, the patched top unit test and
@@ -23,7 +23,7 @@ all: flow-lane flow-cluster flow-eco flow-grade
 # levels of the grade, the lane through global placement with its
 # equivalence proof, and early sign-off of both.
 test: ci
-ci: unit unit-mutant formal-lane check-cases eco-unit eco-mutants grade-equiv grade-equiv-fault grade-unit grade-mutants ci-signoff ci-flow ci-early
+ci: unit unit-mutant formal-lane check-cases eco-unit eco-unit-1200 eco-mutants grade-equiv grade-equiv-fault grade-unit grade-mutants ci-signoff ci-flow ci-early
 
 # function sign-off of both levels, of the patched top and of the grade
 ci-signoff:
@@ -37,6 +37,9 @@ ci-signoff:
 	@echo "sign-off: 1.2 GHz grade's lane and top, lock, design, bench, coverage, mutants"
 	$(SIGNOFF) run signoff/lane_1200.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/lane_1200
 	$(SIGNOFF) run signoff/cluster_1200.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/cluster_1200
+	@echo "sign-off: patched grade top of the ECO, lock, design, bench, coverage, mutants"
+	$(MAKE) --no-print-directory eco-src-1200
+	$(SIGNOFF) run signoff/cluster_1200_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/cluster_1200_eco
 
 # early sign-off: constraints and taps of the placed lane, the top's netlist
 ci-early: early-lane $(BUILD)/cluster/1_synth.v
@@ -93,24 +96,28 @@ model:
 	$(MAKE) -C model model OUT=$(abspath $(BUILD))/model
 
 # whole sign-off of both levels of release 1.1, of the top after the ECO of
-# release 1.2 and of both levels of the 1.2 GHz grade, from a clean
-# checkout, then the project's own checks on each; SIGNOFF_FLAGS=--release
-# applies the release bars
+# release 1.2, of both levels of the 1.2 GHz grade (release 2.0) and of its
+# top after the ECO of release 2.1, from a clean checkout, then the
+# project's own checks on each; SIGNOFF_FLAGS=--release applies the release
+# bars
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow-grade views-grade
+signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow-grade views-grade flow-eco-1200 views-eco-1200
 	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/cluster_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/lane_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/cluster_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/cluster_1200_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 	$(MAKE) checks-eco
 	$(MAKE) checks-grade
+	$(MAKE) checks-eco-1200
 	$(MAKE) grade-outline
 
 clean:
 	rm -rf $(BUILD)/lane $(BUILD)/cluster $(BUILD)/cluster_eco $(BUILD)/eco $(BUILD)/signoff $(BUILD)/unit $(BUILD)/model \
 	    $(BUILD)/checks $(BUILD)/checks_eco $(BUILD)/handoff $(BUILD)/lane_1200 $(BUILD)/cluster_1200 $(BUILD)/checks_1200 \
 	    $(BUILD)/handoff_1200 $(BUILD)/grade_start $(BUILD)/grade_equiv $(BUILD)/grade_equiv_fault $(BUILD)/grade_unit \
-	    $(BUILD)/grade_mutants $(BUILD)/grade_outline_fault $(BUILD)/signoff_ci
+	    $(BUILD)/grade_mutants $(BUILD)/grade_outline_fault $(BUILD)/signoff_ci \
+	    $(BUILD)/eco_1200 $(BUILD)/cluster_1200_eco $(BUILD)/checks_eco_1200 $(BUILD)/eco_1200_mutants

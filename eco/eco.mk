@@ -33,9 +33,10 @@ eco-unit: eco-src
 	OUT_DIR=$(abspath $(ECO_DIR))/unit bash $(ECO_DIR)/tests/unit/top/run.sh
 
 # Mutants of the ECO's new logic, each of which the patched top unit test
-# must catch
-eco-mutants: eco-src
+# must catch, on the patched copies of both grades
+eco-mutants: eco-src eco-src-1200
 	bash eco/mutants.sh $(ECO_DIR) $(BUILD)/eco_mutants
+	bash eco/mutants.sh $(ECO_1200_DIR) $(BUILD)/eco_1200_mutants
 
 # synthesis of the patched RTL, which the ECO's equivalence check compares
 # the patched layout with

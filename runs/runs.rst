@@ -325,3 +325,116 @@ Each run's record is the ``.rst`` file named in the first column.
      - 39 tracks
      - 0
      - 3,674
+
+Release history
+---------------
+
+Each release is one commit. Its record gives the command that built and
+signed it off from a fresh clone, the verdicts, and the checksums of its
+databases and views.
+
+======= ======= =========== ======================================= ==================================
+release grade   commit      content                                 records
+======= ======= =========== ======================================= ==================================
+1.0     1.0 GHz ``e083ab6`` superseded by 1.1                       ``release_1_0``
+1.1     1.0 GHz ``8cfd26c`` lane memory-access fix, spare cells     ``release_1_1``
+1.2     1.0 GHz ``63de0f8`` metal-only ECO of the 1.1 top           ``release_1_2``, ``eco_1_2``
+2.0     1.2 GHz ``49d045c`` both levels at 0.833 ns                 ``release_2_0``, ``grade_1200``
+======= ======= =========== ======================================= ==================================
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 loses data in two cases of a memory access through the
+configuration port (Verification plan, Design cases fixed in the RTL).
+Release 1.1 fixes them, so 1.0 is superseded.
+
+The base RTL is frozen at commit ``3f6feb3`` (Stream lane cluster, RTL
+freeze). The memory-access fix, made for failing tests, is its only change
+since. Release 1.2 patches a copy of it, and the 1.2 GHz grade replaces
+three units by files of its own.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is the base-layer release that 1.2 patches. It adds the lane
+memory-access fix (``lane_access_fix``) and spare cells at both levels
+(``spare_cells``) to release 1.0, and both levels were signed off under
+the release bars (``release_1_1``). Make still rebuilds its databases byte
+for byte (sha256 ``41fe02b54282aa74`` lane, ``a11e6621ae27fb4d`` top), and
+``make handoff TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE=`` writes its
+hand-off. The GDS files are now written without dates, so their checksums
+differ from those of the release record. ``runs/handoff_1_1.tsv`` gives the
+checksums of its views as built now.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a metal-only ECO of release 1.1 on its routed top
+(``eco_1_2``). A write to the top's read-only ``LANE_STATUS`` or ``ID``
+ends with ``apb_pslverr`` and no effect, and ``ID`` bits 15:8 read the
+metal revision, 1 (Interface of the stream lane cluster, Revisions). Four
+spare cells of the top's group 13 carry the change, and only M1, V1, M2, V2
+and M3 differ from 1.1. No cell is added, removed, moved or resized, and
+the lanes are the very files of 1.1. The frozen RTL, bench and scripts of
+1.1 are unchanged. The change consists of the patches and scripts in
+``eco/`` and the ECO stages of the flow (Implementation flow, Metal-only
+ECO).
+
+* The ECO's whole sign-off with ``--record`` (``eco_1_2``) passed with 31
+  checks. Its frozen table found the base layers, placement, clock tree,
+  pins, outline, ports and V3 to M9 unchanged, and it caught a planted
+  wrong ECO.
+* ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``63de0f8``
+  with an empty ``build/`` took 61 minutes. It gave SIGNOFF PASS under the
+  release bars for the lane, the 1.1 top and the patched top
+  (``cluster_eco``, 32 passed), and every project check passed on 1.1 and
+  on the patched top (``release_1_2``).
+* ``make handoff`` from that build wrote 32 views, the shift-mode Liberty
+  of both levels among them, and ended with ``handoff: PASS``. Every lane
+  view is the same file as in the 1.1 hand-off, and the release record
+  gives the top's checksums.
+
+Up to the start of the 1.2 GHz grade, the commits after ``63de0f8`` change
+only documents and run records.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the 1.2 GHz grade. It builds the levels ``lane_1200`` and
+``cluster_1200`` from the grade's file lists, constraints and settings,
+and release 1.1 and its ECO build unchanged (Implementation flow, 1.2 GHz
+grade). In the grade's RTL the multiply-accumulate, accumulator adder and
+rounding units use Kogge-Stone adders in place of ripple adds, and each is
+proved equal to the unit that it replaces. Release 1.1 timed at 0.833 ns
+failed by 126.8 ps in the lane and 30.6 ps in the top (``grade_start``).
+The grade's plan is in the specification (Stream lane cluster, 1.2 GHz
+grade).
+
+* The whole sign-off with ``--record`` (``grade_1200``) gave SIGNOFF PASS
+  for ``lane_1200`` (28 passed) and ``cluster_1200`` (29 passed) on the
+  first build at 0.833 ns. Setup is +51.7 and +36.4 ps at SS and hold
+  +13.2 and +13.5 ps at FF in both modes. Power is 45.36 mW a lane and
+  373.0 mW in all, and the IR drop 0.223% and 0.976%.
+* ``make checks-grade`` (flat timing +35.1 ps at 0.833 ns), ``make
+  grade-outline`` (die, pins, lane and macro places and LEF ports equal to
+  1.1's), ``make grade-equiv`` and ``make handoff-grade`` pass.
+* ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ``49d045c``
+  with an empty ``build/`` took 104 minutes. It gave SIGNOFF PASS under the
+  release bars for ``lane``, ``cluster``, ``cluster_eco``, ``lane_1200`` and
+  ``cluster_1200``, and every project check passed on 1.1, on the patched
+  top and on the grade, as did the outline check. ``make handoff`` (lane as
+  in 1.1) and ``make handoff-grade`` (32 views) then passed, and all five
+  databases had the checksums of their records (``release_2_0``).
+* The ``lock`` check had no locked copy beside that clone and was not
+  applicable there. ``signoff lock`` passes in the working checkout.
+
+Up to the start of release 2.1's ECO, the commits after ``49d045c`` change
+only documents and run records.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 gives the 1.2 GHz grade the register answers of release 1.2
+(revision 1) as a metal-only ECO of the 2.0 top, in the level
+``cluster_1200_eco``. It has no record yet.

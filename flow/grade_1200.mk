@@ -128,17 +128,22 @@ flow-grade: flow-lane_1200 flow-cluster_1200
 views-grade: views-lane_1200 views-cluster_1200
 
 # The grade's outline, pins and block places against release 1.1, in the
-# final DEF and the LEF of each level; and the same check on a copy of the
-# grade's lane DEF with one pin moved by one track, which must fail.
+# final DEF and the LEF of each level, for the grade's top and for the top
+# of its current release; and the same check on a copy of the grade's lane
+# DEF with one pin moved by one track, which must fail.
+GRADE_TOP_BUILD ?= cluster_1200_eco
+GRADE_OUTLINE_TOPS = $(sort cluster_1200 $(GRADE_TOP_BUILD))
 .PHONY: grade-outline grade-outline-fault
 grade-outline: $(BUILD)/lane/final.def $(BUILD)/lane/final/slc_lane.lef $(BUILD)/lane_1200/final.def \
     $(BUILD)/lane_1200/final/slc_lane.lef $(BUILD)/cluster/final.def $(BUILD)/cluster/final/slc_cluster.lef \
-    $(BUILD)/cluster_1200/final.def $(BUILD)/cluster_1200/final/slc_cluster.lef
+    $(foreach top,$(GRADE_OUTLINE_TOPS),$(BUILD)/$(top)/final.def $(BUILD)/$(top)/final/slc_cluster.lef)
 	@status=0; \
 	python3 scripts/compare_outline.py --level lane --macro slc_lane $(BUILD)/lane/final.def $(BUILD)/lane_1200/final.def \
 	    $(BUILD)/lane/final/slc_lane.lef $(BUILD)/lane_1200/final/slc_lane.lef || status=1; \
-	python3 scripts/compare_outline.py --level cluster --macro slc_cluster $(BUILD)/cluster/final.def $(BUILD)/cluster_1200/final.def \
-	    $(BUILD)/cluster/final/slc_cluster.lef $(BUILD)/cluster_1200/final/slc_cluster.lef || status=1; \
+	for top in $(GRADE_OUTLINE_TOPS); do \
+	    python3 scripts/compare_outline.py --level $$top --macro slc_cluster $(BUILD)/cluster/final.def $(BUILD)/$$top/final.def \
+	        $(BUILD)/cluster/final/slc_cluster.lef $(BUILD)/$$top/final/slc_cluster.lef || status=1; \
+	done; \
 	if [ $$status = 0 ]; then echo "grade outline: PASS"; else echo "grade outline: FAIL"; exit 1; fi
 grade-outline-fault: $(BUILD)/lane/final.def $(BUILD)/lane/final/slc_lane.lef $(BUILD)/lane_1200/final.def $(BUILD)/lane_1200/final/slc_lane.lef
 	@mkdir -p $(BUILD)/grade_outline_fault
@@ -166,10 +171,15 @@ checks-grade:
 
 # Hand-off of the grade: both levels' views with a manifest, after the
 # check that its outline, pins and LEF ports equal release 1.1's. LANE_RUN
-# and CLUSTER_RUN name the runs of runs/ whose databases they are.
-GRADE_RELEASE ?= 2.0
+# and CLUSTER_RUN name the runs of runs/ whose databases they are. The top
+# comes from the ECO of release 2.1, and the lane must be the very files of
+# the release 2.0 hand-off; GRADE_TOP_BUILD=cluster_1200 GRADE_RELEASE=2.0
+# GRADE_HANDOFF_BASE= gives the hand-off of 2.0.
+GRADE_RELEASE ?= 2.1
+GRADE_HANDOFF_BASE ?= runs/handoff_2_0.tsv
 .PHONY: handoff-grade
-handoff-grade: $(call handoff_views,lane_1200,slc_lane) $(call handoff_views,cluster_1200,slc_cluster) scripts/handoff.py
+handoff-grade: $(call handoff_views,lane_1200,slc_lane) $(call handoff_views,$(GRADE_TOP_BUILD),slc_cluster) scripts/handoff.py
 	@$(MAKE) --no-print-directory grade-outline
 	python3 scripts/handoff.py $(BUILD) $(BUILD)/handoff_1200 "lane=$(LANE_RUN)" "cluster=$(CLUSTER_RUN)" \
-	    lane_build=lane_1200 top=cluster_1200 release=$(GRADE_RELEASE)
+	    lane_build=lane_1200 top=$(GRADE_TOP_BUILD) release=$(GRADE_RELEASE) \
+	    $(if $(GRADE_HANDOFF_BASE),unchanged=lane base=$(GRADE_HANDOFF_BASE))

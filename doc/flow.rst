@@ -519,6 +519,57 @@ target                                          result
 ``handoff-grade``                               ``build/handoff_1200`` with both levels' views
 =============================================== ===================================================
 
+Metal-only ECO of the 1.2 GHz grade
+-----------------------------------
+
+Release 2.1 puts the change of release 1.2 onto the routed top of release
+2.0 as the level ``cluster_1200_eco``, with the same patches applied to a
+copy of the grade's file list (``make eco-src-1200``, ``build/eco_1200``)
+and the lanes of 2.0 unchanged. The stages are those of ``cluster_eco``.
+The level's settings (``flow/cluster_1200_eco/config.tcl``) name the base
+database, the spare group of each gate and the route keep-out, and the
+patch, the edits (``flow/eco_edit.tcl``) and the route are shared with
+release 1.2, which rebuilds to the same database.
+
+The 2.0 netlist has no net for "word is not ``ID``". Under a top write,
+the ``ID`` read term of the top decode is the same term, so a spare
+inverter on it takes its place, and the patch uses five spares in place of
+four (``eco/patch.tcl``).
+
+Before any route, ``make eco-trial-1200`` times the patch in each of the
+18 spare groups on the routed 2.0 top (``flow/eco_trial.tcl``), at the
+slow corner for setup and the fast one for hold, in both modes. A session
+of each corner and mode wires the patch into one group, estimates the
+wires from the placement, times the two registers' ``D`` inputs and undoes
+the edits before the next group. Each group's slack is predicted as the
+extracted slack of 2.0 plus the change that the estimate gives, and
+``eco/trial_summary.py`` takes the group with the most setup slack that
+keeps 10 ps of hold at each register. Group 13, the nearest, won for both.
+
+Routed as in release 1.2, the term net of the NAND2 went from M3 to M7
+and back over 7 um of the channel between lanes 1 and 2, although M3 had
+free tracks there, so M4 to M7 changed. The level's ``eco_keepout``
+blocks M4 to M7 over that stretch of the channel for the ECO's route
+alone, and the new wires then stay on M2 and M3. The route session's last
+count of violations includes shorts between the keep-out and the held
+wires of other nets, which it cannot move; the keep-out is gone before the
+design is written, and ``eco_finish`` and sign-off judge the result.
+
+=============================================== ===================================================
+target                                          result
+=============================================== ===================================================
+``eco-trial-1200``                              timing of the patch in every spare group,
+                                                ``build/cluster_1200_eco/trial/summary.rst``
+``flow-eco-1200``, ``views-eco-1200``           the patched 2.0 top, its comparisons with 2.0 and
+                                                its views
+``eco-unit-1200``, ``eco-mutants``              the patched top unit test on the grade's copy, and
+                                                the ECO's mutants on the copies of both grades
+``checks-eco-1200``                             the project's checks on the patched grade top
+``handoff-grade``                               ``build/handoff_1200`` with the 2.1 top and the
+                                                2.0 lane, which must be the files of 2.0's
+                                                hand-off (``runs/handoff_2_0.tsv``)
+=============================================== ===================================================
+
 Checks
 ------
 

@@ -538,16 +538,16 @@ requires free. Take off the dont-touch of a spare before you connect it.
 The 1.2 GHz grade
 -----------------
 
-The 1.2 GHz grade (release 2.0) is the same cluster at a ``clk`` period of
-0.833 ns at SS, for the SoC's faster bin. It is a new set of masks at both
-levels, and it drops into the place of the 1.0 GHz grade: you can swap one
-for the other without moving anything. Release 2.0 was built from the RTL
-of release 1.1, so its registers answer as revision 0: ``ID`` reads
-0x5C1A0008 and a write to ``LANE_STATUS`` or ``ID`` completes without
-``apb_pslverr``, where release 1.2 reads 0x5C1A0108 and refuses the write
-(interface description, Revisions). Software that runs on release 1.2 and
-on release 2.0 must not write those two registers, or must accept either
-answer.
+The 1.2 GHz grade is the same cluster at a ``clk`` period of 0.833 ns at
+SS, for the SoC's faster bin. Release 2.0 is a new set of masks at both
+levels, built from the RTL of release 1.1, so its registers answer as
+revision 0: ``ID`` reads 0x5C1A0008 and a write to ``LANE_STATUS`` or
+``ID`` completes without ``apb_pslverr``. Release 2.1 is a metal-only ECO
+of the 2.0 top on five spare cells that gives the answers of release 1.2
+(revision 1: ``ID`` reads 0x5C1A0108 and the write is refused), with the
+lanes of 2.0 unchanged (interface description, Revisions). Releases 1.2
+and 2.1 drop into the same place and answer alike: you can swap one for
+the other without moving anything or changing software.
 
 These are the same as in the 1.0 GHz grade, and ``make grade-outline``
 checks the first four against release 1.1's DEF and LEF of each level:
@@ -558,8 +558,8 @@ checks the first four against release 1.1's DEF and LEF of each level:
 * the power grid, the M9 straps and the pad array of Power;
 * the routing layers, the ``pclk`` and scan clocks, the uncertainties and
   the port budgets at the cluster's edge;
-* the function, registers and cycle behaviour of release 1.1 (revision 0),
-  with every hop at 4 cycles;
+* the function and cycle behaviour, with every hop at 4 cycles, and the
+  registers of the matching release (2.0 as 1.1, 2.1 as 1.2);
 * the 37 scan chains and the spare cell groups.
 
 These differ:

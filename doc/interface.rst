@@ -501,10 +501,12 @@ release  grade    revision ``ID`` (8 lanes) write to ``LANE_STATUS`` or ``ID``
 1.1      1.0 GHz  0        0x5C1A0008       ignored, completes without ``apb_pslverr``
 1.2      1.0 GHz  1        0x5C1A0108       refused, completes with ``apb_pslverr``
 2.0      1.2 GHz  0        0x5C1A0008       ignored, completes without ``apb_pslverr``
+2.1      1.2 GHz  1        0x5C1A0108       refused, completes with ``apb_pslverr``
 ======== ======== ======== ================ ==============================================
 
 Release 2.0, the first of the 1.2 GHz grade, was built from the RTL of
-release 1.1, so it gives the answers of revision 0, not those of the
-1.0 GHz grade's current release 1.2. Until the grade has a release with
-revision 1, software that must run on either grade does not write these
-two registers, or accepts either answer.
+release 1.1, so it gives the answers of revision 0. Release 2.1 puts the
+change of release 1.2 onto it in the metal layers, so releases 1.2 and
+2.1, the current release of each grade, answer alike. Software that must
+also run on release 1.1 or 2.0 does not write these two registers, or
+accepts either answer.

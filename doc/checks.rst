@@ -40,6 +40,7 @@ target                 what it runs                                      time
 ``checks``             all of the above
 ``checks-eco``         all of the above on the top of release 1.2
 ``checks-grade``       all of the above on the 1.2 GHz grade
+``checks-eco-1200``    all of the above on the top of release 2.1
 ====================== ================================================= ========
 
 Each check prints its progress and ends with a line ``NAME: PASS`` or
@@ -64,6 +65,13 @@ check.
 reads the lane's figures of ``TARGETS_LANE_LEVEL`` (``lane_1200``).
 ``FLAT_ENDPOINTS=1`` makes flat timing list every endpoint's worst path as
 well, which ``make grade-start`` uses.
+
+``checks-eco-1200`` runs every check with the patched grade top of release
+2.1 (``build/cluster_1200_eco``), its patched RTL and the grade's lane of
+release 2.0, at the grade's period, into ``build/checks_eco_1200``. What
+the ECO changed against 2.0 is compared by ``flow-eco-1200``: nets and
+layers in ``reports/eco_layers.rpt`` and masks in ``reports/eco_masks.rpt``
+of the level.
 
 The read level and SLVT checks read the routed netlists only and fail while
 they are missing. ``READ_LEVELS_NETLIST``, ``SLVT_LANE_NETLIST`` and

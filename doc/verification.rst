@@ -831,6 +831,17 @@ The formal proofs and the extra bench builds (``bench-access``,
 ``bench-answer``, ``bench-lanes``) read the frozen RTL and were not run on
 the patched copy.
 
+Release 2.1 bench
+-----------------
+
+Release 2.1 applies the same three patches to a copy of the 1.2 GHz
+grade's file list, bench and top unit test in ``build/eco_1200``
+(``make eco-src-1200``). ``signoff/cluster_1200_eco.toml`` runs the patched
+bench at ``+period_ns=0.833``, its coverage and the cluster's mutants on
+that copy, and CI runs its function checks. ``make eco-unit-1200`` runs the
+patched top unit test on the grade's copy, and ``make eco-mutants`` plants
+the seven mutants in both copies and requires the unit test to catch each.
+
 1.2 GHz grade
 -------------
 

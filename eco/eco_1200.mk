@@ -95,3 +95,26 @@ checks-eco-1200:
 	    XPROP_RTL="$(ECO_1200_RTL_FILES)" FLAT_ROUTED=1 FLAT_NETLISTS="$(BUILD)/lane_1200/final.v $(BUILD)/cluster_1200_eco/final.v" \
 	    FLAT_SPEFS='$(BUILD)/lane_1200/final_$$$$corner.spef $(BUILD)/cluster_1200_eco/final_$$$$corner.spef' \
 	    TARGET_LEVELS="lane_1200 cluster_1200_eco" TARGETS_LANE_LEVEL=lane_1200
+
+# The two changed registers' slack before and after the ECO, from the
+# routed tops of 2.0 and 2.1 with their extracted wires, at the slow corner
+# (setup) and the fast one (hold) in both modes
+ECO_1200_END_DIR = $(BUILD)/eco_1200_end
+eco_end_run = env $(FLOW_ENV) THREADS=2 FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$(3) \
+    START_SDC=$(GRADE_SDC)/cluster_$(2).sdc START_MODE=$(2) START_OUT=$(ECO_1200_END_DIR)/$(1) \
+    $(PNR) -threads 2 -no_splash -exit scripts/grade_start.tcl > $(ECO_1200_END_DIR)/$(1)/$(2)_$(3).log 2>&1 \
+    || { tail -20 $(ECO_1200_END_DIR)/$(1)/$(2)_$(3).log; exit 1; }
+.PHONY: eco-end-1200
+eco-end-1200: $(BUILD)/cluster_1200/final_slow.spef $(BUILD)/cluster_1200_eco/final_slow.spef
+	@rm -rf $(ECO_1200_END_DIR)
+	@mkdir -p $(ECO_1200_END_DIR)/cluster_1200 $(ECO_1200_END_DIR)/cluster_1200_eco
+	@for level in cluster_1200 cluster_1200_eco; do \
+	    $(call eco_end_run,$$level,func,slow) & $(call eco_end_run,$$level,func,fast) & \
+	    $(call eco_end_run,$$level,shift,slow) & $(call eco_end_run,$$level,shift,fast) & \
+	done; wait
+	@for run in func_slow func_fast shift_slow shift_fast; do \
+	    for level in cluster_1200 cluster_1200_eco; do \
+	        grep -h "u_cfg.stage_rdata\[8\]\$$_DFF_P_/D\|u_cfg.stage_err\$$_DFF_P_/D" $(ECO_1200_END_DIR)/$$level/$${run}_base.tsv \
+	            | sed "s/^/$$run $$level /" || { echo "eco end: no endpoint line in $$level $$run"; exit 1; }; \
+	    done; \
+	done | tee $(ECO_1200_END_DIR)/endpoints.txt

@@ -5,7 +5,6 @@ PNR ?= laypnr
 EQCHECK ?= eqcheck
 SIM ?= poppy
 GDS_MERGE ?= klayout
-PICTURE ?= openroad
 THREADS ?= 8
 
 # A layout stage stops where something is dropped or guessed, which covers a
@@ -47,18 +46,6 @@ define gds_merge
 	    -rd gds="$(CELL_GDS) $(2)" -rd empty="fakeram7_.*" > $(BUILD)/$(1)/logs/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	@grep -h "^gds: " $(BUILD)/$(1)/logs/gds.log
-endef
-
-# picture of a level's layout, drawn off screen
-# $(1) level, $(2) abstracts of hardened blocks
-define picture
-	@mkdir -p $(BUILD)/$(1)/logs doc/images
-	@echo "picture: $(1)"
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_PNG=doc/images/$(1).png PICTURE_WIDTH=440 \
-	    PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_views,lef,$(1)) $(2)" \
-	    $(PICTURE) -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
-	@ls -l doc/images/$(1).png
 endef
 
 # equivalence of the synthesised netlist with the RTL

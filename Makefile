@@ -12,7 +12,7 @@ include flow/grade_1200.mk
 include eco/eco_1200.mk
 include tests/grade_1200/tests.mk
 
-.PHONY: all test ci ci-signoff ci-early unit unit-mutant bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff clean
+.PHONY: all test ci ci-signoff ci-early unit unit-mutant bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff pictures clean
 
 all: flow-lane flow-cluster flow-eco flow-grade
 
@@ -109,8 +109,20 @@ signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow
 	$(MAKE) checks-grade
 	$(MAKE) grade-outline
 
+# Copy the pictures that the flow drew in the build into doc/images, which
+# no other rule writes. A picture with the same bytes is not copied.
+PICTURES = lane lane_spares cluster cluster_spares cluster_floorplan cluster_eco cluster_eco_spares cluster_eco_change \
+    lane_1200 lane_1200_spares cluster_1200 cluster_1200_spares cluster_1200_eco cluster_1200_eco_spares \
+    cluster_1200_eco_change
+pictures: $(PICTURES:%=$(PICTURE_DIR)/%.png)
+	@mkdir -p doc/images
+	@for picture in $(PICTURES); do \
+	    cmp -s $(PICTURE_DIR)/$$picture.png doc/images/$$picture.png \
+	        || { cp $(PICTURE_DIR)/$$picture.png doc/images/ && echo "pictures: doc/images/$$picture.png"; } || exit 1; \
+	done
+
 clean:
 	rm -rf $(BUILD)/lane $(BUILD)/cluster $(BUILD)/cluster_eco $(BUILD)/eco $(BUILD)/signoff $(BUILD)/unit $(BUILD)/model \
 	    $(BUILD)/checks $(BUILD)/checks_eco $(BUILD)/handoff $(BUILD)/lane_1200 $(BUILD)/cluster_1200 $(BUILD)/checks_1200 \
 	    $(BUILD)/handoff_1200 $(BUILD)/grade_start $(BUILD)/grade_equiv $(BUILD)/grade_equiv_fault $(BUILD)/grade_unit \
-	    $(BUILD)/grade_mutants $(BUILD)/grade_outline_fault $(BUILD)/signoff_ci
+	    $(BUILD)/grade_mutants $(BUILD)/grade_outline_fault $(BUILD)/signoff_ci $(BUILD)/pictures

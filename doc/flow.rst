@@ -22,7 +22,8 @@ target                            result
 ``tech``                          kit's SRAM list with the 256 x 64 macros taken out
 ``synth-lane``, ``synth-cluster`` ``1_synth.v``, ``1_synth.sdc`` and reports
 ``gplace-lane``                   lane through global placement, with ``5_gplace.def``
-``flow-lane``, ``flow-cluster``   each level to ``final.gds`` and its picture
+``flow-lane``, ``flow-cluster``   each level to ``final.gds`` and its pictures
+``pictures``                      every level's pictures copied into ``doc/images``
 ``views-lane``                    routed abstract and timing models of the lane
 ``views-cluster``                 routed abstract and timing models of the top
 ``views-placed-lane``             placed abstract and timing models of the lane
@@ -64,12 +65,23 @@ stage                  work
 ====================== ==================================================================
 
 After ``11_finish``, make streams ``final.gds`` from ``final.def`` with
-KLayout (``flow/gds_merge.py``) and draws ``doc/images/LEVEL.png``
-(``flow/picture.tcl``). The DEF reader puts a mirrored hardened block (the
-south lanes, ``FS``) one block height below its place, so the merge places
-every block again from its DEF origin and orientation. It then checks that
-each block with a layout covers exactly its box in the DEF, and stops if
-one does not.
+KLayout (``flow/gds_merge.py``). The DEF reader puts a mirrored hardened
+block (the south lanes, ``FS``) one block height below its place, so the
+merge places every block again from its DEF origin and orientation. It then
+checks that each block with a layout covers exactly its box in the DEF, and
+stops if one does not.
+
+The flow draws each level's pictures into ``build/pictures``
+(``PICTURE_DIR``): the layout (``LEVEL.png``, ``flow/layout_picture.py``),
+the spare cells (``LEVEL_spares.png``), the top's floorplan and the change
+of each ECO. The layout picture leaves the supply nets out. It shows the
+rows, the standard cells in grey, the SRAM macros in blue, the lanes of a
+top with their macros, and the signal wires of M2 to M7 in a colour a
+layer, which let the cells below show through. It is drawn without a
+display and written without a time stamp, so the same DEF gives the same
+file. No build step writes a committed file. ``make pictures`` copies the
+pictures into ``doc/images`` and leaves alone any whose bytes have not
+changed.
 
 ``make handoff`` runs ``12_views`` and ``12_sdc`` for both levels and then
 ``scripts/handoff.py``, which copies every view into ``build/handoff`` and

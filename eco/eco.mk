@@ -58,7 +58,7 @@ ECO_STAGE_FILES = tools/eco_stage.tcl eco/patch.tcl eco/trim_wires.py flow/eco_e
 $(eval $(call flow_stage,cluster_eco,eco_connect,$(BUILD)/cluster/11_finish.odb $(BUILD)/cluster_eco/eco_terms.tcl $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),eco_connect.odb))
 $(eval $(call flow_stage,cluster_eco,eco_route,$(BUILD)/cluster_eco/eco_connect.odb $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),eco_route.def))
 $(eval $(call flow_stage,cluster_eco,eco_finish,$(BUILD)/cluster_eco/eco_route.def $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),11_finish.odb))
-$(eval $(call finish_files,cluster_eco,$(BUILD)/lane/final.gds,$(BUILD)/lane/final/slc_lane.lef))
+$(eval $(call finish_files,cluster_eco,$(BUILD)/lane/final.gds,$(BUILD)/lane/final/slc_lane.lef,$(BUILD)/lane/final.def))
 $(BUILD)/cluster_eco/eco_connect.def: $(BUILD)/cluster_eco/eco_connect.odb ;
 
 # the patched top's views, as for the top of release 1.1
@@ -90,8 +90,8 @@ checks-eco:
 	    FLAT_SPEFS='$(BUILD)/lane/final_$$$$corner.spef $(BUILD)/cluster_eco/final_$$$$corner.spef' \
 	    TARGET_LEVELS="lane cluster_eco"
 
-# What the ECO changed against release 1.1: nets and layers by the DEF,
-# masks by the GDS, and its picture
+# What the ECO changed against release 1.1: nets and layers by the DEF, and
+# masks by the GDS
 ECO_REPORTS = $(BUILD)/cluster_eco/reports/eco_layers.rpt $(BUILD)/cluster_eco/reports/eco_masks.rpt
 $(BUILD)/cluster_eco/reports/eco_layers.rpt: $(BUILD)/cluster/final.def $(BUILD)/cluster_eco/final.def eco/compare_layers.py
 	@python3 eco/compare_layers.py $(BUILD)/cluster/final.def $(BUILD)/cluster_eco/final.def > $@.new || { cat $@.new; exit 1; }
@@ -102,13 +102,21 @@ $(BUILD)/cluster_eco/reports/eco_masks.rpt: $(BUILD)/cluster/final.gds $(BUILD)/
 	    -rd top=slc_cluster -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp > $@.new 2>&1 || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@grep -v " unchanged, " $@
-doc/images/cluster_eco_change.png: $(BUILD)/cluster_eco/final.def flow/eco_picture.py eco/compare_layers.py
-	@echo "picture: cluster ECO"
-	@env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd def_path=$(BUILD)/cluster_eco/final.def \
-	    -rd nets=$(BUILD)/cluster_eco/eco_nets.txt -rd out=$@ -rd width_px=600 \
-	    -rd lefs="$(CELL_LEFS) $(BUILD)/lane/final/slc_lane.lef" > $(BUILD)/cluster_eco/logs/eco_picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/cluster_eco/logs/eco_picture.log; exit 1; }
-	@grep -h "^picture: " $(BUILD)/cluster_eco/logs/eco_picture.log
+
+# Picture of an ECO's change, drawn into PICTURE_DIR
+# $(1) level, $(2) lane level
+define eco_picture
+$(PICTURE_DIR)/$(1)_change.png: $(BUILD)/$(1)/final.def flow/eco_picture.py eco/compare_layers.py
+	@mkdir -p $(PICTURE_DIR)
+	@echo "picture: $(1) change"
+	@env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd def_path=$(BUILD)/$(1)/final.def \
+	    -rd nets=$(BUILD)/$(1)/eco_nets.txt -rd out=$$@ -rd width_px=600 \
+	    -rd lefs="$(CELL_LEFS) $(BUILD)/$(2)/final/slc_lane.lef" > $(BUILD)/$(1)/logs/eco_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/eco_picture.log; exit 1; }
+	@grep -h "^picture: " $(BUILD)/$(1)/logs/eco_picture.log
+endef
+$(eval $(call eco_picture,cluster_eco,lane))
 
 # the patched top, its views and reports
-flow-eco: $(BUILD)/cluster_eco/final.gds $(BUILD)/cluster_eco/1_synth.v $(ECO_REPORTS) doc/images/cluster_eco_change.png
+flow-eco: $(BUILD)/cluster_eco/final.gds $(BUILD)/cluster_eco/1_synth.v $(ECO_REPORTS) $(PICTURE_DIR)/cluster_eco.png \
+    $(PICTURE_DIR)/cluster_eco_spares.png $(PICTURE_DIR)/cluster_eco_change.png

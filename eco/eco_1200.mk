@@ -50,7 +50,7 @@ ECO_1200_INPUTS = $(ECO_STAGE_FILES) $(CLUSTER_1200_VIEWS) $(GRADE_CLUSTER_INPUT
 $(eval $(call flow_stage,cluster_1200_eco,eco_connect,$(BUILD)/cluster_1200/11_finish.odb $(BUILD)/cluster_1200_eco/eco_terms.tcl $(ECO_1200_INPUTS),eco_connect.odb))
 $(eval $(call flow_stage,cluster_1200_eco,eco_route,$(BUILD)/cluster_1200_eco/eco_connect.odb $(ECO_1200_INPUTS),eco_route.def))
 $(eval $(call flow_stage,cluster_1200_eco,eco_finish,$(BUILD)/cluster_1200_eco/eco_route.def $(ECO_1200_INPUTS),11_finish.odb))
-$(eval $(call finish_files,cluster_1200_eco,$(BUILD)/lane_1200/final.gds,$(BUILD)/lane_1200/final/slc_lane.lef))
+$(eval $(call finish_files,cluster_1200_eco,$(BUILD)/lane_1200/final.gds,$(BUILD)/lane_1200/final/slc_lane.lef,$(BUILD)/lane_1200/final.def))
 $(BUILD)/cluster_1200_eco/eco_connect.def: $(BUILD)/cluster_1200_eco/eco_connect.odb ;
 
 # the patched top's views, as for the grade's top
@@ -71,7 +71,7 @@ eco-rerun-1200:
 	$(call pnr_stage,cluster_1200_eco,eco_route)
 	$(call pnr_stage,cluster_1200_eco,eco_finish)
 
-# What the ECO changed against release 2.0
+# What the ECO changed against release 2.0, and its picture
 ECO_1200_REPORTS = $(BUILD)/cluster_1200_eco/reports/eco_layers.rpt $(BUILD)/cluster_1200_eco/reports/eco_masks.rpt
 $(BUILD)/cluster_1200_eco/reports/eco_layers.rpt: $(BUILD)/cluster_1200/final.def $(BUILD)/cluster_1200_eco/final.def eco/compare_layers.py
 	@python3 eco/compare_layers.py $(BUILD)/cluster_1200/final.def $(BUILD)/cluster_1200_eco/final.def > $@.new || { cat $@.new; exit 1; }
@@ -83,7 +83,10 @@ $(BUILD)/cluster_1200_eco/reports/eco_masks.rpt: $(BUILD)/cluster_1200/final.gds
 	@mv $@.new $@
 	@grep -v " unchanged, " $@
 
-flow-eco-1200: $(BUILD)/cluster_1200_eco/final.gds $(BUILD)/cluster_1200_eco/1_synth.v $(ECO_1200_REPORTS)
+$(eval $(call eco_picture,cluster_1200_eco,lane_1200))
+
+flow-eco-1200: $(BUILD)/cluster_1200_eco/final.gds $(BUILD)/cluster_1200_eco/1_synth.v $(ECO_1200_REPORTS) \
+    $(PICTURE_DIR)/cluster_1200_eco.png $(PICTURE_DIR)/cluster_1200_eco_spares.png $(PICTURE_DIR)/cluster_1200_eco_change.png
 
 # The project's checks on the patched grade top, with the lane of 2.0
 .PHONY: checks-eco-1200

@@ -24,18 +24,28 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) THREADS=$(THREADS) 
     SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)"
 
 # Stream a level's GDS from its final DEF with the cells' own layouts, and
-# draw its picture. Files that a stage writes beside its database get an
-# empty recipe, so that make reads their new times once the stage has run.
-# $(1) level, $(2) GDS of hardened blocks, $(3) their abstracts
+# draw its layout and spare cell pictures into PICTURE_DIR. Files that a
+# stage writes beside its database get an empty recipe, so that make reads
+# their new times once the stage has run.
+# $(1) level, $(2) GDS of hardened blocks, $(3) their abstracts, $(4) DEF of
+# the lane inside a top
 CELL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LAYOUT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
+PICTURE_DIR = $(BUILD)/pictures
+picture_width = $(if $(filter lane%,$(1)),640,880)
 define finish_files
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final_$(corner).spef): $(BUILD)/$(1)/11_finish.odb ;
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds_merge.py $(2)
 	$$(call gds_merge,$(1),$(2),$(3))
-doc/images/$(1).png: $(BUILD)/$(1)/final.def flow/picture.tcl
-	$$(call picture,$(1),$(3))
-doc/images/$(1)_spares.png: $(BUILD)/$(1)/final.def flow/spares_picture.py
+$(PICTURE_DIR)/$(1).png: $(BUILD)/$(1)/final.def flow/layout_picture.py $(4)
+	@mkdir -p $(PICTURE_DIR) $(BUILD)/$(1)/logs
+	@echo "picture: $(1)"
+	@klayout -zz -r flow/layout_picture.py -rd def_path=$(BUILD)/$(1)/final.def -rd out=$$@ \
+	    -rd width_px=$(call picture_width,$(1)) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call macro_views,lef,lane) $(3)" \
+	    -rd lane_def=$(4) > $(BUILD)/$(1)/logs/layout_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/layout_picture.log; exit 1; }
+	@grep -h "^picture: " $(BUILD)/$(1)/logs/layout_picture.log
+$(PICTURE_DIR)/$(1)_spares.png: $(BUILD)/$(1)/final.def flow/spares_picture.py
+	@mkdir -p $(PICTURE_DIR) $(BUILD)/$(1)/logs
 	@echo "picture: $(1) spares"
 	@env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/spares_picture.py -rd def_path=$(BUILD)/$(1)/final.def \
 	    -rd out=$$@ -rd width_px=600 -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call macro_views,lef,lane) $(3)" \
@@ -163,7 +173,7 @@ $(foreach corner,$(CORNERS),$(eval $(call shift_view,lane,slc_lane,$(corner))))
 $(foreach mode,$(MODES),$(eval $(call mode_sdc,lane,slc_lane,$(mode))))
 $(BUILD)/lane/final/slc_lane.lef: $(BUILD)/lane/final/slc_lane_slow.lib ;
 
-flow-lane: $(BUILD)/lane/final.gds doc/images/lane.png doc/images/lane_spares.png
+flow-lane: $(BUILD)/lane/final.gds $(PICTURE_DIR)/lane.png $(PICTURE_DIR)/lane_spares.png
 views-lane: $(BUILD)/lane/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane/final/slc_lane_$(corner).lib) \
     $(foreach corner,$(CORNERS),$(BUILD)/lane/final/slc_lane_shift_$(corner).lib) $(BUILD)/lane/final/slc_lane_spares.tsv
 
@@ -182,15 +192,17 @@ $(eval $(call flow_stage,cluster,8_cts,$(BUILD)/cluster/7_dplace.odb $(CLUSTER_V
 $(eval $(call flow_stage,cluster,9_grt,$(BUILD)/cluster/8_cts.odb $(CLUSTER_VIEWS),9_grt.odb))
 $(eval $(call flow_stage,cluster,10_route,$(BUILD)/cluster/9_grt.odb $(CLUSTER_VIEWS),10_route.odb))
 $(eval $(call flow_stage,cluster,11_finish,$(BUILD)/cluster/10_route.odb $(CLUSTER_VIEWS),11_finish.odb))
-$(eval $(call finish_files,cluster,$(BUILD)/lane/final.gds,$(BUILD)/lane/final/slc_lane.lef))
+$(eval $(call finish_files,cluster,$(BUILD)/lane/final.gds,$(BUILD)/lane/final/slc_lane.lef,$(BUILD)/lane/final.def))
 
 $(BUILD)/cluster/5_gplace.def: $(BUILD)/cluster/5_gplace.odb ;
 gplace-cluster: $(BUILD)/cluster/5_gplace.odb
-flow-cluster: $(BUILD)/cluster/final.gds doc/images/cluster.png doc/images/cluster_floorplan.png doc/images/cluster_spares.png
+flow-cluster: $(BUILD)/cluster/final.gds $(PICTURE_DIR)/cluster.png $(PICTURE_DIR)/cluster_floorplan.png \
+    $(PICTURE_DIR)/cluster_spares.png
 
 # Floorplan picture of the top with its lanes, macros and pin groups, and no
 # supply layers
-doc/images/cluster_floorplan.png: $(BUILD)/cluster/final.def $(BUILD)/lane/final.def flow/floorplan_picture.py
+$(PICTURE_DIR)/cluster_floorplan.png: $(BUILD)/cluster/final.def $(BUILD)/lane/final.def flow/floorplan_picture.py
+	@mkdir -p $(PICTURE_DIR)
 	@echo "picture: cluster floorplan"
 	@env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/floorplan_picture.py -rd top_def=$(BUILD)/cluster/final.def \
 	    -rd lane_def=$(BUILD)/lane/final.def -rd out=$@ -rd width_px=880 \

@@ -101,7 +101,7 @@ $(foreach corner,$(CORNERS),$(eval $(call shift_view,lane_1200,slc_lane,$(corner
 $(foreach mode,$(MODES),$(eval $(call mode_sdc,lane_1200,slc_lane,$(mode),$(GRADE_LANE_INPUTS))))
 $(BUILD)/lane_1200/final/slc_lane.lef: $(BUILD)/lane_1200/final/slc_lane_slow.lib ;
 
-flow-lane_1200: $(BUILD)/lane_1200/final.gds doc/images/lane_1200.png doc/images/lane_1200_spares.png
+flow-lane_1200: $(BUILD)/lane_1200/final.gds $(PICTURE_DIR)/lane_1200.png $(PICTURE_DIR)/lane_1200_spares.png
 views-lane_1200: $(BUILD)/lane_1200/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane_1200/final/slc_lane_$(corner).lib) \
     $(foreach corner,$(CORNERS),$(BUILD)/lane_1200/final/slc_lane_shift_$(corner).lib) $(BUILD)/lane_1200/final/slc_lane_spares.tsv
 
@@ -109,7 +109,7 @@ views-lane_1200: $(BUILD)/lane_1200/final/slc_lane.lef $(foreach corner,$(CORNER
 CLUSTER_1200_VIEWS = $(BUILD)/lane_1200/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane_1200/final/slc_lane_$(corner).lib)
 $(foreach step,$(GRADE_LANE_STAGES),$(eval $(call flow_stage,cluster_1200,$(word 1,$(subst :, ,$(step))),\
     $(BUILD)/cluster_1200/$(word 2,$(subst :, ,$(step))) $(CLUSTER_1200_VIEWS) $(GRADE_CLUSTER_INPUTS),$(word 1,$(subst :, ,$(step))).odb)))
-$(eval $(call finish_files,cluster_1200,$(BUILD)/lane_1200/final.gds,$(BUILD)/lane_1200/final/slc_lane.lef))
+$(eval $(call finish_files,cluster_1200,$(BUILD)/lane_1200/final.gds,$(BUILD)/lane_1200/final/slc_lane.lef,$(BUILD)/lane_1200/final.def))
 $(BUILD)/cluster_1200/5_gplace.def: $(BUILD)/cluster_1200/5_gplace.odb ;
 $(BUILD)/cluster_1200/7_dplace.def: $(BUILD)/cluster_1200/7_dplace.odb ;
 gplace-cluster_1200: $(BUILD)/cluster_1200/5_gplace.odb
@@ -120,7 +120,7 @@ $(foreach corner,$(CORNERS),$(eval $(call shift_view,cluster_1200,slc_cluster,$(
 $(foreach mode,$(MODES),$(eval $(call mode_sdc,cluster_1200,slc_cluster,$(mode),$(CLUSTER_1200_VIEWS) $(GRADE_CLUSTER_INPUTS))))
 $(BUILD)/cluster_1200/final/slc_cluster.lef: $(BUILD)/cluster_1200/final/slc_cluster_slow.lib ;
 
-flow-cluster_1200: $(BUILD)/cluster_1200/final.gds doc/images/cluster_1200.png doc/images/cluster_1200_spares.png
+flow-cluster_1200: $(BUILD)/cluster_1200/final.gds $(PICTURE_DIR)/cluster_1200.png $(PICTURE_DIR)/cluster_1200_spares.png
 views-cluster_1200: $(BUILD)/cluster_1200/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/cluster_1200/final/slc_cluster_$(corner).lib) \
     $(foreach corner,$(CORNERS),$(BUILD)/cluster_1200/final/slc_cluster_shift_$(corner).lib) $(BUILD)/cluster_1200/final/slc_cluster_spares.tsv
 

@@ -20,9 +20,11 @@ on the west edge and the four stream-buffer banks on the east edge. The
 channels between lanes are 11.5 um. Pin groups and their pin counts are
 labelled: streams in on the west, streams out on the east, APB on the
 north and clock, reset and scan on the south. `make flow-cluster` draws
-it; the full layout pictures of both levels are `doc/images/cluster.png`
-and `doc/images/lane.png`, `doc/images/lane_spares.png` and
-`doc/images/cluster_spares.png` mark the spare cells, and
+it into `build/pictures`, and `make pictures` copies every picture into
+`doc/images`. The layout pictures of both levels without the supply nets
+are `doc/images/cluster.png` and `doc/images/lane.png`,
+`doc/images/lane_spares.png` and `doc/images/cluster_spares.png` mark the
+spare cells, and
 `doc/images/cluster_eco_change.png` shows the metal-only change of
 release 1.2 on four of them.
 
@@ -201,7 +203,7 @@ drop reached 1.51% in the drop trial (`runs/cluster_feed.rst`).
 
 You need the machine's installed tools: the synthesis tool, the router,
 the simulator and the equivalence checker named in `tools/README.rst`,
-OpenROAD, KLayout, Verilator, Yosys with its slang front end, SymbiYosys with Yices (for `make formal-lane`), the ASAP7 platform in `$FLOW_HOME`,
+OpenROAD, KLayout with NumPy in its Python (for the layout pictures), Verilator, Yosys with its slang front end, SymbiYosys with Yices (for `make formal-lane`), the ASAP7 platform in `$FLOW_HOME`,
 and the `signoff` command, which is the project's sign-off. Only SIGNOFF
 PASS from that command counts as signed off.
 
@@ -217,7 +219,8 @@ PASS from that command counts as signed off.
 | `make formal-answer` | the proof of that check at the documented clocks, and its expected failure at a 3 ns `pclk` (outside CI, about 5 minutes) |
 | `make model` | the Murphi models of the switch's flow control (outside CI) |
 | `make flow-lane views-lane flow-cluster` | both levels of release 1.1 to GDS |
-| `make flow-eco views-eco` | the release 1.2 ECO on the routed 1.1 top, its views, its comparison with 1.1 and its picture |
+| `make flow-eco views-eco` | the release 1.2 ECO on the routed 1.1 top, its views, its comparison with 1.1 and its pictures |
+| `make pictures` | copies the pictures that the flow drew in `build/pictures` into `doc/images`, the only command that writes there |
 | `make eco-bench`, `make eco-unit`, `make eco-mutants` | the patched bench and top unit test on the patched RTL, and the mutants of the ECO's logic |
 | `make handoff` | release 1.2: GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of each level, with a manifest; the lane held to the 1.1 files |
 | `make handoff TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE=` | the same for release 1.1 |

@@ -9,8 +9,10 @@ same outline, pins and cycle behaviour.
 
 ![cluster floorplan](doc/images/cluster_floorplan.png)
 
-The routed top (426.5 x 222.2 um) as `make flow-cluster` draws it, with
-each lane's six SRAM macros in blue and its pin edge in red.
+The routed top (426.5 x 222.2 um) without its supply layers, with each
+lane's six SRAM macros in blue and its pin edge in red. The flow draws
+every picture into `build/pictures`, and `make pictures` alone copies them
+into `doc/images`.
 
 ## Releases
 
@@ -95,7 +97,7 @@ The drop figures hold only for the pad array of `doc/integration.rst`
 ## Using the repository
 
 You need the synthesis tool, the router, the simulator and the equivalence
-checker named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys
+checker named in `tools/README.rst`, OpenROAD, KLayout with NumPy in its Python, Verilator, Yosys
 with its slang front end, SymbiYosys with Yices, the ASAP7 platform in
 `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS from that command counts as signed off.

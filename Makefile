@@ -11,17 +11,18 @@ include eco/eco.mk
 include flow/grade_1200.mk
 include eco/eco_1200.mk
 include tests/grade_1200/tests.mk
+include tests/formal/formal.mk
 
 .PHONY: all test ci ci-signoff ci-early unit unit-mutant bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff clean
 
 all: flow-lane flow-cluster flow-eco flow-grade
 
-# The test command of CI: unit tests, the proof of the lane access check,
-# the planted cases of the netlist checks, the patched top unit test and
-# its mutants of the ECO, the 1.2 GHz grade's unit proofs, unit tests and
-# mutants, function checks of both levels, of the patched top and of both
-# levels of the grade, the lane through global placement with its
-# equivalence proof, and early sign-off of both.
+# The test command of CI: unit tests, the proof of the lane access check
+# on every file list, the planted cases of the netlist checks, the patched
+# top unit test and its mutants of the ECO, the 1.2 GHz grade's unit
+# proofs, unit tests and mutants, function checks of both levels, of the
+# patched top and of both levels of the grade, the lane through global
+# placement with its equivalence proof, and early sign-off of both.
 test: ci
 ci: unit unit-mutant formal-lane check-cases eco-unit eco-mutants grade-equiv grade-equiv-fault grade-unit grade-mutants ci-signoff ci-flow ci-early
 
@@ -73,20 +74,10 @@ bench-access:
 	    END {for (file in requests) printf "%s: %d guarded requests, %d with lane_running set\n", file, requests[file], running[file]}' \
 	    $(BUILD)/bench_access/*.log | sort
 
-# proof of the lane access check on the top's configuration master and one lane
-formal-lane:
-	@mkdir -p $(BUILD)/formal
-	cd tests/formal && sby -f --prefix $(abspath $(BUILD))/formal/lane_access lane_access.sby
 # every run with a check bound into the configuration master that the
 # excluded answer-drop branch stays unreached, outside sign-off's bench
 bench-answer:
 	BENCH_EXTRA=tb/slc_cfg_answer_check.sv SCRATCH=$(BUILD)/bench_answer bash tb/run_verilator.sh
-
-# Prove the same check at the documented clocks, and see it fail with a 3 ns
-# pclk. Outside CI.
-formal-answer:
-	@mkdir -p $(BUILD)/formal
-	cd tests/formal/cfg_answer && sby -f --prefix $(abspath $(BUILD))/formal/cfg_answer cfg_answer.sby
 
 # Murphi models of the switch's flow control, outside CI
 model:

@@ -771,7 +771,8 @@ it two ways:
   base case to depth 24 and the induction step, in about 2 s. A cover
   task reaches an access with ``lane_running`` set and ``run_command``
   clear at step 12, so the assertion is not vacuous. ``make test`` runs
-  it, so CI holds the proof.
+  it on every file list (see Proofs on every file list), so CI holds the
+  proof.
 * ``make bench-access`` builds the cluster bench with the assertion and
   runs all 13 runs. It is not part of the sign-off bench, because that
   bench may not reach inside the design.
@@ -827,9 +828,9 @@ The sign-off's random draw of mutants is over the whole cluster, so
 ``make eco-mutants`` plants seven mutants in the new logic and requires
 the patched top unit test (``make eco-unit``) to catch each; it does.
 
-The formal proofs and the extra bench builds (``bench-access``,
-``bench-answer``, ``bench-lanes``) read the frozen RTL and were not run on
-the patched copy.
+The extra bench builds (``bench-access``, ``bench-answer``,
+``bench-lanes``) read the frozen RTL and were not run on the patched
+copy. The formal proofs run on it (see Proofs on every file list).
 
 1.2 GHz grade
 -------------
@@ -855,3 +856,87 @@ carry wiring, and the unit tests catch all ten. Sign-off's coverage and
 mutants of the grade are those of the 1.0 GHz grade: 100% of lines and
 branches, every random mutant caught, and the lane's control mutant 90
 left as in the 1.0 GHz lane and killed by ``make unit-mutant``.
+
+Proofs on every file list
+-------------------------
+
+``make formal-lane`` and ``make formal-answer`` run their proofs on each
+of the four file lists, each in a folder of its own
+(``build/formal_LIST``):
+
+============ ======= ============================================================
+list         release files
+============ ======= ============================================================
+``base``     1.1     ``rtl/``
+``grade``    2.0     the 1.2 GHz grade's list (``make grade-rtl``)
+``eco``      1.2     the patched copy in ``build/eco/rtl`` (``make eco-src``)
+``eco_1200`` 2.1     the patched copy of the grade in ``build/eco_1200/rtl``
+                     (``make eco-src-1200``, list from ``make eco-rtl-1200``)
+============ ======= ============================================================
+
+``tests/formal/run_list.py`` writes each list's ``.sby`` from the
+committed one. Every file of ``rtl/`` that the committed file names is
+taken from the list by its file name, and a unit that only the list has
+is added to the files. The grade's lists need ``slc_dp_prefix_add.v``,
+because the slang front end resolves every instance, also inside the CMAC
+that the lane proof cuts out. The script then runs SymbiYosys and compares
+the status of each task with the one expected: PASS for ``prove`` and
+``cover``, FAIL for ``fast_pclk``. Any other status fails the target,
+TIMEOUT, UNKNOWN and ERROR included. These variables set the runs:
+
+==================== ============================ =====================================
+variable             default                      meaning
+==================== ============================ =====================================
+``FORMAL_LISTS``     ``base grade eco eco_1200``  the lists to run
+``FORMAL_JOBS``      4                            solver processes of one run at most
+``FORMAL_TIMEOUT``   3600                         seconds that each task may take
+==================== ============================ =====================================
+
+To run one list, use ``make formal-lane-LIST`` or
+``make formal-answer-LIST``. Each run prints its tasks' results as it
+ends, and the aggregate targets print all of them again at the end.
+
+Release 1.2's patch adds the output ``write_refused`` to
+``slc_top_regs``. No harness instantiates ``slc_top_regs``: both take
+``slc_cfg_master``, whose ports the patch leaves as they are, and the
+patched master connects the new port itself. The harnesses and the bound
+checks therefore elaborate unchanged on both patched lists, with no
+warning.
+
+Note that the grade's lists change no logic that either proof sees. The lane proof
+cuts out the CMAC, the only unit that the grade replaces, and the answer
+proof reads none of the grade's units. After ``prep``, the models of
+``grade`` and ``base`` are the same, as are those of ``eco_1200`` and
+``eco``, apart from source locations. The grade's runs still catch a
+list that no longer elaborates, and a later change of the grade to a unit
+that the proofs read.
+
+The results below were taken on a shared machine with a load of about
+nine, the lists one after another:
+
+============ ========================= =========== ================================ ===========
+list         ``formal-lane``           wall time   ``formal-answer``                wall time
+============ ========================= =========== ================================ ===========
+``base``     proof passes, cover       1.5 s       proof in 575 s, ``fast_pclk``    576 s
+             reached at step 12                     fails at step 63 in 15 s
+``grade``    the same                  1.4 s       proof in 223 s, ``fast_pclk``    224 s
+                                                    fails at step 63 in 14 s
+``eco``      the same                  1.3 s       proof in 351 s, ``fast_pclk``    352 s
+                                                    fails at step 63 in 14 s
+``eco_1200`` the same                  1.4 s       proof in 203 s, ``fast_pclk``    204 s
+                                                    fails at step 63 in 15 s
+total        ``make formal-lane``      6.6 s       ``make formal-answer``           1,356 s
+============ ========================= =========== ================================ ===========
+
+The answer proof's time follows the machine's load more than the list,
+since ``base`` and ``grade`` read the same files and took 575 s and 223 s.
+
+``make formal-lane-fault`` shows that the lane proof can fail on every
+list. It copies each list's RTL to ``build/formal_fault/LIST``, applies
+``tests/faults/lane_access_running.patch``, in which the configuration
+master checks ``LANE_RUN`` alone and not its copy of ``lane_running``, and
+requires the ``prove`` task to fail. It did on all four lists, at the
+same assertion and step as on the scratch copy of ``rtl/`` above
+(``failed assertion ... slc_lane_access_check.sv:33.7-34.126 step 16``),
+in 7.1 s together. The answer proof is seen to fail on every list by its
+``fast_pclk`` task.

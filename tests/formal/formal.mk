@@ -1,0 +1,75 @@
+# Formal proofs on every file list
+
+# file lists, and the patched copy that each ECO list needs first
+FORMAL_LISTS = base grade eco eco_1200
+FORMAL_RTL_base = $(RTL)
+FORMAL_RTL_grade = $(GRADE_RTL)
+FORMAL_RTL_eco = $(ECO_RTL_FILES)
+FORMAL_RTL_eco_1200 = $(ECO_1200_RTL_FILES)
+FORMAL_SOURCE_eco = $(ECO_DIR)/rtl/slc_top_regs.v
+FORMAL_SOURCE_eco_1200 = $(ECO_1200_DIR)/rtl/slc_top_regs.v
+
+# Limit each run's solver processes and every task's time. A task that
+# runs out of time ends as TIMEOUT and fails its target.
+FORMAL_JOBS ?= 4
+FORMAL_TIMEOUT ?= 3600
+
+FORMAL_LANE_SBY = tests/formal/lane_access.sby
+FORMAL_ANSWER_SBY = tests/formal/cfg_answer/cfg_answer.sby
+FORMAL_LANE_RUNS = $(addprefix formal-lane-,$(FORMAL_LISTS))
+FORMAL_ANSWER_RUNS = $(addprefix formal-answer-,$(FORMAL_LISTS))
+
+.PHONY: $(FORMAL_LANE_RUNS) $(FORMAL_ANSWER_RUNS) formal-lane-fault
+
+# $(1) .sby file, $(2) folder, $(3) list name, $(4) task=STATUS pairs, $(5) RTL files
+formal_run = python3 tests/formal/run_list.py $(1) $(2) $(3) $(4) --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT) --files $(5)
+
+# Each list's .sby is the committed one with the list's files in place of
+# rtl/, in a folder of its own.
+define formal_list
+formal-lane-$(1): $(FORMAL_SOURCE_$(1))
+	@$$(call formal_run,$(FORMAL_LANE_SBY),$(BUILD)/formal_$(1),$(1),prove=PASS cover=PASS,$$(FORMAL_RTL_$(1)))
+formal-answer-$(1): $(FORMAL_SOURCE_$(1))
+	@$$(call formal_run,$(FORMAL_ANSWER_SBY),$(BUILD)/formal_$(1),$(1),prove=PASS fast_pclk=FAIL,$$(FORMAL_RTL_$(1)))
+endef
+$(foreach list,$(FORMAL_LISTS),$(eval $(call formal_list,$(list))))
+
+# proof of the lane access check on the top's configuration master and
+# one lane, on every list
+formal-lane: $(FORMAL_LANE_RUNS)
+	@echo "formal-lane: every list passed"
+	@cat $(foreach list,$(FORMAL_LISTS),$(BUILD)/formal_$(list)/lane_access.result)
+
+# Prove the answer check at the documented clocks, and see it fail with a
+# 3 ns pclk, on every list. Outside CI.
+formal-answer: $(FORMAL_ANSWER_RUNS)
+	@echo "formal-answer: every list passed"
+	@cat $(foreach list,$(FORMAL_LISTS),$(BUILD)/formal_$(list)/cfg_answer.result)
+
+# The lane proof on a copy of each list with a planted fault in the
+# configuration master. Every prove task must fail.
+FORMAL_FAULT_DIR = $(BUILD)/formal_fault
+FORMAL_FAULT_PATCH = tests/faults/lane_access_running.patch
+FORMAL_FAULT_RUNS = $(addprefix formal-lane-fault-,$(FORMAL_LISTS))
+FORMAL_RTL_DIR_base = rtl
+FORMAL_RTL_DIR_grade = rtl
+FORMAL_RTL_DIR_eco = $(ECO_DIR)/rtl
+FORMAL_RTL_DIR_eco_1200 = $(ECO_1200_DIR)/rtl
+
+.PHONY: $(FORMAL_FAULT_RUNS)
+
+define formal_fault
+formal-lane-fault-$(1): $(FORMAL_SOURCE_$(1))
+	@rm -rf $(FORMAL_FAULT_DIR)/$(1)
+	@mkdir -p $(FORMAL_FAULT_DIR)/$(1)/src
+	@cp -r $(FORMAL_RTL_DIR_$(1)) $(FORMAL_FAULT_DIR)/$(1)/src/rtl
+	@echo "formal fault: applying $(FORMAL_FAULT_PATCH) to a copy of the $(1) list"
+	@patch -p1 -s -d $(FORMAL_FAULT_DIR)/$(1)/src < $(FORMAL_FAULT_PATCH)
+	@$$(call formal_run,$(FORMAL_LANE_SBY),$(FORMAL_FAULT_DIR)/$(1),$(1)_fault,prove=FAIL,$$(patsubst \
+	    $(FORMAL_RTL_DIR_$(1))/%,$(FORMAL_FAULT_DIR)/$(1)/src/rtl/%,$$(FORMAL_RTL_$(1))))
+endef
+$(foreach list,$(FORMAL_LISTS),$(eval $(call formal_fault,$(list))))
+
+formal-lane-fault: $(FORMAL_FAULT_RUNS)
+	@echo "formal fault: PASS, the planted fault fails the proof on every list"
+	@cat $(foreach list,$(FORMAL_LISTS),$(FORMAL_FAULT_DIR)/$(list)/lane_access.result)

@@ -4,6 +4,8 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF ?= signoff
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
@@ -24,7 +26,7 @@ all: flow-lane flow-cluster flow-eco flow-grade flow-eco-1200
 # patched top and of both levels of the grade, the lane through global
 # placement with its equivalence proof, and early sign-off of both.
 test: ci
-ci: unit unit-mutant formal-lane check-cases eco-unit eco-unit-1200 eco-mutants grade-equiv grade-equiv-fault grade-unit grade-mutants ci-signoff ci-flow ci-early
+ci: unit unit-mutant formal-lane formal-lane-fault check-cases eco-unit eco-unit-1200 eco-mutants grade-equiv grade-equiv-fault grade-unit grade-mutants ci-signoff ci-flow ci-early
 
 # function sign-off of both levels, of the patched top and of the grade
 ci-signoff:
@@ -105,6 +107,7 @@ signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow
 	$(MAKE) checks-grade
 	$(MAKE) checks-eco-1200
 	$(MAKE) grade-outline
+	$(MAKE) formal-answer
 
 # Copy the pictures that the flow drew in the build into doc/images, which
 # no other rule writes. A picture with the same bytes is not copied.
@@ -123,4 +126,5 @@ clean:
 	    $(BUILD)/checks $(BUILD)/checks_eco $(BUILD)/handoff $(BUILD)/lane_1200 $(BUILD)/cluster_1200 $(BUILD)/checks_1200 \
 	    $(BUILD)/handoff_1200 $(BUILD)/grade_start $(BUILD)/grade_equiv $(BUILD)/grade_equiv_fault $(BUILD)/grade_unit \
 	    $(BUILD)/grade_mutants $(BUILD)/grade_outline_fault $(BUILD)/signoff_ci $(BUILD)/pictures \
-	    $(BUILD)/eco_1200 $(BUILD)/cluster_1200_eco $(BUILD)/checks_eco_1200 $(BUILD)/eco_1200_mutants $(BUILD)/eco_1200_end
+	    $(BUILD)/eco_1200 $(BUILD)/cluster_1200_eco $(BUILD)/checks_eco_1200 $(BUILD)/eco_1200_mutants $(BUILD)/eco_1200_end \
+	    $(BUILD)/formal $(BUILD)/formal_* $(BUILD)/formal_fault $(BUILD)/formal_logs

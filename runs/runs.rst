@@ -325,6 +325,24 @@ Each run's record is the ``.rst`` file named in the first column.
      - 39 tracks
      - 0
      - 3,674
+   * - ``eco_2_1``
+     - cluster_1200 (ECO trial)
+     - release 2.0's top with the patch in each of 18 spare groups, placement estimate: group 13 best
+     - +41.1 (revision bit, predicted)
+     - 0
+     - +76.3 (FF, revision bit)
+     - -
+     - -
+     - 3,674 (no cell changed)
+   * - ``eco_2_1``
+     - cluster_1200_eco
+     - metal-only ECO on the release 2.0 top, whole sign-off with ``--record``: PASS
+     - +36.4
+     - 0
+     - +13.5 (FF)
+     - 0 (12 nets rerouted)
+     - 0
+     - 3,674 (no cell changed)
 
 Release history
 ---------------
@@ -340,6 +358,7 @@ release grade   commit      content                                 records
 1.1     1.0 GHz ``8cfd26c`` lane memory-access fix, spare cells     ``release_1_1``
 1.2     1.0 GHz ``63de0f8`` metal-only ECO of the 1.1 top           ``release_1_2``, ``eco_1_2``
 2.0     1.2 GHz ``49d045c`` both levels at 0.833 ns                 ``release_2_0``, ``grade_1200``
+2.1     1.2 GHz (pending)   metal-only ECO of the 2.0 top           ``eco_2_1``
 ======= ======= =========== ======================================= ==================================
 
 Release 1.0
@@ -437,4 +456,17 @@ Release 2.1
 
 Release 2.1 gives the 1.2 GHz grade the register answers of release 1.2
 (revision 1) as a metal-only ECO of the 2.0 top, in the level
-``cluster_1200_eco``. It has no record yet.
+``cluster_1200_eco`` (``eco_2_1``). Five spare cells of the top's group
+13, chosen by timing the patch in all 18 groups before any route, carry
+the change. M1, V1, M2, V2 and M3 change, and V3 and M4 lose two short
+jogs. No cell is added, removed, moved or resized, and the lanes are the
+very files of 2.0.
+
+* The ECO's whole sign-off with ``--record`` (``eco_2_1``) passed with 31
+  checks. Its frozen table found the base layers, placement, clock tree,
+  pins, outline, ports and V4 to M9 unchanged, and it caught a planted
+  wrong ECO. The revision bit's path lost 50.4 ps in the layout's timing
+  (+86.2 to +35.8 ps at 0.833 ns), and sign-off's worst setup end stays the
+  2.0 top's, +36.4 ps.
+* ``make checks-eco-1200`` passed every project check on the patched top
+  (flat timing +35.1 ps setup, +10.5 ps hold at 0.833 ns).

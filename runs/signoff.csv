@@ -43,6 +43,29 @@ cluster_1200,stream_gsamples_per_port_s,1.19568
 cluster_1200,synth_cells,14898
 cluster_1200,timed_endpoints,17867
 cluster_1200,wire_length_um,324007
+cluster_1200_eco,bench_broadcast_skew_cycles,0
+cluster_1200_eco,bench_hop_latency_max_cycles,4
+cluster_1200_eco,bench_hop_latency_min_cycles,4
+cluster_1200_eco,bench_lanes,8
+cluster_1200_eco,bench_simd_cmacs_per_kcycle,7976.6
+cluster_1200_eco,bench_stream_samples_per_kcycle,996
+cluster_1200_eco,cell_area_um2,3673.87
+cluster_1200_eco,core_area_um2,91998.8
+cluster_1200_eco,die_area_um2,94782.8
+cluster_1200_eco,excepted_endpoints,380
+cluster_1200_eco,exceptions,14
+cluster_1200_eco,hold_slack_ns,0.0135
+cluster_1200_eco,hop_latency_spread_cycles,0
+cluster_1200_eco,max_delays_ns,0.833
+cluster_1200_eco,period_ns,0.833
+cluster_1200_eco,power_mw,373.028
+cluster_1200_eco,setup_slack_ns,0.036444
+cluster_1200_eco,simd_cmacs_per_lane_kcycle,997.075
+cluster_1200_eco,simd_gcmacs_per_s,9.57575
+cluster_1200_eco,stream_gsamples_per_port_s,1.19568
+cluster_1200_eco,synth_cells,14895
+cluster_1200_eco,timed_endpoints,17867
+cluster_1200_eco,wire_length_um,324100
 cluster_eco,bench_broadcast_skew_cycles,0
 cluster_eco,bench_hop_latency_max_cycles,4
 cluster_eco,bench_hop_latency_min_cycles,4

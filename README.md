@@ -21,7 +21,7 @@ into `doc/images`.
 | 1.1 | 1.0 GHz | `8cfd26c` | base layers, registers of revision 0 | `make flow-lane views-lane flow-cluster views-cluster`, then `make handoff TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE=` |
 | 1.2 | 1.0 GHz | `63de0f8` | metal-only ECO of 1.1 (two register answers, four spare cells) | the same and `make flow-eco views-eco`, then `make handoff` |
 | 2.0 | 1.2 GHz | `49d045c` | new masks at both levels, 0.833 ns at SS, revision 0 | `make flow-grade views-grade`, then `make handoff-grade` |
-| 2.1 | 1.2 GHz | pending | metal-only ECO of 2.0 giving release 1.2's register answers (revision 1) on the 1.2 GHz grade; level `cluster_1200_eco` | `make flow-eco-1200 views-eco-1200`, no sign-off configuration or hand-off target yet |
+| 2.1 | 1.2 GHz | pending the release run | metal-only ECO of the 2.0 top giving release 1.2's register answers (revision 1), five spare cells; level `cluster_1200_eco` | `make flow-grade views-grade flow-eco-1200 views-eco-1200`, then `make handoff-grade` |
 
 Either grade drops into the same place in the SoC (`doc/integration.rst`,
 The 1.2 GHz grade). The history of each release is in `runs/runs.rst`
@@ -32,19 +32,20 @@ The 1.2 GHz grade). The history of each release is in `runs/runs.rst`
 The 1.0 GHz figures are those of release 1.1 (commit `8cfd26c`, runs
 `spare_cells` and `release_1_1`), except where a cell names the 1.2 top
 (`eco_1_2`). The 1.2 GHz figures are those of run `grade_1200`, which
-release 2.0 (commit `49d045c`) rebuilt to the same databases. Setup is at
+release 2.0 (commit `49d045c`) rebuilt to the same databases, except
+where a cell names the 2.1 top (`eco_2_1`). Setup is at
 SS, 0.63 V, 100 C and hold at FF, in both modes.
 
-| target | specification | 1.0 GHz (1.1, 1.2) | 1.2 GHz (2.0) | run |
+| target | specification | 1.0 GHz (1.1, 1.2) | 1.2 GHz (2.0, 2.1) | run |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, grade 0.833 ns | setup +47.3 ps lane, +136.6 top, +40.2 flat; 1.2 top +134.2 | setup +51.7 ps lane, +36.4 top, +35.1 flat | `spare_cells`, `make flat-timing`; `eco_1_2` |
+| core clock | 1.0 GHz at SS, grade 0.833 ns | setup +47.3 ps lane, +136.6 top, +40.2 flat; 1.2 top +134.2 | setup +51.7 ps lane, +36.4 top, +35.1 flat; 2.1 top +36.4, revision bit +35.8 | `spare_cells`, `make flat-timing`; `eco_1_2`, `eco_2_1` |
 | hold | 8 ps uncertainty | +8.8 ps lane, +14.1 top, +8.8 flat; 1.2 top +14.1 | +13.2 ps lane, +13.5 top, +10.5 flat | same; `eco_1_2` |
 | APB clock | 100 MHz, asynchronous | met, crossings pass, bound 1.0 ns | met, crossings pass, bound 0.833 ns | `spare_cells` |
 | scan shift | 100 MHz | timed, 37 chains, 0 wrong bits | the same | `spare_cells`, `make scan-sim-cluster` |
 | lanes | 6 to 8 | 8 | 8 | `spare_cells` |
 | cells placed (synthesised) | lane 24,000, top 17,000, all 209,000 (estimates) | lane 17,097 (14,084), top 27,271 (14,863), all 164,047; 1.0: 17,019, 28,063, 164,215 | lane 17,968 (15,006), top 27,051 (14,898) | `spare_cells`, `make cell-counts`; `clean_signoff` |
 | spare cells | (none) | 10 groups of 15 a lane, 18 in the top, 1,470 (1.08%), 4 used by 1.2 | as 1.1, none used | `spare_cells`, `eco_1_2` |
-| metal-only ECO | base layers of 1.1, fewest masks | 1.2: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted | (new masks) | `eco_1_2`, `make flow-eco` |
+| metal-only ECO | base layers of 1.1, fewest masks | 1.2: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted | 2.1 on 2.0: 7 masks (M1, V1, M2, V2, M3; V3 and M4 by two removed jogs), 0 cells changed, 12 nets rerouted | `eco_1_2`, `eco_2_1` |
 | lane hold cells | below 1,500 | 1,425 (was about 4,600) | 1,452 | `spare_cells`, `make cell-counts` |
 | SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | the same, 3.0 mW each | `make check-macros-lane` |
 | read latency | one cycle, at most 6 gates after a macro | at most 5 levels | at most 5 levels | `make read-levels` |
@@ -68,27 +69,33 @@ The drop figures hold only for the pad array of `doc/integration.rst`
 
 ## Open items
 
-- Release 2.0 gives release 1.1's register answers (revision 0). `ID`
-  reads 0x5C1A0008 and writes to `LANE_STATUS` or `ID` complete without
-  `apb_pslverr`, while release 1.2 reads 0x5C1A0108 and refuses them
-  (`doc/interface.rst`, Revisions). Until the grade has release 1.2's
-  change, software for either grade must not write these two registers.
+- Release 2.1 is signed off (`eco_2_1`) but not yet a release: its
+  fresh-clone release run is pending. Until then the grade's release is
+  2.0, which gives release 1.1's register answers (revision 0): `ID` reads
+  0x5C1A0008 and writes to `LANE_STATUS` or `ID` complete without
+  `apb_pslverr` (`doc/interface.rst`, Revisions).
+- Release 2.1 changes seven masks, two more than release 1.2: the router
+  removes an M4 jog of each of two changed nets, with its V3 vias, and
+  the route stage cannot make it keep part of a changed net's wire.
 - Lane control mutant 90 survives the lane's own sign-off in both grades.
   `make formal-lane` proves it equivalent in the cluster and
   `make unit-mutant` kills it, both in CI.
-- The formal proofs and extra bench builds read the base RTL. They were
-  not run on the grade's file list, whose changes lie outside their units.
+- The extra bench builds (`bench-lanes`, `bench-access`, `bench-answer`)
+  read the base RTL and were not run on the grade's or the patched lists.
+  The formal proofs now run on all four lists (`make formal-lane`,
+  `make formal-answer`).
 - The grade's least setup margin, +36.4 ps, is on the 450 ps stream input
   budget into the ingress skid, as in 1.1.
 - The sign-off bench sees the outer lane hops only as sums. Each kind is
   measured only by `make bench-lanes`, outside CI.
 - The 1.2 revision bit's path is the top's worst, +134.2 ps, 2.4 ps below
   1.1's worst, because it runs 29 um from a lane's answer through the 1.1
-  OR3 and the new AO22.
+  OR3 and the new AO22. In 2.1 the same path loses 50.4 ps to +35.8 ps at
+  0.833 ns in the layout's timing, 0.6 ps below the grade's worst end,
+  which sign-off still reads as +36.4 ps into the ingress skid.
 - Sign-off's mutants of the 1.2 top missed the new logic, so
   `make eco-mutants` plants seven there, all caught by the patched top
-  unit test. The formal proofs and extra bench builds were not run on the
-  patched copy.
+  unit test, in the copies of both grades.
 - Figures that rest on an SRAM macro (paths, power, IR drop) use the
   macros' typical-only Liberty view and are estimates.
 - The lane's worst hold end, a scan hop, is +8.8 ps at FF, below the
@@ -103,8 +110,9 @@ with its slang front end, SymbiYosys with Yices, the ASAP7 platform in
 Only SIGNOFF PASS from that command counts as signed off.
 
 The test command of CI is `make test`. `make signoff` builds releases 1.1,
-1.2 and 2.0 from a clean checkout and runs the sign-off of all five levels
-and the project's checks (`SIGNOFF_FLAGS=--release` for the release bars).
+1.2, 2.0 and 2.1 from a clean checkout and runs the sign-off of all six
+levels, the project's checks and the answer proofs
+(`SIGNOFF_FLAGS=--release` for the release bars).
 The release table gives the hand-off commands. Results go to `build/`,
 which is never committed. `doc/flow.rst`, `doc/checks.rst` and
 `doc/verification.rst` describe the other targets.

@@ -55,7 +55,7 @@ $(BUILD)/cluster_eco/eco_terms.tcl: $(BUILD)/cluster/final.v eco/find_nets.py
 
 # The ECO's stages: the edits on the routed 1.1 top, the route of the
 # changed nets alone, and the rebuilt database with its checks and files.
-ECO_STAGE_FILES = tools/eco_stage.tcl eco/patch.tcl eco/trim_wires.py flow/eco_edit.tcl
+ECO_STAGE_FILES = tools/eco_stage.tcl eco/patch.tcl eco/trim_wires.py eco/keep_upper.py flow/eco_edit.tcl
 $(eval $(call flow_stage,cluster_eco,eco_connect,$(BUILD)/cluster/11_finish.odb $(BUILD)/cluster_eco/eco_terms.tcl $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),eco_connect.odb))
 $(eval $(call flow_stage,cluster_eco,eco_route,$(BUILD)/cluster_eco/eco_connect.odb $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),eco_route.def))
 $(eval $(call flow_stage,cluster_eco,eco_finish,$(BUILD)/cluster_eco/eco_route.def $(ECO_STAGE_FILES) $(CLUSTER_VIEWS),11_finish.odb))

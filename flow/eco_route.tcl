@@ -123,4 +123,12 @@ foreach name [lsort [dict keys $changed]] {
     puts "eco route: $name ([dict get $changed $name]) on [lsort [dict keys $layers]]"
 }
 
-write_def $build/eco_route.def
+# Where the level asks, put back the wires above the ECO's layers that the
+# route took off changed nets, so that those masks stay as they were.
+if {[info exists eco_keep_upper] && $eco_keep_upper} {
+    write_def $build/eco_route_raw.def
+    puts [exec python3 eco/keep_upper.py $build/eco_connect.def $build/eco_route_raw.def $build/eco_nets.txt \
+        [lindex [split $eco_signal_layers -] end] $build/eco_route.def]
+} else {
+    write_def $build/eco_route.def
+}

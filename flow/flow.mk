@@ -41,14 +41,14 @@ $(PICTURE_DIR)/$(1).png: $(BUILD)/$(1)/final.def flow/layout_picture.py $(4)
 	@mkdir -p $(PICTURE_DIR) $(BUILD)/$(1)/logs
 	@echo "picture: $(1)"
 	@klayout -zz -r flow/layout_picture.py -rd def_path=$(BUILD)/$(1)/final.def -rd out=$$@ \
-	    -rd width_px=$(call picture_width,$(1)) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call macro_views,lef,lane) $(3)" \
+	    -rd width_px=$(call picture_width,$(1)) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$(call macro_views,lef,lane) $(3)" \
 	    -rd lane_def=$(4) > $(BUILD)/$(1)/logs/layout_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/layout_picture.log; exit 1; }
 	@grep -h "^picture: " $(BUILD)/$(1)/logs/layout_picture.log
 $(PICTURE_DIR)/$(1)_spares.png: $(BUILD)/$(1)/final.def flow/spares_picture.py
 	@mkdir -p $(PICTURE_DIR) $(BUILD)/$(1)/logs
 	@echo "picture: $(1) spares"
 	@env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/spares_picture.py -rd def_path=$(BUILD)/$(1)/final.def \
-	    -rd out=$$@ -rd width_px=600 -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call macro_views,lef,lane) $(3)" \
+	    -rd out=$$@ -rd width_px=600 -rd lefs="$(TECH_LEF) $(CELL_LEFS) $$(call macro_views,lef,lane) $(3)" \
 	    > $(BUILD)/$(1)/logs/spares_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/spares_picture.log; exit 1; }
 	@grep -h "^picture: " $(BUILD)/$(1)/logs/spares_picture.log
 endef

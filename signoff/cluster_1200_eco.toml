@@ -9,14 +9,13 @@ synth = "build/cluster_1200_eco/1_synth.v"
 def = "build/cluster_1200_eco/final.def"
 gds = "build/cluster_1200_eco/final.gds"
 
-# The spare gates join the logic through M1 pins, V1, M2, V2 and M3. Two
-# nets lose a short M4 jog with its V3 vias where their wires are cut back
-# from a pin that they lose, so M4 and V3 change by removal alone, and every
-# layer from V4 up is held where release 2.0 put it.
+# The ECO changes the metal and via layers up to M3 alone: the spare gates
+# join the logic through M1 pins, V1, M2, V2 and M3, and every wire that it
+# does not touch is held where release 2.0 put it.
 [frozen]
 start = "build/cluster_1200/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "outline", "ports"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change on the spare cells of release 2.0, routed on M2 and M3"
 
 # no cell added, removed, moved or resized

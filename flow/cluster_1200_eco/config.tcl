@@ -16,3 +16,7 @@ set eco_group {not_id 13 read_only_word 13 error_n 13 error 13 revision_bit 13}
 # lanes 1 and 2. Without it, the router took the term net of the NAND2 over
 # a 7 um stretch of that channel on M4 to M7, though M3 had free tracks there.
 set eco_keepout {{M4 M5 M6 M7} {207.1 128.5 218.5 140.5}}
+
+# Put back the M4 jogs and V3 vias that the route takes off two changed
+# nets, as dead metal of their own nets, so that V3 and M4 stay as in 2.0.
+set eco_keep_upper 1

@@ -562,7 +562,13 @@ Routed as in release 1.2, the term net of the NAND2 went from M3 to M7
 and back over 7 um of the channel between lanes 1 and 2, although M3 had
 free tracks there, so M4 to M7 changed. The level's ``eco_keepout``
 blocks M4 to M7 over that stretch of the channel for the ECO's route
-alone, and the new wires then stay on M2 and M3. The route session's last
+alone, and the new wires then stay on M2 and M3. The router also takes
+off an upper jog of two changed nets that it reroutes, so that V3 and M4
+would change by removals alone. With ``eco_keep_upper`` set,
+``eco/keep_upper.py`` puts every shape above M3 that a changed net had in
+2.0 back into its wire after the route, with the M3 piece under a via
+that would otherwise land on nothing, and the change keeps to M1, V1, M2,
+V2 and M3. The route session's last
 count of violations includes shorts between the keep-out and the held
 wires of other nets, which it cannot move; the keep-out is gone before the
 design is written, and ``eco_finish`` and sign-off judge the result.

@@ -564,9 +564,9 @@ checks the first four against release 1.1's DEF and LEF of each level:
 
 These differ:
 
-============================== ======================= =======================
-figure                         1.0 GHz (release 1.2)   1.2 GHz (release 2.0)
-============================== ======================= =======================
+============================== ======================= ===========================
+figure                         1.0 GHz (release 1.2)   1.2 GHz (releases 2.0, 2.1)
+============================== ======================= ===========================
 ``clk`` in ``func``            1.0 ns                  0.833 ns
 crossing bound                 1.0 ns                  0.833 ns
 SIMD rate, 8 lanes             7.98 G complex MACs/s   9.58 G complex MACs/s
@@ -578,13 +578,17 @@ hold WNS at FF                 +14.1 ps                +13.5 ps
 top ``clk`` mean arrival, SS   372.2 ps                371.8 ps
 top ``clk`` mean arrival, FF   217.9 ps                219.4 ps
 lane ``clk`` mean arrival, SS  195.7 ps                197.2 ps
-============================== ======================= =======================
+============================== ======================= ===========================
 
 The grade's own figures are from its whole sign-off ``grade_1200``, where
-each lane draws 45.36 mW and each SRAM macro 3.0 mW. ``make
-handoff-grade`` writes its views to ``build/handoff_1200`` in the same
-form as ``make handoff``: GDS, DEF, netlist, LEF, Liberty of both modes at
-each corner, SPEF and SDC of each level, the spare lists and a manifest.
+each lane draws 45.36 mW and each SRAM macro 3.0 mW; release 2.1's top
+(``eco_2_1``) has the same figures. ``make handoff-grade`` writes the views
+of release 2.1 to ``build/handoff_1200`` in the same form as ``make
+handoff``: GDS, DEF, netlist, LEF, Liberty of both modes at each corner,
+SPEF and SDC of each level, the spare lists and a manifest. The lane's
+views must be the very files of the 2.0 hand-off (``runs/handoff_2_0.tsv``),
+or the target stops. ``make handoff-grade GRADE_TOP_BUILD=cluster_1200
+GRADE_RELEASE=2.0 GRADE_HANDOFF_BASE=`` gives the hand-off of 2.0.
 Its SDC and Liberty carry the 0.833 ns clock; take the timing of the grade
 only from its own views.
 

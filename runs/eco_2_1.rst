@@ -89,8 +89,8 @@ Route and masks
 Twelve nets changed their pins: three term nets gained a pin, the two
 registers' old input nets lost the register and gained a spare, the
 group's two tie nets lost and gained pins, and five nets are new. The
-route held every other net as special wires, as in release 1.2. Two
-trials:
+route held every other net as special wires, as in release 1.2. Three
+trials led to the stage as it stands:
 
 ========================================== ============================================
 trial                                      result
@@ -100,8 +100,11 @@ held to M2 and M3 per net                  over 7 um of the channel between lane
                                            and 2 (DRT-9860), though M3 had free tracks
                                            there: M4 to M7 and V3 to V6 changed
 the same with M4 to M7 blocked over        every new wire on M2 and M3, 0 violations
-x 207.1 to 218.5 um, y 128.5 to 140.5 um   in the router's last iteration
-for this route alone (``eco_keepout``)
+x 207.1 to 218.5 um, y 128.5 to 140.5 um   in the router's last iteration, but V3 and
+for this route alone (``eco_keepout``)     M4 lose two jogs: seven masks
+the same, and the wires above M3 that the  M1, V1, M2, V2 and M3 change, nothing above
+route took off changed nets put back       (five masks)
+(``eco_keep_upper``)
 ========================================== ============================================
 
 Raising the global router's adjustment of M4 to M7 to 1.0 changed
@@ -111,27 +114,37 @@ keep-out and other nets' held wires, which it cannot move. The keep-out
 is removed before the design is written, and the finish stage's own
 checks and sign-off's ``drc`` and ``routing`` find none.
 
+In the second trial V3 and M4 changed by removals alone: two short M4
+jogs with their four V3 vias. One belonged to ``_15749_``, the old input
+of ``stage_err``, next to the pin that it lost, and the router took it
+out once the wire was cut back from that pin. The other was the M4 hop of
+``_14875_`` between two of its loads, which the router replaced on M2
+when it joined the new pin. The route cannot make the router keep part of
+a changed net's wire while it routes the rest, so ``eco/keep_upper.py``
+puts those shapes back after the route: every shape above M3 that a
+changed net had in 2.0 and lost, and the piece of M3 under a via that
+would otherwise land on nothing. The jog of ``_15749_`` is then dead metal
+of its own net, and the hop of ``_14875_`` runs beside its new M2 path.
+Without that M3 piece the finish stage found one violation, the M3
+landing of the jog's loose via below the layer's least area; with it
+there is none. A design-rule check of the router's own over the
+neighbourhood of the change (x 205 to 220 um, y 120 to 150 um) finds only
+an end-of-line spacing fault of ``net8317`` on M3, which the 2.0 top has
+in the same place and which sign-off's DRC does not flag.
+
 ``eco/compare_masks.py`` on the GDS files of 2.0 and 2.1::
 
     masks: instances of VIA_VIA12: 17 removed, 21 added, drawing M1 (19/0) M2 (20/0) V1 (21/0)
     masks: instances of VIA_VIA23: 17 removed, 67 added, drawing M2 (20/0) V2 (25/0) M3 (30/0)
-    masks: instances of VIA_VIA34: 4 removed, 0 added, drawing M3 (30/0) V3 (35/0) M4 (40/0)
     masks: 198 cells below the top, 0 differ
     masks: layer M2 (20/0) changed, 62 polygons differ, 0.6503 um2
-    masks: layer M3 (30/0) changed, 39 polygons differ, 1.1800 um2
-    masks: layer M4 (40/0) changed, 2 polygons differ, 0.0305 um2
-    masks: 7 layers changed in all: M1 (19/0) M2 (20/0) V1 (21/0) V2 (25/0) M3 (30/0) V3 (35/0) M4 (40/0)
+    masks: layer M3 (30/0) changed, 38 polygons differ, 1.1790 um2
+    masks: 5 layers changed in all: M1 (19/0) M2 (20/0) V1 (21/0) V2 (25/0) M3 (30/0)
 
-Seven masks change, two more than in release 1.2. V3 and M4 change by
-removals alone: two short M4 jogs with their four V3 vias. One belonged
-to ``_15749_``, the old input of ``stage_err``, next to the pin that it
-lost, and the router took it out once the wire was cut back from that
-pin. The other was the M4 hop of ``_14875_`` between two of its loads,
-which the router replaced on M2 when it joined the new pin. Keeping them
-would need the router to keep part of a changed net's wire while it
-routes the rest, which the route stage can't ask of it. Every base layer
-and every layer from V4 up is the same, which sign-off's ``frozen`` check
-holds too (``layers`` V4 to M9).
+Five masks change, as in release 1.2: M1, V1, M2, V2 and M3. M1 changes
+only by the bottom plates of the new V1 vias onto the cells' M1 pins.
+Every base layer and every layer from V3 up is the same, which sign-off's
+``frozen`` check holds too (``layers`` V3 to M9).
 
 .. image:: ../doc/images/cluster_1200_eco_change.png
 
@@ -177,13 +190,13 @@ endpoint                                 setup SS setup SS hold FF  hold FF
                                          2.0      2.1      2.0      2.1
 ======================================== ======== ======== ======== ========
 ``u_cfg.stage_rdata[8]``, from lane 7    +86.2    +35.8    +62.8    +79.6
-``u_cfg.stage_err``, from lane 0         +214.4   +170.3   +56.7    +73.7
+``u_cfg.stage_err``, from lane 0         +214.4   +170.2   +56.7    +73.8
 ======================================== ======== ======== ======== ========
 
 In the shift mode hold is the same and setup about 9.1 ns more. Through
 each spare gate at the slow and fast corner (``reports/eco_spare_paths.rpt``):
-+35.8 and +79.6 ps through the AO22, +170.3 and +73.7 ps through the AOI22
-and the output inverter, +384.9 and +89.7 ps through the NAND2 and the
++35.8 and +79.6 ps through the AO22, +170.2 and +73.8 ps through the AOI22
+and the output inverter, +384.8 and +89.7 ps through the NAND2 and the
 term's inverter. The revision bit's path lost 50.4 ps, as in release 1.2
 (49 ps), and stays 0.6 ps below the top's worst setup end in the layout's
 timing. Sign-off's own timing of the patched top still gives the 2.0 top's

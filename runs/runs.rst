@@ -458,8 +458,8 @@ Release 2.1 gives the 1.2 GHz grade the register answers of release 1.2
 (revision 1) as a metal-only ECO of the 2.0 top, in the level
 ``cluster_1200_eco`` (``eco_2_1``). Five spare cells of the top's group
 13, chosen by timing the patch in all 18 groups before any route, carry
-the change. M1, V1, M2, V2 and M3 change, and V3 and M4 lose two short
-jogs. No cell is added, removed, moved or resized, and the lanes are the
+the change. Only M1, V1, M2, V2 and M3 differ from 2.0, after two M4
+jogs that the router took off changed nets were put back. No cell is added, removed, moved or resized, and the lanes are the
 very files of 2.0.
 
 * The ECO's whole sign-off with ``--record`` (``eco_2_1``) passed with 31

@@ -45,7 +45,7 @@ SS, 0.63 V, 100 C and hold at FF, in both modes.
 | lanes | 6 to 8 | 8 | 8 | `spare_cells` |
 | cells placed (synthesised) | lane 24,000, top 17,000, all 209,000 (estimates) | lane 17,097 (14,084), top 27,271 (14,863), all 164,047; 1.0: 17,019, 28,063, 164,215 | lane 17,968 (15,006), top 27,051 (14,898) | `spare_cells`, `make cell-counts`; `clean_signoff` |
 | spare cells | (none) | 10 groups of 15 a lane, 18 in the top, 1,470 (1.08%), 4 used by 1.2 | as 1.1, none used | `spare_cells`, `eco_1_2` |
-| metal-only ECO | base layers of 1.1, fewest masks | 1.2: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted | 2.1 on 2.0: 7 masks (M1, V1, M2, V2, M3; V3 and M4 by two removed jogs), 0 cells changed, 12 nets rerouted | `eco_1_2`, `eco_2_1` |
+| metal-only ECO | base layers of 1.1, fewest masks | 1.2: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted | 2.1 on 2.0: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted, two M4 jogs kept as dead metal | `eco_1_2`, `eco_2_1` |
 | lane hold cells | below 1,500 | 1,425 (was about 4,600) | 1,452 | `spare_cells`, `make cell-counts` |
 | SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | the same, 3.0 mW each | `make check-macros-lane` |
 | read latency | one cycle, at most 6 gates after a macro | at most 5 levels | at most 5 levels | `make read-levels` |
@@ -74,9 +74,9 @@ The drop figures hold only for the pad array of `doc/integration.rst`
   2.0, which gives release 1.1's register answers (revision 0): `ID` reads
   0x5C1A0008 and writes to `LANE_STATUS` or `ID` complete without
   `apb_pslverr` (`doc/interface.rst`, Revisions).
-- Release 2.1 changes seven masks, two more than release 1.2: the router
-  removes an M4 jog of each of two changed nets, with its V3 vias, and
-  the route stage cannot make it keep part of a changed net's wire.
+- Release 2.1 keeps V3 and M4 as in 2.0 only by putting back, after the
+  route, two M4 jogs that the router took off changed nets; one is now dead
+  metal of its own net (`runs/eco_2_1.rst`).
 - Lane control mutant 90 survives the lane's own sign-off in both grades.
   `make formal-lane` proves it equivalent in the cluster and
   `make unit-mutant` kills it, both in CI.

@@ -157,21 +157,26 @@ Sign-off of the patched top
 ---------------------------
 
 The whole run of ``signoff/cluster_1200_eco.toml`` with ``--record``
-(``eco_2_1``, 26 minutes, with other work on the machine)::
+(``eco_2_1``, 30 minutes, with other work on the machine), on the
+five-mask database (sha256 ``bb3b46be924120fa``)::
 
-    PASS  frozen       16 of 16 items passed, 104 s
-    PASS  equiv        6 of 6 items passed, 105 s
-    PASS  slack        42 of 42 items passed, 214 s
-    PASS  bench        16 of 16 items passed, 427 s
-    PASS  ir           2 of 2 items passed, 863 s
-    PASS  mutants      2 of 2 items passed, 1525 s
-    PASS  drc          3 of 3 items passed, 1536 s
+    PASS  frozen       18 of 18 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 158 s
+    PASS  slack        42 of 42 items passed, 216 s
+    PASS  lvs          7 of 7 items passed, 363 s
+    PASS  bench        16 of 16 items passed, 437 s
+    PASS  ir           2 of 2 items passed, 851 s
+    PASS  mutants      2 of 2 items passed, 1748 s
+    PASS  drc          3 of 3 items passed, 1766 s
     PASS  goals        15 of 15 items passed, 0 s
-    PASS  faults       1 of 1 items passed, 93 s
+    PASS  faults       1 of 1 items passed, 85 s
     SIGNOFF PASS cluster_1200_eco: 31 passed; not applicable: antenna, rebuilt, record
 
+The seven-mask database of the second trial had also passed a whole run
+(31 checks, ``frozen`` holding V4 to M9) before the jogs were put back.
+
 ``frozen`` found 0 changes in the base layers, placement, clock tree,
-pins, outline, ports and each of V4 to M9, and the goals hold the cells
+pins, outline, ports and each of V3 to M9, and the goals hold the cells
 to 0 added, removed, moved or resized, with 12 nets rerouted. ``equiv``
 proved all 3,857 registers' next states equal to the synthesis of the
 patched grade RTL. The planted wrong ECO

@@ -464,7 +464,7 @@ very files of 2.0.
 
 * The ECO's whole sign-off with ``--record`` (``eco_2_1``) passed with 31
   checks. Its frozen table found the base layers, placement, clock tree,
-  pins, outline, ports and V4 to M9 unchanged, and it caught a planted
+  pins, outline, ports and V3 to M9 unchanged, and it caught a planted
   wrong ECO. The revision bit's path lost 50.4 ps in the layout's timing
   (+86.2 to +35.8 ps at 0.833 ns), and sign-off's worst setup end stays the
   2.0 top's, +36.4 ps.

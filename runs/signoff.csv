@@ -65,7 +65,7 @@ cluster_1200_eco,simd_gcmacs_per_s,9.57575
 cluster_1200_eco,stream_gsamples_per_port_s,1.19568
 cluster_1200_eco,synth_cells,14895
 cluster_1200_eco,timed_endpoints,17867
-cluster_1200_eco,wire_length_um,324100
+cluster_1200_eco,wire_length_um,324101
 cluster_eco,bench_broadcast_skew_cycles,0
 cluster_eco,bench_hop_latency_max_cycles,4
 cluster_eco,bench_hop_latency_min_cycles,4

@@ -169,7 +169,8 @@ Risks of the 1.2 GHz grade
 --------------------------
 
 These risks come from timing release 1.1 at the grade's period
-(``runs/grade_1200_start.rst``) and from the first grade builds. Each names
+(``runs/grade_1200_start.rst``), from the first grade builds and from the
+ECO of release 2.1 (G8, G9). Each names
 the run or check that covers it; ``grade_1200`` is the grade's record.
 
 .. list-table::
@@ -234,3 +235,21 @@ the run or check that covers it; ``grade_1200`` is the grade's record.
      - The grade's file list is private to its own synthesis targets, and
        release 1.1 is rebuilt and held to its database checksums.
      - release 2.0 record
+   * - G8
+     - Release 1.2's revision bit costs its path about 50 ps, which at
+       0.833 ns leaves the grade's top without margin if the spares sit
+       far from the lane answer's OR gate.
+     - serious
+     - The patch is timed in each of the 18 spare groups before any route
+       and goes where the setup slack is largest (group 13, +35.8 ps after
+       the route).
+     - ``make eco-trial-1200``, ``make eco-end-1200``, ``eco_2_1``
+   * - G9
+     - The router takes a changed net over M4 to M7, or takes off upper
+       jogs of changed nets, so that the ECO changes more masks than
+       M1 to M3.
+     - moderate
+     - A keep-out on M4 to M7 for the ECO's route in the channel where it
+       climbed, and the lost upper shapes put back as dead metal of their
+       own nets; the frozen table holds V3 to M9.
+     - ``eco_2_1`` (``frozen``), ``eco/compare_masks.py``

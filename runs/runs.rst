@@ -343,6 +343,24 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0 (12 nets rerouted)
      - 0
      - 3,674 (no cell changed)
+   * - ``release_2_1``
+     - lane_1200
+     - empty build to whole sign-off under the release bars: PASS
+     - +51.7
+     - 0
+     - +13.2 (FF); 1,452 hold cells
+     - 5 tracks
+     - 0
+     - 2,887
+   * - ``release_2_1``
+     - cluster_1200_eco
+     - empty build, 2.0 top and ECO, whole sign-off under the release bars: PASS
+     - +36.4
+     - 0
+     - +13.5 (FF)
+     - 0 (12 nets rerouted)
+     - 0
+     - 3,674 (no cell changed)
 
 Release history
 ---------------
@@ -358,7 +376,7 @@ release grade   commit      content                                 records
 1.1     1.0 GHz ``8cfd26c`` lane memory-access fix, spare cells     ``release_1_1``
 1.2     1.0 GHz ``63de0f8`` metal-only ECO of the 1.1 top           ``release_1_2``, ``eco_1_2``
 2.0     1.2 GHz ``49d045c`` both levels at 0.833 ns                 ``release_2_0``, ``grade_1200``
-2.1     1.2 GHz (pending)   metal-only ECO of the 2.0 top           ``eco_2_1``
+2.1     1.2 GHz ``0299a7b`` metal-only ECO of the 2.0 top           ``release_2_1``, ``eco_2_1``
 ======= ======= =========== ======================================= ==================================
 
 Release 1.0
@@ -470,3 +488,14 @@ very files of 2.0.
   2.0 top's, +36.4 ps.
 * ``make checks-eco-1200`` passed every project check on the patched top
   (flat timing +35.1 ps setup, +10.5 ps hold at 0.833 ns).
+* Release 2.1 is commit ``0299a7b``. ``make signoff SIGNOFF_FLAGS=--release``
+  in a fresh clone beside the working checkout, with an empty ``build/``,
+  took 133 minutes. It gave SIGNOFF PASS under the release bars for all six
+  levels, with the ``lock`` check run at each, every project check and the
+  answer proofs on all four file lists passed, and ``make handoff`` and
+  ``make handoff-grade`` (lane as in 2.0) passed with ``git status`` empty
+  after them. All six databases had the checksums of their records
+  (``release_2_1``).
+
+Up to the end of this work, the commits after ``0299a7b`` change only
+documents and run records.

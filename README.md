@@ -19,11 +19,12 @@ into `doc/images`.
 | release | grade | commit | what it is | build and hand-off |
 |---|---|---|---|---|
 | 1.1 | 1.0 GHz | `8cfd26c` | base layers, registers of revision 0 | `make flow-lane views-lane flow-cluster views-cluster`, then `make handoff TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE=` |
-| 1.2 | 1.0 GHz | `63de0f8` | metal-only ECO of 1.1 (two register answers, four spare cells) | the same and `make flow-eco views-eco`, then `make handoff` |
-| 2.0 | 1.2 GHz | `49d045c` | new masks at both levels, 0.833 ns at SS, revision 0 | `make flow-grade views-grade`, then `make handoff-grade` |
-| 2.1 | 1.2 GHz | pending the release run | metal-only ECO of the 2.0 top giving release 1.2's register answers (revision 1), five spare cells; level `cluster_1200_eco` | `make flow-grade views-grade flow-eco-1200 views-eco-1200`, then `make handoff-grade` |
+| **1.2** | 1.0 GHz | `63de0f8` | metal-only ECO of 1.1 (two register answers, four spare cells) | the same and `make flow-eco views-eco`, then `make handoff` |
+| 2.0 | 1.2 GHz | `49d045c` | new masks at both levels, 0.833 ns at SS, revision 0 | `make flow-grade views-grade`, then `make handoff-grade GRADE_TOP_BUILD=cluster_1200 GRADE_RELEASE=2.0 GRADE_HANDOFF_BASE=` |
+| **2.1** | 1.2 GHz | `0299a7b` | metal-only ECO of the 2.0 top giving release 1.2's register answers (revision 1), five spare cells; level `cluster_1200_eco` | `make flow-grade views-grade flow-eco-1200 views-eco-1200`, then `make handoff-grade` |
 
-Either grade drops into the same place in the SoC (`doc/integration.rst`,
+The current release of each grade is in bold. Either grade drops into the
+same place in the SoC (`doc/integration.rst`,
 The 1.2 GHz grade). The history of each release is in `runs/runs.rst`
 (Release history).
 
@@ -33,7 +34,8 @@ The 1.0 GHz figures are those of release 1.1 (commit `8cfd26c`, runs
 `spare_cells` and `release_1_1`), except where a cell names the 1.2 top
 (`eco_1_2`). The 1.2 GHz figures are those of run `grade_1200`, which
 release 2.0 (commit `49d045c`) rebuilt to the same databases, except
-where a cell names the 2.1 top (`eco_2_1`). Setup is at
+where a cell names the 2.1 top (`eco_2_1`, whose database release 2.1,
+commit `0299a7b`, rebuilt; `runs/release_2_1.rst`). Setup is at
 SS, 0.63 V, 100 C and hold at FF, in both modes.
 
 | target | specification | 1.0 GHz (1.1, 1.2) | 1.2 GHz (2.0, 2.1) | run |
@@ -69,11 +71,10 @@ The drop figures hold only for the pad array of `doc/integration.rst`
 
 ## Open items
 
-- Release 2.1 is signed off (`eco_2_1`) but not yet a release: its
-  fresh-clone release run is pending. Until then the grade's release is
-  2.0, which gives release 1.1's register answers (revision 0): `ID` reads
-  0x5C1A0008 and writes to `LANE_STATUS` or `ID` complete without
-  `apb_pslverr` (`doc/interface.rst`, Revisions).
+- Releases 2.0 and 1.1 give the register answers of revision 0 (`ID`
+  0x5C1A0008, writes to `LANE_STATUS` or `ID` without `apb_pslverr`);
+  releases 1.2 and 2.1, the current one of each grade, give revision 1
+  (`doc/interface.rst`, Revisions).
 - Release 2.1 keeps V3 and M4 as in 2.0 only by putting back, after the
   route, two M4 jogs that the router took off changed nets; one is now dead
   metal of its own net (`runs/eco_2_1.rst`).

@@ -17,8 +17,8 @@ Revisions) on four spare cells, in M1, V1, M2, V2 and M3 alone. The lanes
 and the top's base layers and upper metal are those of release 1.1, which
 is release 1.0 with the memory-access fix in the RTL and spare cells at
 both levels. The release records give the checksums of the views. The
-1.2 GHz grade, release 2.0, takes the same place and is described in its
-own section.
+1.2 GHz grade, releases 2.0 and 2.1 (current), takes the same place and
+is described in its own section.
 
 Hand-off views
 --------------

@@ -12,6 +12,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include flow/grade_1200.mk
 include eco/eco_1200.mk
+include flow/lp.mk
 include tests/grade_1200/tests.mk
 include tests/formal/formal.mk
 

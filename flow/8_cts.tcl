@@ -11,10 +11,24 @@ set block [ord::get_db_block]
 # Take the SRAM clock pins off their nets for the tree. The tree builder
 # would give the macros a tree of their own, clocked well before the
 # registers that talk to them, and hold repair would pay for the gap.
+# An SRAM whose clock comes from its own clock gate stays on it: the tree
+# clocks the gate as one of its sinks.
+proc gated_clock {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $macros} {
         set pin [$inst findITerm $macro_clock_pin]
+        if {[gated_clock [$pin getNet]]} {
+            puts [format "cts: %s clock behind its gate on %s" [$inst getName] [[$pin getNet] getName]]
+            continue
+        }
         dict set macro_clocks [$inst getName] [[$pin getNet] getName]
         $pin disconnect
     }

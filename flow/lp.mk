@@ -1,0 +1,99 @@
+# Release 3.0: the 1.0 GHz grade at lower power, levels lane_lp and
+# cluster_lp, built from the low-power file list with the register answers
+# of release 1.2, on the constraints, outline and pins of release 1.1.
+
+LP_DIR = rtl/lp
+
+# File lists: each unit that 3.0 changes is a file of the same module name
+# in rtl/lp, named in place of the base file.
+LP_UNITS := $(sort $(wildcard $(LP_DIR)/*.v))
+LP_RTL := $(sort $(filter-out $(addprefix rtl/,$(notdir $(LP_UNITS))),$(RTL)) $(LP_UNITS))
+
+# The 3.0 list with the patches of release 1.2 (register answers, bench and
+# top unit test) applied to a copy. Where rtl/lp overlays a file that a
+# patch names, the patch is applied to the overlay.
+ECO_LP_DIR = $(BUILD)/eco_lp
+ECO_LP_RTL_FILES := $(patsubst rtl/%,$(ECO_LP_DIR)/rtl/%,$(LP_RTL))
+$(eval $(call eco_copy,$(ECO_LP_DIR),$(LP_RTL)))
+
+.PHONY: lp-rtl eco-src-lp eco-unit-lp
+lp-rtl:
+	@printf '%s\n' $(LP_RTL)
+# The copy applies the patches to the base files, so an overlay of a file
+# that a patch names would lose the change: that stops here until the patch
+# has a version for the overlay.
+LP_PATCHED = $(filter $(addprefix $(LP_DIR)/,$(notdir $(shell sed -n 's|^+++ b/rtl/||p' $(ECO_PATCHES)))),$(LP_UNITS))
+eco-src-lp: $(ECO_LP_DIR)/rtl/slc_top_regs.v
+	@test -z "$(LP_PATCHED)" || { echo "eco: $(LP_PATCHED) overlay files that the patches change"; exit 1; }
+eco-unit-lp: eco-src-lp
+	OUT_DIR=$(abspath $(ECO_LP_DIR))/unit bash $(ECO_LP_DIR)/tests/unit/top/run.sh
+
+# settings that the stages read beside their own, and the final DEF of
+# release 1.1, whose pins and core the levels take
+LP_LANE_INPUTS = $(wildcard flow/lane/*.tcl) flow/lane_1200/floorplan.tcl flow/pins_from_def.tcl $(BUILD)/lane/final.def
+LP_CLUSTER_INPUTS = $(wildcard flow/cluster/*.tcl) flow/cluster_1200/floorplan.tcl flow/pins_from_def.tcl $(BUILD)/cluster/final.def
+
+.PHONY: synth-lane_lp synth-cluster_lp flow-lane_lp views-lane_lp gplace-lane_lp flow-cluster_lp views-cluster_lp gplace-cluster_lp \
+    flow-lp views-lp
+
+# synthesis of the patched 3.0 list, at the period of release 1.1
+$(BUILD)/lane_lp/1_synth.stamp: $(ECO_LP_DIR)/rtl/slc_top_regs.v tools/synth.tcl $(LP_LANE_INPUTS) $(TECH_DIR)/sram_macros.tsv FORCE
+	$(call stamp,$(ECO_LP_RTL_FILES) tools/synth.tcl $(LP_LANE_INPUTS) $(TECH_DIR)/sram_macros.tsv,$(SLOW_LIBS))
+$(BUILD)/lane_lp/1_synth.v: private RTL = $(ECO_LP_RTL_FILES)
+$(BUILD)/lane_lp/1_synth.v: $(BUILD)/lane_lp/1_synth.stamp
+	$(call synthesize,lane_lp,slc_lane,constraints/lane_func.sdc,)
+	@tclsh scripts/check_withdrawn.tcl $(TECH_DIR)/sram_withdrawn.txt $@
+synth-lane_lp: $(BUILD)/lane_lp/1_synth.v
+
+$(BUILD)/cluster_lp/1_synth.stamp: $(ECO_LP_DIR)/rtl/slc_top_regs.v tools/synth.tcl $(LP_CLUSTER_INPUTS) $(TECH_DIR)/sram_macros.tsv FORCE
+	$(call stamp,$(ECO_LP_RTL_FILES) tools/synth.tcl $(LP_CLUSTER_INPUTS) $(TECH_DIR)/sram_macros.tsv,$(SLOW_LIBS))
+$(BUILD)/cluster_lp/1_synth.v: private RTL = $(ECO_LP_RTL_FILES)
+$(BUILD)/cluster_lp/1_synth.v: $(BUILD)/cluster_lp/1_synth.stamp
+	$(call synthesize,cluster_lp,slc_cluster,constraints/cluster_func.sdc,slc_lane)
+	@tclsh scripts/check_withdrawn.tcl $(TECH_DIR)/sram_withdrawn.txt $@
+synth-cluster_lp: $(BUILD)/cluster_lp/1_synth.v
+
+# layout stages of the lane, as the 1.0 GHz lane's
+LP_STAGES = 2_floorplan:1_synth.v 3_pdn:2_floorplan.odb 4_scan_swap:3_pdn.odb 5_gplace:4_scan_swap.odb \
+    6_scan_stitch:5_gplace.odb 6_spares:6_scan_stitch.odb 7_dplace:6_spares.odb 8_cts:7_dplace.odb 9_grt:8_cts.odb \
+    10_route:9_grt.odb 11_finish:10_route.odb
+$(foreach step,$(LP_STAGES),$(eval $(call flow_stage,lane_lp,$(word 1,$(subst :, ,$(step))),\
+    $(BUILD)/lane_lp/$(word 2,$(subst :, ,$(step))) $(LP_LANE_INPUTS),$(word 1,$(subst :, ,$(step))).odb)))
+$(eval $(call finish_files,lane_lp))
+$(BUILD)/lane_lp/5_gplace.def: $(BUILD)/lane_lp/5_gplace.odb ;
+$(BUILD)/lane_lp/7_dplace.def: $(BUILD)/lane_lp/7_dplace.odb ;
+gplace-lane_lp: $(BUILD)/lane_lp/5_gplace.odb
+
+$(eval $(call spare_list,lane_lp,slc_lane))
+$(foreach corner,$(CORNERS),$(eval $(call routed_view,lane_lp,slc_lane,$(corner),$(LP_LANE_INPUTS))))
+$(foreach corner,$(CORNERS),$(eval $(call shift_view,lane_lp,slc_lane,$(corner),$(LP_LANE_INPUTS))))
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,lane_lp,slc_lane,$(mode),$(LP_LANE_INPUTS))))
+$(BUILD)/lane_lp/final/slc_lane.lef: $(BUILD)/lane_lp/final/slc_lane_slow.lib ;
+
+flow-lane_lp: $(BUILD)/lane_lp/final.gds $(PICTURE_DIR)/lane_lp.png $(PICTURE_DIR)/lane_lp_spares.png
+views-lane_lp: $(BUILD)/lane_lp/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane_lp/final/slc_lane_$(corner).lib) \
+    $(foreach corner,$(CORNERS),$(BUILD)/lane_lp/final/slc_lane_shift_$(corner).lib) \
+    $(foreach mode,$(MODES),$(BUILD)/lane_lp/final/slc_lane_$(mode).sdc) $(BUILD)/lane_lp/final/slc_lane_spares.tsv
+
+# layout stages of the top, from the low-power lane's routed views
+CLUSTER_LP_VIEWS = $(BUILD)/lane_lp/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane_lp/final/slc_lane_$(corner).lib)
+$(foreach step,$(LP_STAGES),$(eval $(call flow_stage,cluster_lp,$(word 1,$(subst :, ,$(step))),\
+    $(BUILD)/cluster_lp/$(word 2,$(subst :, ,$(step))) $(CLUSTER_LP_VIEWS) $(LP_CLUSTER_INPUTS),$(word 1,$(subst :, ,$(step))).odb)))
+$(eval $(call finish_files,cluster_lp,$(BUILD)/lane_lp/final.gds,$(BUILD)/lane_lp/final/slc_lane.lef,$(BUILD)/lane_lp/final.def))
+$(BUILD)/cluster_lp/5_gplace.def: $(BUILD)/cluster_lp/5_gplace.odb ;
+$(BUILD)/cluster_lp/7_dplace.def: $(BUILD)/cluster_lp/7_dplace.odb ;
+gplace-cluster_lp: $(BUILD)/cluster_lp/5_gplace.odb
+
+$(eval $(call spare_list,cluster_lp,slc_cluster))
+$(foreach corner,$(CORNERS),$(eval $(call routed_view,cluster_lp,slc_cluster,$(corner),$(CLUSTER_LP_VIEWS) $(LP_CLUSTER_INPUTS))))
+$(foreach corner,$(CORNERS),$(eval $(call shift_view,cluster_lp,slc_cluster,$(corner),$(CLUSTER_LP_VIEWS) $(LP_CLUSTER_INPUTS))))
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,cluster_lp,slc_cluster,$(mode),$(CLUSTER_LP_VIEWS) $(LP_CLUSTER_INPUTS))))
+$(BUILD)/cluster_lp/final/slc_cluster.lef: $(BUILD)/cluster_lp/final/slc_cluster_slow.lib ;
+
+flow-cluster_lp: $(BUILD)/cluster_lp/final.gds $(PICTURE_DIR)/cluster_lp.png $(PICTURE_DIR)/cluster_lp_spares.png
+views-cluster_lp: $(BUILD)/cluster_lp/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/cluster_lp/final/slc_cluster_$(corner).lib) \
+    $(foreach corner,$(CORNERS),$(BUILD)/cluster_lp/final/slc_cluster_shift_$(corner).lib) \
+    $(foreach mode,$(MODES),$(BUILD)/cluster_lp/final/slc_cluster_$(mode).sdc) $(BUILD)/cluster_lp/final/slc_cluster_spares.tsv
+
+flow-lp: flow-lane_lp flow-cluster_lp
+views-lp: views-lane_lp views-cluster_lp

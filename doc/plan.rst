@@ -628,3 +628,110 @@ the macros at 3.0 mW each. IR drop scales with it, from 0.235% to about
 0.28% in the lane (limit 0.5%) and from 0.82% to about 1.0% at the top
 (limit 1.5%). The grade's sign-off measured 45.36 mW a lane, 373.0 mW in
 all, and 0.223% and 0.976% of drop (run ``grade_1200``).
+
+Low-power release
+-----------------
+
+Release 3.0 is the 1.0 GHz grade at lower power: the same outline, pins,
+ports, port budgets, constraints and cycle behaviour as release 1.2, with
+its register answers, so that it takes 1.2's place. Its levels are
+``lane_lp`` and ``cluster_lp``. The specification's goals are 35.7 mW a
+lane and 293.8 mW for the cluster on the workload run at the typical
+corner, a tenth off the 23.08 mW a lane and 193.11 mW in all that release
+1.1 draws beside the macros' assumed 2.5 mW each.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The lane's figure of release 1.1, 38.08 mW (run ``lane`` of release 1.1,
+instance ``g_lane[0]``), splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+     - what sets it
+   * - macros, assumed
+     - 15.00
+     - 2.5 mW for each of the six banks, added by the measurement
+   * - macros, their own views
+     - 16.93
+     - 2.69 pJ on every clock edge at each bank's clock pin, enabled or
+       not (16.14 mW), and 0.13 mW of leakage each
+   * - standard cells
+     - 6.15
+     - flip-flops 3.29, clock tree 1.53, combinational logic 1.32
+   * - of the cells, hold buffers
+     - 0.08
+     - 1,425 cells, nearly all leakage and one toggle in a few cycles
+   * - of the cells, leakage
+     - 0.03
+     - LVT at the typical corner
+
+So the "logic" of 23.08 mW is mostly the banks' own clock energy, which
+they draw in every cycle though their chip enables are high in 13.3%
+(stream buffer 0), 17.5% (stream buffer 1) and 66.2% (microcode) of the
+workload's cycles. Of the cells, the CMAC's 1,304 flip-flops draw 1.91 mW,
+all clocked in every cycle, while an operation is in the pipeline in about
+a quarter of them.
+
+Levers
+~~~~~~
+
+Each lever is taken or left on the figures above; the expected savings
+come from release 1.1's run, before any change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - expected saving, mW a lane
+     - decision
+   * - a clock gate ahead of each stream buffer bank and the microcode
+       banks, enabled by the bank's chip enable, through the project's
+       gate wrapper with its scan test enable
+     - 10.9 (2.69 mW a bank times the share of cycles without enable)
+     - taken
+   * - clock gates on the CMAC's register groups: products and sums load
+       only for the operations that read them, M3, AC and WB only while
+       an operation is in flight or just left, each accumulator only when
+       written or reset (its gate opens while the synchronous reset is
+       active)
+     - 1.3 to 1.5 (three quarters of the CMAC's flip-flop and leaf power)
+     - taken
+   * - operand isolation of the multipliers and adders while no operation
+       is valid
+     - under 0.2 (the M1 operand registers of the datapath, 87 flip-flops,
+       then the adders' and multipliers' inputs stay still)
+     - taken as a gate on the operand registers, which needs no gate in
+       the multiplier path; AND gates at the multiplier inputs would lengthen
+       the lane's worst path for the rows that ALU operations already leave
+       unread
+   * - hold buffers: the repair margin and the skew behind it
+     - at most 0.08
+     - left: the margin stays at 21 ps (14 ps on scan hops). Sign-off
+       reads fast-corner hold up to 4 ps below the repair margin, and the
+       margin keeps at least 10 ps at sign-off for the 4 to 6 ps that flat
+       timing may take off inside the lane. A bank behind its own gate is
+       clocked one gate later than before, which gives its inputs hold
+       slack
+   * - downsizing and threshold voltage by setup slack
+     - at most 0.03 (the cells' leakage at the typical corner)
+     - left
+   * - shorter clock tree, gates placed by their sinks, less wire on busy
+       nets
+     - part of the gating lever: leaves below a closed gate stop with it
+     - the tree builder places each gate among its sinks; no other change
+
+With the two gating levers the lane is expected near 25.8 mW and the
+cluster near 215 mW (the top's own 8.47 mW and eight lanes). The top's own
+logic is left as in release 1.2: it is 2.7% of the cluster's figure.
+
+The gates change no output in any cycle. A bank is clocked in every cycle
+in which its chip enable is high, which are the only cycles in which it
+does anything that a later read uses. A pipeline group loads in every
+cycle in which a later stage reads it; in the others it holds a value that
+no later stage reads, or the one that it would load again. Every new gate
+passes every edge while ``scan_en`` is high, so the 37 chains shift as
+before.

@@ -18,16 +18,19 @@ include tests/formal/formal.mk
 
 .PHONY: all test ci ci-signoff ci-early unit unit-mutant bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff pictures clean
 
-all: flow-lane flow-cluster flow-eco flow-grade flow-eco-1200
+all: flow-lane flow-cluster flow-eco flow-grade flow-eco-1200 flow-lp
 
 # The test command of CI: unit tests, the proof of the lane access check
 # on every file list, the planted cases of the netlist checks, the patched
 # top unit test and its mutants of the ECO, the 1.2 GHz grade's unit
-# proofs, unit tests and mutants, function checks of both levels, of the
-# patched top and of both levels of the grade, the lane through global
-# placement with its equivalence proof, and early sign-off of both.
+# proofs, unit tests and mutants, the low-power units against the base
+# ones and their mutants, the latency run with the lane port monitor on the
+# base and 3.0 lists, function checks of both levels, of the patched top,
+# of both levels of the grade and of both levels of 3.0, the lane through
+# global placement with its equivalence proof, and early sign-off of both.
 test: ci
-ci: unit unit-mutant formal-lane formal-lane-fault check-cases eco-unit eco-unit-1200 eco-mutants grade-equiv grade-equiv-fault grade-unit grade-mutants ci-signoff ci-flow ci-early
+ci: unit unit-mutant formal-lane formal-lane-fault check-cases eco-unit eco-unit-1200 eco-unit-lp eco-mutants grade-equiv grade-equiv-fault grade-unit grade-mutants \
+    lp-unit lp-mutants bench-lanes ci-signoff ci-flow ci-early
 
 # function sign-off of both levels, of the patched top and of the grade
 ci-signoff:
@@ -44,6 +47,10 @@ ci-signoff:
 	@echo "sign-off: patched grade top of the ECO, lock, design, bench, coverage, mutants"
 	$(MAKE) --no-print-directory eco-src-1200
 	$(SIGNOFF) run signoff/cluster_1200_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/cluster_1200_eco
+	@echo "sign-off: lane and top of release 3.0, lock, design, bench, coverage, mutants"
+	$(MAKE) --no-print-directory eco-src-lp
+	$(SIGNOFF) run signoff/lane_lp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/lane_lp
+	$(SIGNOFF) run signoff/cluster_lp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/cluster_lp
 
 # early sign-off: constraints and taps of the placed lane, the top's netlist
 ci-early: early-lane $(BUILD)/cluster/1_synth.v
@@ -70,51 +77,65 @@ bench-original:
 	BENCH_MEMORIES=tests/cases/original_memories bash tb/run_verilator.sh
 
 # the latency run with a monitor on every lane's switch ports, outside sign-off's bench
-bench-lanes:
+bench-lanes: $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh
 	BENCH_EXTRA=tb/slc_lane_monitor.sv SCRATCH=$(BUILD)/bench_lanes bash tb/run_verilator.sh "+test=latency"
+	BENCH_EXTRA=tb/slc_lane_monitor.sv SCRATCH=$(abspath $(BUILD))/bench_lanes_lp bash $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh "+test=latency"
 
 # every run with the lane access check bound into every lane, outside sign-off's bench
-bench-access:
+bench-access: $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh
 	BENCH_EXTRA=tb/slc_lane_access_check.sv SCRATCH=$(BUILD)/bench_access THREADS=4 bash tb/run_verilator.sh
+	BENCH_EXTRA=tb/slc_lane_access_check.sv SCRATCH=$(abspath $(BUILD))/bench_access_lp THREADS=4 bash $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh
 	@awk '/access check:/ {requests[FILENAME] += $$6; running[FILENAME] += $$9} \
 	    END {for (file in requests) printf "%s: %d guarded requests, %d with lane_running set\n", file, requests[file], running[file]}' \
-	    $(BUILD)/bench_access/*.log | sort
+	    $(BUILD)/bench_access/*.log $(BUILD)/bench_access_lp/*.log | sort
 
 # every run with a check bound into the configuration master that the
 # excluded answer-drop branch stays unreached, outside sign-off's bench
-bench-answer:
+bench-answer: $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh
 	BENCH_EXTRA=tb/slc_cfg_answer_check.sv SCRATCH=$(BUILD)/bench_answer bash tb/run_verilator.sh
+	BENCH_EXTRA=tb/slc_cfg_answer_check.sv SCRATCH=$(abspath $(BUILD))/bench_answer_lp bash $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh
 
 # Murphi models of the switch's flow control, outside CI
 model:
 	$(MAKE) -C model model OUT=$(abspath $(BUILD))/model
 
-# whole sign-off of both levels of release 1.1, of the top after the ECO of
-# release 1.2, of both levels of the 1.2 GHz grade (release 2.0) and of its
-# top after the ECO of release 2.1, from a clean checkout, then the
-# project's own checks on each; SIGNOFF_FLAGS=--release applies the release
-# bars
+# Whole sign-off of both levels of release 1.1, of the top after the ECO of
+# release 1.2, of both levels of the 1.2 GHz grade (release 2.0), of its
+# top after the ECO of release 2.1 and of both levels of release 3.0, from
+# a clean checkout, then the project's own checks on each; SIGNOFF_FLAGS=
+# --release applies the release bars. SIGNOFF_PARALLEL sign-offs run at
+# once, each top after its lane, and each prints its log when it ends.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow-grade views-grade flow-eco-1200 views-eco-1200
-	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/cluster_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/lane_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/cluster_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/cluster_1200_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_LEVELS = lane cluster cluster_eco lane_1200 cluster_1200 cluster_1200_eco lane_lp cluster_lp
+signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow-grade views-grade flow-eco-1200 views-eco-1200 \
+    flow-lp views-lp
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LEVELS:%=signoff-%)
 	$(MAKE) checks
 	$(MAKE) checks-eco
 	$(MAKE) checks-grade
 	$(MAKE) checks-eco-1200
+	$(MAKE) checks-lp
 	$(MAKE) grade-outline
+	$(MAKE) lp-outline
 	$(MAKE) formal-answer
+
+.PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
+signoff-cluster signoff-cluster_eco: signoff-lane
+signoff-cluster_1200 signoff-cluster_1200_eco: signoff-lane_1200
+signoff-cluster_lp: signoff-lane_lp
+$(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
+	@mkdir -p $(BUILD)/signoff_logs
+	@echo "sign-off: $* started at $$(date -u +%H:%M:%S)"
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_logs/$*.log 2>&1; \
+	    status=$$?; cat $(BUILD)/signoff_logs/$*.log; echo "sign-off: $* ended at $$(date -u +%H:%M:%S)"; exit $$status
 
 # Copy the pictures that the flow drew in the build into doc/images, which
 # no other rule writes. A picture with the same bytes is not copied.
 PICTURES = lane lane_spares cluster cluster_spares cluster_floorplan cluster_eco cluster_eco_spares cluster_eco_change \
     lane_1200 lane_1200_spares cluster_1200 cluster_1200_spares cluster_1200_eco cluster_1200_eco_spares \
-    cluster_1200_eco_change
+    cluster_1200_eco_change lane_lp lane_lp_spares cluster_lp cluster_lp_spares
 pictures: $(PICTURES:%=$(PICTURE_DIR)/%.png)
 	@mkdir -p doc/images
 	@for picture in $(PICTURES); do \
@@ -128,4 +149,6 @@ clean:
 	    $(BUILD)/handoff_1200 $(BUILD)/grade_start $(BUILD)/grade_equiv $(BUILD)/grade_equiv_fault $(BUILD)/grade_unit \
 	    $(BUILD)/grade_mutants $(BUILD)/grade_outline_fault $(BUILD)/signoff_ci $(BUILD)/pictures \
 	    $(BUILD)/eco_1200 $(BUILD)/cluster_1200_eco $(BUILD)/checks_eco_1200 $(BUILD)/eco_1200_mutants $(BUILD)/eco_1200_end \
-	    $(BUILD)/formal $(BUILD)/formal_* $(BUILD)/formal_fault $(BUILD)/formal_logs
+	    $(BUILD)/formal $(BUILD)/formal_* $(BUILD)/formal_fault $(BUILD)/formal_logs \
+	    $(BUILD)/lane_lp $(BUILD)/cluster_lp $(BUILD)/eco_lp $(BUILD)/eco_lp_bench $(BUILD)/lp_bench $(BUILD)/checks_lp \
+	    $(BUILD)/handoff_lp $(BUILD)/signoff_logs $(BUILD)/bench_lanes_lp $(BUILD)/bench_access_lp $(BUILD)/bench_answer_lp

@@ -97,3 +97,61 @@ views-cluster_lp: $(BUILD)/cluster_lp/final/slc_cluster.lef $(foreach corner,$(C
 
 flow-lp: flow-lane_lp flow-cluster_lp
 views-lp: views-lane_lp views-cluster_lp
+
+# Bench copies of the 3.0 list, with each overlay in place of its base file
+# under rtl/, since the bench's file list names rtl/: the list as it is with
+# the locked bench, and the patched list with the patched bench.
+LP_BENCH_DIR = $(BUILD)/lp_bench
+ECO_LP_BENCH_DIR = $(BUILD)/eco_lp_bench
+$(LP_BENCH_DIR)/src.stamp: $(LP_RTL) $(ECO_BENCH_SOURCES) FORCE
+	$(call stamp,$(LP_RTL) $(ECO_BENCH_SOURCES),)
+$(LP_BENCH_DIR)/tb/run_verilator.sh: $(LP_BENCH_DIR)/src.stamp
+	@rm -rf $(LP_BENCH_DIR)/rtl $(LP_BENCH_DIR)/tb
+	@cp -r rtl tb $(LP_BENCH_DIR)/
+	@cp $(LP_UNITS) $(LP_BENCH_DIR)/rtl/
+	@touch $@
+$(ECO_LP_BENCH_DIR)/tb/run_verilator.sh: $(ECO_LP_DIR)/rtl/slc_top_regs.v
+	@rm -rf $(ECO_LP_BENCH_DIR)
+	@mkdir -p $(ECO_LP_BENCH_DIR)
+	@cp -r $(ECO_LP_DIR)/rtl $(ECO_LP_DIR)/tb $(ECO_LP_BENCH_DIR)/
+	@cp $(ECO_LP_DIR)/rtl/lp/*.v $(ECO_LP_BENCH_DIR)/rtl/
+	@touch $@
+
+# the locked bench on the 3.0 list without the register patch
+.PHONY: bench-lp
+bench-lp: $(LP_BENCH_DIR)/tb/run_verilator.sh
+	SCRATCH=$(abspath $(LP_BENCH_DIR))/bench THREADS=4 bash $(LP_BENCH_DIR)/tb/run_verilator.sh
+
+# Outline, pins and block places of both levels against release 1.1, in
+# the final DEF and the LEF of each
+.PHONY: lp-outline
+lp-outline: $(BUILD)/lane/final.def $(BUILD)/lane/final/slc_lane.lef $(BUILD)/lane_lp/final.def $(BUILD)/lane_lp/final/slc_lane.lef \
+    $(BUILD)/cluster/final.def $(BUILD)/cluster/final/slc_cluster.lef $(BUILD)/cluster_lp/final.def $(BUILD)/cluster_lp/final/slc_cluster.lef
+	@status=0; \
+	python3 scripts/compare_outline.py --level lane_lp --macro slc_lane $(BUILD)/lane/final.def $(BUILD)/lane_lp/final.def \
+	    $(BUILD)/lane/final/slc_lane.lef $(BUILD)/lane_lp/final/slc_lane.lef || status=1; \
+	python3 scripts/compare_outline.py --level cluster_lp --macro slc_cluster $(BUILD)/cluster/final.def $(BUILD)/cluster_lp/final.def \
+	    $(BUILD)/cluster/final/slc_cluster.lef $(BUILD)/cluster_lp/final/slc_cluster.lef || status=1; \
+	if [ $$status = 0 ]; then echo "lp outline: PASS"; else echo "lp outline: FAIL"; exit 1; fi
+
+# The project's checks on release 3.0: scan shift, four-state reset on the
+# patched 3.0 list, flat timing across both levels, target table, read
+# levels, SLVT share and memory map.
+.PHONY: checks-lp
+checks-lp:
+	@$(MAKE) --no-print-directory checks CHECKS_DIR=$(BUILD)/checks_lp \
+	    LANE_NETLIST=$(BUILD)/lane_lp/final.v CLUSTER_NETLIST=$(BUILD)/cluster_lp/final.v \
+	    SLVT_LANE_NETLIST=$(BUILD)/lane_lp/final.v SLVT_CLUSTER_NETLIST=$(BUILD)/cluster_lp/final.v \
+	    SLVT_LANE_LEF=$(BUILD)/lane_lp/final/slc_lane.lef READ_LEVELS_NETLIST=$(BUILD)/lane_lp/final.v \
+	    XPROP_RTL="$(ECO_LP_RTL_FILES)" FLAT_ROUTED=1 FLAT_NETLISTS="$(BUILD)/lane_lp/final.v $(BUILD)/cluster_lp/final.v" \
+	    FLAT_SPEFS='$(BUILD)/lane_lp/final_$$$$corner.spef $(BUILD)/cluster_lp/final_$$$$corner.spef' \
+	    TARGET_LEVELS="lane_lp cluster_lp" TARGETS_LANE_LEVEL=lane_lp
+
+# Hand-off of release 3.0: both levels' views with a manifest, after the
+# outline check against release 1.1. LANE_RUN and CLUSTER_RUN name the runs
+# of runs/ whose databases they are.
+.PHONY: handoff-lp
+handoff-lp: $(call handoff_views,lane_lp,slc_lane) $(call handoff_views,cluster_lp,slc_cluster) scripts/handoff.py
+	@$(MAKE) --no-print-directory lp-outline
+	python3 scripts/handoff.py $(BUILD) $(BUILD)/handoff_lp "lane=$(LANE_RUN)" "cluster=$(CLUSTER_RUN)" \
+	    lane_build=lane_lp top=cluster_lp release=3.0

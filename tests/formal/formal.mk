@@ -1,13 +1,15 @@
 # Formal proofs on every file list
 
 # file lists, and the patched copy that each ECO list needs first
-FORMAL_LISTS = base grade eco eco_1200
+FORMAL_LISTS = base grade eco eco_1200 eco_lp
 FORMAL_RTL_base = $(RTL)
 FORMAL_RTL_grade = $(GRADE_RTL)
 FORMAL_RTL_eco = $(ECO_RTL_FILES)
 FORMAL_RTL_eco_1200 = $(ECO_1200_RTL_FILES)
 FORMAL_SOURCE_eco = $(ECO_DIR)/rtl/slc_top_regs.v
 FORMAL_SOURCE_eco_1200 = $(ECO_1200_DIR)/rtl/slc_top_regs.v
+FORMAL_RTL_eco_lp = $(ECO_LP_RTL_FILES)
+FORMAL_SOURCE_eco_lp = $(ECO_LP_DIR)/rtl/slc_top_regs.v
 
 # Limit each run's solver processes and every task's time. A task that
 # runs out of time ends as TIMEOUT and fails its target.
@@ -55,6 +57,7 @@ FORMAL_RTL_DIR_base = rtl
 FORMAL_RTL_DIR_grade = rtl
 FORMAL_RTL_DIR_eco = $(ECO_DIR)/rtl
 FORMAL_RTL_DIR_eco_1200 = $(ECO_1200_DIR)/rtl
+FORMAL_RTL_DIR_eco_lp = $(ECO_LP_DIR)/rtl
 
 .PHONY: $(FORMAL_FAULT_RUNS)
 

@@ -217,9 +217,13 @@ Top floorplan
 
 The top places lanes 0 to 3 along the north edge in R0 and lanes 4 to 7
 along the south edge mirrored (MX), so that every lane's pins face the
-24 um spine. Lane positions keep to the M5 pitch and the site, so the lane
-pins lie on the top's tracks, and the channels between lanes come out at
-11.4 um from the 11.5 um asked. The die is 427.0 x 222.2 um, 1.92 to 1.
+24 um spine. Lane positions keep to the M5 pitch of 0.432 um and the
+site, so the lane pins lie on the top's tracks. Of the 11.5 um asked, the
+channel after the first column comes out at 11.07 um and the other two at
+11.50 um, and the die is 426.55 x 222.21 um, 1.92 to 1, for lanes of
+96.93 x 96.93 um (the ``2_floorplan`` log of the 1.1 top that release 2.1's
+run rebuilt, database ``a11e6621ae27fb4d``; the 2.0 and 3.0 tops take the
+same places and pins).
 
 The spine's height is set by the wires that cross its centre. The switch's
 crossbar sits there, so each of the ten switch buses passes it in both

@@ -490,10 +490,12 @@ domain's two-stage synchroniser and clear its half of the handshake.
 Revisions
 ---------
 
-``ID`` bits 15:8 give the metal revision, so that you can tell the
-releases apart in software. The revisions differ only in the ``ID`` value
-and in the answer to a write to ``LANE_STATUS`` or ``ID``, which has no
-effect in either revision.
+``ID`` bits 15:8 give the revision of the register answers, so that
+software can tell which answers to expect. The field names the answers,
+not the mask set: release 3.0 has new masks at both levels and gives
+revision 1, as release 1.2 does. The revisions differ only in the ``ID``
+value and in the answer to a write to ``LANE_STATUS`` or ``ID``, which has
+no effect in either revision.
 
 ======== ======== ======== ================ ==============================================
 release  grade    revision ``ID`` (8 lanes) write to ``LANE_STATUS`` or ``ID``
@@ -502,11 +504,15 @@ release  grade    revision ``ID`` (8 lanes) write to ``LANE_STATUS`` or ``ID``
 1.2      1.0 GHz  1        0x5C1A0108       refused, completes with ``apb_pslverr``
 2.0      1.2 GHz  0        0x5C1A0008       ignored, completes without ``apb_pslverr``
 2.1      1.2 GHz  1        0x5C1A0108       refused, completes with ``apb_pslverr``
+3.0      1.0 GHz  1        0x5C1A0108       refused, completes with ``apb_pslverr``
 ======== ======== ======== ================ ==============================================
 
 Release 2.0, the first of the 1.2 GHz grade, was built from the RTL of
 release 1.1, so it gives the answers of revision 0. Release 2.1 puts the
 change of release 1.2 onto it in the metal layers, so releases 1.2 and
-2.1, the current release of each grade, answer alike. Software that must
+2.1, the current release of each grade, answer alike. Release 3.0, the low-power
+version of the 1.0 GHz grade, is built from the RTL of release 1.2 with
+its clock gates, so it answers as 1.2 does and behaves alike in every
+cycle. Software that must
 also run on release 1.1 or 2.0 does not write these two registers, or
 accepts either answer.

@@ -33,10 +33,11 @@ eco-unit: eco-src
 	OUT_DIR=$(abspath $(ECO_DIR))/unit bash $(ECO_DIR)/tests/unit/top/run.sh
 
 # Mutants of the ECO's new logic, each of which the patched top unit test
-# must catch, on the patched copies of both grades
-eco-mutants: eco-src eco-src-1200
+# must catch, on the patched copies of both grades and of release 3.0
+eco-mutants: eco-src eco-src-1200 eco-src-lp
 	bash eco/mutants.sh $(ECO_DIR) $(BUILD)/eco_mutants
 	bash eco/mutants.sh $(ECO_1200_DIR) $(BUILD)/eco_1200_mutants
+	bash eco/mutants.sh $(ECO_LP_DIR) $(BUILD)/eco_lp_mutants
 
 # synthesis of the patched RTL, which the ECO's equivalence check compares
 # the patched layout with

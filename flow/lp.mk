@@ -155,3 +155,43 @@ handoff-lp: $(call handoff_views,lane_lp,slc_lane) $(call handoff_views,cluster_
 	@$(MAKE) --no-print-directory lp-outline
 	python3 scripts/handoff.py $(BUILD) $(BUILD)/handoff_lp "lane=$(LANE_RUN)" "cluster=$(CLUSTER_RUN)" \
 	    lane_build=lane_lp top=cluster_lp release=3.0
+
+# Each lever on its own, for the record: the lane with only the bank gates
+# (banks) or only the CMAC's and operand registers' gates (cmac), built as
+# lane_lp is, from the list without the register patch, which changes no
+# lane file. Their power runs are record-only (signoff/records).
+LP_LEVER_banks = $(LP_DIR)/slc_sbuf_mem.v $(LP_DIR)/slc_stream_port.v $(LP_DIR)/slc_ucode_mem.v $(LP_DIR)/slc_lane.v
+LP_LEVER_cmac = $(LP_DIR)/slc_cmac.v $(LP_DIR)/slc_datapath.v
+LP_LEVERS = banks cmac
+LANE_FILE_NAMES := $(shell python3 -c 'import json; print(" ".join(f.split("/")[-1] for f in json.load(open("designs/lane.json"))["files"]))')
+lever_rtl = $(sort $(filter-out $(addprefix rtl/,$(notdir $(LP_LEVER_$(1)))),$(RTL)) $(LP_LEVER_$(1)))
+
+# $(1) lever
+define lp_lever
+$(BUILD)/lane_lp_$(1)/1_synth.stamp: $(call lever_rtl,$(1)) tools/synth.tcl $(LP_LANE_INPUTS) $(TECH_DIR)/sram_macros.tsv FORCE
+	$$(call stamp,$(call lever_rtl,$(1)) tools/synth.tcl $(LP_LANE_INPUTS) $(TECH_DIR)/sram_macros.tsv,$(SLOW_LIBS))
+$(BUILD)/lane_lp_$(1)/1_synth.v: private RTL = $(call lever_rtl,$(1))
+$(BUILD)/lane_lp_$(1)/1_synth.v: $(BUILD)/lane_lp_$(1)/1_synth.stamp
+	$$(call synthesize,lane_lp_$(1),slc_lane,constraints/lane_func.sdc,)
+$(foreach step,$(LP_STAGES),$(eval $(call flow_stage,lane_lp_$(1),$(word 1,$(subst :, ,$(step))),\
+    $(BUILD)/lane_lp_$(1)/$(word 2,$(subst :, ,$(step))) $(LP_LANE_INPUTS),$(word 1,$(subst :, ,$(step))).odb)))
+$(eval $(call finish_files,lane_lp_$(1)))
+
+# the lane's design file with this lever's list
+$(BUILD)/lp_levers/lane_lp_$(1).json: designs/lane.json flow/lp.mk
+	@mkdir -p $$(@D)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = sys.argv[3:]; json.dump(design, open(sys.argv[2], "w"), indent=1)' \
+	    $$< $$@ $(foreach file,$(call lever_rtl,$(1)),$(if $(filter $(notdir $(file)),$(LANE_FILE_NAMES)),$(file)))
+
+# the power run of this lever alone, whole workload and the two windows
+LP_LEVER_RUNS += $(foreach run,whole simd stream,$(BUILD)/lp_levers/lane_lp_$(1)_$(run).passed)
+$(BUILD)/lp_levers/lane_lp_$(1)_%.passed: signoff/records/lane_lp_$(1)_%.toml $(BUILD)/lp_levers/lane_lp_$(1).json $(BUILD)/lane_lp_$(1)/final.gds
+	@rm -f $$@
+	$(SIGNOFF) run $$< --only power --out $(BUILD)/lp_levers/lane_lp_$(1)_$$* -j 2
+	@touch $$@
+endef
+$(foreach lever,$(LP_LEVERS),$(eval $(call lp_lever,$(lever))))
+
+.PHONY: lp-levers
+lp-levers: $(LP_LEVER_RUNS)

@@ -1,0 +1,3 @@
+# Lane outline, macros and pins: those of lane_lp
+
+source flow/lane_lp/floorplan.tcl

@@ -127,6 +127,20 @@ define xprop_simulation
 	    || { echo "xprop: FAIL"; exit 1; }
 endef
 
+# One four-state lockstep run of a base unit beside its low-power version,
+# with the cells' functions and without timing, as a shell command. It
+# prints the bench's result lines and ends with status 0 only where the run
+# ended by itself with its PASS line within LOCKSTEP_TIMEOUT seconds.
+# $(1) files and plusargs, $(2) top, $(3) log
+LOCKSTEP_TIMEOUT ?= 900
+define lockstep_run
+( timeout $(LOCKSTEP_TIMEOUT) $(SIM) sim --timescale 1ns/1ps -nospecify --threads 1 --build-threads 1 $(1) --top $(strip $(2)) \
+      > $(3) 2>&1; \
+  status=$$?; grep -E "^(lockstep|error|FATAL)" $(3) | grep -v ": cycle [0-9]*, "; \
+  [ $$status != 124 ] || echo "error: $(strip $(2)) did not end within $(LOCKSTEP_TIMEOUT) s"; \
+  [ $$status = 0 ] && grep -q "^lockstep.*: PASS$$" $(3) )
+endef
+
 # One flat timing run, as a shell command that a loop over modes and corners
 # repeats. The shell variables mode, corner and libs name the run.
 # $(1) 1 for routed levels, 0 for placed ones, $(2) netlists, $(3) parasitics of the lane and the top

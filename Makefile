@@ -14,6 +14,7 @@ include flow/grade_1200.mk
 include eco/eco_1200.mk
 include flow/lp.mk
 include tests/grade_1200/tests.mk
+include tests/lp/tests.mk
 include tests/formal/formal.mk
 
 .PHONY: all test ci ci-signoff ci-early unit unit-mutant bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff pictures clean
@@ -117,6 +118,7 @@ signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow
 	$(MAKE) checks-grade
 	$(MAKE) checks-eco-1200
 	$(MAKE) checks-lp
+	$(MAKE) lp-gates
 	$(MAKE) grade-outline
 	$(MAKE) lp-outline
 	$(MAKE) formal-answer
@@ -151,4 +153,4 @@ clean:
 	    $(BUILD)/eco_1200 $(BUILD)/cluster_1200_eco $(BUILD)/checks_eco_1200 $(BUILD)/eco_1200_mutants $(BUILD)/eco_1200_end \
 	    $(BUILD)/formal $(BUILD)/formal_* $(BUILD)/formal_fault $(BUILD)/formal_logs \
 	    $(BUILD)/lane_lp $(BUILD)/cluster_lp $(BUILD)/eco_lp $(BUILD)/eco_lp_bench $(BUILD)/lp_bench $(BUILD)/checks_lp \
-	    $(BUILD)/handoff_lp $(BUILD)/signoff_logs $(BUILD)/bench_lanes_lp $(BUILD)/bench_access_lp $(BUILD)/bench_answer_lp
+	    $(BUILD)/handoff_lp $(BUILD)/signoff_logs $(BUILD)/bench_lanes_lp $(BUILD)/bench_access_lp $(BUILD)/bench_answer_lp $(BUILD)/lp_tests

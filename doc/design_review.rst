@@ -253,3 +253,67 @@ the run or check that covers it; ``grade_1200`` is the grade's record.
        climbed, and the lost upper shapes put back as dead metal of their
        own nets; the frozen table holds V3 to M9.
      - ``eco_2_1`` (``frozen``), ``eco/compare_masks.py``
+
+Risks of the low-power release
+------------------------------
+
+These risks come from the plan of release 3.0 (the plan's Low-power
+release section). Each names the run or test that covers it;
+``low_power`` is the release's record and ``power_start`` the breakdown
+of release 1.1 before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Lane 0, the SIMD master, stands for all eight lanes in the cluster's
+       figure, so a saving that holds only on the master overstates the
+       cluster's.
+     - moderate
+     - The same netlist is measured at a member lane, and the cluster's
+       estimate is given as one master and seven members beside the
+       figure that sign-off counts.
+     - ``power_start`` member runs, before and after (``make
+       power-start``)
+   * - P2
+     - The whole-run figure averages reset, loading, drains and stalled
+       outputs, so gating idle lanes alone could meet the goal while the
+       active power stays.
+     - serious
+     - Every figure is given over the SIMD window and the streaming window
+       as well, for release 1.1, for each lever alone and for 3.0.
+     - ``power_start`` window runs, ``make lp-levers``, ``low_power``
+   * - P3
+     - A synchronous reset behind a new clock gate is missed while the gate
+       is stopped, so the registers keep stale state after ``LANE_RESET``
+       or the core reset.
+     - serious
+     - Only the accumulators have a reset behind a gate, and their gates
+       open while the reset is active; the live flags of the CMAC pipeline
+       are set in reset, so its gates stay open until NOP has passed.
+     - ``make lp-unit`` (resets while stopped, state checked after each),
+       ``make lp-gates`` on the routed lane, ``make lp-mutants``, and the
+       locked bench's reset runs in sign-off's gate simulation
+   * - P4
+     - A 3.0 overlay of a file that the register patch changes drops the
+       answers of release 1.2.
+     - serious
+     - No overlay touches a patched file, and ``make eco-src-lp`` stops if
+       one does; the patched bench's ``ID`` check runs in both 3.0
+       sign-offs.
+     - ``make eco-mutants`` on the 3.0 list, ``lane_lp`` and
+       ``cluster_lp`` function sign-off in CI
+   * - P5
+     - New gates add clock leaves and scan hops between leaves, raising
+       the hold buffers that cost power and area.
+     - moderate
+     - The banks behind their gates are clocked later, which takes hold
+       off their inputs, and the chains are stitched again in leaf order
+       after the tree; the hold cells are counted before and after.
+     - ``low_power`` (hold cells of both levels)

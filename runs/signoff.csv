@@ -87,6 +87,27 @@ cluster_eco,simd_cmacs_per_lane_kcycle,997.075
 cluster_eco,synth_cells,14870
 cluster_eco,timed_endpoints,17865
 cluster_eco,wire_length_um,322874
+cluster_lp,bench_broadcast_skew_cycles,0
+cluster_lp,bench_hop_latency_max_cycles,4
+cluster_lp,bench_hop_latency_min_cycles,4
+cluster_lp,bench_lanes,8
+cluster_lp,bench_simd_cmacs_per_kcycle,7976.6
+cluster_lp,bench_stream_samples_per_kcycle,996
+cluster_lp,cell_area_um2,3577.26
+cluster_lp,core_area_um2,91998.8
+cluster_lp,die_area_um2,94782.8
+cluster_lp,excepted_endpoints,380
+cluster_lp,exceptions,14
+cluster_lp,hold_slack_ns,0.012204
+cluster_lp,hop_latency_spread_cycles,0
+cluster_lp,max_delays_ns,1
+cluster_lp,period_ns,1
+cluster_lp,power_mw,211.274
+cluster_lp,setup_slack_ns,0.133483
+cluster_lp,simd_cmacs_per_lane_kcycle,997.075
+cluster_lp,synth_cells,14870
+cluster_lp,timed_endpoints,17865
+cluster_lp,wire_length_um,321843
 lane,bench_broadcast_skew_cycles,0
 lane,bench_hop_latency_max_cycles,4
 lane,bench_hop_latency_min_cycles,4
@@ -123,3 +144,21 @@ lane_1200,setup_slack_ns,0.051666
 lane_1200,synth_cells,15006
 lane_1200,timed_endpoints,16070
 lane_1200,wire_length_um,116587
+lane_lp,bench_broadcast_skew_cycles,0
+lane_lp,bench_hop_latency_max_cycles,4
+lane_lp,bench_hop_latency_min_cycles,4
+lane_lp,bench_lanes,8
+lane_lp,bench_simd_cmacs_per_kcycle,7976.6
+lane_lp,bench_stream_samples_per_kcycle,996
+lane_lp,cell_area_um2,2775.2
+lane_lp,core_area_um2,8981.35
+lane_lp,die_area_um2,9395.42
+lane_lp,excepted_endpoints,0
+lane_lp,exceptions,2
+lane_lp,hold_slack_ns,0.0126
+lane_lp,period_ns,1
+lane_lp,power_mw,25.3584
+lane_lp,setup_slack_ns,0.094973
+lane_lp,synth_cells,14228
+lane_lp,timed_endpoints,16118
+lane_lp,wire_length_um,111988

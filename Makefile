@@ -16,6 +16,7 @@ include flow/lp.mk
 include tests/grade_1200/tests.mk
 include tests/lp/tests.mk
 include tests/formal/formal.mk
+include scripts/power.mk
 
 .PHONY: all test ci ci-signoff ci-early unit unit-mutant bench bench-original bench-lanes bench-access bench-answer formal-lane formal-answer model signoff pictures clean
 

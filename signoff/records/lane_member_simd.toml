@@ -1,0 +1,6 @@
+include = "signoff/records/lane_member.toml"
+
+# the SIMD window of signoff/records/lane_simd.toml
+[power]
+from_ns = 5024
+to_ns = 18281

@@ -18,7 +18,8 @@ and the top's base layers and upper metal are those of release 1.1, which
 is release 1.0 with the memory-access fix in the RTL and spare cells at
 both levels. The release records give the checksums of the views. The
 1.2 GHz grade, releases 2.0 and 2.1 (current), takes the same place and
-is described in its own section.
+is described in its own section, as is release 3.0, the low-power version
+of the 1.0 GHz grade, which drops into release 1.2's place.
 
 Hand-off views
 --------------
@@ -592,6 +593,53 @@ GRADE_RELEASE=2.0 GRADE_HANDOFF_BASE=`` gives the hand-off of 2.0.
 Its SDC and Liberty carry the 0.833 ns clock; take the timing of the grade
 only from its own views.
 
+Release 3.0, the low-power version
+----------------------------------
+
+Release 3.0 is the 1.0 GHz grade with new masks at both levels and lower
+power. It drops into the place of release 1.2: the die, every pin and LEF
+port, the places of the lanes and macros (``make lp-outline`` against
+release 1.1), the power grid, the M9 straps and the pad array of Power,
+the routing layers, the clocks, uncertainties and port budgets, the 37
+scan chains, the spare cell groups and the cycle behaviour are those of
+1.2, and its registers answer as 1.2's (revision 1). Software and the
+SoC's floorplan do not change. The lanes gate the clocks of their SRAM
+banks and of the multiply-accumulate registers while these hold; the
+gates pass every edge while ``scan_en`` is high.
+
+What changes for the SoC is the power, and the drop with it. On the
+bench workload at the typical corner:
+
+====================================== ============== ============== ===========================
+figure                                 release 1.2    release 3.0    run
+====================================== ============== ============== ===========================
+cluster, whole workload                313.1 mW       211.3 mW       ``spare_cells``, ``low_power``
+cluster, streaming at full rate        337.1 mW       266.3 mW       ``power_window``
+lane 0, whole workload                 38.08 mW       25.36 mW       ``spare_cells``, ``low_power``
+lane 0, SIMD correlation               39.34 mW       30.68 mW       ``power_start``
+lane 0, streaming at full rate         40.47 mW       31.65 mW       ``power_window``
+top drop, whole workload, ``VDD``      0.820%         0.580%         ``spare_cells``, ``low_power``
+top drop, streaming, ``VDD``/``VSS``   0.873%/0.860%  0.773%/0.685%  ``power_window``
+lane drop, streaming                   0.187%         0.129%         ``power_window``
+====================================== ============== ============== ===========================
+
+Budget the SoC's supply for the active figures: the streaming window is
+the highest of the workload for both releases, 266.3 mW a cluster for
+3.0, with each lane at 31.65 mW; the whole-run figure averages reset,
+loading, drains and stalled outputs. The window runs are record-only
+power and drop checks of sign-off over 32,783 to 37,484 ns of the
+workload (``signoff/records/*_stream.toml``, folders under
+``build/power_window``), with each lane drawing its own window figure.
+The drop at that power stays within the top's 1.5% and the lane's 0.5%,
+and the drop figures hold for the pad array of Power only, as for 1.2.
+All power figures count 2.5 mW for each SRAM macro on top of its view's
+own power, and rest on the macros' typical-only views.
+
+``make handoff-lp`` writes the views of release 3.0 to
+``build/handoff_lp`` in the same form as ``make handoff``, after the
+outline check; ``runs/handoff_3_0.tsv`` keeps its manifest. The lane's
+views are new files, since its masks changed.
+
 Known limits
 ------------
 
@@ -611,8 +659,9 @@ Known limits
   arrival between the two pins.
 * The sign-off bench sees the lanes only through the stream ports, so it
   checks the sum of a lane's two outer hops, not their split. The split is
-  measured only by the separate monitor build of ``make bench-lanes``,
-  which neither sign-off nor CI runs (Verification plan, Hop latency).
+  measured by the separate monitor build of ``make bench-lanes``, which
+  CI runs on the base and 3.0 lists and sign-off does not (Verification
+  plan, Hop latency).
 * Release 1.0 (commit ``e083ab6``) is superseded, because it loses data
   in the two cases that release 1.1 fixes (Verification plan, Design
   cases fixed in the RTL).

@@ -641,7 +641,7 @@ corner, a tenth off the 23.08 mW a lane and 193.11 mW in all that release
 1.1 draws beside the macros' assumed 2.5 mW each.
 
 Where the power goes
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 The lane's figure of release 1.1, 38.08 mW (run ``lane`` of release 1.1,
 instance ``g_lane[0]``), splits as follows.
@@ -677,7 +677,7 @@ all clocked in every cycle, while an operation is in the pipeline in about
 a quarter of them.
 
 Levers
-~~~~~~
+^^^^^^
 
 Each lever is taken or left on the figures above; the expected savings
 come from release 1.1's run, before any change.

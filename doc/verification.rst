@@ -413,7 +413,7 @@ Not covered
 * An access in the core cut by ``presetn``, which the documented clocks
   rule out (see Coverage exclusion).
 * The SIMD broadcast latency of four cycles. The split of a lane's two
-  outer hops is measured only by ``make bench-lanes`` (see above).
+  outer hops is measured by ``make bench-lanes`` (see above), which CI runs.
 * Scan shift. ``scan_en`` is held low; the scan simulation is separate.
 * A lane count other than 8. The bench reads ``N_LANES`` from ``ID`` and
   sizes most runs by it, but ``simd_group`` uses lane 7.
@@ -843,6 +843,39 @@ that copy, and CI runs its function checks. ``make eco-unit-1200`` runs the
 patched top unit test on the grade's copy, and ``make eco-mutants`` plants
 the seven mutants in both copies and requires the unit test to catch each.
 
+Release 3.0
+-----------
+
+Release 3.0 adds clock gates to the lane (the plan's Low-power release
+section) and must keep every output's value in every cycle. Its checks:
+
+* The locked bench runs unchanged on the 3.0 list without the register
+  patch (``make bench-lp``, in ``build/lp_bench``, where each overlay
+  stands in for its base file under ``rtl/``): 13 of 13 runs pass.
+* The 3.0 levels sign off with release 1.2's bench patch on the patched
+  copy in ``build/eco_lp`` (``make eco-src-lp``), with coverage and the
+  cluster's mutants, and CI runs both levels' function checks.
+  ``make eco-src-lp`` stops if an overlay names a file that the patches
+  change, since the copy would then lose the register answers.
+* ``make lp-unit`` runs the base datapath and lane beside the low-power
+  ones in the four-state simulator under the same random stimulus, 2 M
+  cycles each, with resets of one to four cycles at random times, most
+  while the gates are stopped. Every bit that the base drives to 0 or 1
+  must be equal in every cycle; bits where the base is unknown (SRAM data
+  after an edge without enable, outputs before their first load) are
+  counted and skipped. After each reset it checks that the accumulators
+  read zero and the live flags are set, and four edges later that the M3,
+  AC and WB registers hold the values of NOP. ``make lp-gates`` runs the
+  routed ``lane_lp`` netlist beside the base lane in the same way.
+* ``make lp-mutants`` plants 46 faults in the new enables and requires a
+  lockstep bench to fail on each; all are caught. Gates held open change
+  power only: the benches pass on those 17, as they must.
+* ``make bench-lanes``, ``bench-access`` and ``bench-answer`` run on the
+  base list and on the patched 3.0 list; CI runs ``bench-lanes``, so the
+  four hop kinds are measured one by one in CI on both.
+* ``make eco-mutants`` runs the seven mutants of the register patch on the
+  3.0 copy too, and the proofs run on the ``eco_lp`` list.
+
 1.2 GHz grade
 -------------
 
@@ -872,7 +905,7 @@ Proofs on every file list
 -------------------------
 
 ``make formal-lane`` and ``make formal-answer`` run their proofs on each
-of the four file lists, each in a folder of its own
+of the five file lists, each in a folder of its own
 (``build/formal_LIST``):
 
 ============ ======= ============================================================
@@ -883,6 +916,8 @@ list         release files
 ``eco``      1.2     the patched copy in ``build/eco/rtl`` (``make eco-src``)
 ``eco_1200`` 2.1     the patched copy of the grade in ``build/eco_1200/rtl``
                      (``make eco-src-1200``, list from ``make eco-rtl-1200``)
+``eco_lp``   3.0     the patched copy of the low-power list in ``build/eco_lp/rtl``
+                     (``make eco-src-lp``, list from ``make lp-rtl``)
 ============ ======= ============================================================
 
 ``tests/formal/run_list.py`` writes each list's ``.sby`` from the

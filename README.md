@@ -5,7 +5,8 @@ a baseband SoC's digital front-end and its channel decoders. Eight lanes,
 each with a microcode sequencer and a complex multiply-accumulate unit,
 sit around a top with a 10-port stream switch, the SIMD broadcast and an
 APB block. It is built on ASAP7 in a 1.0 GHz and a 1.2 GHz grade with the
-same outline, pins and cycle behaviour.
+same outline, pins and cycle behaviour, and the 1.0 GHz grade also in a
+low-power version (release 3.0) that takes release 1.2's place.
 
 ![cluster floorplan](doc/images/cluster_floorplan.png)
 
@@ -22,10 +23,12 @@ into `doc/images`.
 | **1.2** | 1.0 GHz | `63de0f8` | metal-only ECO of 1.1 (two register answers, four spare cells) | the same and `make flow-eco views-eco`, then `make handoff` |
 | 2.0 | 1.2 GHz | `49d045c` | new masks at both levels, 0.833 ns at SS, revision 0 | `make flow-grade views-grade`, then `make handoff-grade GRADE_TOP_BUILD=cluster_1200 GRADE_RELEASE=2.0 GRADE_HANDOFF_BASE=` |
 | **2.1** | 1.2 GHz | `0299a7b` | metal-only ECO of the 2.0 top giving release 1.2's register answers (revision 1), five spare cells; level `cluster_1200_eco` | `make flow-grade views-grade flow-eco-1200 views-eco-1200`, then `make handoff-grade` |
+| **3.0** | 1.0 GHz | `1a0d720` | new masks at both levels with clock gates on the SRAM banks and the CMAC's registers, 25.36 mW a lane and 211.27 mW in all (1.2: 38.08 and 313.11), release 1.2's register answers; levels `lane_lp`, `cluster_lp` | `make flow-lp views-lp`, then `make handoff-lp` |
 
-The current release of each grade is in bold. Either grade drops into the
-same place in the SoC (`doc/integration.rst`,
-The 1.2 GHz grade). The history of each release is in `runs/runs.rst`
+The current release of each grade is in bold; 3.0 is the low-power
+version of the 1.0 GHz grade and drops into 1.2's place. Either grade
+drops into the same place in the SoC (`doc/integration.rst`,
+The 1.2 GHz grade, and Release 3.0). The history of each release is in `runs/runs.rst`
 (Release history).
 
 ## Targets and results
@@ -35,36 +38,37 @@ The 1.0 GHz figures are those of release 1.1 (commit `8cfd26c`, runs
 (`eco_1_2`). The 1.2 GHz figures are those of run `grade_1200`, which
 release 2.0 (commit `49d045c`) rebuilt to the same databases, except
 where a cell names the 2.1 top (`eco_2_1`, whose database release 2.1,
-commit `0299a7b`, rebuilt; `runs/release_2_1.rst`). Setup is at
-SS, 0.63 V, 100 C and hold at FF, in both modes.
+commit `0299a7b`, rebuilt; `runs/release_2_1.rst`). The low-power figures are
+those of run `low_power` (`runs/low_power.rst`) on the databases of commit
+`1a0d720`. Setup is at SS, 0.63 V, 100 C and hold at FF, in both modes.
 
-| target | specification | 1.0 GHz (1.1, 1.2) | 1.2 GHz (2.0, 2.1) | run |
-|---|---|---|---|---|
-| core clock | 1.0 GHz at SS, grade 0.833 ns | setup +47.3 ps lane, +136.6 top, +40.2 flat; 1.2 top +134.2 | setup +51.7 ps lane, +36.4 top, +35.1 flat; 2.1 top +36.4, revision bit +35.8 | `spare_cells`, `make flat-timing`; `eco_1_2`, `eco_2_1` |
-| hold | 8 ps uncertainty | +8.8 ps lane, +14.1 top, +8.8 flat; 1.2 top +14.1 | +13.2 ps lane, +13.5 top, +10.5 flat | same; `eco_1_2` |
-| APB clock | 100 MHz, asynchronous | met, crossings pass, bound 1.0 ns | met, crossings pass, bound 0.833 ns | `spare_cells` |
-| scan shift | 100 MHz | timed, 37 chains, 0 wrong bits | the same | `spare_cells`, `make scan-sim-cluster` |
-| lanes | 6 to 8 | 8 | 8 | `spare_cells` |
-| cells placed (synthesised) | lane 24,000, top 17,000, all 209,000 (estimates) | lane 17,097 (14,084), top 27,271 (14,863), all 164,047; 1.0: 17,019, 28,063, 164,215 | lane 17,968 (15,006), top 27,051 (14,898) | `spare_cells`, `make cell-counts`; `clean_signoff` |
-| spare cells | (none) | 10 groups of 15 a lane, 18 in the top, 1,470 (1.08%), 4 used by 1.2 | as 1.1, none used | `spare_cells`, `eco_1_2` |
-| metal-only ECO | base layers of 1.1, fewest masks | 1.2: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted | 2.1 on 2.0: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted, two M4 jogs kept as dead metal | `eco_1_2`, `eco_2_1` |
-| lane hold cells | below 1,500 | 1,425 (was about 4,600) | 1,452 | `spare_cells`, `make cell-counts` |
-| SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | the same, 3.0 mW each | `make check-macros-lane` |
-| read latency | one cycle, at most 6 gates after a macro | at most 5 levels | at most 5 levels | `make read-levels` |
-| SLVT share, routed | at most 25% of logic cells | lane 1.29%, top 4.48% | lane 0.38%, top 5.81% | `make slvt-share` |
-| outline | about 2 to 1 | 426.5 x 222.2 um, 1.92 to 1, 94,783 um2 (goal 96,000) | as 1.1 (`make grade-outline`) | `spare_cells` |
-| lane outline | 52% utilisation at start | 96.9 x 96.9 um, 9,395 um2 (goal 9,500), 55.6% routed | as 1.1, 56.4% routed | `spare_cells` |
-| channels | at most 12 um | 11.5 um | 11.5 um | `make targets` |
-| routing layers | lane M1-M5, top to M7, M8-M9 power | met | met | `spare_cells` |
-| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.186%, top 0.820% `VDD`, 0.809% `VSS` (also 1.2), sum 1.01% | lane 0.223%, top 0.976% | `spare_cells`, `eco_1_2` |
-| power | (none) | 313.1 mW, 38.08 mW a lane | 373.0 mW, 45.36 mW a lane | `spare_cells` |
-| hop latency | equal, at most 6 cycles | 4 for all four kinds | 4 | `spare_cells` bench, `make bench-lanes` |
-| SIMD rate | 8 complex MACs a cycle | 7,976.6 per 1,000 cycles (997 a lane) | the same, 9.58 G/s (goal 9.5) | `spare_cells` bench |
-| stream rate | a sample a cycle a port | 996 per 1,000 cycles | the same, 1.196 G/s (goal 1.18) | `spare_cells` bench |
-| broadcast skew | same cycle at every lane | 0 | 0 | `spare_cells` bench |
-| original memories | latency unchanged | both pass the cycle-exact checks | no wrapper changed | `make bench`, `make bench-original` |
-| mutants | survivors get better tests | 30 of 30 a level, control 20 of 20 (lane 19, 90 proved equivalent); 1.2 top 30 of 30, 7 of 7 in the ECO | all random, top control all, lane control 90 killed by `make unit-mutant`; 10 of 10 in the adders | `spare_cells`, `eco_1_2`, `make eco-mutants` |
-| coverage | 100% lines and branches | all (lane 483 lines, 281 branches; top 775, 417), one line excluded (`make formal-answer`) | 100% | `release_1_1` |
+| target | specification | 1.0 GHz (1.1, 1.2) | 1.2 GHz (2.0, 2.1) | 1.0 GHz low power (3.0) | run |
+| --- | --- | --- | --- | --- | --- |
+| core clock | 1.0 GHz at SS, grade 0.833 ns | setup +47.3 ps lane, +136.6 top, +40.2 flat; 1.2 top +134.2 | setup +51.7 ps lane, +36.4 top, +35.1 flat; 2.1 top +36.4, revision bit +35.8 | setup +95.0 ps lane, +133.5 top, +89.4 flat | `spare_cells`, `make flat-timing`; `eco_1_2`, `eco_2_1` |
+| hold | 8 ps uncertainty | +8.8 ps lane, +14.1 top, +8.8 flat; 1.2 top +14.1 | +13.2 ps lane, +13.5 top, +10.5 flat | +12.6 ps lane, +12.2 top, +3.4 flat (one CMAC path) | same; `eco_1_2` |
+| APB clock | 100 MHz, asynchronous | met, crossings pass, bound 1.0 ns | met, crossings pass, bound 0.833 ns | met, crossings pass, bound 1.0 ns | `spare_cells` |
+| scan shift | 100 MHz | timed, 37 chains, 0 wrong bits | the same | timed, 37 chains, 0 wrong bits (`make checks-lp`) | `spare_cells`, `make scan-sim-cluster` |
+| lanes | 6 to 8 | 8 | 8 | 8 | `spare_cells` |
+| cells placed (synthesised) | lane 24,000, top 17,000, all 209,000 (estimates) | lane 17,097 (14,084), top 27,271 (14,863), all 164,047; 1.0: 17,019, 28,063, 164,215 | lane 17,968 (15,006), top 27,051 (14,898) | lane synthesised 14,228, top 14,870 | `spare_cells`, `make cell-counts`; `clean_signoff` |
+| spare cells | (none) | 10 groups of 15 a lane, 18 in the top, 1,470 (1.08%), 4 used by 1.2 | as 1.1, none used | as 1.1, none used | `spare_cells`, `eco_1_2` |
+| metal-only ECO | base layers of 1.1, fewest masks | 1.2: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted | 2.1 on 2.0: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted, two M4 jogs kept as dead metal | (none yet) spares in 1.1's groups | `eco_1_2`, `eco_2_1` |
+| lane hold cells | below 1,500 | 1,425 (was about 4,600) | 1,452 | 782 | `spare_cells`, `make cell-counts` |
+| SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | the same, 3.0 mW each | the same, 2.5 mW each, clocks gated by enable | `make check-macros-lane` |
+| read latency | one cycle, at most 6 gates after a macro | at most 5 levels | at most 5 levels | at most 5 levels | `make read-levels` |
+| SLVT share, routed | at most 25% of logic cells | lane 1.29%, top 4.48% | lane 0.38%, top 5.81% | lane 1.45%, top 4.89% | `make slvt-share` |
+| outline | about 2 to 1 | 426.5 x 222.2 um, 1.92 to 1, 94,783 um2 (goal 96,000) | as 1.1 (`make grade-outline`) | as 1.1 (`make lp-outline`) | `spare_cells` |
+| lane outline | 52% utilisation at start | 96.9 x 96.9 um, 9,395 um2 (goal 9,500), 55.6% routed | as 1.1, 56.4% routed | as 1.1, 9,395 um2 | `spare_cells` |
+| channels | at most 12 um | 11.5 um | 11.5 um | 11.5 um | `make targets` |
+| routing layers | lane M1-M5, top to M7, M8-M9 power | met | met | met | `spare_cells` |
+| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.186%, top 0.820% `VDD`, 0.809% `VSS` (also 1.2), sum 1.01% | lane 0.223%, top 0.976% | lane 0.109%, top 0.580% `VDD`, 0.557% `VSS` | `spare_cells`, `eco_1_2` |
+| power | 3.0: lane 35.7 mW, cluster 293.8 mW | 313.1 mW, 38.08 mW a lane | 373.0 mW, 45.36 mW a lane | **211.27 mW, 25.36 mW a lane** | `spare_cells`, `low_power` |
+| hop latency | equal, at most 6 cycles | 4 for all four kinds | 4 | 4 | `spare_cells` bench, `make bench-lanes` |
+| SIMD rate | 8 complex MACs a cycle | 7,976.6 per 1,000 cycles (997 a lane) | the same, 9.58 G/s (goal 9.5) | the same | `spare_cells` bench |
+| stream rate | a sample a cycle a port | 996 per 1,000 cycles | the same, 1.196 G/s (goal 1.18) | the same | `spare_cells` bench |
+| broadcast skew | same cycle at every lane | 0 | 0 | 0 | `spare_cells` bench |
+| original memories | latency unchanged | both pass the cycle-exact checks | no wrapper changed | no wrapper of 1.1 changed; the gated ones pass the locked bench (`make bench-lp`) | `make bench`, `make bench-original` |
+| mutants | survivors get better tests | 30 of 30 a level, control 20 of 20 (lane 19, 90 proved equivalent); 1.2 top 30 of 30, 7 of 7 in the ECO | all random, top control all, lane control 90 killed by `make unit-mutant`; 10 of 10 in the adders | 30 of 30 a level; 46 of 46 planted in the new enables (`make lp-mutants`), 7 of 7 in the register patch | `spare_cells`, `eco_1_2`, `make eco-mutants` |
+| coverage | 100% lines and branches | all (lane 483 lines, 281 branches; top 775, 417), one line excluded (`make formal-answer`) | 100% | 100% | `release_1_1` |
 
 The drop figures hold only for the pad array of `doc/integration.rst`
 (Power).
@@ -82,13 +86,22 @@ The drop figures hold only for the pad array of `doc/integration.rst`
   `make formal-lane` proves it equivalent in the cluster and
   `make unit-mutant` kills it, both in CI.
 - The extra bench builds (`bench-lanes`, `bench-access`, `bench-answer`)
-  read the base RTL and were not run on the grade's or the patched lists.
-  The formal proofs now run on all four lists (`make formal-lane`,
-  `make formal-answer`).
+  run on the base RTL and on the patched 3.0 list, not on the grade's or
+  the 1.2 and 2.1 patched lists. The formal proofs run on all five lists
+  (`make formal-lane`, `make formal-answer`).
 - The grade's least setup margin, +36.4 ps, is on the 450 ps stream input
   budget into the ingress skid, as in 1.1.
 - The sign-off bench sees the outer lane hops only as sums. Each kind is
-  measured only by `make bench-lanes`, outside CI.
+  measured by `make bench-lanes`, which CI runs on the base and 3.0 lists.
+- Release 3.0's bank gates save the banks' clock energy as their
+  typical-only Liberty view charges it, on every edge whatever the enable;
+  a compiled memory that gates its clock inside would save less
+  (`runs/low_power.rst`).
+- In release 3.0 the flow's own and flat timing read +3.4 ps of hold at FF
+  on one CMAC path between two gated branches of the lane's tree; sign-off
+  reads the lane's worst at +12.6 ps.
+- Operand isolation inside the multipliers is left for a later release
+  (about 0.5 mW a lane, `runs/low_power.rst`).
 - The 1.2 revision bit's path is the top's worst, +134.2 ps, 2.4 ps below
   1.1's worst, because it runs 29 um from a lane's answer through the 1.1
   OR3 and the new AO22. In 2.1 the same path loses 50.4 ps to +35.8 ps at
@@ -111,8 +124,8 @@ with its slang front end, SymbiYosys with Yices, the ASAP7 platform in
 Only SIGNOFF PASS from that command counts as signed off.
 
 The test command of CI is `make test`. `make signoff` builds releases 1.1,
-1.2, 2.0 and 2.1 from a clean checkout and runs the sign-off of all six
-levels, the project's checks and the answer proofs
+1.2, 2.0, 2.1 and 3.0 from a clean checkout and runs the sign-off of all
+eight levels, two at a time, the project's checks and the answer proofs
 (`SIGNOFF_FLAGS=--release` for the release bars).
 The release table gives the hand-off commands. Results go to `build/`,
 which is never committed. `doc/flow.rst`, `doc/checks.rst` and

@@ -361,6 +361,33 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0 (12 nets rerouted)
      - 0
      - 3,674 (no cell changed)
+   * - ``low_power``
+     - lane_lp
+     - 3.0 lane, both gating levers, whole sign-off with ``--record``: PASS, 25.36 mW
+     - +95.0
+     - 0
+     - +12.6 (FF); 782 hold cells
+     - 0
+     - 0
+     - 2,775
+   * - ``low_power``
+     - cluster_lp
+     - 3.0 top with the low-power lane, whole sign-off with ``--record``: PASS, 211.27 mW
+     - +133.5
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 3,577
+   * - ``lp_levers``
+     - lane_lp_banks, lane_lp_cmac
+     - each lever alone to the routed database, record-only power: 27.10 and 36.35 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Release history
 ---------------

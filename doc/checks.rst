@@ -41,6 +41,9 @@ target                 what it runs                                      time
 ``checks-eco``         all of the above on the top of release 1.2
 ``checks-grade``       all of the above on the 1.2 GHz grade
 ``checks-eco-1200``    all of the above on the top of release 2.1
+``checks-lp``          all of the above on both levels of release 3.0
+``lp-outline``         die, pins, LEF ports and block places of 3.0       2 s
+                       against release 1.1
 ====================== ================================================= ========
 
 Each check prints its progress and ends with a line ``NAME: PASS`` or
@@ -72,6 +75,16 @@ release 2.0, at the grade's period, into ``build/checks_eco_1200``. What
 the ECO changed against 2.0 is compared by ``flow-eco-1200``: nets and
 layers in ``reports/eco_layers.rpt`` and masks in ``reports/eco_masks.rpt``
 of the level.
+
+``checks-lp`` runs every check on both levels of release 3.0
+(``build/lane_lp``, ``build/cluster_lp``) and the patched 3.0 list, into
+``build/checks_lp``, with the constraints of release 1.1. In run
+``low_power`` scan shifted 37 chains with 0 wrong bits, flat timing read
++89.4 ps of setup at SS and +3.4 ps of hold at FF in ``func`` (+12.3 ps in
+``shift``), and SLVT was 1.45% of the lane's logic cells and 4.89% of the
+top's. ``lp-outline`` holds both 3.0 levels to release 1.1's DEF and LEF
+with ``scripts/compare_outline.py``, whose planted case is
+``grade-outline-fault``.
 
 The read level and SLVT checks read the routed netlists only and fail while
 they are missing. ``READ_LEVELS_NETLIST``, ``SLVT_LANE_NETLIST`` and

@@ -592,6 +592,40 @@ target                                          result
                                                 hand-off (``runs/handoff_2_0.tsv``)
 =============================================== ===================================================
 
+Low-power release
+-----------------
+
+Release 3.0 builds the levels ``lane_lp`` and ``cluster_lp`` with the
+stages and settings of the 1.0 GHz levels (``flow/lp.mk``;
+``flow/lane_lp/config.tcl`` and ``flow/cluster_lp/config.tcl`` source the
+1.0 GHz ones). The lane keeps release 1.1's core of 1,755 sites and its
+macro places through the grade's floorplan script, and both levels take
+their pins from release 1.1's final DEF, so ``make lp-outline`` finds the
+same die, pins and block places.
+
+The lane's SRAM banks now hang on clock gates of their own. The tree stage
+takes an SRAM's clock pin off its net for the tree and hangs it on the
+nearest register leaf afterwards, as before, unless a clock gate drives
+that pin's net; such a bank stays on its gate, and the tree clocks the
+gate as one of its sinks. The bank is then clocked one gate later than the
+registers near it, which gives its inputs hold slack: the lane needs 782
+hold cells in place of 1,425, and its setup margin rose to +95.0 ps. The
+CMAC's new gates split its registers into six gated groups and four
+accumulators; the tree builder places each gate among its sinks.
+
+``make lp-levers`` builds two record-only lanes, each with one lever alone
+(``lane_lp_banks``, ``lane_lp_cmac``), through the same stages, for the
+power of each lever (``runs/low_power.rst``).
+
+================================= ====================================================
+target                            result
+================================= ====================================================
+``flow-lp``, ``views-lp``         both 3.0 levels to ``final.gds``, pictures and views
+``bench-lp``                      the locked bench on the 3.0 list
+``lp-levers``                     each lever's lane and its record-only power runs
+``handoff-lp``                    ``handoff_lp/`` with both levels' views and manifest
+================================= ====================================================
+
 Checks
 ------
 

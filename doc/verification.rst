@@ -974,6 +974,12 @@ list         ``formal-lane``           wall time   ``formal-answer``            
 total        ``make formal-lane``      6.6 s       ``make formal-answer``           1,356 s
 ============ ========================= =========== ================================ ===========
 
+The ``eco_lp`` list was added with release 3.0 and run on its own, with a
+load of about twelve: the lane proof passed and its cover was reached at
+step 12 in 1.7 s, and the answer proof passed in 366 s with ``fast_pclk``
+failing at step 63 in 15 s (``make formal-lane-eco_lp``,
+``make formal-answer-eco_lp``).
+
 The answer proof's time follows the machine's load more than the list,
 since ``base`` and ``grade`` read the same files and took 575 s and 223 s.
 
@@ -981,7 +987,7 @@ since ``base`` and ``grade`` read the same files and took 575 s and 223 s.
 list. It copies each list's RTL to ``build/formal_fault/LIST``, applies
 ``tests/faults/lane_access_running.patch``, in which the configuration
 master checks ``LANE_RUN`` alone and not its copy of ``lane_running``, and
-requires the ``prove`` task to fail. It did on all four lists, at the
+requires the ``prove`` task to fail. It did on all five lists, at the
 same assertion and step as on the scratch copy of ``rtl/`` above
 (``failed assertion ... slc_lane_access_check.sv:33.7-34.126 step 16``),
 in 7.1 s together. The answer proof is seen to fail on every list by its

@@ -404,6 +404,7 @@ release grade   commit      content                                 records
 1.2     1.0 GHz ``63de0f8`` metal-only ECO of the 1.1 top           ``release_1_2``, ``eco_1_2``
 2.0     1.2 GHz ``49d045c`` both levels at 0.833 ns                 ``release_2_0``, ``grade_1200``
 2.1     1.2 GHz ``0299a7b`` metal-only ECO of the 2.0 top           ``release_2_1``, ``eco_2_1``
+3.0     1.0 GHz ``1a0d720`` both levels at lower power, 1.2 answers ``release_3_0``, ``low_power``
 ======= ======= =========== ======================================= ==================================
 
 Release 1.0
@@ -526,3 +527,26 @@ very files of 2.0.
 
 Up to the end of this work, the commits after ``0299a7b`` change only
 documents and run records.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is the 1.0 GHz grade at lower power, with new masks at both
+levels (``lane_lp``, ``cluster_lp``) and the register answers of release
+1.2, on 1.1's outline, pins and constraints, so that it takes 1.2's place.
+Where the power went before any change is in ``runs/power_start.rst``
+(``power_start``): 16.93 of the lane's 23.08 mW of logic was the SRAM banks'
+own clock energy, drawn on every edge.
+
+* Clock gates on the six SRAM banks, enabled by each bank's chip enable,
+  and on the CMAC's register groups, the datapath's operand registers and
+  the four accumulators, all as same-name overlays in ``rtl/lp``, keep
+  every output's value in every cycle (``make lp-unit``, ``make lp-gates``,
+  ``make lp-mutants``).
+* One attempt met both goals: 25.36 mW a lane (goal 35.7, 1.1 38.08) and
+  211.27 mW for the cluster (goal 293.8, 1.1 313.11), with setup +95.0 ps
+  and +133.5 ps and hold +12.6 ps and +12.2 ps (``low_power``). Each lever
+  alone saved 10.98 mW (banks) and 1.73 mW (CMAC) over the whole workload
+  (``lp_levers``).
+* The release run from a fresh clone signed off all eight levels under the
+  release bars and kept every database's checksum (``release_3_0``).

@@ -141,6 +141,13 @@ sign-off counts with lane 0 eight times.
 The top's own cells draw 8.407 mW (8.488 mW in 1.1): its RTL is release
 1.2's, and only its clock tree and repair follow the new lane's views.
 
+At full stream rate (the streaming window, record-only power and drop
+runs in ``build/power_window``, run ``power_window``, with each lane
+drawing its own window figure through ``power.macro_mw``), the cluster
+draws 266.27 mW in 3.0 against 337.06 mW in 1.1, with 0.773% of drop on
+``VDD`` and 0.685% on ``VSS`` (1.1: 0.873% and 0.860%), and the lane 31.65
+mW with 0.129% (1.1: 40.47 mW, 0.187%).
+
 Function and checks
 -------------------
 
@@ -165,6 +172,10 @@ Function and checks
   list (``eco_lp``), and the planted fault fails the lane proof there.
   ``make eco-mutants`` catches the seven mutants of the register patch on
   the 3.0 copy too.
+* ``make bench-access`` and ``make bench-answer`` pass on the base list
+  and on the patched 3.0 list, 13 of 13 runs each; the access check saw
+  the same guarded requests on both (6 with ``lane_running`` set, in
+  ``simd_group``). ``make bench-lanes`` passes on both in CI.
 * ``make checks-lp``: 37 scan chains shift with 0 wrong bits (every new
   gate is transparent while ``scan_en`` is high), xprop passes, flat
   timing meets (setup +89.4 ps at SS, hold +3.4 ps at FF in ``func``,

@@ -39,8 +39,9 @@ The 1.0 GHz figures are those of release 1.1 (commit `8cfd26c`, runs
 release 2.0 (commit `49d045c`) rebuilt to the same databases, except
 where a cell names the 2.1 top (`eco_2_1`, whose database release 2.1,
 commit `0299a7b`, rebuilt; `runs/release_2_1.rst`). The low-power figures are
-those of run `low_power` (`runs/low_power.rst`) on the databases of commit
-`1a0d720`. Setup is at SS, 0.63 V, 100 C and hold at FF, in both modes.
+those of run `low_power` (`runs/low_power.rst`), whose databases release
+3.0 (commit `1a0d720`) rebuilt and signed off under the release bars
+(`runs/release_3_0.rst`). Setup is at SS, 0.63 V, 100 C and hold at FF, in both modes.
 
 | target | specification | 1.0 GHz (1.1, 1.2) | 1.2 GHz (2.0, 2.1) | 1.0 GHz low power (3.0) | run |
 | --- | --- | --- | --- | --- | --- |

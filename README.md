@@ -28,7 +28,7 @@ into `doc/images`.
 The current release of each grade is in bold; 3.0 is the low-power
 version of the 1.0 GHz grade and drops into 1.2's place. Either grade
 drops into the same place in the SoC (`doc/integration.rst`,
-The 1.2 GHz grade, and Release 3.0). The history of each release is in `runs/runs.rst`
+The 1.2 GHz grade, and Release 3.0, the low-power version). The history of each release is in `runs/runs.rst`
 (Release history).
 
 ## Targets and results

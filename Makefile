@@ -78,10 +78,16 @@ bench:
 bench-original:
 	BENCH_MEMORIES=tests/cases/original_memories bash tb/run_verilator.sh
 
+# On a failed bench run, show the end of its build log, since the bench
+# script shows only the compiler front end's errors, and fail.
+bench_log = { echo "bench build log $(1)/build.log, last lines:"; tail -n 25 $(1)/build.log; df -h $(1) | tail -n 1; exit 1; }
+
 # the latency run with a monitor on every lane's switch ports, outside sign-off's bench
 bench-lanes: $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh
-	BENCH_EXTRA=tb/slc_lane_monitor.sv SCRATCH=$(BUILD)/bench_lanes bash tb/run_verilator.sh "+test=latency"
-	BENCH_EXTRA=tb/slc_lane_monitor.sv SCRATCH=$(abspath $(BUILD))/bench_lanes_lp bash $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh "+test=latency"
+	BENCH_EXTRA=tb/slc_lane_monitor.sv SCRATCH=$(abspath $(BUILD))/bench_lanes bash tb/run_verilator.sh "+test=latency" \
+	    || $(call bench_log,$(abspath $(BUILD))/bench_lanes)
+	BENCH_EXTRA=tb/slc_lane_monitor.sv SCRATCH=$(abspath $(BUILD))/bench_lanes_lp bash $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh "+test=latency" \
+	    || $(call bench_log,$(abspath $(BUILD))/bench_lanes_lp)
 
 # every run with the lane access check bound into every lane, outside sign-off's bench
 bench-access: $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh

@@ -4,7 +4,8 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/slc-scratch/lanedp/unit}
+# build in BUILD_DIR, else in SIM_DIR as the other unit tests, else under the checkout
+build=${BUILD_DIR:-${SIM_DIR:-$root/build/unit/datapath}}
 seed=${1:-1}
 
 rtl=(

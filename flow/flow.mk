@@ -2,7 +2,13 @@
 
 BUILD ?= build
 SIGNOFF ?= signoff
+# The ASAP7 platform of the flow scripts, where the machine keeps them
+# unless the environment names another place.
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ifeq ($(wildcard $(PLATFORM_DIR)/lef),)
+$(error no ASAP7 platform in $(PLATFORM_DIR): set FLOW_HOME or PLATFORM_DIR)
+endif
 TECH_DIR = $(BUILD)/tech
 RTL = $(sort $(wildcard rtl/*.v))
 

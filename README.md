@@ -121,10 +121,10 @@ The drop figures hold only for the pad array of `doc/integration.rst`
 You need the synthesis tool, the router, the simulator and the equivalence
 checker named in `tools/README.rst`, OpenROAD, KLayout with NumPy in its Python, Verilator, Yosys
 with its slang front end, SymbiYosys with Yices, the ASAP7 platform in
-`$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
+`$FLOW_HOME` (`/opt/orfs/flow` where it is unset), and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS from that command counts as signed off.
 
-The test command of CI is `make test`. `make signoff` builds releases 1.1,
+The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. `make signoff` builds releases 1.1,
 1.2, 2.0, 2.1 and 3.0 from a clean checkout and runs the sign-off of all
 eight levels, two at a time, the project's checks and the answer proofs
 (`SIGNOFF_FLAGS=--release` for the release bars).

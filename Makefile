@@ -13,6 +13,7 @@ include eco/eco.mk
 include flow/grade_1200.mk
 include eco/eco_1200.mk
 include flow/lp.mk
+include flow/six.mk
 include tests/grade_1200/tests.mk
 include tests/lp/tests.mk
 include tests/formal/formal.mk

@@ -1,0 +1,96 @@
+# Release 4.0: the six-lane derivative of release 3.0, levels lane6 and
+# cluster6. The lane is release 3.0's lane RTL on a new outline; the top is
+# release 3.0's top at N_LANES = 6, on an outline about twice as wide as
+# tall.
+
+# The six-lane list: a copy of release 3.0's patched list (low-power
+# overlays and the register answers of release 1.2) with the patches of the
+# derivative applied: the default lane count of the top, and the bench's
+# scan width and lane numbers. Every check of the two levels reads this copy.
+SIX_DIR = $(BUILD)/eco_six
+SIX_PATCHES = eco/six.patch $(wildcard eco/six_tb.patch)
+SIX_RTL_FILES := $(patsubst $(ECO_LP_DIR)/%,$(SIX_DIR)/%,$(ECO_LP_RTL_FILES))
+
+$(SIX_DIR)/src.stamp: $(ECO_LP_DIR)/rtl/slc_top_regs.v $(SIX_PATCHES) FORCE
+	$(call stamp,$(ECO_LP_DIR)/src.stamp $(SIX_PATCHES),)
+$(SIX_DIR)/rtl/slc_cluster.v: $(SIX_DIR)/src.stamp
+	@rm -rf $(SIX_DIR)/rtl $(SIX_DIR)/tb $(SIX_DIR)/tests
+	@cp -r $(ECO_LP_DIR)/rtl $(ECO_LP_DIR)/tb $(ECO_LP_DIR)/tests $(SIX_DIR)/
+	@for patch in $(SIX_PATCHES); do \
+	    echo "six lanes: applying $$patch to $(SIX_DIR)"; \
+	    patch -p1 -s -d $(SIX_DIR) < $$patch || exit 1; \
+	done
+	@grep -q "parameter N_LANES = 6$$" $@ || { echo "six lanes: the copy's N_LANES default is not 6"; exit 1; }
+	@touch $@
+
+.PHONY: six-src six-rtl
+six-src: $(SIX_DIR)/rtl/slc_cluster.v
+six-rtl:
+	@printf '%s\n' $(SIX_RTL_FILES)
+
+# settings that the stages read beside their own: the lane's and the top's
+# settings of release 1.1, which the derivative's configurations start from
+SIX_LANE_INPUTS = flow/lane/config.tcl
+SIX_CLUSTER_INPUTS = flow/cluster/config.tcl flow/cluster/floorplan.tcl
+
+.PHONY: synth-lane6 synth-cluster6 flow-lane6 views-lane6 gplace-lane6 flow-cluster6 views-cluster6 gplace-cluster6 \
+    flow-six views-six
+
+# synthesis of the six-lane list, at the period of release 1.1
+$(BUILD)/lane6/1_synth.stamp: $(SIX_DIR)/rtl/slc_cluster.v tools/synth.tcl $(SIX_LANE_INPUTS) $(TECH_DIR)/sram_macros.tsv FORCE
+	$(call stamp,$(SIX_RTL_FILES) tools/synth.tcl $(SIX_LANE_INPUTS) $(TECH_DIR)/sram_macros.tsv,$(SLOW_LIBS))
+$(BUILD)/lane6/1_synth.v: private RTL = $(SIX_RTL_FILES)
+$(BUILD)/lane6/1_synth.v: $(BUILD)/lane6/1_synth.stamp
+	$(call synthesize,lane6,slc_lane,constraints/lane_func.sdc,)
+	@tclsh scripts/check_withdrawn.tcl $(TECH_DIR)/sram_withdrawn.txt $@
+synth-lane6: $(BUILD)/lane6/1_synth.v
+
+$(BUILD)/cluster6/1_synth.stamp: $(SIX_DIR)/rtl/slc_cluster.v tools/synth.tcl $(SIX_CLUSTER_INPUTS) $(TECH_DIR)/sram_macros.tsv FORCE
+	$(call stamp,$(SIX_RTL_FILES) tools/synth.tcl $(SIX_CLUSTER_INPUTS) $(TECH_DIR)/sram_macros.tsv,$(SLOW_LIBS))
+$(BUILD)/cluster6/1_synth.v: private RTL = $(SIX_RTL_FILES)
+$(BUILD)/cluster6/1_synth.v: $(BUILD)/cluster6/1_synth.stamp
+	$(call synthesize,cluster6,slc_cluster,constraints/cluster_func.sdc,slc_lane)
+	@tclsh scripts/check_withdrawn.tcl $(TECH_DIR)/sram_withdrawn.txt $@
+synth-cluster6: $(BUILD)/cluster6/1_synth.v
+
+# layout stages of the lane, as release 3.0's
+$(foreach step,$(LP_STAGES),$(eval $(call flow_stage,lane6,$(word 1,$(subst :, ,$(step))),\
+    $(BUILD)/lane6/$(word 2,$(subst :, ,$(step))) $(SIX_LANE_INPUTS),$(word 1,$(subst :, ,$(step))).odb)))
+$(eval $(call finish_files,lane6))
+$(BUILD)/lane6/5_gplace.def: $(BUILD)/lane6/5_gplace.odb ;
+$(BUILD)/lane6/7_dplace.def: $(BUILD)/lane6/7_dplace.odb ;
+gplace-lane6: $(BUILD)/lane6/5_gplace.odb
+
+$(eval $(call spare_list,lane6,slc_lane))
+$(foreach corner,$(CORNERS),$(eval $(call routed_view,lane6,slc_lane,$(corner),$(SIX_LANE_INPUTS))))
+$(foreach corner,$(CORNERS),$(eval $(call shift_view,lane6,slc_lane,$(corner),$(SIX_LANE_INPUTS))))
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,lane6,slc_lane,$(mode),$(SIX_LANE_INPUTS))))
+$(BUILD)/lane6/final/slc_lane.lef: $(BUILD)/lane6/final/slc_lane_slow.lib ;
+
+flow-lane6: $(BUILD)/lane6/final.gds $(PICTURE_DIR)/lane6.png $(PICTURE_DIR)/lane6_spares.png
+views-lane6: $(BUILD)/lane6/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane6/final/slc_lane_$(corner).lib) \
+    $(foreach corner,$(CORNERS),$(BUILD)/lane6/final/slc_lane_shift_$(corner).lib) \
+    $(foreach mode,$(MODES),$(BUILD)/lane6/final/slc_lane_$(mode).sdc) $(BUILD)/lane6/final/slc_lane_spares.tsv
+
+# layout stages of the top, from the six-lane lane's routed views
+CLUSTER6_VIEWS = $(BUILD)/lane6/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/lane6/final/slc_lane_$(corner).lib)
+$(foreach step,$(LP_STAGES),$(eval $(call flow_stage,cluster6,$(word 1,$(subst :, ,$(step))),\
+    $(BUILD)/cluster6/$(word 2,$(subst :, ,$(step))) $(CLUSTER6_VIEWS) $(SIX_CLUSTER_INPUTS),$(word 1,$(subst :, ,$(step))).odb)))
+$(eval $(call finish_files,cluster6,$(BUILD)/lane6/final.gds,$(BUILD)/lane6/final/slc_lane.lef,$(BUILD)/lane6/final.def))
+$(BUILD)/cluster6/5_gplace.def: $(BUILD)/cluster6/5_gplace.odb ;
+$(BUILD)/cluster6/7_dplace.def: $(BUILD)/cluster6/7_dplace.odb ;
+gplace-cluster6: $(BUILD)/cluster6/5_gplace.odb
+
+$(eval $(call spare_list,cluster6,slc_cluster))
+$(foreach corner,$(CORNERS),$(eval $(call routed_view,cluster6,slc_cluster,$(corner),$(CLUSTER6_VIEWS) $(SIX_CLUSTER_INPUTS))))
+$(foreach corner,$(CORNERS),$(eval $(call shift_view,cluster6,slc_cluster,$(corner),$(CLUSTER6_VIEWS) $(SIX_CLUSTER_INPUTS))))
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,cluster6,slc_cluster,$(mode),$(CLUSTER6_VIEWS) $(SIX_CLUSTER_INPUTS))))
+$(BUILD)/cluster6/final/slc_cluster.lef: $(BUILD)/cluster6/final/slc_cluster_slow.lib ;
+
+flow-cluster6: $(BUILD)/cluster6/final.gds $(PICTURE_DIR)/cluster6.png $(PICTURE_DIR)/cluster6_spares.png
+views-cluster6: $(BUILD)/cluster6/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/cluster6/final/slc_cluster_$(corner).lib) \
+    $(foreach corner,$(CORNERS),$(BUILD)/cluster6/final/slc_cluster_shift_$(corner).lib) \
+    $(foreach mode,$(MODES),$(BUILD)/cluster6/final/slc_cluster_$(mode).sdc) $(BUILD)/cluster6/final/slc_cluster_spares.tsv
+
+flow-six: flow-lane6 flow-cluster6
+views-six: views-lane6 views-cluster6

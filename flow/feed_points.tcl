@@ -45,6 +45,12 @@ proc pad_centres {first length} {
     return $centres
 }
 
+# Take another offset of the array from the environment, for a trial sweep.
+foreach name {pad_origin pad_shift} {
+    if {[info exists ::env([string toupper $name])]} {
+        set $name $::env([string toupper $name])
+    }
+}
 lassign $pad_origin origin_x origin_y
 lassign $pad_shift shift_x shift_y
 foreach net_name {VDD VSS} x0 [list $origin_x [expr {$origin_x + $shift_x}]] y0 [list $origin_y [expr {$origin_y + $shift_y}]] {

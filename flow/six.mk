@@ -94,3 +94,39 @@ views-cluster6: $(BUILD)/cluster6/final/slc_cluster.lef $(foreach corner,$(CORNE
 
 flow-six: flow-lane6 flow-cluster6
 views-six: views-lane6 views-cluster6
+
+# Package feed points of the six-lane top at the configured pad offset,
+# printed for [power] of its sign-off configuration
+.PHONY: feed-points-cluster6 ir-sweep-cluster6
+feed-points-cluster6: $(BUILD)/cluster6/3_pdn.odb
+	@env $(FLOW_ENV) FLOW_LEVEL=cluster6 BUILD_DIR=$(BUILD)/cluster6 \
+	    $(PNR) $(PNR_FLAGS) -exit flow/feed_points.tcl | grep "^sources\."
+
+# Static drop trial of the six-lane top's grid over the sweep of pad offsets
+# that release 1.1's top was tried at: the first VDD pad at x = 13 or 28 um
+# and y = 8 to 48 um in 10 um steps, with the rails sharing rows (VSS 25 um
+# east), alternating by rows (25 um north) or interleaved both ways. Each
+# lane draws SWEEP_LANE_MW. Run with -j for trials side by side.
+SWEEP_LANE_MW ?= 25.4
+SWEEP_DIR = $(BUILD)/ir_sweep6
+SWEEP_OFFSETS = $(foreach x,13 28,$(foreach y,8 18 28 38 48,$(foreach shift,25_0 0_25 25_25,$(x)_$(y)_$(shift))))
+$(SWEEP_DIR)/%.drop: $(BUILD)/cluster6/3_pdn.odb
+	@mkdir -p $(SWEEP_DIR)/$*
+	@set -- $(subst _, ,$*); \
+	env $(FLOW_ENV) FLOW_LEVEL=cluster6 BUILD_DIR=$(BUILD)/cluster6 PAD_ORIGIN="$$1 $$2" PAD_SHIFT="$$3 $$4" \
+	    $(PNR) $(PNR_FLAGS) -exit flow/feed_points.tcl > $(SWEEP_DIR)/$*/feed.log 2>&1 \
+	    || { tail -5 $(SWEEP_DIR)/$*/feed.log; exit 1; }; \
+	grep "^sources\." $(SWEEP_DIR)/$*/feed.log > $(SWEEP_DIR)/$*/sources.txt; \
+	env $(FLOW_ENV) FLOW_LEVEL=cluster6 BUILD_DIR=$(BUILD)/cluster6 TRIAL_DB=$< TRIAL_OUT=$(SWEEP_DIR)/$* \
+	    TRIAL_SOURCES=$(SWEEP_DIR)/$*/sources.txt TRIAL_BLOCK_MW=$(SWEEP_LANE_MW) \
+	    $(PNR) $(PNR_FLAGS) --allow PSM-9092 --allow STA-3793 -exit flow/ir_trial.tcl > $(SWEEP_DIR)/$*/ir.log 2>&1 \
+	    || { tail -5 $(SWEEP_DIR)/$*/ir.log; exit 1; }; \
+	drops=$$(sed -n 's/^Percentage drop *: *\([0-9.]*\).*/\1/p' $(SWEEP_DIR)/$*/ir.log | tr '\n' ' '); \
+	test $$(echo $$drops | wc -w) = 2 || { echo "ir sweep: no drop for both rails in $(SWEEP_DIR)/$*/ir.log"; exit 1; }; \
+	echo "$$1 $$2 $$3 $$4 $$drops" > $@
+ir-sweep-cluster6: $(SWEEP_OFFSETS:%=$(SWEEP_DIR)/%.drop)
+	@printf "%6s %6s %6s %6s %8s %8s\n" x y "VSS dx" "VSS dy" "VDD %" "VSS %"
+	@cat $^ | sort -k1,1n -k2,2n | awk '{ printf "%6s %6s %6s %6s %8s %8s\n", $$1, $$2, $$3, $$4, $$5, $$6 }'
+	@cat $^ | awk '{ worst = ($$5 > $$6) ? $$5 : $$6; if (best == "" || worst < best) { best = worst; at = $$0 } \
+	    if (worst > most) { most = worst; worst_at = $$0 } } \
+	    END { print "ir sweep: best " best "% at " at "; worst " most "% at " worst_at }'

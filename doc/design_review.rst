@@ -317,3 +317,69 @@ of release 1.1 before any change.
        off their inputs, and the chains are stitched again in leaf order
        after the tree; the hold cells are counted before and after.
      - ``low_power`` (hold cells of both levels)
+
+Risks of the six-lane derivative
+--------------------------------
+
+These risks come from the plan of release 4.0 (the plan's Six-lane
+derivative section), which builds the RTL of release 3.0 with six lanes.
+Each names the run or test that covers it. ``cluster6`` is the top's
+sign-off (``signoff run signoff/cluster6.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Setting ``N_LANES`` = 6 on the bench's instance reaches no other
+       check, because the bench overrides no parameter and every build
+       from the file list takes the RTL's default of 8. The gate-level
+       build of the routed six-lane top then stops on a parameter that the
+       netlist lacks, and equivalence compares a 37-chain, 10-port RTL
+       with a 29-chain, 8-port netlist.
+     - serious
+     - The six-lane list is a copy of release 3.0's list with one patch,
+       which sets the default of ``N_LANES`` in ``slc_cluster`` to 6. Every
+       check of both levels reads the copy, and the eight-lane netlists do
+       not change.
+     - ``cluster6`` design, equivalence and gate simulation,
+       ``make six-src`` (stops unless the copy's default is 6)
+   * - D2
+     - ``simd_group`` resets, reloads and runs lane 7 through fixed masks
+       and routes. At six lanes those writes are ignored and the lane gives
+       no results, so the bench, gate simulation, coverage and mutants
+       fail at both levels.
+     - serious
+     - The derivative's bench is a patched copy in which the run takes lane
+       ``n_lanes`` - 1 and every literal lane number follows the lane count
+       read from ``ID``. The patched bench also runs on the eight-lane
+       list.
+     - ``make bench-six`` (lane 5), ``make bench-six-eight`` (release
+       3.0's list, lane 7)
+   * - D3
+     - Running lock, design, bench, coverage and mutants on both new levels
+       adds about 30 to 60 minutes to a CI run of about 96 minutes. The
+       runs repeat each other, since the lane's RTL is release 3.0's and
+       its bench is the cluster's.
+     - moderate
+     - CI runs the function group once, on ``cluster6`` (lock, design,
+       bench, coverage and mutants), and only lock and design on ``lane6``. ``make signoff`` still runs both levels whole.
+     - CI's measured time in the README and the release record of 4.0
+   * - D4
+     - The answer proof fixes ``N_LANES`` = 8 on every list, so the logic
+       that only the derivative uses is never proved: the refused windows
+       of lanes 6 and 7, the ignored lane bits, the disabled sources 6 and
+       7, and sources 8 and 9 on switch ports 6 and 7. A six-lane APB slave
+       that accepts lane 6's window passes the proof.
+     - serious
+     - The proofs take ``N_LANES`` from the list they prove, and the answer
+       proof gains properties for the refused windows, the ignored lane
+       bits and the route number translation.
+     - ``make formal-answer`` on the ``six`` list, ``make
+       formal-answer-fault`` (a planted fault in the translation must fail
+       the proof)

@@ -2,9 +2,9 @@ Interface of the stream lane cluster
 ====================================
 
 The cluster (``slc_cluster``) has ``N_LANES`` lane partitions (``slc_lane``,
-8 in this design) around a shared top. This page gives everything that is
-seen at the ports and in the registers, so that you can verify the design
-from it alone. Timing figures are in cycles of ``clk`` unless a ``pclk``
+8 in this design and 6 in release 4.0) around a shared top. This page
+gives everything that is seen at the ports and in the registers, so that
+you can verify the design from it alone. Timing figures are in cycles of ``clk`` unless a ``pclk``
 cycle is named.
 
 Conventions
@@ -145,10 +145,18 @@ offset      name             reset access content
 0x5C        ``ID``           \-    RO     bits 7:0 ``N_LANES``, 15:8 metal revision, 31:16 0x5C1A
 =========== ================ ===== ====== ===========================================================
 
-Ports 0 to 7 of the switch are the lanes, port 8 is ``s_axis0`` on ingress
-and ``m_axis0`` on egress, and port 9 is ``s_axis1`` and ``m_axis1``. A
-source number above 9 is taken as disabled. Writes to a bit that a lane
-above ``N_LANES - 1`` would use are ignored, and such bits read 0.
+In ``ROUTE`` the lanes are ports 0 to ``N_LANES - 1``, port 8 is
+``s_axis0`` on ingress and ``m_axis0`` on egress, and port 9 is ``s_axis1``
+and ``m_axis1``. This numbering does not depend on the lane count, so one
+driver serves every cluster. A source number that names no port (a lane
+above ``N_LANES - 1``, or a number above 9) is taken as disabled. Writes to
+a bit that a lane above ``N_LANES - 1`` would use are ignored, and such
+bits read 0. The same holds for the whole ``ROUTE[e]`` of such a lane.
+
+The switch itself has ``N_LANES`` + 2 ports, with the external ports
+following the last lane. The top's register block translates the
+register numbers to these ports, and at eight lanes the translation is the
+identity.
 
 Lane registers
 --------------
@@ -487,6 +495,34 @@ reset          minimum low   effect alone
 50 ns covers five ``pclk`` cycles, enough for each reset to pass the other
 domain's two-stage synchroniser and clear its half of the handshake.
 
+Six-lane cluster
+----------------
+
+Release 4.0 is the cluster of release 3.0 with ``N_LANES`` = 6. Port
+names, edges and budgets are those of the eight-lane cluster, and the
+rules above give the values that depend on the lane count:
+
+=============================================== ============ ==========================
+value                                           8 lanes      6 lanes
+=============================================== ============ ==========================
+``ID`` bits 7:0                                 0x08         0x06
+lane windows, refused                           none         0x0C000 - 0x0FFFF
+lane bits that read 0 and ignore writes         none         7:6
+``ROUTE[e]`` that read 0 and ignore writes      none         ``ROUTE[6]``, ``ROUTE[7]``
+source numbers taken as disabled                10 - 15      6, 7, 10 - 15
+switch port of ``s_axis0`` and ``m_axis0``      8            6
+switch port of ``s_axis1`` and ``m_axis1``      9            7
+scan chains K                                   37           29
+lane chains                                     0 - 31       0 - 23
+top's ``clk`` chains                            32 - 35      24 - 27
+top's ``pclk`` chain                            36           28
+=============================================== ============ ==========================
+
+The lane bits are those of ``SIMD_MEMBERS``, ``LANE_RUN``,
+``LANE_RESET``, ``LANE_STATUS``, ``IRQ_STATUS`` and ``IRQ_MASK``. The
+switch-port rows give the switch's own numbering behind the translation.
+In ``ROUTE`` you still name the external ports 8 and 9.
+
 Revisions
 ---------
 
@@ -497,15 +533,16 @@ revision 1, as release 1.2 does. The revisions differ only in the ``ID``
 value and in the answer to a write to ``LANE_STATUS`` or ``ID``, which has
 no effect in either revision.
 
-======== ======== ======== ================ ==============================================
-release  grade    revision ``ID`` (8 lanes) write to ``LANE_STATUS`` or ``ID``
-======== ======== ======== ================ ==============================================
-1.1      1.0 GHz  0        0x5C1A0008       ignored, completes without ``apb_pslverr``
-1.2      1.0 GHz  1        0x5C1A0108       refused, completes with ``apb_pslverr``
-2.0      1.2 GHz  0        0x5C1A0008       ignored, completes without ``apb_pslverr``
-2.1      1.2 GHz  1        0x5C1A0108       refused, completes with ``apb_pslverr``
-3.0      1.0 GHz  1        0x5C1A0108       refused, completes with ``apb_pslverr``
-======== ======== ======== ================ ==============================================
+======== ======== ===== ======== ============ ==============================================
+release  grade    lanes revision ``ID``       write to ``LANE_STATUS`` or ``ID``
+======== ======== ===== ======== ============ ==============================================
+1.1      1.0 GHz  8     0        0x5C1A0008   ignored, completes without ``apb_pslverr``
+1.2      1.0 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
+2.0      1.2 GHz  8     0        0x5C1A0008   ignored, completes without ``apb_pslverr``
+2.1      1.2 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
+3.0      1.0 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
+4.0      1.0 GHz  6     1        0x5C1A0106   refused, completes with ``apb_pslverr``
+======== ======== ===== ======== ============ ==============================================
 
 Release 2.0, the first of the 1.2 GHz grade, was built from the RTL of
 release 1.1, so it gives the answers of revision 0. Release 2.1 puts the
@@ -513,6 +550,8 @@ change of release 1.2 onto it in the metal layers, so releases 1.2 and
 2.1, the current release of each grade, answer alike. Release 3.0, the low-power
 version of the 1.0 GHz grade, is built from the RTL of release 1.2 with
 its clock gates, so it answers as 1.2 does and behaves alike in every
-cycle. Software that must
+cycle. Release 4.0 builds the RTL of release 3.0 with six lanes, so it
+gives the answers of revision 1, and its ``ID`` differs from that of 3.0
+only in the lane count. Software that must
 also run on release 1.1 or 2.0 does not write these two registers, or
 accepts either answer.

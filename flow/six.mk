@@ -130,3 +130,46 @@ ir-sweep-cluster6: $(SWEEP_OFFSETS:%=$(SWEEP_DIR)/%.drop)
 	@cat $^ | awk '{ worst = ($$5 > $$6) ? $$5 : $$6; if (best == "" || worst < best) { best = worst; at = $$0 } \
 	    if (worst > most) { most = worst; worst_at = $$0 } } \
 	    END { print "ir sweep: best " best "% at " at "; worst " most "% at " worst_at }'
+
+# The project's checks on release 4.0: scan shift of the 29 chains,
+# four-state reset on the six-lane list, flat timing across both levels,
+# target table (lane count, die aspect ratio and channels), read levels,
+# SLVT share and memory map.
+.PHONY: checks-six cell-counts-six six-gates six-wires handoff-six
+checks-six:
+	@$(MAKE) --no-print-directory checks CHECKS_DIR=$(BUILD)/checks_six \
+	    LANE_NETLIST=$(BUILD)/lane6/final.v CLUSTER_NETLIST=$(BUILD)/cluster6/final.v \
+	    SLVT_LANE_NETLIST=$(BUILD)/lane6/final.v SLVT_CLUSTER_NETLIST=$(BUILD)/cluster6/final.v \
+	    SLVT_LANE_LEF=$(BUILD)/lane6/final/slc_lane.lef READ_LEVELS_NETLIST=$(BUILD)/lane6/final.v \
+	    XPROP_RTL="$(SIX_RTL_FILES)" FLAT_ROUTED=1 FLAT_NETLISTS="$(BUILD)/lane6/final.v $(BUILD)/cluster6/final.v" \
+	    FLAT_SPEFS='$(BUILD)/lane6/final_$$$$corner.spef $(BUILD)/cluster6/final_$$$$corner.spef' \
+	    TARGET_LEVELS="lane6 cluster6" TARGETS_LANE_LEVEL=lane6
+
+# cells of both routed levels by unit and by the step that added them
+cell-counts-six:
+	@rm -rf $(BUILD)/cell_counts_six
+	@mkdir -p $(BUILD)/cell_counts_six
+	@ln -s $(abspath $(BUILD))/lane6 $(BUILD)/cell_counts_six/lane
+	@ln -s $(abspath $(BUILD))/cluster6 $(BUILD)/cell_counts_six/cluster
+	@python3 scripts/cell_counts.py $(BUILD)/cell_counts_six \
+	    --lefs "$(CELL_LEFS) $(call macro_views,lef,lane) $(BUILD)/lane6/final/slc_lane.lef"
+
+# the lane lockstep with the routed lane of release 4.0 against the base
+# lane, which release 3.0's lane follows cycle for cycle
+six-gates:
+	@$(MAKE) --no-print-directory lp-gates LP_NETLIST=$(BUILD)/lane6/final.v LP_GATE_DIR=$(LP_TEST_DIR)/gates_six
+
+# The longest routed signal wire of the top, which the hop stages keep
+# under about 250 um. SIX_WIRE_LIMIT sets another limit.
+SIX_WIRE_LIMIT ?= 250
+six-wires: $(BUILD)/cluster6/11_finish.odb
+	@env $(FLOW_ENV) FLOW_LEVEL=cluster6 BUILD_DIR=$(BUILD)/cluster6 WIRE_LIMIT=$(SIX_WIRE_LIMIT) \
+	    $(PNR) $(PNR_FLAGS) -exit scripts/longest_wires.tcl > $(BUILD)/cluster6/logs/longest_wires.log 2>&1 \
+	    || { tail -15 $(BUILD)/cluster6/logs/longest_wires.log; exit 1; }
+	@grep -h "^wires:" $(BUILD)/cluster6/logs/longest_wires.log
+
+# Hand-off of release 4.0: both levels' views with a manifest. LANE_RUN and
+# CLUSTER_RUN name the runs of runs/ whose databases they are.
+handoff-six: $(call handoff_views,lane6,slc_lane) $(call handoff_views,cluster6,slc_cluster) scripts/handoff.py
+	python3 scripts/handoff.py $(BUILD) $(BUILD)/handoff_six "lane=$(LANE_RUN)" "cluster=$(CLUSTER_RUN)" \
+	    lane_build=lane6 top=cluster6 release=4.0

@@ -10,7 +10,8 @@ import sys
 import tomllib
 
 LEVELS = [("lane", "slc_lane"), ("cluster", "slc_cluster")]
-FLOW_LEVELS = {"cluster_eco": "cluster", "cluster_1200_eco": "cluster_1200", "lane_lp": "lane", "cluster_lp": "cluster"}
+FLOW_LEVELS = {"cluster_eco": "cluster", "cluster_1200_eco": "cluster_1200", "lane_lp": "lane", "cluster_lp": "cluster",
+               "lane6": "lane", "cluster6": "cluster"}
 CORNERS = ["slow", "typical", "fast"]
 SRAM = "the SRAM macros' typical-only Liberty, derated 10%"
 NOTES = {

@@ -735,3 +735,179 @@ cycle in which a later stage reads it; in the others it holds a value that
 no later stage reads, or the one that it would load again. Every new gate
 passes every edge while ``scan_en`` is high, so the 37 chains shift as
 before.
+
+Six-lane derivative
+-------------------
+
+Release 4.0 is a second product of the 1.0 GHz grade for SoCs that need
+less SIMD width: release 3.0's RTL built with ``N_LANES`` = 6, a lane laid
+out again on a new outline, and a top about twice as wide as tall. Its
+levels are ``lane6`` and ``cluster6``. Throughput scales with the lane
+count, six complex MACs a cycle in SIMD. The clocks, port names, edges and
+budgets, the stream rate of each external port, the hop latency, the
+broadcast skew, the SLVT share, the layers and the IR-drop shares are those
+of the eight-lane cluster. The specification's goals are a lane of at most
+9,600 um2 and 27.0 mW, and a top of at most 74,000 um2 and 170.0 mW on the
+workload run at the typical corner.
+
+The six-lane list is release 3.0's patched list with one more patch, which
+sets the default of ``N_LANES`` in ``slc_cluster`` to 6. It is applied to
+a copy, and synthesis, equivalence, structure, crossings, the bench and
+gate-level simulation of both levels read the copy, because the bench
+overrides no parameter. The parameterised RTL already refuses the windows
+of absent lanes, reads their bits as 0 and translates the route numbers, so
+no RTL file changes and the eight-lane netlists stay as they are.
+
+Lane outline
+^^^^^^^^^^^^
+
+Six lanes of release 3.0's outline (96.9 x 96.9 um) cannot make a die near
+2 to 1. Two rows of three give about 320 x 222 um (1.44 to 1), and one row
+of six about 650 x 130 um (5 to 1). The lane therefore keeps its area and
+changes its shape. The floorplan script counts each flip-flop at the size
+of its scan twin and sizes the core for 52% utilisation, 1.45 times as wide
+as tall:
+
+============================== ==================================
+quantity                       value
+============================== ==================================
+standard cells, scan size      2,533.6 um2
+macros (2 + 4 banks)           2,146.8 um2
+core at 52%                    9,004.3 um2, 114.21 x 78.84 um
+die, 1.08 um margin            116.37 x 81.00 um, 9,426 um2
+============================== ==================================
+
+The die is 174 um2 inside the goal of 9,600 um2.
+
+Lane floorplan
+^^^^^^^^^^^^^^
+
+At 78.8 um the core can hold neither the four stream-buffer banks (4 x
+21.6 um) nor the two microcode banks (2 x 42.0 um) in one column, so each
+memory becomes a pair of columns facing a gap of logic, along the north
+edge, away from the pins:
+
+* The two microcode banks (8.36 x 42.0 um) stand side by side in the
+  north-west corner with a 10 um gap between them. The west bank is
+  mirrored, so the pins of both face the gap, which is left for the
+  sequencer's fetch logic.
+* The four stream-buffer banks (16.72 x 21.6 um) stand in two stacks of two
+  in the north-east corner with a 12 um gap between the stacks. The west
+  stack is mirrored, so the pins of all four face the gap, where the
+  stream port's buffer logic sits, straight above the switch pins.
+* The CMAC and register file take the 42 um between the two memories and
+  spread into the band of about 35 um below them, which also holds the
+  port logic along the pin edge.
+
+Macros keep R0 or MY. A 90-degree turn would put their M4 pins across the
+kit's M4 direction. Every pin lies on the south edge, which faces the
+spine in the top's north row and, mirrored, in its south row. From east to
+west, each group of pins gets a stretch of the edge in proportion to its
+size, in the order of the data flow: the switch ports under the stream
+buffer's gap, then broadcast, group, configuration, run control and scan,
+with the clock in the middle. ``flow/lane6/floorplan.tcl`` finds the banks
+by their masters and the pins by their names.
+
+Spare cells keep release 1.1's group and mix. Eleven groups spread over
+the new outline: five along the band below the memories, four in the
+middle, and one in each memory's gap, because the gaps lie more than the
+20 um reach from the middle's groups.
+
+Top floorplan
+^^^^^^^^^^^^^
+
+::
+
+                 north: APB pins, down the channel between lanes 0 and 1
+   +-----------+----+-----------+----+-----------+
+   |  lane 0   | ch |  lane 1   | ch |  lane 2   |   R0, pins on the south edge
+   +-----------+----+-----------+----+-----------+
+ W | s_axis in   ingress and egress stages, crossbar,     m_axis out | E
+   |             broadcast stages, APB block                         |
+   +-----------+----+-----------+----+-----------+
+   |  lane 3   | ch |  lane 4   | ch |  lane 5   |   MX, pins on the north edge
+   +-----------+----+-----------+----+-----------+
+                 south: clk, rst_n and scan pins, below lanes 4 and 5
+
+The top is release 1.1's floorplan script with three lane columns. The
+spine stays 24 um, since eight switch ports instead of ten leave about 800
+wires across its centre against the 1,280 tracks that release 1.1 counted
+there. The channels come out at 11.07 and 11.50 um, as the lanes sit on
+the M5 pitch.
+
+============================== ==================================
+quantity                       value
+============================== ==================================
+die                            376.43 x 190.35 um, 71,654 um2
+aspect ratio                   1.98 to 1
+channels                       11.07 and 11.50 um
+spine                          24.03 um
+============================== ==================================
+
+The streams enter on the west edge and leave on the east edge beside the
+spine, as before. The APB pins sit on the north edge at the mouth of the
+channel between lanes 0 and 1, and reach the APB block in the spine down
+that channel on M4 to M7. The clock, resets and scan pins sit on the south
+edge below the channel between lanes 4 and 5, so that the two channels
+share the wires that cross the lane rows. The lanes use M1 to M5, and the
+top routes over them on M6 and M7.
+
+The die is 51 um narrower than the eight-lane one, so the hop stages of
+release 3.0 keep every wire between two register stages well under 250 um
+(``make six-wires``), every hop kind stays four cycles and the broadcast
+reaches every lane in the same cycle. No register stage is added or
+removed.
+
+Power grid and feed
+^^^^^^^^^^^^^^^^^^^
+
+The grid follows the eight-lane rules: M1 and M2 rails, M5 straps between
+the lanes, and an M8 and M9 mesh with via stacks onto every lane M5 strap
+that it crosses, a band of narrow M8 straps on the middle of each lane row
+and wide M8 straps between. The SoC feeds the top from 16 um pads on a
+50 um pitch for each rail. The offset of the pad array was chosen again for
+this die by the static drop trial over release 1.1's sweep of 30 offsets
+(first ``VDD`` pad at x = 13 or 28 um and y = 8 to 48 um, the rails sharing
+rows, alternating by rows or interleaved both ways), with each lane drawing
+25.4 mW (``make ir-sweep-cluster6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad array
+     - ``VDD``
+     - ``VSS``
+   * - first ``VDD`` pad at (13, 18) um, ``VSS`` rows 25 um north (chosen)
+     - 0.57%
+     - 0.70%
+   * - first ``VDD`` pad at (13, 8) um, rails sharing rows (release 1.1's
+       offset)
+     - 0.58%
+     - 0.88%
+   * - worst of the sweep: (28, 28) um, rails interleaved both ways
+     - 1.33%
+     - 1.63%
+
+At the chosen offset the ``VSS`` pad rows lie 0.3 and 4.7 um from the
+middles of the two lane rows. Every offset with the first pad at x = 28 um
+drops 1.24 to 1.63% on its worse rail, so the SoC must place the block at
+the chosen offset. The shares stay 0.5% in the lane and 1.5% in the top.
+
+Estimates
+^^^^^^^^^
+
+=================================== ============== =====================
+quantity                            estimate       goal
+=================================== ============== =====================
+lane power, workload at TT          about 25.4 mW  27.0 mW
+cluster power                       about 160 mW   170.0 mW
+top cells at synthesis              11,358         at most 27,000
+lane die                            9,426 um2      at most 9,600 um2
+top die                             71,654 um2     at most 74,000 um2
+=================================== ============== =====================
+
+The lane runs release 3.0's RTL on the same workload, so its power should
+stay near release 3.0's 25.36 mW, with somewhat more wire on the outline's
+longer runs. The cluster is six lanes and the top's own cells, about
+8.4 mW in release 3.0 with a ten-port switch and somewhat less with eight
+ports.

@@ -25,35 +25,55 @@ all: flow-lane flow-cluster flow-eco flow-grade flow-eco-1200 flow-lp
 
 # The test command of CI: unit tests, the proof of the lane access check
 # on every file list, the planted cases of the netlist checks, the patched
-# top unit test and its mutants of the ECO, the 1.2 GHz grade's unit
-# proofs, unit tests and mutants, the low-power units against the base
-# ones and their mutants, the latency run with the lane port monitor on the
-# base and 3.0 lists, function checks of both levels, of the patched top,
-# of both levels of the grade and of both levels of 3.0, the lane through
-# global placement with its equivalence proof, and early sign-off of both.
+# top unit test on each list and its mutants of the ECO, the 1.2 GHz
+# grade's unit proofs, unit tests and mutants, the low-power units against
+# the base ones and their mutants, the latency run with the lane port
+# monitor on the base, 3.0 and six-lane lists, the function sign-off of
+# every level, the lane through global placement with its equivalence
+# proof, and early sign-off of both.
 test: ci
-ci: unit unit-mutant formal-lane formal-lane-fault check-cases eco-unit eco-unit-1200 eco-unit-lp eco-mutants grade-equiv grade-equiv-fault grade-unit grade-mutants \
-    lp-unit lp-mutants bench-lanes ci-signoff ci-flow ci-early
+ci: unit unit-mutant formal-lane formal-lane-fault check-cases eco-unit eco-unit-1200 eco-unit-lp eco-unit-six eco-mutants grade-equiv grade-equiv-fault \
+    grade-unit grade-mutants lp-unit lp-mutants bench-lanes bench-lanes-six ci-signoff ci-flow ci-early
 
-# function sign-off of both levels, of the patched top and of the grade
+# Function sign-off of every level: lock, design, bench, coverage and
+# mutants. The groups of the releases run side by side, each printing its
+# log when it ends, once the patched copies that they read are made. The
+# six-lane derivative runs the group once, on cluster6, and lock and design
+# on lane6, whose RTL and bench are release 3.0's lane and the cluster's.
+CI_SIGNOFF_PARALLEL ?= 4
+CI_SIGNOFF_JOBS ?= 4
+CI_SIGNOFF_GROUPS = base grade lp six
+CI_FUNCTION = lock,design,bench,coverage,mutants
+ci_function = $(SIGNOFF) run signoff/$(1).toml --only $(2) --out $(BUILD)/signoff_ci/$(1) -j $(CI_SIGNOFF_JOBS)
 ci-signoff:
-	@echo "sign-off: lane lock, design, bench, coverage, mutants"
-	$(SIGNOFF) run signoff/lane.toml --only lock,design,bench,coverage,mutants
-	@echo "sign-off: cluster lock, design, bench, coverage, mutants"
-	$(SIGNOFF) run signoff/cluster.toml --only lock,design,bench,coverage,mutants
-	@echo "sign-off: patched cluster of the ECO, lock, design, bench, coverage, mutants"
-	$(MAKE) --no-print-directory eco-src
-	$(SIGNOFF) run signoff/cluster_eco.toml --only lock,design,bench,coverage,mutants
-	@echo "sign-off: 1.2 GHz grade's lane and top, lock, design, bench, coverage, mutants"
-	$(SIGNOFF) run signoff/lane_1200.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/lane_1200
-	$(SIGNOFF) run signoff/cluster_1200.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/cluster_1200
-	@echo "sign-off: patched grade top of the ECO, lock, design, bench, coverage, mutants"
-	$(MAKE) --no-print-directory eco-src-1200
-	$(SIGNOFF) run signoff/cluster_1200_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/cluster_1200_eco
-	@echo "sign-off: lane and top of release 3.0, lock, design, bench, coverage, mutants"
-	$(MAKE) --no-print-directory eco-src-lp
-	$(SIGNOFF) run signoff/lane_lp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/lane_lp
-	$(SIGNOFF) run signoff/cluster_lp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/cluster_lp
+	$(MAKE) --no-print-directory eco-src eco-src-1200 eco-src-lp six-src
+	$(MAKE) --no-print-directory -j $(CI_SIGNOFF_PARALLEL) $(CI_SIGNOFF_GROUPS:%=ci-signoff-%)
+
+.PHONY: $(CI_SIGNOFF_GROUPS:%=ci-signoff-%) $(CI_SIGNOFF_GROUPS:%=ci-group-%)
+$(CI_SIGNOFF_GROUPS:%=ci-signoff-%): ci-signoff-%:
+	@mkdir -p $(BUILD)/signoff_ci
+	@echo "sign-off group $*: started at $$(date -u +%H:%M:%S)"
+	@$(MAKE) --no-print-directory ci-group-$* > $(BUILD)/signoff_ci/group_$*.log 2>&1; \
+	    status=$$?; cat $(BUILD)/signoff_ci/group_$*.log; echo "sign-off group $*: ended at $$(date -u +%H:%M:%S)"; exit $$status
+
+# release 1.1 and the patched top of release 1.2
+ci-group-base:
+	$(SIGNOFF) run signoff/lane.toml --only $(CI_FUNCTION) -j $(CI_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cluster.toml --only $(CI_FUNCTION) -j $(CI_SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cluster_eco.toml --only $(CI_FUNCTION) -j $(CI_SIGNOFF_JOBS)
+# the 1.2 GHz grade's lane and top and its patched top
+ci-group-grade:
+	$(call ci_function,lane_1200,$(CI_FUNCTION))
+	$(call ci_function,cluster_1200,$(CI_FUNCTION))
+	$(call ci_function,cluster_1200_eco,$(CI_FUNCTION))
+# both levels of release 3.0
+ci-group-lp:
+	$(call ci_function,lane_lp,$(CI_FUNCTION))
+	$(call ci_function,cluster_lp,$(CI_FUNCTION))
+# both levels of release 4.0
+ci-group-six:
+	$(call ci_function,lane6,lock$(comma)design)
+	$(call ci_function,cluster6,$(CI_FUNCTION))
 
 # early sign-off: constraints and taps of the placed lane, the top's netlist
 ci-early: early-lane $(BUILD)/cluster/1_synth.v

@@ -38,6 +38,71 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -max_skew $cts_max_skew
 
+# Feed a clock gate from higher up the tree when its branch has more buffer
+# levels than the other gates on the same net. The builder balances a gated
+# branch against the whole tree within the skew limit, so sibling gates can
+# differ by a level, and a path between two such branches loses a buffer's
+# delay of hold at the fast corner.
+if {[info exists cts_gate_balance] && $cts_gate_balance} {
+
+    # Give the most buffer levels between a net and the sinks below it.
+    proc branch_levels {net} {
+        set levels 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set levels [expr {max($levels, 1 + [branch_levels [[$inst findITerm Y] getNet]])}]
+            }
+        }
+        return $levels
+    }
+
+    # Give the net at the input of the tree buffer that drives a net, if any.
+    proc driver_input {net} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                return [[$inst findITerm A] getNet]
+            }
+        }
+        return ""
+    }
+
+    set parents {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            dict lappend parents [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+    }
+    dict for {parent gates} $parents {
+        if {[llength $gates] < 2} {
+            continue
+        }
+        set levels [lmap gate $gates {branch_levels [[$gate findITerm GCLK] getNet]}]
+        set least [tcl::mathfunc::min {*}$levels]
+        foreach gate $gates level $levels {
+            set net [$block findNet $parent]
+            for {set step 0} {$step < $level - $least} {incr step} {
+                set upper [driver_input $net]
+                if {$upper eq ""} {
+                    break
+                }
+                set net $upper
+            }
+            if {[$net getName] ne $parent} {
+                set pin [$gate findITerm CLK]
+                $pin disconnect
+                $pin connect $net
+                puts [format "cts: %s, %d levels below against %d, fed from %s" \
+                    [$gate getName] $level $least [$net getName]]
+            }
+        }
+    }
+}
+
 # Give the register nets below a clock net, through the tree's buffers,
 # each with the place of its driver. Clock gates end the walk, so a macro
 # stays on the free-running tree of its own clock.

@@ -23,10 +23,14 @@ $(SIX_DIR)/rtl/slc_cluster.v: $(SIX_DIR)/src.stamp
 	@grep -q "parameter N_LANES = 6$$" $@ || { echo "six lanes: the copy's N_LANES default is not 6"; exit 1; }
 	@touch $@
 
-.PHONY: six-src six-rtl
+.PHONY: six-src six-rtl eco-unit-six
 six-src: $(SIX_DIR)/rtl/slc_cluster.v
 six-rtl:
 	@printf '%s\n' $(SIX_RTL_FILES)
+
+# the patched top unit test on the six-lane copy, at eight and six lanes
+eco-unit-six: six-src
+	OUT_DIR=$(abspath $(SIX_DIR))/unit bash $(SIX_DIR)/tests/unit/top/run.sh
 
 # settings that the stages read beside their own: the lane's and the top's
 # settings of release 1.1, which the derivative's configurations start from

@@ -35,3 +35,10 @@ set spare_regions {
     {11.4 41.0 17.5 79.9 1 1}
     {88.6 41.0 96.5 79.9 1 1}
 }
+
+# Clock tree: a clock gate whose branch is deeper than those of the other
+# gates on its net is fed from as many levels higher up. On this outline
+# the CMAC's third-stage gate drives registers spread over 42 x 45 um and
+# got one level more than the row gates beside it, 12 ps at the fast
+# corner on the paths between them.
+set cts_gate_balance 1

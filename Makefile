@@ -130,16 +130,17 @@ model:
 
 # Whole sign-off of both levels of release 1.1, of the top after the ECO of
 # release 1.2, of both levels of the 1.2 GHz grade (release 2.0), of its
-# top after the ECO of release 2.1 and of both levels of release 3.0, from
-# a clean checkout, then the project's own checks on each; SIGNOFF_FLAGS=
+# top after the ECO of release 2.1, of both levels of release 3.0 and of
+# both levels of the six-lane release 4.0, from a clean checkout, then the
+# project's own checks on each; SIGNOFF_FLAGS=
 # --release applies the release bars. SIGNOFF_PARALLEL sign-offs run at
 # once, each top after its lane, and each prints its log when it ends.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_LEVELS = lane cluster cluster_eco lane_1200 cluster_1200 cluster_1200_eco lane_lp cluster_lp
+SIGNOFF_LEVELS = lane cluster cluster_eco lane_1200 cluster_1200 cluster_1200_eco lane_lp cluster_lp lane6 cluster6
 signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow-grade views-grade flow-eco-1200 views-eco-1200 \
-    flow-lp views-lp
+    flow-lp views-lp flow-six views-six
 	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LEVELS:%=signoff-%)
 	$(MAKE) checks
 	$(MAKE) checks-eco
@@ -149,12 +150,16 @@ signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow
 	$(MAKE) lp-gates
 	$(MAKE) grade-outline
 	$(MAKE) lp-outline
+	$(MAKE) checks-six
+	$(MAKE) six-gates
+	$(MAKE) six-wires
 	$(MAKE) formal-answer
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
 signoff-cluster signoff-cluster_eco: signoff-lane
 signoff-cluster_1200 signoff-cluster_1200_eco: signoff-lane_1200
 signoff-cluster_lp: signoff-lane_lp
+signoff-cluster6: signoff-lane6
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
 	@mkdir -p $(BUILD)/signoff_logs
 	@echo "sign-off: $* started at $$(date -u +%H:%M:%S)"
@@ -165,7 +170,7 @@ $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
 # no other rule writes. A picture with the same bytes is not copied.
 PICTURES = lane lane_spares cluster cluster_spares cluster_floorplan cluster_eco cluster_eco_spares cluster_eco_change \
     lane_1200 lane_1200_spares cluster_1200 cluster_1200_spares cluster_1200_eco cluster_1200_eco_spares \
-    cluster_1200_eco_change lane_lp lane_lp_spares cluster_lp cluster_lp_spares
+    cluster_1200_eco_change lane_lp lane_lp_spares cluster_lp cluster_lp_spares lane6 lane6_spares cluster6 cluster6_spares
 pictures: $(PICTURES:%=$(PICTURE_DIR)/%.png)
 	@mkdir -p doc/images
 	@for picture in $(PICTURES); do \
@@ -181,4 +186,7 @@ clean:
 	    $(BUILD)/eco_1200 $(BUILD)/cluster_1200_eco $(BUILD)/checks_eco_1200 $(BUILD)/eco_1200_mutants $(BUILD)/eco_1200_end \
 	    $(BUILD)/formal $(BUILD)/formal_* $(BUILD)/formal_fault $(BUILD)/formal_logs \
 	    $(BUILD)/lane_lp $(BUILD)/cluster_lp $(BUILD)/eco_lp $(BUILD)/eco_lp_bench $(BUILD)/lp_bench $(BUILD)/checks_lp \
-	    $(BUILD)/handoff_lp $(BUILD)/signoff_logs $(BUILD)/bench_lanes_lp $(BUILD)/bench_access_lp $(BUILD)/bench_answer_lp $(BUILD)/lp_tests
+	    $(BUILD)/handoff_lp $(BUILD)/signoff_logs $(BUILD)/bench_lanes_lp $(BUILD)/bench_access_lp $(BUILD)/bench_answer_lp $(BUILD)/lp_tests \
+	    $(BUILD)/lane6 $(BUILD)/cluster6 $(BUILD)/eco_six $(BUILD)/eco_six_bench $(BUILD)/eco_six_eight_bench $(BUILD)/checks_six \
+	    $(BUILD)/handoff_six $(BUILD)/ir_sweep6 $(BUILD)/cell_counts_six $(BUILD)/bench_six $(BUILD)/bench_six_eight \
+	    $(BUILD)/bench_lanes_six $(BUILD)/bench_access_six $(BUILD)/bench_answer_six

@@ -177,3 +177,61 @@ six-wires: $(BUILD)/cluster6/11_finish.odb
 handoff-six: $(call handoff_views,lane6,slc_lane) $(call handoff_views,cluster6,slc_cluster) scripts/handoff.py
 	python3 scripts/handoff.py $(BUILD) $(BUILD)/handoff_six "lane=$(LANE_RUN)" "cluster=$(CLUSTER_RUN)" \
 	    lane_build=lane6 top=cluster6 release=4.0
+
+# Bench runs of the six-lane list
+
+# Bench copies with each overlay in place of its base file under rtl/, as
+# for release 3.0: the six-lane list with its bench, and release 3.0's
+# eight-lane list with the same bench, where every run must pass as it did
+# before the bench patch.
+SIX_BENCH_DIR = $(BUILD)/eco_six_bench
+SIX_EIGHT_BENCH_DIR = $(BUILD)/eco_six_eight_bench
+SIX_TB_PATCH = eco/six_tb.patch
+SIX_BENCH_RUNS := $(shell python3 -c 'import json, shlex; \
+    print(" ".join(shlex.quote(run) for run in json.load(open("designs/cluster6.json"))["bench"]["plusargs"]))')
+
+$(SIX_BENCH_DIR)/tb/run_verilator.sh: $(SIX_DIR)/rtl/slc_cluster.v
+	@rm -rf $(SIX_BENCH_DIR)
+	@mkdir -p $(SIX_BENCH_DIR)
+	@cp -r $(SIX_DIR)/rtl $(SIX_DIR)/tb $(SIX_BENCH_DIR)/
+	@cp $(SIX_DIR)/rtl/lp/*.v $(SIX_BENCH_DIR)/rtl/
+	@touch $@
+
+# Remove a copy whose patch failed, since the copied script would otherwise
+# look up to date.
+$(SIX_EIGHT_BENCH_DIR)/tb/run_verilator.sh: $(ECO_LP_DIR)/rtl/slc_top_regs.v $(SIX_TB_PATCH)
+	@rm -rf $(SIX_EIGHT_BENCH_DIR)
+	@mkdir -p $(SIX_EIGHT_BENCH_DIR)
+	@cp -r $(ECO_LP_DIR)/rtl $(ECO_LP_DIR)/tb $(SIX_EIGHT_BENCH_DIR)/
+	@cp $(ECO_LP_DIR)/rtl/lp/*.v $(SIX_EIGHT_BENCH_DIR)/rtl/
+	@echo "six lanes: applying $(SIX_TB_PATCH) to the eight-lane bench in $(SIX_EIGHT_BENCH_DIR)"
+	@patch -p1 -s -d $(SIX_EIGHT_BENCH_DIR) < $(SIX_TB_PATCH) || { rm -rf $(SIX_EIGHT_BENCH_DIR); exit 1; }
+	@touch $@
+
+# $(1) target, $(2) scratch folder, $(3) bench copy, $(4) extra bench files,
+# $(5) runs; without runs the script takes its own list
+define six_bench
+	@echo "$(1): bench in $(3), scratch $(2)"
+	@BENCH_EXTRA="$(4)" SCRATCH=$(2) THREADS=4 bash $(3)/tb/run_verilator.sh $(5) \
+	    && echo "$(1): PASS" || { echo "$(1): FAIL"; $(call bench_log,$(2)); }
+endef
+
+.PHONY: bench-six bench-six-eight bench-lanes-six bench-access-six bench-answer-six
+
+# the runs of the sign-off bench of cluster6, on six lanes and on eight
+bench-six: $(SIX_BENCH_DIR)/tb/run_verilator.sh
+	$(call six_bench,bench-six,$(abspath $(BUILD))/bench_six,$(SIX_BENCH_DIR),,$(SIX_BENCH_RUNS))
+bench-six-eight: $(SIX_EIGHT_BENCH_DIR)/tb/run_verilator.sh
+	$(call six_bench,bench-six-eight,$(abspath $(BUILD))/bench_six_eight,$(SIX_EIGHT_BENCH_DIR),,$(SIX_BENCH_RUNS))
+
+# the latency run with the lane port monitor, every run with the lane access
+# check, and every run with the configuration answer check, on six lanes
+bench-lanes-six: $(SIX_BENCH_DIR)/tb/run_verilator.sh
+	$(call six_bench,bench-lanes-six,$(abspath $(BUILD))/bench_lanes_six,$(SIX_BENCH_DIR),tb/slc_lane_monitor.sv,"+test=latency")
+bench-access-six: $(SIX_BENCH_DIR)/tb/run_verilator.sh
+	$(call six_bench,bench-access-six,$(abspath $(BUILD))/bench_access_six,$(SIX_BENCH_DIR),tb/slc_lane_access_check.sv,)
+	@awk '/access check:/ {requests[FILENAME] += $$6; running[FILENAME] += $$9} \
+	    END {for (file in requests) printf "%s: %d guarded requests, %d with lane_running set\n", file, requests[file], running[file]}' \
+	    $(BUILD)/bench_access_six/*.log | sort
+bench-answer-six: $(SIX_BENCH_DIR)/tb/run_verilator.sh
+	$(call six_bench,bench-answer-six,$(abspath $(BUILD))/bench_answer_six,$(SIX_BENCH_DIR),tb/slc_cfg_answer_check.sv,)

@@ -32,10 +32,10 @@ proc is_buffer {inst} {
 }
 
 # Find the scan input that a net reaches, through buffers. A flop's output
-# also feeds inverters of its logic, so every branch is tried, a few cells
-# deep.
+# also feeds inverters of its logic, so every branch is tried, up to a
+# dozen cells deep, since a scan input wire across a top takes repeaters.
 proc scan_input {net {depth 0}} {
-    if {$net eq "NULL" || $depth > 6} {
+    if {$net eq "NULL" || $depth > 12} {
         return ""
     }
     foreach iterm [$net getITerms] {
@@ -111,6 +111,38 @@ set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set halo [expr {round($macro_halo * $dbu)}]
 set macro_boxes {}
 set lane_boxes {}
+
+# A memory laid as a pair of columns about a gap (macro_pairs) may stand in
+# R0 or MY, and its pins must face at least pair_clearance um of core that
+# no other macro takes, across the gap, rather than the core's middle.
+set pair_clearance 5.0
+set blocks_placed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend blocks_placed [$inst getBBox]
+    }
+}
+proc pin_clearance {box pins_x} {
+    global core blocks_placed
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {$pins_x > $centre_x} {
+        set clearance [expr {[$core xMax] - [$box xMax]}]
+    } else {
+        set clearance [expr {[$box xMin] - [$core xMin]}]
+    }
+    foreach other $blocks_placed {
+        if {[$other yMax] <= [$box yMin] || [$other yMin] >= [$box yMax]} {
+            continue
+        }
+        if {$pins_x > $centre_x && [$other xMin] >= [$box xMax]} {
+            set clearance [expr {min($clearance, [$other xMin] - [$box xMax])}]
+        } elseif {$pins_x <= $centre_x && [$other xMax] <= [$box xMin]} {
+            set clearance [expr {min($clearance, [$box xMin] - [$other xMax])}]
+        }
+    }
+    return $clearance
+}
+
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -143,6 +175,10 @@ foreach inst [$block getInsts] {
     if {$pins} {
         set facing [expr {($pins_x / $pins - $centre_x) * ($middle_x - $centre_x) \
             + ($pins_y / $pins - $centre_y) * ($middle_y - $centre_y) > 0}]
+    }
+    if {$pins && [info exists macro_pairs] && [lsearch -index 0 $macro_pairs [$master getName]] >= 0} {
+        set wanted [expr {[$inst getOrient] in {R0 MY} ? [$inst getOrient] : "R0 or MY"}]
+        set facing [expr {[pin_clearance $box [expr {$pins_x / $pins}]] >= $pair_clearance * $dbu}]
     }
     set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] \
         && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]

@@ -191,7 +191,7 @@ foreach inst [$block getInsts] {
     }
     verdict [expr {[$inst getOrient] eq $wanted && $facing && $inside && !$overlapping \
         && [$inst getPlacementStatus] in {FIRM LOCKED}}] \
-        "[$master getName] [$inst getName] [$inst getOrient], fixed inside the core, clear of other macros, pins towards the core"
+        "[$master getName] [$inst getName] [$inst getOrient], fixed inside the core, clear of other macros, pins towards the core or its pair's gap"
     lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }

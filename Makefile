@@ -154,6 +154,7 @@ signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow
 	$(MAKE) six-gates
 	$(MAKE) six-wires
 	$(MAKE) formal-answer
+	$(MAKE) formal-answer-fault
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
 signoff-cluster signoff-cluster_eco: signoff-lane

@@ -905,7 +905,7 @@ Proofs on every file list
 -------------------------
 
 ``make formal-lane`` and ``make formal-answer`` run their proofs on each
-of the five file lists, each in a folder of its own
+of the six file lists, each in a folder of its own
 (``build/formal_LIST``):
 
 ============ ======= ============================================================
@@ -918,6 +918,8 @@ list         release files
                      (``make eco-src-1200``, list from ``make eco-rtl-1200``)
 ``eco_lp``   3.0     the patched copy of the low-power list in ``build/eco_lp/rtl``
                      (``make eco-src-lp``, list from ``make lp-rtl``)
+``six``      4.0     the six-lane copy of the ``eco_lp`` list in ``build/eco_six/rtl``
+                     (``make six-src``, list from ``make six-rtl``)
 ============ ======= ============================================================
 
 ``tests/formal/run_list.py`` writes each list's ``.sby`` from the
@@ -927,27 +929,40 @@ is added to the files. The grade's lists need ``slc_dp_prefix_add.v``,
 because the slang front end resolves every instance, also inside the CMAC
 that the lane proof cuts out. The script then runs SymbiYosys and compares
 the status of each task with the one expected: PASS for ``prove`` and
-``cover``, FAIL for ``fast_pclk``. Any other status fails the target,
+``cover``, FAIL for ``fast_pclk``, which must fail at
+``answer_wanted_when_staged``. Any other status fails the target,
 TIMEOUT, UNKNOWN and ERROR included. These variables set the runs:
 
-==================== ============================ =====================================
-variable             default                      meaning
-==================== ============================ =====================================
-``FORMAL_LISTS``     ``base grade eco eco_1200``  the lists to run
-``FORMAL_JOBS``      4                            solver processes of one run at most
-``FORMAL_TIMEOUT``   3600                         seconds that each task may take
-==================== ============================ =====================================
+==================== ========================================= =====================================
+variable             default                                   meaning
+==================== ========================================= =====================================
+``FORMAL_LISTS``     ``base grade eco eco_1200 eco_lp six``    the lists to run
+``FORMAL_JOBS``      4                                         solver processes of one run at most
+``FORMAL_TIMEOUT``   3600                                      seconds that each task may take
+==================== ========================================= =====================================
 
 To run one list, use ``make formal-lane-LIST`` or
 ``make formal-answer-LIST``. Each run prints its tasks' results as it
 ends, and the aggregate targets print all of them again at the end.
 
+Each proof runs at the lane count of its list. The script reads the
+default of ``N_LANES`` in the list's ``slc_cluster.v``, so the six-lane
+list is proved at six lanes and every other list at eight. It passes the
+count to every read command of the proof's script: ``-G N_LANES`` sets the
+RTL modules that the slang front end elaborates as tops, and the macro
+``FORMAL_LANES`` sets the harnesses and the bound checks. Every progress
+and result line gives the count. The answer proof's checks in
+``slc_apb_slave`` and ``slc_top_regs`` stop elaboration when either unit
+has another count, and the script fails a run whose model log resizes a
+port, which is what a harness of another width than its units gives.
+
 Release 1.2's patch adds the output ``write_refused`` to
 ``slc_top_regs``. No harness instantiates ``slc_top_regs``: both take
 ``slc_cfg_master``, whose ports the patch leaves as they are, and the
-patched master connects the new port itself. The harnesses and the bound
-checks therefore elaborate unchanged on both patched lists, with no
-warning.
+patched master connects the new port itself. The check that the answer
+proof binds into ``slc_top_regs`` uses only the ports that every list
+has. The harnesses and the bound checks therefore elaborate unchanged on
+every patched list, with no warning.
 
 Note that the grade's lists change no logic that either proof sees. The lane proof
 cuts out the CMAC, the only unit that the grade replaces, and the answer
@@ -957,28 +972,28 @@ proof reads none of the grade's units. After ``prep``, the models of
 list that no longer elaborates, and a later change of the grade to a unit
 that the proofs read.
 
-The results below were taken on a shared machine with a load of about
-nine, the lists one after another:
+The results below were taken with ``make THREADS=8 formal-lane
+formal-answer formal-lane-fault formal-answer-fault FORMAL_JOBS=4`` on a
+shared machine with a load of three to six, the lists one after another.
+The whole command took 40 minutes.
 
-============ ========================= =========== ================================ ===========
-list         ``formal-lane``           wall time   ``formal-answer``                wall time
-============ ========================= =========== ================================ ===========
-``base``     proof passes, cover       1.5 s       proof in 575 s, ``fast_pclk``    576 s
-             reached at step 12                     fails at step 63 in 15 s
-``grade``    the same                  1.4 s       proof in 223 s, ``fast_pclk``    224 s
-                                                    fails at step 63 in 14 s
-``eco``      the same                  1.3 s       proof in 351 s, ``fast_pclk``    352 s
-                                                    fails at step 63 in 14 s
-``eco_1200`` the same                  1.4 s       proof in 203 s, ``fast_pclk``    204 s
-                                                    fails at step 63 in 15 s
-total        ``make formal-lane``      6.6 s       ``make formal-answer``           1,356 s
-============ ========================= =========== ================================ ===========
-
-The ``eco_lp`` list was added with release 3.0 and run on its own, with a
-load of about twelve: the lane proof passed and its cover was reached at
-step 12 in 1.7 s, and the answer proof passed in 366 s with ``fast_pclk``
-failing at step 63 in 15 s (``make formal-lane-eco_lp``,
-``make formal-answer-eco_lp``).
+============ ======= ========================= =========== ================================ ===========
+list         lanes   ``formal-lane``           wall time   ``formal-answer``                wall time
+============ ======= ========================= =========== ================================ ===========
+``base``     8       proof passes, cover       1.2 s       proof in 485 s, ``fast_pclk``    485 s
+                     reached at step 12                    fails at step 63 in 41 s
+``grade``    8       the same                  1.4 s       proof in 302 s, ``fast_pclk``    303 s
+                                                           fails at step 63 in 35 s
+``eco``      8       the same                  1.3 s       proof in 290 s, ``fast_pclk``    291 s
+                                                           fails at step 63 in 35 s
+``eco_1200`` 8       the same                  1.4 s       proof in 330 s, ``fast_pclk``    330 s
+                                                           fails at step 63 in 36 s
+``eco_lp``   8       the same                  1.3 s       proof in 544 s, ``fast_pclk``    544 s
+                                                           fails at step 63 in 37 s
+``six``      6       the same                  1.3 s       proof in 308 s, ``fast_pclk``    309 s
+                                                           fails at step 63 in 54 s
+total                ``make formal-lane``      7.9 s       ``make formal-answer``           2,262 s
+============ ======= ========================= =========== ================================ ===========
 
 The answer proof's time follows the machine's load more than the list,
 since ``base`` and ``grade`` read the same files and took 575 s and 223 s.
@@ -987,8 +1002,94 @@ since ``base`` and ``grade`` read the same files and took 575 s and 223 s.
 list. It copies each list's RTL to ``build/formal_fault/LIST``, applies
 ``tests/faults/lane_access_running.patch``, in which the configuration
 master checks ``LANE_RUN`` alone and not its copy of ``lane_running``, and
-requires the ``prove`` task to fail. It did on all five lists, at the
+requires the ``prove`` task to fail. It did on all six lists, at the
 same assertion and step as on the scratch copy of ``rtl/`` above
 (``failed assertion ... slc_lane_access_check.sv:33.7-34.126 step 16``),
-in 7.1 s together. The answer proof is seen to fail on every list by its
+in 7.7 s together. The answer proof is seen to fail on every list by its
 ``fast_pclk`` task.
+
+Lanes above ``N_LANES``
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The six-lane derivative depends on the logic that turns away the lanes a
+cluster does not have. The answer proof holds that logic at the list's
+lane count with two checks in
+``tests/formal/cfg_answer/slc_lane_count_check.sv``, bound into the units
+that decide the answers. Each check takes ``N_LANES`` from its unit, so
+the same assertions hold at six, seven or eight lanes. The check in
+``slc_top_regs`` keeps a model of every top register, built from the
+writes alone, and compares every read and every output with it in each
+cycle.
+
+========================== ================================ ==============================================================
+unit                       assertion                        property
+========================== ================================ ==============================================================
+``slc_apb_slave``          ``absent_lane_refused``          An access that starts in the window of a lane from
+                                                            ``N_LANES`` to 7 ends at the next ``pclk`` edge with
+                                                            ``apb_pslverr`` and ``apb_prdata`` = 0, and never reaches
+                                                            the ``clk`` side.
+``slc_apb_slave``          ``present_lane_forwarded``       A mapped access with full strobes to a present lane crosses
+                                                            to ``clk`` while the core is ready.
+``slc_top_regs``           ``read_answer``                  Every word reads its model. Bits from ``N_LANES`` up of
+                                                            ``SIMD_MEMBERS``, ``LANE_RUN``, ``LANE_RESET``,
+                                                            ``LANE_STATUS``, ``IRQ_STATUS`` and ``IRQ_MASK`` read 0, and
+                                                            a write keeps only its lower ``N_LANES`` bits.
+                                                            ``ROUTE[e]`` of an absent lane reads 0 and takes no write.
+                                                            ``ID`` reads 0x5C1A, the revision and ``N_LANES``.
+``slc_top_regs``           ``lane_outputs``                 The run, hold, group, status and interrupt outputs equal
+                                                            the model.
+``slc_top_regs``           ``route_enable``,                Switch port p takes ``ROUTE[p]`` below ``N_LANES`` and
+                           ``route_port``                   ``ROUTE[8]`` and ``ROUTE[9]`` at ``N_LANES`` and
+                                                            ``N_LANES`` + 1. Its egress is enabled only when the entry
+                                                            is and names a present lane, which keeps its number, or 8
+                                                            or 9, which become ``N_LANES`` and ``N_LANES`` + 1.
+========================== ================================ ==============================================================
+
+The revision byte that ``ID`` must give is set for each list in
+``tests/formal/formal.mk`` (``FORMAL_REVISION_LIST``). It is 1 on the
+lists with the register answers of release 1.2 and 0 on ``base`` and
+``grade``.
+
+``make formal-answer-fault`` copies the six-lane list twice, applies one
+planted fault to each copy, and requires the ``prove`` task to fail at
+the assertion named for that fault. Both faults leave an eight-lane
+cluster as it was.
+
+================================= ===============================================================================
+patch                             fault and first failing line
+================================= ===============================================================================
+``six_route_translation.patch``   A route source of 8 or 9 passes to the switch unchanged:
+                                  ``failed assertion ... u_regs_check.g_port[7].route_port at
+                                  slc_lane_count_check.sv:221.13-221.62 step 201``, in 46 s.
+``six_lane_window.patch``         The APB slave takes the window of lane ``N_LANES``:
+                                  ``failed assertion ... u_window_check.absent_lane_refused at
+                                  slc_lane_count_check.sv:54.7-54.123 step 232``, in 59 s.
+================================= ===============================================================================
+
+Seven more faults were each planted by hand in a scratch copy of the
+six-lane list, and each failed the ``prove`` task:
+
+============================ ======== ================================================================
+failed assertion             time     fault
+============================ ======== ================================================================
+``read_answer``              44 s     Every route entry has flops, ``ROUTE[6]`` too.
+``g_port[5].route_enable``   35 s     A source below 8 counts as a lane.
+``read_answer``              3 s      ``LANE_RESET`` reads the absent lanes as held.
+``read_answer``              3 s      ``ID`` gives 8 lanes.
+``read_answer``              50 s     ``IRQ_MASK`` takes write bits ``N_LANES`` to 1.
+``read_answer``              52 s     ``SIMD_MEMBERS`` repeats its low bits above the lane count.
+``present_lane_forwarded``   18 s     The APB slave refuses the window of lane ``N_LANES`` - 1.
+============================ ======== ================================================================
+
+The lane count is guarded as well. Without ``-G N_LANES``, elaboration
+stops at ``$fatal encountered: slc_apb_slave has 8 lanes, the file list
+6``, and a harness at eight lanes on the six-lane units without the
+checks ended as ``FAIL (port width mismatch)``. Both proofs also passed
+on a scratch copy of the six-lane list with ``N_LANES`` = 7, the answer
+proof in 366 s.
+
+Two parts of the derivative remain outside the proofs. The configuration
+master refuses an absent lane too, but in the harness the APB slave keeps
+such a request from reaching it. The cluster's wiring of ``s_axis0`` and
+``s_axis1`` to switch ports ``N_LANES`` and ``N_LANES`` + 1 is read from
+``slc_cluster`` and not proved.

@@ -1,32 +1,34 @@
 // Lane access proof harness
 
-module slc_lane_access_formal (
-  input wire         clk,
-  input wire         top_rst_n,
-  input wire         lane_rst_n,
+module slc_lane_access_formal #(
+  parameter N_LANES = `FORMAL_LANES
+) (
+  input wire                   clk,
+  input wire                   top_rst_n,
+  input wire                   lane_rst_n,
 
   // APB side of the crossing
-  input wire         apb_ready,
-  input wire         req_toggle,
-  input wire [16:0]  req_addr,
-  input wire [31:0]  req_wdata,
-  input wire         req_write,
+  input wire                   apb_ready,
+  input wire                   req_toggle,
+  input wire [16:0]            req_addr,
+  input wire [31:0]            req_wdata,
+  input wire                   req_write,
 
   // lane 0 surroundings
-  input wire [33:0]  sw_in_data,
-  input wire         sw_in_valid,
-  input wire         sw_out_ready,
-  input wire [47:0]  bc_in_op,
-  input wire         bc_in_valid,
-  input wire [1:0]   grp_in,
+  input wire [33:0]            sw_in_data,
+  input wire                   sw_in_valid,
+  input wire                   sw_out_ready,
+  input wire [47:0]            bc_in_op,
+  input wire                   bc_in_valid,
+  input wire [1:0]             grp_in,
 
-  // lanes 1 to 7
-  input wire [223:0] other_rdata,
-  input wire [6:0]   other_ack,
-  input wire [6:0]   other_err,
-  input wire [6:0]   other_running,
-  input wire [6:0]   other_irq,
-  input wire [7:0]   lane_ready
+  // the other lanes
+  input wire [32*N_LANES-33:0] other_rdata,
+  input wire [N_LANES-2:0]     other_ack,
+  input wire [N_LANES-2:0]     other_err,
+  input wire [N_LANES-2:0]     other_running,
+  input wire [N_LANES-2:0]     other_irq,
+  input wire [N_LANES-1:0]     lane_ready
 );
 
   // Start from both resets; afterwards either one may be asserted in any cycle.
@@ -42,19 +44,19 @@ module slc_lane_access_formal (
     end
   end
 
-  wire [7:0]   cfg_req;
-  wire         cfg_write;
-  wire [12:0]  cfg_addr;
-  wire [31:0]  cfg_wdata;
-  wire [31:0]  cfg_rdata;
-  wire         cfg_ack;
-  wire         cfg_err;
-  wire [7:0]   lane_run;
-  wire         lane_running;
-  wire         lane_irq;
+  wire [N_LANES-1:0] cfg_req;
+  wire               cfg_write;
+  wire [12:0]        cfg_addr;
+  wire [31:0]        cfg_wdata;
+  wire [31:0]        cfg_rdata;
+  wire               cfg_ack;
+  wire               cfg_err;
+  wire [N_LANES-1:0] lane_run;
+  wire               lane_running;
+  wire               lane_irq;
 
   slc_cfg_master #(
-    .N_LANES (8)
+    .N_LANES (N_LANES)
   ) u_cfg (
     .clk          (clk),
     .rst_n        (top_rst_n),

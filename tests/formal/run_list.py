@@ -38,6 +38,35 @@ def list_files(args):
     return listed
 
 
+def read_lanes(args, listed):
+    path = listed.get("slc_cluster.v")
+    if path is None:
+        sys.exit("error: the %s list has no slc_cluster.v to take N_LANES from" % args.list)
+    header = re.search(r"module\s+slc_cluster\s*#\s*\((.*?)\)\s*\(", open(path).read(), re.S)
+    found = re.findall(r"parameter\s+N_LANES\s*=\s*(\d+)\b", header.group(1)) if header else []
+    if len(found) != 1:
+        sys.exit("error: no single default of N_LANES in %s" % path)
+    lanes = int(found[0])
+    if not 2 <= lanes <= 8:
+        sys.exit("error: %s sets N_LANES = %d, the harnesses take 2 to 8" % (path, lanes))
+    return lanes, path
+
+
+def script_line(line, lanes, defines):
+    # Elaborate every unit at the list's lane count. The harnesses and
+    # bound checks take the count as FORMAL_LANES, the RTL tops as N_LANES.
+    match = re.match(r"^(\s*(?:\w+:\s*)?)(read_slang|read_verilog)(\s.*)$", line)
+    if not match:
+        return line
+    head, command, rest = match.groups()
+    names = ["FORMAL_LANES=%d" % lanes] + defines
+    if command == "read_slang":
+        options = " -G N_LANES=%d" % lanes + "".join(" -D %s" % name for name in names)
+    else:
+        options = "".join(" -D%s" % name for name in names)
+    return head + command + options + rest
+
+
 def write_sby(args, listed):
     source_dir = os.path.dirname(os.path.abspath(args.sby))
     base_rtl = os.path.abspath(args.base_rtl)
@@ -71,6 +100,8 @@ def write_sby(args, listed):
             section[1] = out + [""]
         elif name and name.startswith("file ") and name.endswith(".f"):
             section[1] = [line for line in lines if line.strip()] + new_units + [""]
+        elif name == "script":
+            section[1] = [script_line(line, args.lanes, args.define) for line in lines]
         elif name == "options" and args.timeout and not any(line.split()[-2:-1] == ["timeout"] for line in lines):
             section[1] = [line for line in lines if line.strip()] + ["timeout %d" % args.timeout, ""]
 
@@ -111,6 +142,16 @@ def task_result(workdir):
     return status, seconds, summary or engine
 
 
+def resized_ports(workdir):
+    # A harness port of the wrong width is only a warning to the front end.
+    found = []
+    for log_name in ("design.log", "design_prep.log"):
+        log_path = os.path.join(workdir, "model", log_name)
+        if os.path.exists(log_path):
+            found += [line.strip() for line in open(log_path) if "Resizing cell port" in line]
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sby", help="committed .sby file")
@@ -120,6 +161,8 @@ def main():
     parser.add_argument("--base-rtl", default="rtl", help="folder of the base RTL that the .sby names")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=0, help="seconds per task, 0 for none")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for every read command")
+    parser.add_argument("--failing", help="assertion that each task expected to FAIL must name")
     parser.add_argument("--files", nargs="+", required=True, help="RTL files of the list")
     args = parser.parse_args()
     args.name = os.path.splitext(os.path.basename(args.sby))[0]
@@ -127,8 +170,10 @@ def main():
 
     # write this list's .sby
     listed = list_files(args)
+    args.lanes, lanes_source = read_lanes(args, listed)
     sby_path, replaced, new_units = write_sby(args, listed)
     label = "formal: %s on %s" % (args.name, args.list)
+    print("%s: %d lanes, the default of N_LANES in %s" % (label, args.lanes, os.path.relpath(lanes_source)), flush=True)
     folders = Counter(os.path.relpath(os.path.dirname(path)) for path in replaced)
     print("%s: wrote %s, rtl/ files taken from %s, added %s" % (
         label, os.path.relpath(sby_path), ", ".join("%s (%d)" % item for item in sorted(folders.items())) or "rtl/",
@@ -160,10 +205,18 @@ def main():
         status, seconds, summary = task_result("%s_%s" % (prefix, task))
         verdict = "as expected" if status == want else "expected %s" % want
         failed |= status != want
-        lines.append("%s %s %s %s %s s %s: %s" % (args.name, args.list, task, status,
-                     seconds if seconds is not None else "?", verdict, summary))
-        print("%s, %s: %s (%s), %s s, %s" % (label, task, status, verdict,
-              seconds if seconds is not None else "?", summary), flush=True)
+        # A planted fault must fail the assertion it was planted for.
+        if status == want == "FAIL" and args.failing and not re.search(r"\b%s\b" % re.escape(args.failing), summary):
+            verdict = "failed elsewhere than %s" % args.failing
+            failed = True
+        for line in resized_ports("%s_%s" % (prefix, task)):
+            print("%s, %s: port width mismatch: %s" % (label, task, line), flush=True)
+            verdict = "port width mismatch"
+            failed = True
+        lines.append("%s %s %s %s %s s %s, %d lanes: %s" % (args.name, args.list, task, status,
+                     seconds if seconds is not None else "?", verdict, args.lanes, summary))
+        print("%s, %s: %s (%s), %s s, %d lanes, %s" % (label, task, status, verdict,
+              seconds if seconds is not None else "?", args.lanes, summary), flush=True)
     lines.append("%s %s wall %.1f s, sby returned %d" % (args.name, args.list, wall, code))
     with open(prefix + ".result", "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -2,31 +2,30 @@
 
 module slc_cfg_answer_formal #(
   parameter PCLK_HALF    = 10,
-  parameter RESET_CYCLES = 4
+  parameter RESET_CYCLES = 4,
+  parameter N_LANES      = `FORMAL_LANES
 ) (
-  input wire         rst_n,
-  input wire         presetn,
-  input wire         scan_mode,
-  input wire         apb_psel,
-  input wire         apb_penable,
-  input wire         apb_pwrite,
-  input wire [16:0]  apb_paddr,
-  input wire [31:0]  apb_pwdata,
-  input wire [3:0]   apb_pstrb,
-  input wire [7:0]   lane_running,
-  input wire [7:0]   lane_irq,
-  input wire [7:0]   run_command,
-  input wire [7:0]   lane_busy,
-  input wire [7:0]   lane_active,
-  input wire [7:0]   halted,
-  input wire [63:0]  pc,
-  input wire [255:0] kbuf_state,
-  input wire [255:0] fbuf_state,
-  input wire [511:0] ucode_rdata,
-  input wire [511:0] mem_rdata
+  input wire                  rst_n,
+  input wire                  presetn,
+  input wire                  scan_mode,
+  input wire                  apb_psel,
+  input wire                  apb_penable,
+  input wire                  apb_pwrite,
+  input wire [16:0]           apb_paddr,
+  input wire [31:0]           apb_pwdata,
+  input wire [3:0]            apb_pstrb,
+  input wire [N_LANES-1:0]    lane_running,
+  input wire [N_LANES-1:0]    lane_irq,
+  input wire [N_LANES-1:0]    run_command,
+  input wire [N_LANES-1:0]    lane_busy,
+  input wire [N_LANES-1:0]    lane_active,
+  input wire [N_LANES-1:0]    halted,
+  input wire [N_LANES*8-1:0]  pc,
+  input wire [N_LANES*32-1:0] kbuf_state,
+  input wire [N_LANES*32-1:0] fbuf_state,
+  input wire [N_LANES*64-1:0] ucode_rdata,
+  input wire [N_LANES*64-1:0] mem_rdata
 );
-
-  localparam N_LANES = 8;
 
   // Each global step is half a clk period.
   reg clk = 1'b0;
@@ -84,7 +83,8 @@ module slc_cfg_answer_formal #(
   end
 
   // The APB block and resets, wired as in the cluster. They are elaborated
-  // apart from this harness, so at their default of eight lanes.
+  // apart from this harness, so the proof's script must give them the same
+  // N_LANES as FORMAL_LANES. A bound check stops on a mismatch.
   wire [N_LANES-1:0]    cfg_req;
   wire                  cfg_write;
   wire [12:0]           cfg_addr;

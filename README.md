@@ -88,8 +88,9 @@ The drop figures hold only for the pad array of `doc/integration.rst`
   `make unit-mutant` kills it, both in CI.
 - The extra bench builds (`bench-lanes`, `bench-access`, `bench-answer`)
   run on the base RTL and on the patched 3.0 list, not on the grade's or
-  the 1.2 and 2.1 patched lists. The formal proofs run on all five lists
-  (`make formal-lane`, `make formal-answer`).
+  the 1.2 and 2.1 patched lists. The formal proofs run on all six lists,
+  each at the lane count of its own `slc_cluster.v` (`make formal-lane`,
+  `make formal-answer`).
 - The grade's least setup margin, +36.4 ps, is on the 450 ps stream input
   budget into the ingress skid, as in 1.1.
 - The sign-off bench sees the outer lane hops only as sums. Each kind is

@@ -44,6 +44,13 @@ target                 what it runs                                      time
 ``checks-lp``          all of the above on both levels of release 3.0
 ``lp-outline``         die, pins, LEF ports and block places of 3.0       2 s
                        against release 1.1
+``checks-six``         all of the above on both levels of release 4.0
+``six-wires``          longest routed signal wire of the six-lane top,   5 s
+                       at most 250 um (``SIX_WIRE_LIMIT``)
+``six-gates``          the routed lane of 4.0 beside the base lane,
+                       2 M cycles
+``ir-sweep-cluster6``  static drop trial of the six-lane top's grid at   15 s
+                       30 pad offsets (``-j 4``)
 ====================== ================================================= ========
 
 Each check prints its progress and ends with a line ``NAME: PASS`` or

@@ -126,6 +126,24 @@ lane,setup_slack_ns,0.047296
 lane,synth_cells,14084
 lane,timed_endpoints,16070
 lane,wire_length_um,111991
+lane6,bench_broadcast_skew_cycles,0
+lane6,bench_hop_latency_max_cycles,4
+lane6,bench_hop_latency_min_cycles,4
+lane6,bench_lanes,6
+lane6,bench_simd_cmacs_per_kcycle,5982.5
+lane6,bench_stream_samples_per_kcycle,996
+lane6,cell_area_um2,2800.99
+lane6,core_area_um2,9004.32
+lane6,die_area_um2,9425.97
+lane6,excepted_endpoints,0
+lane6,exceptions,2
+lane6,hold_slack_ns,0.013368
+lane6,period_ns,1
+lane6,power_mw,25.9621
+lane6,setup_slack_ns,0.054984
+lane6,synth_cells,14228
+lane6,timed_endpoints,16118
+lane6,wire_length_um,122138
 lane_1200,bench_broadcast_skew_cycles,0
 lane_1200,bench_hop_latency_max_cycles,4
 lane_1200,bench_hop_latency_min_cycles,4

@@ -88,10 +88,13 @@ unit:
 	done
 
 # The lane registers' unit test on a copy with the lane's surviving
-# sign-off mutant (lane_running left out of the stopped term): it must fail
-# there and pass on the RTL.
+# sign-off mutant (lane_running left out of the stopped term), and the
+# switch's unit test on a copy with the six-lane top's (the start-of-frame
+# bit of source 1 inverted where an egress discards): each must fail there
+# and pass on the RTL.
 unit-mutant:
 	OUT_DIR=$(abspath $(BUILD))/unit_mutant bash tests/unit/lane_regs/mutant.sh
+	OUT_DIR=$(abspath $(BUILD))/switch_mutant bash tests/unit/switch/mutant.sh
 
 # the cluster testbench, on the rebanked memories and on the original ones
 bench:

@@ -20,6 +20,27 @@ cluster,simd_cmacs_per_lane_kcycle,997.075
 cluster,synth_cells,14863
 cluster,timed_endpoints,17865
 cluster,wire_length_um,322779
+cluster6,bench_broadcast_skew_cycles,0
+cluster6,bench_hop_latency_max_cycles,4
+cluster6,bench_hop_latency_min_cycles,4
+cluster6,bench_lanes,6
+cluster6,bench_simd_cmacs_per_kcycle,5982.5
+cluster6,bench_stream_samples_per_kcycle,996
+cluster6,cell_area_um2,2870.13
+cluster6,core_area_um2,69224.4
+cluster6,die_area_um2,71654.2
+cluster6,excepted_endpoints,380
+cluster6,exceptions,14
+cluster6,hold_slack_ns,0.014698
+cluster6,hop_latency_spread_cycles,0
+cluster6,max_delays_ns,1
+cluster6,period_ns,1
+cluster6,power_mw,162.674
+cluster6,setup_slack_ns,0.149777
+cluster6,simd_cmacs_per_lane_kcycle,997.083
+cluster6,synth_cells,11358
+cluster6,timed_endpoints,14321
+cluster6,wire_length_um,234227
 cluster_1200,bench_broadcast_skew_cycles,0
 cluster_1200,bench_hop_latency_max_cycles,4
 cluster_1200,bench_hop_latency_min_cycles,4

@@ -640,6 +640,76 @@ own power, and rest on the macros' typical-only views.
 outline check; ``runs/handoff_3_0.tsv`` keeps its manifest. The lane's
 views are new files, since its masks changed.
 
+Release 4.0, the six-lane derivative
+------------------------------------
+
+Release 4.0 is a second product of the 1.0 GHz grade for SoCs that need
+less SIMD width: release 3.0 with six lanes, a lane of a new shape and a
+new top. It is not a drop-in for 1.2 or 3.0: the footprint, pin places,
+pad array and scan width change. The port names, edges, clocks,
+uncertainties, port budgets, layers, reset and crossing rules and the
+register answers of revision 1 are those of release 3.0, and the lane
+count reads 6 in ``ID`` (0x5C1A0106). The interface document gives the
+six-lane answers (refused windows of lanes 6 and 7, their bits reading 0,
+and the ``ROUTE`` numbering that one driver serves at either count).
+
+============================== ==========================================
+item                           release 4.0 (run ``six_lane``)
+============================== ==========================================
+die                            376.434 x 190.350 um, 71,654 um2, 1.98 to 1
+lane outline                   116.370 x 81.000 um, two rows of three
+lanes (north row R0, south MX) x = 2.160, 129.600, 257.472 um;
+                               y = 107.190 (north), 2.160 (south) um
+channels                       11.07 and 11.50 um, spine 24.03 um
+streams                        ``s_axis*`` on the west edge, y = 90.0 to
+                               99.4 um; ``m_axis*`` on the east edge,
+                               y = 91.1 to 98.5 um
+APB pins and ``irq``           north edge with ``pclk`` and ``presetn``,
+                               x = 123.8 to 130.0 um
+``clk``, ``rst_n``, scan       south edge, x = 246.4 to 257.9 um
+scan                           29 chains, ``scan_in`` and ``scan_out``
+                               29 bits: lane n's chains 4n to 4n+3, the
+                               top's 24 to 27 on ``clk``, 28 on ``pclk``
+============================== ==========================================
+
+The pads follow the rules of Power, at the offset that the drop trial
+chose for this die: 16 um pads on a 50 um pitch for each rail, the first
+``VDD`` pad centred at (13, 18) um and the ``VSS`` rows 25 um north of
+the ``VDD`` rows, first ``VSS`` pad at (13, 43) um (32 ``VDD`` pads with
+228 feed points, 24 ``VSS`` pads with 162, ``make feed-points-cluster6``).
+The drop figures hold for this array only: over release 1.1's sweep of 30
+offsets the trial ranged from 0.70% to 1.63% on the worse rail (plan,
+Six-lane derivative).
+
+On the bench workload at the typical corner:
+
+====================================== ============== ============== ===========================
+figure                                 release 3.0    release 4.0    run
+====================================== ============== ============== ===========================
+cluster, whole workload                211.3 mW       162.7 mW       ``low_power``, ``six_lane``
+cluster, streaming at full rate        266.3 mW       199.4 mW       ``power_window``, ``six_lane``
+lane 0, whole workload                 25.36 mW       25.96 mW       ``low_power``, ``six_lane``
+lane 0, SIMD correlation               30.68 mW       30.95 mW       ``power_start``, ``six_lane``
+lane 0, streaming at full rate         31.65 mW       31.45 mW       ``power_window``, ``six_lane``
+top drop, whole workload, VDD/VSS      0.580%/0.557%  0.706%/0.535%  ``low_power``, ``six_lane``
+top drop, streaming, ``VDD``/``VSS``   0.773%/0.685%  0.992%/0.827%  ``power_window``, ``six_lane``
+lane drop, whole workload              0.109%         0.164%         ``low_power``, ``six_lane``
+lane drop, streaming                   0.129%         0.233%         ``power_window``, ``six_lane``
+SIMD complex MACs a cycle              7.98           5.98           ``low_power``, ``six_lane``
+stream samples a cycle at each port    0.996          0.996          ``low_power``, ``six_lane``
+====================================== ============== ============== ===========================
+
+Throughput scales with the lane count: six complex MACs a cycle in SIMD
+(997 per 1,000 cycles a lane, as with eight), while each stream port
+keeps a sample a cycle, every hop kind four cycles and the broadcast one
+cycle at every lane. The windows of the six-lane workload are SIMD 4,544
+to 17,681 ns and streaming 28,657 to 33,284 ns
+(``signoff/records/lane6_*.toml``, ``cluster6_stream.toml``).
+
+``make handoff-six`` writes the views of release 4.0 to
+``build/handoff_six`` in the same form as ``make handoff``;
+``runs/handoff_4_0.tsv`` keeps its manifest.
+
 Known limits
 ------------
 

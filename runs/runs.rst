@@ -388,6 +388,24 @@ Each run's record is the ``.rst`` file named in the first column.
      - -
      - -
      - -
+   * - ``six_lane``
+     - lane6
+     - 4.0 lane, new outline, gated branches fed by level, whole sign-off with ``--record``: PASS, 25.96 mW
+     - +55.0
+     - 0
+     - +13.4 (FF), flat +8.7; 1,032 hold cells
+     - 0
+     - 0
+     - 2,801
+   * - ``six_lane``
+     - cluster6
+     - 4.0 top, two rows of three lanes, whole sign-off with ``--record``: PASS, 162.67 mW
+     - +149.8
+     - 0
+     - +14.7 (FF)
+     - 0
+     - 0
+     - 2,870
 
 Release history
 ---------------
@@ -405,6 +423,7 @@ release grade   commit      content                                 records
 2.0     1.2 GHz ``49d045c`` both levels at 0.833 ns                 ``release_2_0``, ``grade_1200``
 2.1     1.2 GHz ``0299a7b`` metal-only ECO of the 2.0 top           ``release_2_1``, ``eco_2_1``
 3.0     1.0 GHz ``1a0d720`` both levels at lower power, 1.2 answers ``release_3_0``, ``low_power``
+4.0     1.0 GHz ``dd21f15`` six-lane derivative of 3.0              ``release_4_0``, ``six_lane``
 ======= ======= =========== ======================================= ==================================
 
 Release 1.0
@@ -550,3 +569,22 @@ own clock energy, drawn on every edge.
   (``lp_levers``).
 * The release run from a fresh clone signed off all eight levels under the
   release bars and kept every database's checksum (``release_3_0``).
+
+Release 4.0
+~~~~~~~~~~~
+
+Release 4.0 is the six-lane derivative of release 3.0 (levels ``lane6``
+and ``cluster6``): release 3.0's RTL at ``N_LANES`` = 6 on a copy of its
+patched list, a lane laid out again on a 1.45 to 1 outline, and a top of
+two rows of three lanes at 1.98 to 1.
+
+* Both levels signed off on the first layout of each with ``--record``:
+  25.96 mW a lane (goal 27.0) and 162.67 mW for the cluster (goal 170.0),
+  setup +55.0 ps and +149.8 ps, hold +13.4 ps and +14.7 ps
+  (``six_lane``).
+* The lane's tree feeds a clock gate whose branch is deeper than its
+  siblings' from one level higher, which took the CMAC hold path of
+  release 3.0's open item from -1.5 to +8.7 ps in flat timing.
+* The pad array's offset was chosen again on this die by the drop trial
+  over release 1.1's sweep: 0.57% and 0.70% at the chosen offset, 1.63% at
+  the worst.

@@ -6,7 +6,8 @@ each with a microcode sequencer and a complex multiply-accumulate unit,
 sit around a top with a 10-port stream switch, the SIMD broadcast and an
 APB block. It is built on ASAP7 in a 1.0 GHz and a 1.2 GHz grade with the
 same outline, pins and cycle behaviour, and the 1.0 GHz grade also in a
-low-power version (release 3.0) that takes release 1.2's place.
+low-power version (release 3.0) that takes release 1.2's place and in a
+six-lane derivative of 3.0 (release 4.0) on a smaller die of its own.
 
 ![cluster floorplan](doc/images/cluster_floorplan.png)
 
@@ -24,9 +25,12 @@ into `doc/images`.
 | 2.0 | 1.2 GHz | `49d045c` | new masks at both levels, 0.833 ns at SS, revision 0 | `make flow-grade views-grade`, then `make handoff-grade GRADE_TOP_BUILD=cluster_1200 GRADE_RELEASE=2.0 GRADE_HANDOFF_BASE=` |
 | **2.1** | 1.2 GHz | `0299a7b` | metal-only ECO of the 2.0 top giving release 1.2's register answers (revision 1), five spare cells; level `cluster_1200_eco` | `make flow-grade views-grade flow-eco-1200 views-eco-1200`, then `make handoff-grade` |
 | **3.0** | 1.0 GHz | `1a0d720` | new masks at both levels with clock gates on the SRAM banks and the CMAC's registers, 25.36 mW a lane and 211.27 mW in all (1.2: 38.08 and 313.11), release 1.2's register answers; levels `lane_lp`, `cluster_lp` | `make flow-lp views-lp`, then `make handoff-lp` |
+| **4.0** | 1.0 GHz | `dd21f15` | six-lane derivative of 3.0: `N_LANES` = 6, an 8-port switch, 29 scan chains, `ID` 0x5C1A0106, a lane of 116.4 x 81.0 um and a top of 376.4 x 190.4 um; 25.96 mW a lane and 162.67 mW in all; levels `lane6`, `cluster6` | `make flow-six views-six`, then `make handoff-six` |
 
-The current release of each grade is in bold; 3.0 is the low-power
-version of the 1.0 GHz grade and drops into 1.2's place. Either grade
+The current release of each grade and product is in bold; 3.0 is the
+low-power version of the 1.0 GHz grade and drops into 1.2's place, and 4.0
+is the six-lane product, with its own footprint, pins, pads and scan width
+(`doc/integration.rst`, Release 4.0, the six-lane derivative). Either grade
 drops into the same place in the SoC (`doc/integration.rst`,
 The 1.2 GHz grade, and Release 3.0, the low-power version). The history of each release is in `runs/runs.rst`
 (Release history).
@@ -41,35 +45,36 @@ where a cell names the 2.1 top (`eco_2_1`, whose database release 2.1,
 commit `0299a7b`, rebuilt; `runs/release_2_1.rst`). The low-power figures are
 those of run `low_power` (`runs/low_power.rst`), whose databases release
 3.0 (commit `1a0d720`) rebuilt and signed off under the release bars
-(`runs/release_3_0.rst`). Setup is at SS, 0.63 V, 100 C and hold at FF, in both modes.
+(`runs/release_3_0.rst`). The six-lane figures are those of run
+`six_lane` (`runs/six_lane.rst`, commit `dd21f15`'s flow and RTL). Setup is at SS, 0.63 V, 100 C and hold at FF, in both modes.
 
-| target | specification | 1.0 GHz (1.1, 1.2) | 1.2 GHz (2.0, 2.1) | 1.0 GHz low power (3.0) | run |
-| --- | --- | --- | --- | --- | --- |
-| core clock | 1.0 GHz at SS, grade 0.833 ns | setup +47.3 ps lane, +136.6 top, +40.2 flat; 1.2 top +134.2 | setup +51.7 ps lane, +36.4 top, +35.1 flat; 2.1 top +36.4, revision bit +35.8 | setup +95.0 ps lane, +133.5 top, +89.4 flat | `spare_cells`, `make flat-timing`; `eco_1_2`, `eco_2_1` |
-| hold | 8 ps uncertainty | +8.8 ps lane, +14.1 top, +8.8 flat; 1.2 top +14.1 | +13.2 ps lane, +13.5 top, +10.5 flat | +12.6 ps lane, +12.2 top, +3.4 flat (one CMAC path) | same; `eco_1_2` |
-| APB clock | 100 MHz, asynchronous | met, crossings pass, bound 1.0 ns | met, crossings pass, bound 0.833 ns | met, crossings pass, bound 1.0 ns | `spare_cells` |
-| scan shift | 100 MHz | timed, 37 chains, 0 wrong bits | the same | timed, 37 chains, 0 wrong bits (`make checks-lp`) | `spare_cells`, `make scan-sim-cluster` |
-| lanes | 6 to 8 | 8 | 8 | 8 | `spare_cells` |
-| cells placed (synthesised) | lane 24,000, top 17,000, all 209,000 (estimates) | lane 17,097 (14,084), top 27,271 (14,863), all 164,047; 1.0: 17,019, 28,063, 164,215 | lane 17,968 (15,006), top 27,051 (14,898) | lane synthesised 14,228, top 14,870 | `spare_cells`, `make cell-counts`; `clean_signoff` |
-| spare cells | (none) | 10 groups of 15 a lane, 18 in the top, 1,470 (1.08%), 4 used by 1.2 | as 1.1, none used | as 1.1, none used | `spare_cells`, `eco_1_2` |
-| metal-only ECO | base layers of 1.1, fewest masks | 1.2: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted | 2.1 on 2.0: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted, two M4 jogs kept as dead metal | (none yet) spares in 1.1's groups | `eco_1_2`, `eco_2_1` |
-| lane hold cells | below 1,500 | 1,425 (was about 4,600) | 1,452 | 782 | `spare_cells`, `make cell-counts` |
-| SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | the same, 3.0 mW each | the same, 2.5 mW each, clocks gated by enable | `make check-macros-lane` |
-| read latency | one cycle, at most 6 gates after a macro | at most 5 levels | at most 5 levels | at most 5 levels | `make read-levels` |
-| SLVT share, routed | at most 25% of logic cells | lane 1.29%, top 4.48% | lane 0.38%, top 5.81% | lane 1.45%, top 4.89% | `make slvt-share` |
-| outline | about 2 to 1 | 426.5 x 222.2 um, 1.92 to 1, 94,783 um2 (goal 96,000) | as 1.1 (`make grade-outline`) | as 1.1 (`make lp-outline`) | `spare_cells` |
-| lane outline | 52% utilisation at start | 96.9 x 96.9 um, 9,395 um2 (goal 9,500), 55.6% routed | as 1.1, 56.4% routed | as 1.1, 9,395 um2 | `spare_cells` |
-| channels | at most 12 um | 11.5 um | 11.5 um | 11.5 um | `make targets` |
-| routing layers | lane M1-M5, top to M7, M8-M9 power | met | met | met | `spare_cells` |
-| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.186%, top 0.820% `VDD`, 0.809% `VSS` (also 1.2), sum 1.01% | lane 0.223%, top 0.976% | lane 0.109%, top 0.580% `VDD`, 0.557% `VSS` | `spare_cells`, `eco_1_2` |
-| power | 3.0: lane 35.7 mW, cluster 293.8 mW | 313.1 mW, 38.08 mW a lane | 373.0 mW, 45.36 mW a lane | **211.27 mW, 25.36 mW a lane** | `spare_cells`, `low_power` |
-| hop latency | equal, at most 6 cycles | 4 for all four kinds | 4 | 4 | `spare_cells` bench, `make bench-lanes` |
-| SIMD rate | 8 complex MACs a cycle | 7,976.6 per 1,000 cycles (997 a lane) | the same, 9.58 G/s (goal 9.5) | the same | `spare_cells` bench |
-| stream rate | a sample a cycle a port | 996 per 1,000 cycles | the same, 1.196 G/s (goal 1.18) | the same | `spare_cells` bench |
-| broadcast skew | same cycle at every lane | 0 | 0 | 0 | `spare_cells` bench |
-| original memories | latency unchanged | both pass the cycle-exact checks | no wrapper changed | no wrapper of 1.1 changed; the gated ones pass the locked bench (`make bench-lp`) | `make bench`, `make bench-original` |
-| mutants | survivors get better tests | 30 of 30 a level, control 20 of 20 (lane 19, 90 proved equivalent); 1.2 top 30 of 30, 7 of 7 in the ECO | all random, top control all, lane control 90 killed by `make unit-mutant`; 10 of 10 in the adders | 30 of 30 a level; 46 of 46 planted in the new enables (`make lp-mutants`), 7 of 7 in the register patch | `spare_cells`, `eco_1_2`, `make eco-mutants` |
-| coverage | 100% lines and branches | all (lane 483 lines, 281 branches; top 775, 417), one line excluded (`make formal-answer`) | 100% | 100% | `release_1_1` |
+| target | specification | 1.0 GHz (1.1, 1.2) | 1.2 GHz (2.0, 2.1) | 1.0 GHz low power (3.0) | six lanes (4.0) | run |
+| --- | --- | --- | --- | --- | --- | --- |
+| core clock | 1.0 GHz at SS, grade 0.833 ns | setup +47.3 ps lane, +136.6 top, +40.2 flat; 1.2 top +134.2 | setup +51.7 ps lane, +36.4 top, +35.1 flat; 2.1 top +36.4, revision bit +35.8 | setup +95.0 ps lane, +133.5 top, +89.4 flat | setup +55.0 ps lane, +149.8 top, +47.6 flat | `spare_cells`, `make flat-timing`; `eco_1_2`, `eco_2_1` |
+| hold | 8 ps uncertainty | +8.8 ps lane, +14.1 top, +8.8 flat; 1.2 top +14.1 | +13.2 ps lane, +13.5 top, +10.5 flat | +12.6 ps lane, +12.2 top, +3.4 flat (one CMAC path) | +13.4 ps lane, +14.7 top, +8.7 flat (the CMAC path, balanced; OpenSTA +61.6) | same; `eco_1_2` |
+| APB clock | 100 MHz, asynchronous | met, crossings pass, bound 1.0 ns | met, crossings pass, bound 0.833 ns | met, crossings pass, bound 1.0 ns | met, crossings pass, bound 1.0 ns | `spare_cells` |
+| scan shift | 100 MHz | timed, 37 chains, 0 wrong bits | the same | timed, 37 chains, 0 wrong bits (`make checks-lp`) | timed, 29 chains, 0 wrong bits (`make checks-six`) | `spare_cells`, `make scan-sim-cluster` |
+| lanes | 6 to 8 | 8 | 8 | 8 | 6 | `spare_cells` |
+| cells placed (synthesised) | lane 24,000, top 17,000, all 209,000 (estimates) | lane 17,097 (14,084), top 27,271 (14,863), all 164,047; 1.0: 17,019, 28,063, 164,215 | lane 17,968 (15,006), top 27,051 (14,898) | lane synthesised 14,228, top 14,870 | lane 16,921 (14,228), top 21,309 (11,358, ceiling 27,000), all 122,835 | `spare_cells`, `make cell-counts`; `clean_signoff` |
+| spare cells | (none) | 10 groups of 15 a lane, 18 in the top, 1,470 (1.08%), 4 used by 1.2 | as 1.1, none used | as 1.1, none used | 11 groups of 1.1's mix a lane (165), 14 in the top (210), none used | `spare_cells`, `eco_1_2` |
+| metal-only ECO | base layers of 1.1, fewest masks | 1.2: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted | 2.1 on 2.0: 5 masks (M1, V1, M2, V2, M3), 0 cells changed, 12 nets rerouted, two M4 jogs kept as dead metal | (none yet) spares in 1.1's groups | (none yet) spares in 1.1's groups | `eco_1_2`, `eco_2_1` |
+| lane hold cells | below 1,500 | 1,425 (was about 4,600) | 1,452 | 782 | 1,032 | `spare_cells`, `make cell-counts` |
+| SRAM macros | 48, none 256 x 64 | 48 (2 x 256x32, 4 x 128x64 a lane), none withdrawn | the same, 3.0 mW each | the same, 2.5 mW each, clocks gated by enable | 36 (6 a lane), 2.5 mW each, clocks gated by enable | `make check-macros-lane` |
+| read latency | one cycle, at most 6 gates after a macro | at most 5 levels | at most 5 levels | at most 5 levels | at most 5 levels | `make read-levels` |
+| SLVT share, routed | at most 25% of logic cells | lane 1.29%, top 4.48% | lane 0.38%, top 5.81% | lane 1.45%, top 4.89% | lane 1.40%, top 5.17% | `make slvt-share` |
+| outline | about 2 to 1 | 426.5 x 222.2 um, 1.92 to 1, 94,783 um2 (goal 96,000) | as 1.1 (`make grade-outline`) | as 1.1 (`make lp-outline`) | 376.4 x 190.4 um, 1.98 to 1, 71,654 um2 (goal 74,000) | `spare_cells` |
+| lane outline | 52% utilisation at start | 96.9 x 96.9 um, 9,395 um2 (goal 9,500), 55.6% routed | as 1.1, 56.4% routed | as 1.1, 9,395 um2 | 116.4 x 81.0 um, 9,426 um2 (goal 9,600), 55.5% routed | `spare_cells` |
+| channels | at most 12 um | 11.5 um | 11.5 um | 11.5 um | 11.07 and 11.50 um | `make targets` |
+| routing layers | lane M1-M5, top to M7, M8-M9 power | met | met | met | met; longest top wire 120.5 um (`make six-wires`) | `spare_cells` |
+| static IR drop | 2% a rail (lane 0.5%, top 1.5%) | lane 0.186%, top 0.820% `VDD`, 0.809% `VSS` (also 1.2), sum 1.01% | lane 0.223%, top 0.976% | lane 0.109%, top 0.580% `VDD`, 0.557% `VSS` | lane 0.164%, top 0.706% `VDD`, 0.535% `VSS` (pads at (13, 18) um) | `spare_cells`, `eco_1_2` |
+| power | 3.0: lane 35.7 mW, cluster 293.8 mW; 4.0: 27.0 and 170.0 | 313.1 mW, 38.08 mW a lane | 373.0 mW, 45.36 mW a lane | **211.27 mW, 25.36 mW a lane** | **162.67 mW, 25.96 mW a lane** (goals 170.0 and 27.0) | `spare_cells`, `low_power` |
+| hop latency | equal, at most 6 cycles | 4 for all four kinds | 4 | 4 | 4 for all four kinds (`make bench-lanes-six`) | `spare_cells` bench, `make bench-lanes` |
+| SIMD rate | 8 complex MACs a cycle | 7,976.6 per 1,000 cycles (997 a lane) | the same, 9.58 G/s (goal 9.5) | the same | 5,982.5 per 1,000 cycles (997 a lane) | `spare_cells` bench |
+| stream rate | a sample a cycle a port | 996 per 1,000 cycles | the same, 1.196 G/s (goal 1.18) | the same | 996 per 1,000 cycles | `spare_cells` bench |
+| broadcast skew | same cycle at every lane | 0 | 0 | 0 | 0 | `spare_cells` bench |
+| original memories | latency unchanged | both pass the cycle-exact checks | no wrapper changed | no wrapper of 1.1 changed; the gated ones pass the locked bench (`make bench-lp`) | no wrapper of 3.0 changed | `make bench`, `make bench-original` |
+| mutants | survivors get better tests | 30 of 30 a level, control 20 of 20 (lane 19, 90 proved equivalent); 1.2 top 30 of 30, 7 of 7 in the ECO | all random, top control all, lane control 90 killed by `make unit-mutant`; 10 of 10 in the adders | 29 of 30 in the lane (M1's accumulator select survives, equivalent by reasoning, see open items), 30 of 30 in the top; 46 of 46 planted in the new enables, 7 of 7 in the register patch | 29 of 30 a level: the lane's as in 3.0, and in the top the switch's discard term for source 1, killed by `make unit-mutant` | `spare_cells`, `eco_1_2`, `make eco-mutants` |
+| coverage | 100% lines and branches | all (lane 483 lines, 281 branches; top 775, 417), one line excluded (`make formal-answer`) | 100% | lines 100%, branches 282 of 283 lane, 418 of 419 top (a gated accumulator's implicit else) | the same as 3.0 | `release_1_1`, `low_power`, `six_lane` |
 
 The drop figures hold only for the pad array of `doc/integration.rst`
 (Power).
@@ -87,8 +92,9 @@ The drop figures hold only for the pad array of `doc/integration.rst`
   `make formal-lane` proves it equivalent in the cluster and
   `make unit-mutant` kills it, both in CI.
 - The extra bench builds (`bench-lanes`, `bench-access`, `bench-answer`)
-  run on the base RTL and on the patched 3.0 list, not on the grade's or
-  the 1.2 and 2.1 patched lists. The formal proofs run on all six lists,
+  run on the base RTL, on the patched 3.0 list and on the six-lane list
+  (`bench-lanes-six`, `bench-access-six`, `bench-answer-six`), not on the
+  grade's or the 1.2 and 2.1 patched lists. The formal proofs run on all six lists,
   each at the lane count of its own `slc_cluster.v` (`make formal-lane`,
   `make formal-answer`).
 - The grade's least setup margin, +36.4 ps, is on the 450 ps stream input
@@ -100,8 +106,16 @@ The drop figures hold only for the pad array of `doc/integration.rst`
   a compiled memory that gates its clock inside would save less
   (`runs/low_power.rst`).
 - In release 3.0 the flow's own and flat timing read +3.4 ps of hold at FF
-  on one CMAC path between two gated branches of the lane's tree; sign-off
-  reads the lane's worst at +12.6 ps.
+  on one CMAC path between two gated branches of the lane's tree, where
+  sign-off reads the lane's worst at +12.6 ps. The cause is the timer, not
+  the clock: the router's timer gives the full adders' carry-in arcs of
+  that path negative delays for inputs that switch together, and sign-off's
+  OpenSTA reads the same path at +55.9 ps (`runs/six_lane.rst`).
+- In release 4.0 the lane's tree feeds the deeper gated branches of the
+  CMAC from one level higher. That took the same path from -1.5 to
+  +8.7 ps in flat timing (OpenSTA +61.6 ps), still below the lane's 21 ps
+  repair margin, and set the two lifted branches about 13 ps early, which
+  costs the lane 40 ps of setup margin against 3.0 (+55.0 ps).
 - Operand isolation inside the multipliers is left for a later release
   (about 0.5 mW a lane, `runs/low_power.rst`).
 - The 1.2 revision bit's path is the top's worst, +134.2 ps, 2.4 ps below
@@ -112,6 +126,19 @@ The drop figures hold only for the pad array of `doc/integration.rst`
 - Sign-off's mutants of the 1.2 top missed the new logic, so
   `make eco-mutants` plants seven there, all caught by the patched top
   unit test, in the copies of both grades.
+- Branch coverage of the lane is 282 of 283 in releases 3.0 and 4.0, and
+  of the top 418 of 419 (lines 100%): the implicit else of the gated
+  accumulators in `rtl/lp/slc_cmac.v` can only be reached while
+  `scan_en` opens the gate, which the bench never does. No exclusion was
+  written; release 3.0's record gave this as 100%.
+- Sign-off's mutants leave one survivor in each lane of 3.0 and 4.0: M1's
+  accumulator select with bit 0 inverted. Every read and write of the four
+  accumulators takes its index through that register, and all four reset
+  to zero, so the mutant only renames accumulators 0 and 1, and 2 and 3.
+  That makes it equivalent by reasoning; no proof was run, and the lane
+  lockstep (`make lp-unit`, 2 M cycles) did not catch it when planted.
+  The six-lane top's one survivor (the switch's discard term for source 1)
+  is killed by the switch unit test (`make unit-mutant`).
 - Figures that rest on an SRAM macro (paths, power, IR drop) use the
   macros' typical-only Liberty view and are estimates.
 - The lane's worst hold end, a scan hop, is +8.8 ps at FF, below the
@@ -125,10 +152,11 @@ with its slang front end, SymbiYosys with Yices, the ASAP7 platform in
 `$FLOW_HOME` (`/opt/orfs/flow` where it is unset), and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS from that command counts as signed off.
 
-The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. `make signoff` builds releases 1.1,
-1.2, 2.0, 2.1 and 3.0 from a clean checkout and runs the sign-off of all
-eight levels, two at a time, the project's checks and the answer proofs
-(`SIGNOFF_FLAGS=--release` for the release bars).
+The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the releases side by side, and the six-lane group once, on `cluster6` (lock, design, bench, coverage, mutants) with `lane6` at lock and design. `make signoff` builds releases 1.1,
+1.2, 2.0, 2.1, 3.0 and 4.0 from a clean checkout and runs the sign-off of
+all ten levels, two at a time, the project's checks and the answer proofs
+with their planted faults (`SIGNOFF_FLAGS=--release` for the release
+bars; `make -j 2 signoff` lays out two levels at a time).
 The release table gives the hand-off commands. Results go to `build/`,
 which is never committed. `doc/flow.rst`, `doc/checks.rst` and
 `doc/verification.rst` describe the other targets.

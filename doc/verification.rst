@@ -415,8 +415,15 @@ Not covered
 * The SIMD broadcast latency of four cycles. The split of a lane's two
   outer hops is measured by ``make bench-lanes`` (see above), which CI runs.
 * Scan shift. ``scan_en`` is held low; the scan simulation is separate.
-* A lane count other than 8. The bench reads ``N_LANES`` from ``ID`` and
-  sizes most runs by it, but ``simd_group`` uses lane 7.
+* A lane count other than 8 in the locked bench. It reads ``N_LANES`` from
+  ``ID`` and sizes most runs by it, but ``simd_group`` uses lane 7 and the
+  scan ports are tied at 37 bits. The six-lane bench of release 4.0 is
+  this bench with ``eco/six_tb.patch`` applied to a copy: the last lane,
+  ``n_lanes`` - 1, takes lane 7's place in ``simd_group``, ``scan_in``
+  takes the port's width, and the patch's header lists every literal lane
+  number of the bench and why each stays. ``make bench-six`` runs it on
+  the six-lane list and ``make bench-six-eight`` on release 3.0's list,
+  where it does what the locked bench does.
 * A high-half write with no low half before it, and ``NOP``, ``SWAP`` or
   opcodes 13 to 15 with the write or push bit set.
 * A lane reset while beats that the lane pushed still wait in the switch,

@@ -11,6 +11,7 @@ SIX_DIR = $(BUILD)/eco_six
 SIX_PATCHES = eco/six.patch $(wildcard eco/six_tb.patch)
 SIX_RTL_FILES := $(patsubst $(ECO_LP_DIR)/%,$(SIX_DIR)/%,$(ECO_LP_RTL_FILES))
 
+# A copy whose patch fails is removed, so that it never looks up to date.
 $(SIX_DIR)/src.stamp: $(ECO_LP_DIR)/rtl/slc_top_regs.v $(SIX_PATCHES) FORCE
 	$(call stamp,$(ECO_LP_DIR)/src.stamp $(SIX_PATCHES),)
 $(SIX_DIR)/rtl/slc_cluster.v: $(SIX_DIR)/src.stamp
@@ -18,7 +19,7 @@ $(SIX_DIR)/rtl/slc_cluster.v: $(SIX_DIR)/src.stamp
 	@cp -r $(ECO_LP_DIR)/rtl $(ECO_LP_DIR)/tb $(ECO_LP_DIR)/tests $(SIX_DIR)/
 	@for patch in $(SIX_PATCHES); do \
 	    echo "six lanes: applying $$patch to $(SIX_DIR)"; \
-	    patch -p1 -s -d $(SIX_DIR) < $$patch || exit 1; \
+	    patch -p1 -s -d $(SIX_DIR) < $$patch || { rm -rf $(SIX_DIR)/rtl $(SIX_DIR)/tb $(SIX_DIR)/tests; exit 1; }; \
 	done
 	@grep -q "parameter N_LANES = 6$$" $@ || { echo "six lanes: the copy's N_LANES default is not 6"; exit 1; }
 	@touch $@

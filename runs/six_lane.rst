@@ -274,37 +274,13 @@ Checks
   lane lockstep as a probe, it passed 2 M cycles), and the control mutant
   that ``make unit-mutant`` kills.
 * Sign-off's mutants pass on ``cluster6``, with one survivor: the
-  start-of-frame bit of switch source 1 inverted in the term that lets an
-  egress discard (``slc_switch.v`` line 100). The switch's unit test kills
-  it with both seeds (``make unit-mutant``, in CI).
-
-Function
---------
-
-* Sign-off's bench passes on both levels with the six-lane bench (16 of
-  16 items on ``cluster6``, 15 of 15 on ``lane6``), with its reset runs:
-  each reset alone in mid-traffic, an access in the first cycle after each
-  reset, and the minimum lengths alone and together. Gate-level
-  simulation passes 24 of 24 on each level, and lines are covered 100%
-  (branches as below).
-* ``make bench-six`` runs every plusarg of the sign-off bench on the
-  six-lane list (12 passed, 0 failed); ``make bench-six-eight`` runs the
-  same patched bench on release 3.0's eight-lane list, where
-  ``simd_group`` takes lane 7 as before (12 passed, 0 failed). With the
-  bench patch's ``simd_group`` left on lane 7, ``bench-six`` fails.
-* ``make bench-lanes-six`` measures every hop kind at four cycles on six
-  lanes; ``make bench-access-six`` and ``make bench-answer-six`` pass (13
-  passed each).
-* ``make eco-unit-six`` runs the top unit test on the six-lane copy at
-  eight and six lanes (all runs passed).
-* ``make formal-lane``, ``make formal-answer`` and their planted faults
-  run on six lists, each at the lane count of its own ``slc_cluster.v``.
-  On the six-lane list the answer proof holds the refused windows of lanes
-  6 and 7, the ignored lane bits, ``ROUTE[6]`` and ``ROUTE[7]``, the
-  disabled sources 6 and 7 and the mapping of sources 8 and 9 to switch
-  ports 6 and 7; ``make formal-answer-fault`` sees a planted fault in the
-  translation (``route_port``) and one in the window decode
-  (``absent_lane_refused``) fail it.
+  start-of-frame bit of switch source 1 inverted in the term that lets
+  egress 1 discard (``slc_switch.v`` line 100), where lane 1 would feed
+  itself, which no bench run does. The switch's unit test kills the same
+  mutant with seeds 1, 3 and 4 (``make unit-mutant``, in CI); its random
+  traffic misses it with seeds 2 and 6 of the first eight.
+* The bench ties ``scan_out`` as a 37-bit net, since it may not read the
+  design's width; the scan simulation checks the 29 chains instead.
 
 Layout pictures
 ---------------

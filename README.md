@@ -137,8 +137,9 @@ The drop figures hold only for the pad array of `doc/integration.rst`
   to zero, so the mutant only renames accumulators 0 and 1, and 2 and 3.
   That makes it equivalent by reasoning; no proof was run, and the lane
   lockstep (`make lp-unit`, 2 M cycles) did not catch it when planted.
-  The six-lane top's one survivor (the switch's discard term for source 1)
-  is killed by the switch unit test (`make unit-mutant`).
+  The six-lane top's one survivor (the switch's discard term of egress 1
+  for source 1, a lane feeding itself) is killed by the switch unit test
+  with seeds 1, 3 and 4 (`make unit-mutant`); seeds 2 and 6 miss it.
 - Figures that rest on an SRAM macro (paths, power, IR drop) use the
   macros' typical-only Liberty view and are estimates.
 - The lane's worst hold end, a scan hop, is +8.8 ps at FF, below the

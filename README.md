@@ -46,7 +46,9 @@ commit `0299a7b`, rebuilt; `runs/release_2_1.rst`). The low-power figures are
 those of run `low_power` (`runs/low_power.rst`), whose databases release
 3.0 (commit `1a0d720`) rebuilt and signed off under the release bars
 (`runs/release_3_0.rst`). The six-lane figures are those of run
-`six_lane` (`runs/six_lane.rst`, commit `dd21f15`'s flow and RTL). Setup is at SS, 0.63 V, 100 C and hold at FF, in both modes.
+`six_lane` (`runs/six_lane.rst`), whose databases release 4.0 (commit
+`dd21f15`) rebuilt and signed off under the release bars with all ten
+levels (`runs/release_4_0.rst`). Setup is at SS, 0.63 V, 100 C and hold at FF, in both modes.
 
 | target | specification | 1.0 GHz (1.1, 1.2) | 1.2 GHz (2.0, 2.1) | 1.0 GHz low power (3.0) | six lanes (4.0) | run |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -153,7 +155,7 @@ with its slang front end, SymbiYosys with Yices, the ASAP7 platform in
 `$FLOW_HOME` (`/opt/orfs/flow` where it is unset), and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS from that command counts as signed off.
 
-The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the releases side by side, and the six-lane group once, on `cluster6` (lock, design, bench, coverage, mutants) with `lane6` at lock and design. `make signoff` builds releases 1.1,
+The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the releases side by side, and the six-lane group once, on `cluster6` (lock, design, bench, coverage, mutants) with `lane6` at lock and design. A CI dry run took 6,644 s (110.7 min) while the release run of 4.0 shared the machine; its time on an idle machine was not measured after the derivative's checks were added (4,955 s before them, commit `c025139`). `make signoff` builds releases 1.1,
 1.2, 2.0, 2.1, 3.0 and 4.0 from a clean checkout and runs the sign-off of
 all ten levels, two at a time, the project's checks and the answer proofs
 with their planted faults (`SIGNOFF_FLAGS=--release` for the release

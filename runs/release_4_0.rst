@@ -78,10 +78,13 @@ The ten databases have the sha256 of their records: lane
 ``runs/six_lane.rst`` holds for this release, and the clock-tree step that
 4.0 added leaves the eight earlier databases as they were.
 
-CI's time on an idle machine was not measured this session: the release
-run took the machine from 02:03, and the dry run shared it. The last idle
-measurement, 4,955 s, is of commit ``c025139``, before the derivative's
-checks were added.
+CI's time on an idle machine is open. The release run took the machine
+from 02:03, and the dry run above shared it. An idle dry run of commit
+``140239d`` started at 04:54, passed the unit tests, proofs, planted cases
+and mutants, reached the first ``bench-lanes`` build after 18 minutes and
+was stopped at 05:23, before its end, so that the session ended with no
+run going. The last idle measurement, 4,955 s, is of commit ``c025139``,
+before the derivative's checks were added.
 
 Hand-off views
 --------------

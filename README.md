@@ -155,7 +155,7 @@ with its slang front end, SymbiYosys with Yices, the ASAP7 platform in
 `$FLOW_HOME` (`/opt/orfs/flow` where it is unset), and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS from that command counts as signed off.
 
-The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the releases side by side, and the six-lane group once, on `cluster6` (lock, design, bench, coverage, mutants) with `lane6` at lock and design. A CI dry run took 6,644 s (110.7 min) while the release run of 4.0 shared the machine; its time on an idle machine was not measured after the derivative's checks were added (4,955 s before them, commit `c025139`). `make signoff` builds releases 1.1,
+The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the releases side by side, and the six-lane group once, on `cluster6` (lock, design, bench, coverage, mutants) with `lane6` at lock and design. A CI dry run took 6,644 s (110.7 min) while the release run of 4.0 shared the machine; its time on an idle machine after the derivative's checks were added is open: an idle dry run of `140239d` reached the first `bench-lanes` build in 18 minutes and was stopped 29 minutes in, to end the session with no run going (4,955 s idle before the additions, commit `c025139`). `make signoff` builds releases 1.1,
 1.2, 2.0, 2.1, 3.0 and 4.0 from a clean checkout and runs the sign-off of
 all ten levels, two at a time, the project's checks and the answer proofs
 with their planted faults (`SIGNOFF_FLAGS=--release` for the release

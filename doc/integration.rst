@@ -385,29 +385,33 @@ synchroniser. The core's ready flag rises two cycles after the lanes leave
 reset and crosses into ``pclk``, and APB accesses are refused until it has.
 Each reset also clears its side of the APB crossing in the other domain.
 
-============== ============= ===============================================
-reset          minimum low   effect
-============== ============= ===============================================
-``rst_n``      50 ns         switch, lanes, top registers, ``clk`` side of
-                             the crossing; an APB access in flight ends
-                             with ``apb_pslverr``
-``presetn``    50 ns         APB slave and ``pclk`` side of the crossing
-``LANE_RESET`` one APB write holds one lane; keep it for at least four
-                             ``clk`` cycles, which two APB writes always are
-============== ============= ===============================================
+============== =============== ===============================================
+reset          minimum low     effect
+============== =============== ===============================================
+``rst_n``      50 ns and five  switch, lanes, top registers, ``clk`` side of
+               ``pclk`` cycles the crossing; an APB access in flight ends
+                               with ``apb_pslverr``
+``presetn``    50 ns and five  APB slave and ``pclk`` side of the crossing
+               ``pclk`` cycles
+``LANE_RESET`` one APB write   holds one lane; keep it for at least four
+                               ``clk`` cycles, which two APB writes always are
+============== =============== ===============================================
 
-50 ns covers five ``pclk`` cycles, so that each reset passes the other
-domain's synchroniser. With ``scan_mode`` at 1 the resets bypass their
-synchronisers and come straight from the pins.
+Both clocks must run while either reset is low. ``clk`` must have run
+through an ``rst_n`` of the minimum length before the first APB access.
+Until then an access can hang and ``irq`` is undefined. With ``scan_mode``
+at 1 the resets bypass their synchronisers and come straight from the
+pins.
 
 Clock-domain crossings
 ----------------------
 
 ``clk`` and ``pclk`` are asynchronous, and only the APB block crosses
 between them. Nothing at the ports relates the two clocks, so you can feed
-``pclk`` from any source. Inside the block each crossing path is bounded to
-1.0 ns without clock latency, with no hold check. The crossings as the
-top's sign-off lists them (``[[crossing]]`` in ``signoff/cluster.toml``):
+``pclk`` from any source that runs through each reset. Inside the block
+each crossing path is bounded to 1.0 ns without clock latency, with no
+hold check. The crossings as the top's sign-off lists them
+(``[[crossing]]`` in ``signoff/cluster.toml``):
 
 .. list-table::
    :header-rows: 1
@@ -438,8 +442,10 @@ top's sign-off lists them (``[[crossing]]`` in ``signoff/cluster.toml``):
      - ``u_apb.prdata``, ``u_apb.pslverr``, held in ``clk`` registers until
        the acknowledge has been synchronised
 
-An APB access completes only after it has crossed to ``clk`` and back, so
-``apb_pready`` stays low for several cycles of both clocks.
+An APB access that the ``pclk`` side accepts completes after it has
+crossed to ``clk`` and back, so ``apb_pready`` stays low for several
+cycles of both clocks. An access that the ``pclk`` side refuses does not
+cross (interface description, Access rules).
 
 Scan and test mode
 ------------------

@@ -84,7 +84,8 @@ port                             dir   use
 ``grp_out[1:0]``                 out   bit 0: fill buffer full; bit 1: output queue has room
 ``grp_in[1:0]``                  in    the same bits ANDed over the group's members
 ``lane_run``                     in    run command from the top's ``LANE_RUN`` register
-``lane_running``                 out   the lane executes or has operations in flight
+``lane_running``                 out   the lane executes or has operations in flight up
+                                       to WB (not the output queue)
 ``cfg_req``                      in    one-cycle request
 ``cfg_write``                    in
 ``cfg_addr[12:0]``               in    byte address in the lane's 8 KB window
@@ -135,7 +136,8 @@ Top registers
 offset      name             reset access content
 =========== ================ ===== ====== ===========================================================
 0x00 + 4e   ``ROUTE[e]``     0     RW     egress e = 0 to 9: bits 3:0 source ingress, bit 8 enable
-0x40        ``SIMD_MASTER``  0     RW     bits 2:0 master lane
+0x40        ``SIMD_MASTER``  0     RW     bits 2:0 master lane. A value that names no lane is kept,
+                                          and no lane is then master
 0x44        ``SIMD_MEMBERS`` 0     RW     bits 7:0 member mask
 0x48        ``LANE_RUN``     0     RW     bits 7:0 run command of each lane
 0x4C        ``LANE_RESET``   0     RW     bits 7:0, 1 holds the lane in reset
@@ -188,8 +190,11 @@ both buffers over APB.
 Access rules
 ------------
 
-APB accesses are handled one at a time; ``apb_pready`` stays low until the
-access has crossed to ``clk`` and back. An access completes with
+APB accesses are handled one at a time. ``apb_pready`` stays low until the
+access has crossed to ``clk`` and back, except for an access to an unmapped
+address or to the window of a lane above ``N_LANES - 1``, a write with a
+partial strobe, and any access while ``core_ready`` is low. These are
+refused on the ``pclk`` side without crossing. An access completes with
 ``apb_pslverr`` and has no effect, without reaching a lane, when:
 
 * the address is unmapped, or in the window of a lane above ``N_LANES - 1``;
@@ -216,7 +221,9 @@ cycle after ``cfg_req`` reaches the lane.
 
 Memories are 64 bits wide and are written as two 32-bit writes: the low
 half first, then the high half. A low-half write is held in the lane; the
-high-half write commits both halves to the word that it addresses. Two
+high-half write commits both halves to the word that it addresses. The
+lane holds one low half for all three memories. It stays after the
+high-half write, and ``rst_n`` and ``LANE_RESET`` clear it to 0. Two
 low-half writes in a row keep the second. Reads return the addressed half
 of the stored word.
 
@@ -239,8 +246,10 @@ egress names holds its beats and stalls its source once its buffers are
 full.
 
 A new ``ROUTE[e]`` value is pending until egress e is between frames: it
-has passed a beat with ``tlast``, or has carried no beat since reset. It
-then takes effect, and egress e discards beats from its new source until
+has passed a beat with ``tlast``, or has carried no beat since reset. A
+value that names the source in effect changes nothing, and withdraws a
+pending change (a disabled value names no source). Any other value then
+takes effect, and egress e discards beats from its new source until
 one with ``tuser``, which it passes on. Discarded beats are still accepted
 from the source, so other egresses of a multicast source go on. When the
 source of an egress that is in a frame is a lane held in reset, the egress
@@ -290,15 +299,16 @@ its operations on ``bc_out_op``.
 Run control
 ^^^^^^^^^^^
 
-A rising edge of ``lane_run`` starts the sequencer at ``START_PC``. In a
-SIMD member that is not the master (``MODE`` = 1) the sequencer fetches
-nothing; ``MODE`` = 2 counts as streaming mode. ``STATUS`` bits 15:8 give
-the address of the instruction in decode, which after a ``HALT`` is the
-``HALT`` itself. The
-sequencer fetches until it executes ``HALT`` or ``lane_run`` falls; then
-it stops fetching, lets the operations in flight finish, and drops
-``lane_running``. ``HALT`` also pulses ``lane_irq`` once. A lane that has
-halted starts again only on the next rising edge of ``lane_run``.
+A rising edge of ``lane_run`` starts the sequencer at ``START_PC``. A lane
+whose ``LANE_RUN`` bit is set when ``LANE_RESET`` releases it starts at
+``START_PC``. In a SIMD member that is not the master (``MODE`` = 1) the
+sequencer fetches nothing; ``MODE`` = 2 counts as streaming mode.
+``STATUS`` bits 15:8 give the address of the instruction in decode, which
+after a ``HALT`` is the ``HALT`` itself. The sequencer fetches until it
+executes ``HALT`` or ``lane_run`` falls; then it stops fetching, lets the
+operations in flight finish, and drops ``lane_running``. ``HALT`` also
+pulses ``lane_irq`` once. A lane that has halted starts again only on the
+next rising edge of ``lane_run``.
 
 Microinstruction
 ^^^^^^^^^^^^^^^^
@@ -359,10 +369,11 @@ set. B is ``rf[rb]``. The complex product is formed at full width
 (I = A.I B.I - A.Q B.Q, Q = A.I B.Q + A.Q B.I). Accumulators are 40 bits
 per part and saturate at plus or minus (2^39 - 1) when they are written.
 ``MOVACC`` and ``MULR`` give, for each part, ``(x + 2^(shamt-1)) >>> shamt``
-(no rounding term when ``shamt`` is 0), saturated to 16 bits. Every
-operation has a result that ``rd`` and the output queue may take; for
-``MUL``, ``MAC`` and ``MACC`` it is the new accumulator, rounded as
-``MOVACC``.
+(no rounding term when ``shamt`` is 0), saturated to 16 bits. Opcodes 1
+to 11 have a result that ``rd`` and the output queue may take. Set bits 37
+and 36 only on them. For ``MUL``, ``MAC`` and ``MACC`` the result is the
+new accumulator, rounded as ``MOVACC``. ``MOVACC`` reads no A, so its
+bit 31 is ignored.
 
 Pipeline
 ^^^^^^^^
@@ -389,22 +400,25 @@ t + 6 or later reads the new value, and one that reaches EX0 earlier reads
 the old one; there is no forwarding. An accumulator written by an operation at
 EX0 in cycle t is read correctly by any later operation.
 
-A ``JUMP`` discards the instruction fetched after it, so it costs one
-cycle. A ``LOOP`` sets loop counter k with its count; the body runs from
-the next instruction to the end address, and is executed count times (a
-count of 0 counts as 1). The loop back costs no cycle. A body may be one
+A ``JUMP`` discards the instruction fetched after it. A ``LOOP`` takes one
+decode cycle and a ``JUMP`` two, and neither issues an operation. A
+``LOOP`` sets loop counter k with its count; the body runs from the next
+instruction to the end address, and is executed count times (a count of 0
+counts as 1). The loop back costs no cycle. A body may be one
 instruction long. Loops may nest, and may share an end address; the loop
 with the higher number is then the inner one.
 
-Decode holds an operation, and the fetch holds its address, when:
+Decode holds an instruction, and the fetch holds its address, when:
 
-* it reads the kernel buffer in streaming mode and the kernel buffer is
-  not valid;
+* it reads the kernel buffer, or is a ``LOOP`` that counts from it, in
+  streaming mode and the kernel buffer is not valid;
 * it pushes to the output queue and the queue has no free entry beyond
   the results already in flight (streaming), or ``grp_in[1]`` is low
   (master);
-* it is a ``SWAP`` in the master, ``grp_in[0]`` is low or fewer than 8
-  cycles have passed since the last ``SWAP`` left the master.
+* it is a ``SWAP`` in the master, and ``grp_in[0]`` is low or fewer than
+  8 cycles have passed since the last ``SWAP`` left the master;
+* it is a ``LOOP`` that counts from the kernel buffer in the master, and
+  fewer than 8 cycles have passed since the last ``SWAP`` left the master.
 
 Once an operation is in EX0 it never stalls.
 
@@ -416,10 +430,11 @@ the reference model and the testbench check:
 
 * A pushed result of an operation in EX0 in cycle t is on ``sw_out`` in
   cycle t + 7 when the output queue is empty.
-* A beat accepted at ``sw_in`` in cycle c is written to the fill buffer at
-  the end of cycle c + 1. If it ends the frame and the kernel buffer is
-  released, the buffers change owners at the end of cycle c + 2, and a
-  kernel-buffer read waiting in decode reaches EX0 in cycle c + 4.
+* A beat accepted at ``sw_in`` in cycle c that completes a word or ends
+  the frame is written to the fill buffer at the end of cycle c + 1. If it
+  ends the frame and the kernel buffer is released, the buffers change
+  owners at the end of cycle c + 2, and a kernel-buffer read waiting in
+  decode reaches EX0 in cycle c + 4.
 * A one-sample frame through a lane whose streaming kernel waits at a
   kernel-buffer read and pushes in the same operation therefore leaves on
   ``sw_out`` 11 cycles after it was accepted at ``sw_in``, and crosses the
@@ -432,7 +447,10 @@ Stream port
 
 The lane has two stream buffers of 256 words of 64 bits, 512 samples
 each. The fill owns one buffer and the kernel the other. The fill writes
-incoming samples in order, two to a word (the first in bits 31:0), and
+incoming samples in order, two to a word (the first in bits 31:0). A word
+is written when its second sample arrives or the frame ends, with zero in
+bits 63:32 if the frame ends on its first sample. A read of the filling
+buffer over APB shows a sample with an even index only then. The fill
 marks its buffer full on a beat with ``tlast`` or on the 512th sample. It
 stores the sample count and whether the frame began (``tuser``) or ended
 (``tlast``) in that buffer. ``sw_in_ready`` is low while the fill buffer is
@@ -440,19 +458,21 @@ full. After a reset, beats are dropped until one with ``tuser``. A memory
 access over APB to a stopped lane's fill buffer holds the fill for that
 cycle, so no arriving sample is lost.
 
-In streaming mode a ``SWAP`` releases the kernel buffer. The two buffers
-change owners in the cycle after the kernel buffer is released and the
-fill buffer is full, so the swap costs at most two cycles a frame. In SIMD
-mode a ``SWAP`` changes owners at once if the fill buffer is full, and
-does nothing otherwise; the master issues it only when every member's fill
-buffer is full.
+In streaming mode a ``SWAP`` releases the kernel buffer in its EX0 cycle.
+The buffers change owners at the end of the first cycle in which the
+kernel buffer is released and the fill buffer is full, so the swap costs
+at most two cycles a frame. In SIMD mode a ``SWAP`` changes owners at once
+if the fill buffer is full, and does nothing otherwise; the master issues
+it only when every member's fill buffer is full.
 
-The kernel address generator starts at ``AG_BASE`` after each swap. Each
-read of the kernel buffer returns the sample at the outer index plus the
-inner offset, modulo 512; the inner offset grows by ``AG_STRIDE`` per read,
-and after ``AG_COUNT`` reads returns to 0 while the outer index grows by
-``AG_STEP``. A ``LOOP`` that takes its count from the kernel buffer uses
-the buffer's sample count shifted right by bits 54:52.
+The kernel address generator restarts after each swap and each ``KBUF``
+write, and takes ``AG_BASE`` at the first read after that. A run of reads
+keeps the ``AG_COUNT`` of its first read. Each read of the kernel buffer
+returns the sample at the outer index plus the inner offset, modulo 512;
+the inner offset grows by ``AG_STRIDE`` per read, and after ``AG_COUNT``
+reads returns to 0 while the outer index grows by ``AG_STEP``. A ``LOOP``
+that takes its count from the kernel buffer uses the buffer's sample count
+shifted right by bits 54:52.
 
 A pushed result becomes one beat. It carries ``tuser`` if a sample that
 began a frame was read since the previous push, and ``tlast`` if a sample
@@ -474,26 +494,29 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released on ``clk`` through a
 two-stage synchroniser, then passes two more registers to every lane and
-the switch. ``core_ready`` rises two cycles after the lanes' reset
+the switch. The stream ports follow a falling ``rst_n`` at the third
+``clk`` edge, and a beat that ``s_axis`` takes before then is lost with
+the reset. ``core_ready`` rises two cycles after the lanes' reset
 release and is synchronised into ``pclk``. ``presetn`` is synchronised on
 ``pclk`` the same way. Each reset also clears its side of the APB crossing
 in the other domain through its own synchroniser.
 
-============== ============= ===============================================
-reset          minimum low   effect alone
-============== ============= ===============================================
-``rst_n``      50 ns         clears the switch, lanes, top registers and the
-                             ``clk`` side of the crossing; an APB access in
-                             flight completes with ``apb_pslverr``
-``presetn``    50 ns         clears the APB slave and the ``pclk`` side of
-                             the crossing; an access that has already
-                             crossed to ``clk`` completes there, and its
-                             answer is discarded
-``LANE_RESET`` 1 write       holds one lane and closes its open frames
-============== ============= ===============================================
+============== =============== ===============================================
+reset          minimum low     effect alone
+============== =============== ===============================================
+``rst_n``      50 ns and five  clears the switch, lanes, top registers and the
+               ``pclk`` cycles ``clk`` side of the crossing; an APB access in
+                               flight completes with ``apb_pslverr``
+``presetn``    50 ns and five  clears the APB slave and the ``pclk`` side of
+               ``pclk`` cycles the crossing; an access that has already
+                               crossed to ``clk`` completes there, and its
+                               answer is discarded
+``LANE_RESET`` 1 write         holds one lane and closes its open frames
+============== =============== ===============================================
 
-50 ns covers five ``pclk`` cycles, enough for each reset to pass the other
-domain's two-stage synchroniser and clear its half of the handshake.
+Both clocks must run while either reset is low. ``clk`` must have run
+through an ``rst_n`` of the minimum length before the first APB access.
+Until then an access can hang and ``irq`` is undefined.
 
 Six-lane cluster
 ----------------

@@ -355,19 +355,19 @@ The model makes these choices. A run that depends on one of them is named.
 * A pushed beat carries ``tuser`` if sample 0 of a buffer marked first was
   read since the previous push, and ``tlast`` if its last sample (count -
   1) of a buffer marked last was read (``frames``, ``alu``).
-* In streaming mode a ``LOOP`` that takes its count from the kernel buffer
-  waits in decode for a valid kernel buffer, as a kernel read does
-  (``frames``, ``apb``, ``routes``). SIMD programs use fixed counts, since
-  the master's decode may read the count before its ``SWAP`` has reached
-  EX0.
+* SIMD programs use fixed ``LOOP`` counts. The master's decode holds a
+  ``LOOP`` that counts from the kernel buffer after a ``SWAP`` (interface
+  description, Pipeline), and no run checks that wait.
 * After a reset the kernel buffer counts as released, so the first full
   fill buffer changes owners in streaming mode without a ``SWAP``. In SIMD
   mode buffers change owners only on ``SWAP``.
 * The fill drops beats until ``tuser`` only after a reset. A beat without
   ``tuser`` after a ``tlast`` starts a buffer whose first flag is 0.
-* A route value that takes effect always starts a discard until
-  ``tuser``, even when the source is unchanged. ``ROUTE`` reads back the
-  value written, not the one in effect.
+* The model starts a discard until ``tuser`` whenever a route value takes
+  effect, also one that names the source in effect, where the design
+  changes nothing (interface description, Stream switch). The two differ
+  only if a beat without ``tuser`` then reaches that egress. ``ROUTE``
+  reads back the value written, not the one in effect.
 * A refused read returns 0, also when ``rst_n`` cut the access. A
   completed write to a lane answers ``apb_prdata`` = 0 (checked on every
   write), because the lane's answer register holds 0 for writes.
@@ -518,7 +518,7 @@ assumptions:
 * ``clk`` at 1 ns, and ``pclk`` at 10 ns from any phase in steps of
   0.5 ns, so that its edges fall between ``clk`` edges or on one.
 * Each reset is low over at least four rising edges of ``pclk``, which its
-  minimum of 50 ns ensures, also at the start.
+  minimum of five ``pclk`` cycles ensures, also at the start.
 * ``scan_mode`` is low.
 
 The proof (``abc pdr``) took 285 s alone and 1,120 s beside a simulator

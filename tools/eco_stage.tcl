@@ -15,3 +15,6 @@ proc eco_net_layers {layers nets} {
 
 # The timing trial of the spare groups changes nothing that it writes.
 dict set checks eco_trial {}
+
+# The lane ECO's edits, as those of the top
+dict set checks eco_seq_connect {}

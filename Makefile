@@ -14,6 +14,7 @@ include flow/grade_1200.mk
 include eco/eco_1200.mk
 include flow/lp.mk
 include flow/six.mk
+include eco/seq.mk
 include tests/grade_1200/tests.mk
 include tests/lp/tests.mk
 include tests/formal/formal.mk
@@ -32,21 +33,22 @@ all: flow-lane flow-cluster flow-eco flow-grade flow-eco-1200 flow-lp
 # every level, the lane through global placement with its equivalence
 # proof, and early sign-off of both.
 test: ci
-ci: unit unit-mutant formal-lane formal-lane-fault check-cases eco-unit eco-unit-1200 eco-unit-lp eco-unit-six eco-mutants grade-equiv grade-equiv-fault \
+ci: unit unit-mutant seq-unit formal-lane formal-lane-fault check-cases eco-unit eco-unit-1200 eco-unit-lp eco-unit-six eco-mutants grade-equiv grade-equiv-fault \
     grade-unit grade-mutants lp-unit lp-mutants bench-lanes bench-lanes-six ci-signoff ci-flow ci-early
 
-# Function sign-off of every level: lock, design, bench, coverage and
-# mutants. The groups of the releases run side by side, each printing its
-# log when it ends, once the patched copies that they read are made. The
-# six-lane derivative runs the group once, on cluster6, and lock and design
-# on lane6, whose RTL and bench are release 3.0's lane and the cluster's.
+# Function sign-off of the levels of the current releases: lock, design,
+# bench, coverage and mutants. The groups of the releases run side by side,
+# each printing its log when it ends, once the patched copies that they read
+# are made. The six-lane release runs the group once, on its top, and lock
+# and design on its lane, whose RTL and bench are release 3.1's lane and the
+# cluster's.
 CI_SIGNOFF_PARALLEL ?= 4
 CI_SIGNOFF_JOBS ?= 4
 CI_SIGNOFF_GROUPS = base grade lp six
 CI_FUNCTION = lock,design,bench,coverage,mutants
 ci_function = $(SIGNOFF) run signoff/$(1).toml --only $(2) --out $(BUILD)/signoff_ci/$(1) -j $(CI_SIGNOFF_JOBS)
 ci-signoff:
-	$(MAKE) --no-print-directory eco-src eco-src-1200 eco-src-lp six-src
+	$(MAKE) --no-print-directory eco-src eco-src-1200 eco-src-lp six-src seq-src
 	$(MAKE) --no-print-directory -j $(CI_SIGNOFF_PARALLEL) $(CI_SIGNOFF_GROUPS:%=ci-signoff-%)
 
 .PHONY: $(CI_SIGNOFF_GROUPS:%=ci-signoff-%) $(CI_SIGNOFF_GROUPS:%=ci-group-%)
@@ -56,24 +58,22 @@ $(CI_SIGNOFF_GROUPS:%=ci-signoff-%): ci-signoff-%:
 	@$(MAKE) --no-print-directory ci-group-$* > $(BUILD)/signoff_ci/group_$*.log 2>&1; \
 	    status=$$?; cat $(BUILD)/signoff_ci/group_$*.log; echo "sign-off group $*: ended at $$(date -u +%H:%M:%S)"; exit $$status
 
-# release 1.1 and the patched top of release 1.2
+# both levels of release 1.3
 ci-group-base:
-	$(SIGNOFF) run signoff/lane.toml --only $(CI_FUNCTION) -j $(CI_SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/cluster.toml --only $(CI_FUNCTION) -j $(CI_SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/cluster_eco.toml --only $(CI_FUNCTION) -j $(CI_SIGNOFF_JOBS)
-# the 1.2 GHz grade's lane and top and its patched top
+	$(call ci_function,lane_seq,$(CI_FUNCTION))
+	$(call ci_function,cluster_seq,$(CI_FUNCTION))
+# both levels of release 2.2
 ci-group-grade:
-	$(call ci_function,lane_1200,$(CI_FUNCTION))
-	$(call ci_function,cluster_1200,$(CI_FUNCTION))
-	$(call ci_function,cluster_1200_eco,$(CI_FUNCTION))
-# both levels of release 3.0
+	$(call ci_function,lane_1200_seq,$(CI_FUNCTION))
+	$(call ci_function,cluster_1200_seq,$(CI_FUNCTION))
+# both levels of release 3.1
 ci-group-lp:
-	$(call ci_function,lane_lp,$(CI_FUNCTION))
-	$(call ci_function,cluster_lp,$(CI_FUNCTION))
-# both levels of release 4.0
+	$(call ci_function,lane_lp_seq,$(CI_FUNCTION))
+	$(call ci_function,cluster_lp_seq,$(CI_FUNCTION))
+# both levels of release 4.1
 ci-group-six:
-	$(call ci_function,lane6,lock$(comma)design)
-	$(call ci_function,cluster6,$(CI_FUNCTION))
+	$(call ci_function,lane6_seq,lock$(comma)design)
+	$(call ci_function,cluster6_seq,$(CI_FUNCTION))
 
 # early sign-off: constraints and taps of the placed lane, the top's netlist
 ci-early: early-lane $(BUILD)/cluster/1_synth.v
@@ -131,40 +131,37 @@ bench-answer: $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh
 model:
 	$(MAKE) -C model model OUT=$(abspath $(BUILD))/model
 
-# Whole sign-off of both levels of release 1.1, of the top after the ECO of
-# release 1.2, of both levels of the 1.2 GHz grade (release 2.0), of its
-# top after the ECO of release 2.1, of both levels of release 3.0 and of
-# both levels of the six-lane release 4.0, from a clean checkout, then the
-# project's own checks on each; SIGNOFF_FLAGS=
-# --release applies the release bars. SIGNOFF_PARALLEL sign-offs run at
-# once, each top after its lane, and each prints its log when it ends.
+# Whole sign-off of both levels of each current release (1.3, 2.2, 3.1 and
+# 4.1), from a clean checkout that builds the earlier releases' databases
+# that their ECOs start from, then the project's own checks on each;
+# SIGNOFF_FLAGS=--release applies the release bars. SIGNOFF_PARALLEL
+# sign-offs run at once, each top after its lane, and each prints its log
+# when it ends. signoff-LEVEL runs any other level's.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_LEVELS = lane cluster cluster_eco lane_1200 cluster_1200 cluster_1200_eco lane_lp cluster_lp lane6 cluster6
-signoff: flow-lane views-lane flow-cluster views-cluster flow-eco views-eco flow-grade views-grade flow-eco-1200 views-eco-1200 \
-    flow-lp views-lp flow-six views-six
+SIGNOFF_LEVELS = $(SEQ_LEVELS)
+OTHER_LEVELS = lane cluster cluster_eco lane_1200 cluster_1200 cluster_1200_eco lane_lp cluster_lp lane6 cluster6
+signoff: flow-seq views-seq
 	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LEVELS:%=signoff-%)
-	$(MAKE) checks
-	$(MAKE) checks-eco
-	$(MAKE) checks-grade
-	$(MAKE) checks-eco-1200
-	$(MAKE) checks-lp
-	$(MAKE) lp-gates
+	$(MAKE) checks-seq
 	$(MAKE) grade-outline
 	$(MAKE) lp-outline
-	$(MAKE) checks-six
-	$(MAKE) six-gates
+	$(MAKE) seq-outline
 	$(MAKE) six-wires
 	$(MAKE) formal-answer
 	$(MAKE) formal-answer-fault
 
-.PHONY: $(SIGNOFF_LEVELS:%=signoff-%)
+.PHONY: $(SIGNOFF_LEVELS:%=signoff-%) $(OTHER_LEVELS:%=signoff-%)
 signoff-cluster signoff-cluster_eco: signoff-lane
 signoff-cluster_1200 signoff-cluster_1200_eco: signoff-lane_1200
 signoff-cluster_lp: signoff-lane_lp
 signoff-cluster6: signoff-lane6
-$(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
+signoff-cluster_seq: signoff-lane_seq
+signoff-cluster_1200_seq: signoff-lane_1200_seq
+signoff-cluster_lp_seq: signoff-lane_lp_seq
+signoff-cluster6_seq: signoff-lane6_seq
+$(SIGNOFF_LEVELS:%=signoff-%) $(OTHER_LEVELS:%=signoff-%): signoff-%:
 	@mkdir -p $(BUILD)/signoff_logs
 	@echo "sign-off: $* started at $$(date -u +%H:%M:%S)"
 	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_logs/$*.log 2>&1; \

@@ -80,9 +80,36 @@ def inside(statement, box, margin=40):
     return any(x1 - margin <= x <= x2 + margin and y1 - margin <= y <= y2 + margin for x, y in statement["points"])
 
 
+# Take off the shapes on the ECO's layers that land on a lost pin, then
+# every shape on those layers that is left with one neighbour or none and
+# lands on no kept pin, until none is. The rest still joins the kept pins,
+# and the wires above the ECO's layers stay as they are.
+def prune_branch(statements, pins, top):
+    def low(statement):
+        return all(metal_index(metal) <= top for metal in metals(statement))
+
+    def on(statement, kind):
+        return any(inside(statement, box, margin=0) for box in pins[kind])
+
+    kept = [statement for statement in statements
+            if not (low(statement) and on(statement, "lost") and not on(statement, "kept"))]
+    pruned = True
+    while pruned:
+        pruned = False
+        for statement in list(kept):
+            if not low(statement) or on(statement, "kept"):
+                continue
+            neighbours = sum(1 for other in kept if other is not statement and touches(statement, other))
+            if neighbours <= 1:
+                kept.remove(statement)
+                pruned = True
+    return kept
+
+
 def main():
-    # usage: trim_wires.py IN.def NETS.txt TOP_LAYER OUT.def
-    in_path, nets_path, top_layer, out_path = sys.argv[1:]
+    # usage: trim_wires.py IN.def NETS.txt TOP_LAYER OUT.def [prune]
+    in_path, nets_path, top_layer, out_path, *options = sys.argv[1:]
+    prune = "prune" in options
     top = metal_index(top_layer)
     trimmed = {}
     with open(nets_path) as handle:
@@ -122,8 +149,13 @@ def main():
                     component.append(statement)
                     grown = True
 
-        # A part that also reaches a kept pin goes with the whole wire.
-        if any(inside(statement, box) for statement in component for box in pins["kept"]):
+        # A part that also reaches a kept pin goes with the whole wire, or
+        # where the level asks, loses only the branch to the lost pins.
+        if any(inside(statement, box) for statement in component for box in pins["kept"]) and prune:
+            kept = prune_branch(statements, pins, top)
+            print(f"trim: {net}: the part at the lost pins reaches a kept pin, "
+                  f"{len(statements) - len(kept)} of {len(statements)} shapes of the lost pins' branch removed")
+        elif any(inside(statement, box) for statement in component for box in pins["kept"]):
             kept = []
             print(f"trim: {net}: the part at the lost pins reaches a kept pin, the whole wire is removed")
         else:

@@ -6,6 +6,9 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
+foreach master $macros {
+    read_lef [macro_view $master lef]
+}
 foreach {master view} $block_views {
     read_lef $build/$view.lef
 }

@@ -9,13 +9,19 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
+foreach master $macros {
+    read_lef [macro_view $master lef]
+}
 foreach {master view} $block_views {
     read_lef $build/$view.lef
 }
 # Cut the wire of each net that lost a pin back from that pin, on the ECO's
 # layers, so that it does not end on a pin of another net.
+# Where the level asks, a wire whose lost pin lies on its way to a kept pin
+# loses only its branch to the lost pin, so that its upper wires stay.
 puts [exec python3 eco/trim_wires.py $build/eco_connect.def $build/eco_nets.txt \
-    [lindex [split $eco_signal_layers -] end] $build/eco_trim.def]
+    [lindex [split $eco_signal_layers -] end] $build/eco_trim.def \
+    {*}[expr {[info exists eco_trim_prune] && $eco_trim_prune ? "prune" : ""}]]
 read_def $build/eco_trim.def
 set block [ord::get_db_block]
 set ::clock_tree_built 1

@@ -64,7 +64,7 @@ MODES = func shift
 
 # Each level's macros, by master name, as the kit's list gives their views.
 LANE_MACROS = fakeram7_256x32 fakeram7_128x64
-macro_views = $(if $(filter lane lane_1200 lane_lp% lane6,$(2)),$(shell awk -F'\t' -v column=$(1) \
+macro_views = $(if $(filter lane%,$(2)),$(shell awk -F'\t' -v column=$(1) \
     'NR == 1 { for (i = 1; i <= NF; i++) if ($$i == column) field = i } \
      index(" $(LANE_MACROS) ", " " $$1 " ") { print $$field }' $(TECH_DIR)/sram_macros.tsv 2>/dev/null))
 

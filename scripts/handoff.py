@@ -11,7 +11,13 @@ import tomllib
 
 LEVELS = [("lane", "slc_lane"), ("cluster", "slc_cluster")]
 FLOW_LEVELS = {"cluster_eco": "cluster", "cluster_1200_eco": "cluster_1200", "lane_lp": "lane", "cluster_lp": "cluster",
-               "lane6": "lane", "cluster6": "cluster"}
+               "lane6": "lane", "cluster6": "cluster", "lane_seq": "lane", "lane_1200_seq": "lane_1200",
+               "lane_lp_seq": "lane", "lane6_seq": "lane", "cluster_seq": "cluster", "cluster_1200_seq": "cluster_1200",
+               "cluster_lp_seq": "cluster", "cluster6_seq": "cluster"}
+# levels whose database an ECO's last stage wrote: the tops' ECOs, the
+# lanes' sequencer ECO, and the tops that keep the database of a top ECO
+ECO_FINISHED = {"cluster_eco", "cluster_1200_eco", "lane_seq", "lane_1200_seq", "lane_lp_seq", "lane6_seq",
+                "cluster_seq", "cluster_1200_seq"}
 CORNERS = ["slow", "typical", "fast"]
 SRAM = "the SRAM macros' typical-only Liberty, derated 10%"
 NOTES = {
@@ -248,9 +254,9 @@ def main():
         database = f"{folder}/11_finish.odb"
         views = [("gds", "layout", "", f"{folder}/final.gds", f"{top}.gds", "GDS merge (flow/gds_merge.py)"),
                  ("def", "placed and routed design", "", f"{folder}/final.def", f"{top}.def",
-                  "flow/eco_finish.tcl" if folders[level].endswith("_eco") else "flow/11_finish.tcl"),
+                  "flow/eco_finish.tcl" if folders[level] in ECO_FINISHED else "flow/11_finish.tcl"),
                  ("netlist", "netlist", "", f"{folder}/final.v", f"{top}.v",
-                  "flow/eco_finish.tcl" if folders[level].endswith("_eco") else "flow/11_finish.tcl"),
+                  "flow/eco_finish.tcl" if folders[level] in ECO_FINISHED else "flow/11_finish.tcl"),
                  ("lef", "abstract", "", f"{folder}/final/{top}.lef", f"{top}.lef", "flow/12_views.tcl, slow session"),
                  ("spares", "spare cell list", "", f"{folder}/final/{top}_spares.tsv", f"{top}_spares.tsv",
                   "flow/12_spares.tcl")]
@@ -261,7 +267,7 @@ def main():
             views.append((f"lib shift {corner}", "timing model, shift mode", corner,
                           f"{folder}/final/{top}_shift_{corner}.lib", f"{top}_shift_{corner}.lib",
                           f"flow/12_views.tcl, {corner} session in the shift mode"))
-        finish = "flow/eco_finish.tcl" if folders[level].endswith("_eco") else "flow/11_finish.tcl"
+        finish = "flow/eco_finish.tcl" if folders[level] in ECO_FINISHED else "flow/11_finish.tcl"
         for corner in CORNERS:
             views.append((f"spef {corner}", "parasitics", corner, f"{folder}/final_{corner}.spef",
                           f"{top}_{corner}.spef", finish))

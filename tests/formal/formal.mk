@@ -1,7 +1,7 @@
 # Formal proofs on every file list
 
 # file lists, and the patched copy that each ECO list needs first
-FORMAL_LISTS = base grade eco eco_1200 eco_lp six
+FORMAL_LISTS = base grade eco eco_1200 eco_lp six seq_base seq_1200 seq_lp seq_six
 FORMAL_RTL_base = $(RTL)
 FORMAL_RTL_grade = $(GRADE_RTL)
 FORMAL_RTL_eco = $(ECO_RTL_FILES)
@@ -12,6 +12,14 @@ FORMAL_RTL_eco_lp = $(ECO_LP_RTL_FILES)
 FORMAL_SOURCE_eco_lp = $(ECO_LP_DIR)/rtl/slc_top_regs.v
 FORMAL_RTL_six = $(SIX_RTL_FILES)
 FORMAL_SOURCE_six = $(SIX_DIR)/rtl/slc_cluster.v
+FORMAL_RTL_seq_base = $(SEQ_BASE_RTL)
+FORMAL_RTL_seq_1200 = $(SEQ_1200_RTL)
+FORMAL_RTL_seq_lp = $(SEQ_LP_RTL)
+FORMAL_RTL_seq_six = $(SEQ_SIX_RTL)
+FORMAL_SOURCE_seq_base = $(SEQ_BASE_DIR)/rtl/slc_sequencer.v
+FORMAL_SOURCE_seq_1200 = $(SEQ_1200_DIR)/rtl/slc_sequencer.v
+FORMAL_SOURCE_seq_lp = $(SEQ_LP_DIR)/rtl/slc_sequencer.v
+FORMAL_SOURCE_seq_six = $(SEQ_SIX_DIR)/rtl/slc_sequencer.v
 
 # Revision byte of the ID word that the answer proof expects: 1 on the
 # lists that carry the register answers of release 1.2. The lane count is
@@ -22,6 +30,10 @@ FORMAL_REVISION_eco = 1
 FORMAL_REVISION_eco_1200 = 1
 FORMAL_REVISION_eco_lp = 1
 FORMAL_REVISION_six = 1
+FORMAL_REVISION_seq_base = 1
+FORMAL_REVISION_seq_1200 = 1
+FORMAL_REVISION_seq_lp = 1
+FORMAL_REVISION_seq_six = 1
 
 # Limit each run's solver processes and every task's time. A task that
 # runs out of time ends as TIMEOUT and fails its target.

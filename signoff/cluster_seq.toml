@@ -1,0 +1,59 @@
+include = ["signoff/cluster.limits.toml", "signoff/cluster_top.toml"]
+design = "designs/cluster_seq.json"
+patience = 3
+
+# Release 1.3: the routed top of release 1.2 as it stands, with the lane
+# of release 1.3 (the sequencer's ECO on release 1.2's lane). The file
+# list is release 1.2's with the sequencer patch. The top's own netlist
+# is release 1.2's, since the lane is a black box in it.
+[files]
+synth = "build/cluster_eco/1_synth.v"
+def = "build/cluster_seq/final.def"
+gds = "build/cluster_seq/final.gds"
+
+# The top's own layout is release 1.2's database, unchanged: only the
+# lane inside it changes, in its own M1 to M3.
+[frozen]
+start = "build/cluster_eco/final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "outline", "ports"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.2's top database with a new lane of the same abstract"
+
+# no cell or wire of the top changed
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+# Lane views: the lane of release 1.3, in place of the routed lane's by default.
+[vars]
+lane_lef = "build/lane_seq/final/slc_lane.lef"
+lane_gds = "build/lane_seq/final.gds"
+lane_lib_slow = "build/lane_seq/final/slc_lane_slow.lib"
+lane_lib_typical = "build/lane_seq/final/slc_lane_typical.lib"
+lane_lib_fast = "build/lane_seq/final/slc_lane_fast.lib"
+lane_report = "build/signoff/lane_seq/report.json"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster_shift.sdc"]

@@ -136,10 +136,12 @@ model:
 # that their ECOs start from, then the project's own checks on each;
 # SIGNOFF_FLAGS=--release applies the release bars. SIGNOFF_PARALLEL
 # sign-offs run at once, each top after its lane, and each prints its log
-# when it ends. signoff-LEVEL runs any other level's.
+# when it ends; FORMAL_PARALLEL lists run their answer proofs at once.
+# signoff-LEVEL runs any other level's.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
+FORMAL_PARALLEL ?= 4
 SIGNOFF_LEVELS = $(SEQ_LEVELS)
 OTHER_LEVELS = lane cluster cluster_eco lane_1200 cluster_1200 cluster_1200_eco lane_lp cluster_lp lane6 cluster6
 signoff: flow-seq views-seq
@@ -149,7 +151,7 @@ signoff: flow-seq views-seq
 	$(MAKE) lp-outline
 	$(MAKE) seq-outline
 	$(MAKE) six-wires
-	$(MAKE) formal-answer
+	$(MAKE) -j $(FORMAL_PARALLEL) formal-answer
 	$(MAKE) formal-answer-fault
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-%) $(OTHER_LEVELS:%=signoff-%)

@@ -187,7 +187,9 @@ $(eval $(call seq_checks,six,lane6_seq,cluster6_seq,$(SEQ_SIX_RTL),constraints))
 .PHONY: checks-seq
 checks-seq: checks-seq-base checks-seq-1200 checks-seq-lp checks-seq-six
 
-# Each new level's outline, pins and LEF ports against its base level's
+# Each new level's outline, pins and LEF ports against its base level's,
+# and each new top's database, netlist and parasitics, which must be its
+# base top's files
 SEQ_PAIRS = lane:lane_seq lane_1200:lane_1200_seq lane_lp:lane_lp_seq lane6:lane6_seq \
     cluster_eco:cluster_seq cluster_1200_eco:cluster_1200_seq cluster_lp:cluster_lp_seq cluster6:cluster6_seq
 seq_macro = $(if $(filter lane%,$(1)),slc_lane,slc_cluster)
@@ -198,6 +200,14 @@ seq-outline: $(foreach pair,$(SEQ_PAIRS),$(foreach level,$(subst :, ,$(pair)),$(
 	$(foreach pair,$(SEQ_PAIRS),python3 scripts/compare_outline.py --level $(word 2,$(subst :, ,$(pair))) \
 	    --macro $(call seq_macro,$(pair)) $(foreach kind,final.def final/$(call seq_macro,$(pair)).lef,\
 	    $(BUILD)/$(word 1,$(subst :, ,$(pair)))/$(kind) $(BUILD)/$(word 2,$(subst :, ,$(pair)))/$(kind)) || status=1;) \
+	for pair in $(filter cluster%,$(SEQ_PAIRS)); do \
+	    same=1; \
+	    for file in $(SEQ_TOP_FILES); do \
+	        if cmp -s $(BUILD)/$${pair%%:*}/$$file $(BUILD)/$${pair#*:}/$$file; then :; \
+	        else echo "seq outline: $${pair#*:}/$$file differs from $${pair%%:*}/$$file"; same=0; status=1; fi; \
+	    done; \
+	    [ $$same = 0 ] || echo "seq outline: $${pair#*:} holds the database, netlist and parasitics of $${pair%%:*}"; \
+	done; \
 	if [ $$status = 0 ]; then echo "seq outline: PASS"; else echo "seq outline: FAIL"; exit 1; fi
 
 # Hand-off of each release: both levels' views with a manifest, after the

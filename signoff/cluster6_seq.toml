@@ -11,34 +11,9 @@ synth = "build/cluster6/1_synth.v"
 def = "build/cluster6_seq/final.def"
 gds = "build/cluster6_seq/final.gds"
 
-# The top's own layout is release 4.0's database, unchanged: only the
-# lane inside it changes, in its own M1 to M3.
-[frozen]
-start = "build/cluster6/final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "outline", "ports"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 4.0's top database with a new lane of the same abstract"
-
-# no cell or wire of the top changed
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# The top's own placed and routed design is release 4.0's file, so there is
+# no [frozen] table: sign-off refuses one whose start is the final layout
+# itself. make seq-outline checks that the DEF is the same file.
 
 # Lane views: the lane of release 4.1, in place of the six-lane derivative's lane.
 [vars]

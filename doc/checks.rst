@@ -51,6 +51,11 @@ target                 what it runs                                      time
                        2 M cycles
 ``ir-sweep-cluster6``  static drop trial of the six-lane top's grid at   15 s
                        30 pad offsets (``-j 4``)
+``checks-seq-base``    all of the above on both levels of release 1.3;
+                       ``-1200``, ``-lp`` and ``-six`` on those of 2.2,
+                       3.1 and 4.1, ``checks-seq`` on all four
+``seq-outline``        die, pins, LEF ports and block places of every     5 s
+                       level of 1.3 to 4.1 against its base level
 ====================== ================================================= ========
 
 Each check prints its progress and ends with a line ``NAME: PASS`` or

@@ -626,6 +626,70 @@ target                            result
 ``handoff-lp``                    ``handoff_lp/`` with both levels' views and manifest
 ================================= ====================================================
 
+Metal-only ECO of the lanes
+---------------------------
+
+Releases 1.3, 2.2, 3.1 and 4.1 mend the SIMD master's hold of
+kernel-buffer reads after a ``SWAP`` (Interface of the stream lane
+cluster, Pipeline and Revisions) in the routed lanes of releases 1.2, 2.1,
+3.0 and 4.0, and keep each top's routed database. The sequencer change and
+the lane control unit test's new case are patches, ``eco/seq_rtl.patch``
+and ``eco/seq_unit.patch``, which ``make seq-src`` applies to a copy of each
+release's patched list (``build/seq_base``, ``seq_1200``, ``seq_lp`` and
+``seq_six``). Synthesis of each copy gives the netlist that the ECO's
+equivalence check compares the patched lane with.
+
+In the RTL the stall's kernel-buffer term in SIMD mode gains ``ir_loop``.
+In every lane netlist ``ir_kbuf`` feeds two kinds of loads: its own hold
+path back to its ``D`` input, and one complex gate of the stall that holds
+both branches, streaming and master. ``eco/seq_nets.py`` sorts the loads by
+the endpoints that they reach, then simulates the netlist on 4,096 random
+values of every register, port and macro output, from the cells' Liberty
+functions. It compares the nets after the stall pins with the patched term
+at every stall pin, and takes the fewest pins at which
+``NOT(ir_kbuf AND ir_loop)`` (or its inverse) gives the same values on
+every pattern. In all four lanes that is one pin, the master's branch, so
+a spare NOR2 of the two registers' ``QN`` outputs and a spare inverter
+carry the change, next to the sequencer, and ``mode`` is not needed. The
+script stops if no pattern shows the patch; it falls back to moving every
+stall pin to ``NOT(ir_kbuf AND (ir_loop OR NOT mode[0]))`` where no single
+pin fits, which no lane needed. Sign-off's equivalence check proves the
+result.
+
+The stages are ``eco_seq_connect`` (the edits, in the spare group nearest
+to ``ir_kbuf`` and the moved pin, ``flow/eco_seq_connect.tcl`` with
+``eco/seq_patch.tcl``), and ``eco_route`` and ``eco_finish`` as for the
+top. In every lane the moved pin sits next to a pin of the same gate that
+keeps ``ir_kbuf``, so the trim of the old wire reaches a kept pin. In the
+lanes of 2.2, 3.1 and 4.1, removing the whole wire took an M4 hop with it,
+so there ``eco_trim_prune`` makes ``eco/trim_wires.py`` remove only the shapes on
+M1 to M3 that land on the lost pin, and then every shape on those layers
+that is left with one neighbour or none and lands on no kept pin. The
+wires above M3 stay. In release 3.1's lane the new net reaches its pin
+over a 0.1 um jog of M4 with two V3 vias, where the pin's access is
+crowded on M2 and M3. Keep-outs on M4 there stood too close to other nets'
+M4 wires and left the route open, so that lane changes V3 and M4 too.
+
+Each top (``cluster_seq``, ``cluster_1200_seq``, ``cluster_lp_seq``,
+``cluster6_seq``) copies its base top's routed database, netlist and
+parasitics, merges its GDS with the new lane's, and writes its own views
+again from the new lane's views. The lane's abstract is the base lane's,
+line for line, and ``make seq-outline`` compares die, pins, LEF ports and
+block places of every new level with its base.
+
+=============================================== ===================================================
+target                                          result
+=============================================== ===================================================
+``flow-seq``, ``views-seq``                     the four lanes and four tops, their comparisons
+                                                with the base levels, pictures and views
+``seq-unit``                                    the lane control unit test on every patched copy,
+                                                and its failure on the present RTL
+``checks-seq``                                  the project's checks on both levels of each release
+``seq-outline``                                 outline, pins and LEF ports against the base levels
+``handoff-seq-base``, ``-1200``, ``-lp``,       the views and manifest of releases 1.3, 2.2, 3.1
+``-six``                                        and 4.1
+=============================================== ===================================================
+
 Checks
 ------
 

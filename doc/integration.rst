@@ -19,7 +19,9 @@ is release 1.0 with the memory-access fix in the RTL and spare cells at
 both levels. The release records give the checksums of the views. The
 1.2 GHz grade, releases 2.0 and 2.1 (current), takes the same place and
 is described in its own section, as is release 3.0, the low-power version
-of the 1.0 GHz grade, which drops into release 1.2's place.
+of the 1.0 GHz grade, which drops into release 1.2's place. Releases 1.3,
+2.2, 3.1 and 4.1 mend the lanes of 1.2, 2.1, 3.0 and 4.0 in the metal
+layers and drop into their places; their section gives what changes.
 
 Hand-off views
 --------------
@@ -715,6 +717,50 @@ to 17,681 ns and streaming 28,657 to 33,284 ns
 ``make handoff-six`` writes the views of release 4.0 to
 ``build/handoff_six`` in the same form as ``make handoff``;
 ``runs/handoff_4_0.tsv`` keeps its manifest.
+
+Releases 1.3, 2.2, 3.1 and 4.1, the sequencer ECO
+--------------------------------------------------
+
+Each of these releases is the release before it with the lane's sequencer
+mended in the metal layers, so that a SIMD master issues an operation that
+reads the kernel buffer in the cycle after a ``SWAP`` (interface
+description, Pipeline and Revisions). Results are the same as before, and
+a SIMD kernel whose next instruction after a ``SWAP`` reads the kernel
+buffer gains up to 8 cycles at each ``SWAP``. The ports, pins, abstracts,
+pads, constraints, scan chains and register answers are those of the
+release that each replaces, so each drops into that release's place:
+
+=========== ========= =================================== ================================
+release     replaces  lane masks that change              spare cells used in each lane
+=========== ========= =================================== ================================
+1.3         1.2       M1, V1, M2, V2, M3                  a NOR2 and an inverter
+2.2         2.1       M1, V1, M2, V2, M3                  a NOR2
+3.1         3.0       M1, V1, M2, V2, M3, V3, M4          a NOR2 and an inverter
+4.1         4.0       M1, V1, M2, V2, M3                  a NOR2 and an inverter
+=========== ========= =================================== ================================
+
+The lane's abstract has the same lines as before, in another order. Its
+GDS, netlist, parasitics and timing views are new files. The top's own
+placed and routed design, netlist and parasitics are the files of the
+release that it replaces. Its GDS holds the new lane, and its timing
+views are written again from the new lane's, so they are new files too.
+In the SoC you replace both levels' GDS and timing views, and the
+floorplan, pads and grid stay as they are. In 3.1 the lane's V3 and M4
+change by one jog of 0.1 um and two vias, beside the sequencer's stall
+gate (Implementation flow, Metal-only ECO of the lanes).
+
+Every figure of the release that each replaces holds for it, within the
+run's precision: the lanes' setup and hold margins, power and drop are
+the same to 0.1 ps, 0.01 mW and 0.001% (run ``seq_eco``). The bench's
+SIMD rate rises from 7,976.6 to 7,988.3 complex MACs per 1,000 cycles
+with eight lanes, and from 5,982.5 to 5,991.2 with six, because the
+correlation kernels read the kernel buffer right after their ``SWAP``.
+
+``make handoff-seq-base``, ``handoff-seq-1200``, ``handoff-seq-lp`` and
+``handoff-seq-six`` write the views of releases 1.3, 2.2, 3.1 and 4.1 to
+``build/handoff_seq_base`` and the like, in the same form as ``make
+handoff``, after the outline check against the base levels
+(``make seq-outline``).
 
 Known limits
 ------------

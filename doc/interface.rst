@@ -565,6 +565,10 @@ release  grade    lanes revision ``ID``       write to ``LANE_STATUS`` or ``ID``
 2.1      1.2 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
 3.0      1.0 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
 4.0      1.0 GHz  6     1        0x5C1A0106   refused, completes with ``apb_pslverr``
+1.3      1.0 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
+2.2      1.2 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
+3.1      1.0 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
+4.1      1.0 GHz  6     1        0x5C1A0106   refused, completes with ``apb_pslverr``
 ======== ======== ===== ======== ============ ==============================================
 
 Release 2.0, the first of the 1.2 GHz grade, was built from the RTL of
@@ -578,3 +582,12 @@ gives the answers of revision 1, and its ``ID`` differs from that of 3.0
 only in the lane count. Software that must
 also run on release 1.1 or 2.0 does not write these two registers, or
 accepts either answer.
+
+Releases 1.3, 2.2, 3.1 and 4.1 change the lanes of releases 1.2, 2.1, 3.0
+and 4.0 in the metal layers, and answer as those releases do. In them a
+SIMD master issues an operation that reads the kernel buffer in the cycle
+after a ``SWAP``, as Pipeline describes. In the earlier releases the
+master's decode also holds such an operation until 8 cycles have passed
+since the last ``SWAP`` left the master, as it holds a ``LOOP`` that
+counts from the kernel buffer. The results are the same and only their
+cycles differ, so ``ID`` does not tell the two apart.

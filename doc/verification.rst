@@ -912,7 +912,7 @@ Proofs on every file list
 -------------------------
 
 ``make formal-lane`` and ``make formal-answer`` run their proofs on each
-of the six file lists, each in a folder of its own
+of the ten file lists, each in a folder of its own
 (``build/formal_LIST``):
 
 ============ ======= ============================================================
@@ -927,6 +927,12 @@ list         release files
                      (``make eco-src-lp``, list from ``make lp-rtl``)
 ``six``      4.0     the six-lane copy of the ``eco_lp`` list in ``build/eco_six/rtl``
                      (``make six-src``, list from ``make six-rtl``)
+``seq_base`` 1.3     the ``eco`` list with the sequencer patch in ``build/seq_base/rtl``
+                     (``make seq-src``)
+``seq_1200`` 2.2     the ``eco_1200`` list with the sequencer patch in
+                     ``build/seq_1200/rtl``
+``seq_lp``   3.1     the ``eco_lp`` list with the sequencer patch in ``build/seq_lp/rtl``
+``seq_six``  4.1     the ``six`` list with the sequencer patch in ``build/seq_six/rtl``
 ============ ======= ============================================================
 
 ``tests/formal/run_list.py`` writes each list's ``.sby`` from the
@@ -943,7 +949,7 @@ TIMEOUT, UNKNOWN and ERROR included. These variables set the runs:
 ==================== ========================================= =====================================
 variable             default                                   meaning
 ==================== ========================================= =====================================
-``FORMAL_LISTS``     ``base grade eco eco_1200 eco_lp six``    the lists to run
+``FORMAL_LISTS``     the ten lists above                       the lists to run
 ``FORMAL_JOBS``      4                                         solver processes of one run at most
 ``FORMAL_TIMEOUT``   3600                                      seconds that each task may take
 ==================== ========================================= =====================================

@@ -173,7 +173,9 @@ $(SIGNOFF_LEVELS:%=signoff-%) $(OTHER_LEVELS:%=signoff-%): signoff-%:
 # no other rule writes. A picture with the same bytes is not copied.
 PICTURES = lane lane_spares cluster cluster_spares cluster_floorplan cluster_eco cluster_eco_spares cluster_eco_change \
     lane_1200 lane_1200_spares cluster_1200 cluster_1200_spares cluster_1200_eco cluster_1200_eco_spares \
-    cluster_1200_eco_change lane_lp lane_lp_spares cluster_lp cluster_lp_spares lane6 lane6_spares cluster6 cluster6_spares
+    cluster_1200_eco_change lane_lp lane_lp_spares cluster_lp cluster_lp_spares lane6 lane6_spares cluster6 cluster6_spares \
+    lane_seq lane_seq_change lane_1200_seq lane_1200_seq_change lane_lp_seq lane_lp_seq_change lane6_seq lane6_seq_change \
+    cluster_seq cluster_1200_seq cluster_lp_seq cluster6_seq
 pictures: $(PICTURES:%=$(PICTURE_DIR)/%.png)
 	@mkdir -p doc/images
 	@for picture in $(PICTURES); do \

@@ -84,6 +84,10 @@ FORMAL_RTL_DIR_eco = $(ECO_DIR)/rtl
 FORMAL_RTL_DIR_eco_1200 = $(ECO_1200_DIR)/rtl
 FORMAL_RTL_DIR_eco_lp = $(ECO_LP_DIR)/rtl
 FORMAL_RTL_DIR_six = $(SIX_DIR)/rtl
+FORMAL_RTL_DIR_seq_base = $(SEQ_BASE_DIR)/rtl
+FORMAL_RTL_DIR_seq_1200 = $(SEQ_1200_DIR)/rtl
+FORMAL_RTL_DIR_seq_lp = $(SEQ_LP_DIR)/rtl
+FORMAL_RTL_DIR_seq_six = $(SEQ_SIX_DIR)/rtl
 
 .PHONY: $(FORMAL_FAULT_RUNS)
 

@@ -24,13 +24,14 @@ include scripts/power.mk
 
 all: flow-lane flow-cluster flow-eco flow-grade flow-eco-1200 flow-lp
 
-# The test command of CI: unit tests, the proof of the lane access check
-# on every file list, the planted cases of the netlist checks, the patched
-# top unit test on each list and its mutants of the ECO, the 1.2 GHz
-# grade's unit proofs, unit tests and mutants, the low-power units against
-# the base ones and their mutants, the latency run with the lane port
-# monitor on the base, 3.0 and six-lane lists, the function sign-off of
-# every level, the lane through global placement with its equivalence
+# The test command of CI: unit tests, the sequencer patch's unit test and
+# its failure on the present RTL, the proof of the lane access check on
+# every file list, the planted cases of the netlist checks, the patched top
+# unit test on each list and its mutants of the ECO, the 1.2 GHz grade's
+# unit proofs, unit tests and mutants, the low-power units against the base
+# ones and their mutants, the latency run with the lane port monitor on the
+# base, 3.0 and six-lane lists, the function sign-off of the current
+# releases' levels, the lane through global placement with its equivalence
 # proof, and early sign-off of both.
 test: ci
 ci: unit unit-mutant seq-unit formal-lane formal-lane-fault check-cases eco-unit eco-unit-1200 eco-unit-lp eco-unit-six eco-mutants grade-equiv grade-equiv-fault \

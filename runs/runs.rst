@@ -406,6 +406,51 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0
      - 0
      - 2,870
+   * - ``seq_eco``
+     - lane_seq
+     - 1.3 lane, metal-only ECO of the 1.2 lane (NOR2, INV; M1 to M3), whole sign-off with ``--record``: PASS, 38.08 mW
+     - +47.3
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 2,818
+   * - ``seq_eco``
+     - lane_1200_seq
+     - 2.2 lane, the ECO on the 2.1 lane (NOR2; M1 to M3), whole sign-off with ``--record``: PASS, 45.36 mW
+     - +51.7
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 2,887
+   * - ``seq_eco``
+     - lane_lp_seq
+     - 3.1 lane, the ECO on the 3.0 lane (NOR2, INV; M1 to M3, V3, M4), whole sign-off with ``--record``: PASS, 25.36 mW
+     - +95.0
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 2,775
+   * - ``seq_eco``
+     - lane6_seq
+     - 4.1 lane, the ECO on the 4.0 lane (NOR2, INV; M1 to M3), whole sign-off with ``--record``: PASS, 25.96 mW
+     - +55.0
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 2,801
+   * - ``seq_eco``
+     - cluster_seq, cluster_1200_seq, cluster_lp_seq, cluster6_seq
+     - the tops of 1.2, 2.1, 3.0 and 4.0 unchanged with the new lanes, whole sign-off with ``--record`` (after a first run failed on a frozen table whose start is the final layout): PASS, 313.11, 373.03, 211.27 and 162.67 mW
+     - +134.2, +36.4, +133.5, +149.8
+     - 0
+     - +14.1, +13.5, +12.2, +14.7 (FF)
+     - 0
+     - 0
+     - 3,650, 3,674, 3,577, 2,870
 
 Release history
 ---------------
@@ -424,6 +469,10 @@ release grade   commit      content                                 records
 2.1     1.2 GHz ``0299a7b`` metal-only ECO of the 2.0 top           ``release_2_1``, ``eco_2_1``
 3.0     1.0 GHz ``1a0d720`` both levels at lower power, 1.2 answers ``release_3_0``, ``low_power``
 4.0     1.0 GHz ``dd21f15`` six-lane derivative of 3.0              ``release_4_0``, ``six_lane``
+1.3     1.0 GHz (pending)   metal-only ECO of the 1.2 lane          ``release_seq``, ``seq_eco``
+2.2     1.2 GHz (pending)   metal-only ECO of the 2.1 lane          ``release_seq``, ``seq_eco``
+3.1     1.0 GHz (pending)   metal-only ECO of the 3.0 lane          ``release_seq``, ``seq_eco``
+4.1     1.0 GHz (pending)   metal-only ECO of the 4.0 lane          ``release_seq``, ``seq_eco``
 ======= ======= =========== ======================================= ==================================
 
 Release 1.0

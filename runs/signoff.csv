@@ -41,6 +41,27 @@ cluster6,simd_cmacs_per_lane_kcycle,997.083
 cluster6,synth_cells,11358
 cluster6,timed_endpoints,14321
 cluster6,wire_length_um,234227
+cluster6_seq,bench_broadcast_skew_cycles,0
+cluster6_seq,bench_hop_latency_max_cycles,4
+cluster6_seq,bench_hop_latency_min_cycles,4
+cluster6_seq,bench_lanes,6
+cluster6_seq,bench_simd_cmacs_per_kcycle,5991.2
+cluster6_seq,bench_stream_samples_per_kcycle,996
+cluster6_seq,cell_area_um2,2870.13
+cluster6_seq,core_area_um2,69224.4
+cluster6_seq,die_area_um2,71654.2
+cluster6_seq,excepted_endpoints,380
+cluster6_seq,exceptions,14
+cluster6_seq,hold_slack_ns,0.014698
+cluster6_seq,hop_latency_spread_cycles,0
+cluster6_seq,max_delays_ns,1
+cluster6_seq,period_ns,1
+cluster6_seq,power_mw,162.674
+cluster6_seq,setup_slack_ns,0.149777
+cluster6_seq,simd_cmacs_per_lane_kcycle,998.533
+cluster6_seq,synth_cells,11358
+cluster6_seq,timed_endpoints,14321
+cluster6_seq,wire_length_um,234227
 cluster_1200,bench_broadcast_skew_cycles,0
 cluster_1200,bench_hop_latency_max_cycles,4
 cluster_1200,bench_hop_latency_min_cycles,4
@@ -87,6 +108,29 @@ cluster_1200_eco,stream_gsamples_per_port_s,1.19568
 cluster_1200_eco,synth_cells,14895
 cluster_1200_eco,timed_endpoints,17867
 cluster_1200_eco,wire_length_um,324101
+cluster_1200_seq,bench_broadcast_skew_cycles,0
+cluster_1200_seq,bench_hop_latency_max_cycles,4
+cluster_1200_seq,bench_hop_latency_min_cycles,4
+cluster_1200_seq,bench_lanes,8
+cluster_1200_seq,bench_simd_cmacs_per_kcycle,7988.3
+cluster_1200_seq,bench_stream_samples_per_kcycle,996
+cluster_1200_seq,cell_area_um2,3673.87
+cluster_1200_seq,core_area_um2,91998.8
+cluster_1200_seq,die_area_um2,94782.8
+cluster_1200_seq,excepted_endpoints,380
+cluster_1200_seq,exceptions,14
+cluster_1200_seq,hold_slack_ns,0.0135
+cluster_1200_seq,hop_latency_spread_cycles,0
+cluster_1200_seq,max_delays_ns,0.833
+cluster_1200_seq,period_ns,0.833
+cluster_1200_seq,power_mw,373.028
+cluster_1200_seq,setup_slack_ns,0.036444
+cluster_1200_seq,simd_cmacs_per_lane_kcycle,998.538
+cluster_1200_seq,simd_gcmacs_per_s,9.5898
+cluster_1200_seq,stream_gsamples_per_port_s,1.19568
+cluster_1200_seq,synth_cells,14895
+cluster_1200_seq,timed_endpoints,17867
+cluster_1200_seq,wire_length_um,324101
 cluster_eco,bench_broadcast_skew_cycles,0
 cluster_eco,bench_hop_latency_max_cycles,4
 cluster_eco,bench_hop_latency_min_cycles,4
@@ -129,6 +173,48 @@ cluster_lp,simd_cmacs_per_lane_kcycle,997.075
 cluster_lp,synth_cells,14870
 cluster_lp,timed_endpoints,17865
 cluster_lp,wire_length_um,321843
+cluster_lp_seq,bench_broadcast_skew_cycles,0
+cluster_lp_seq,bench_hop_latency_max_cycles,4
+cluster_lp_seq,bench_hop_latency_min_cycles,4
+cluster_lp_seq,bench_lanes,8
+cluster_lp_seq,bench_simd_cmacs_per_kcycle,7988.3
+cluster_lp_seq,bench_stream_samples_per_kcycle,996
+cluster_lp_seq,cell_area_um2,3577.26
+cluster_lp_seq,core_area_um2,91998.8
+cluster_lp_seq,die_area_um2,94782.8
+cluster_lp_seq,excepted_endpoints,380
+cluster_lp_seq,exceptions,14
+cluster_lp_seq,hold_slack_ns,0.012204
+cluster_lp_seq,hop_latency_spread_cycles,0
+cluster_lp_seq,max_delays_ns,1
+cluster_lp_seq,period_ns,1
+cluster_lp_seq,power_mw,211.275
+cluster_lp_seq,setup_slack_ns,0.133483
+cluster_lp_seq,simd_cmacs_per_lane_kcycle,998.538
+cluster_lp_seq,synth_cells,14870
+cluster_lp_seq,timed_endpoints,17865
+cluster_lp_seq,wire_length_um,321843
+cluster_seq,bench_broadcast_skew_cycles,0
+cluster_seq,bench_hop_latency_max_cycles,4
+cluster_seq,bench_hop_latency_min_cycles,4
+cluster_seq,bench_lanes,8
+cluster_seq,bench_simd_cmacs_per_kcycle,7988.3
+cluster_seq,bench_stream_samples_per_kcycle,996
+cluster_seq,cell_area_um2,3650.06
+cluster_seq,core_area_um2,91998.8
+cluster_seq,die_area_um2,94782.8
+cluster_seq,excepted_endpoints,380
+cluster_seq,exceptions,14
+cluster_seq,hold_slack_ns,0.014061
+cluster_seq,hop_latency_spread_cycles,0
+cluster_seq,max_delays_ns,1
+cluster_seq,period_ns,1
+cluster_seq,power_mw,313.115
+cluster_seq,setup_slack_ns,0.134226
+cluster_seq,simd_cmacs_per_lane_kcycle,998.538
+cluster_seq,synth_cells,14870
+cluster_seq,timed_endpoints,17865
+cluster_seq,wire_length_um,322874
 lane,bench_broadcast_skew_cycles,0
 lane,bench_hop_latency_max_cycles,4
 lane,bench_hop_latency_min_cycles,4
@@ -165,6 +251,24 @@ lane6,setup_slack_ns,0.054984
 lane6,synth_cells,14228
 lane6,timed_endpoints,16118
 lane6,wire_length_um,122138
+lane6_seq,bench_broadcast_skew_cycles,0
+lane6_seq,bench_hop_latency_max_cycles,4
+lane6_seq,bench_hop_latency_min_cycles,4
+lane6_seq,bench_lanes,6
+lane6_seq,bench_simd_cmacs_per_kcycle,5991.2
+lane6_seq,bench_stream_samples_per_kcycle,996
+lane6_seq,cell_area_um2,2800.99
+lane6_seq,core_area_um2,9004.32
+lane6_seq,die_area_um2,9425.97
+lane6_seq,excepted_endpoints,0
+lane6_seq,exceptions,2
+lane6_seq,hold_slack_ns,0.013368
+lane6_seq,period_ns,1
+lane6_seq,power_mw,25.9621
+lane6_seq,setup_slack_ns,0.054984
+lane6_seq,synth_cells,14206
+lane6_seq,timed_endpoints,16118
+lane6_seq,wire_length_um,122165
 lane_1200,bench_broadcast_skew_cycles,0
 lane_1200,bench_hop_latency_max_cycles,4
 lane_1200,bench_hop_latency_min_cycles,4
@@ -183,6 +287,24 @@ lane_1200,setup_slack_ns,0.051666
 lane_1200,synth_cells,15006
 lane_1200,timed_endpoints,16070
 lane_1200,wire_length_um,116587
+lane_1200_seq,bench_broadcast_skew_cycles,0
+lane_1200_seq,bench_hop_latency_max_cycles,4
+lane_1200_seq,bench_hop_latency_min_cycles,4
+lane_1200_seq,bench_lanes,8
+lane_1200_seq,bench_simd_cmacs_per_kcycle,7988.3
+lane_1200_seq,bench_stream_samples_per_kcycle,996
+lane_1200_seq,cell_area_um2,2887.12
+lane_1200_seq,core_area_um2,8981.35
+lane_1200_seq,die_area_um2,9395.42
+lane_1200_seq,excepted_endpoints,0
+lane_1200_seq,exceptions,2
+lane_1200_seq,hold_slack_ns,0.013199
+lane_1200_seq,period_ns,0.833
+lane_1200_seq,power_mw,45.357
+lane_1200_seq,setup_slack_ns,0.051666
+lane_1200_seq,synth_cells,15427
+lane_1200_seq,timed_endpoints,16070
+lane_1200_seq,wire_length_um,116614
 lane_lp,bench_broadcast_skew_cycles,0
 lane_lp,bench_hop_latency_max_cycles,4
 lane_lp,bench_hop_latency_min_cycles,4
@@ -201,3 +323,39 @@ lane_lp,setup_slack_ns,0.094973
 lane_lp,synth_cells,14228
 lane_lp,timed_endpoints,16118
 lane_lp,wire_length_um,111988
+lane_lp_seq,bench_broadcast_skew_cycles,0
+lane_lp_seq,bench_hop_latency_max_cycles,4
+lane_lp_seq,bench_hop_latency_min_cycles,4
+lane_lp_seq,bench_lanes,8
+lane_lp_seq,bench_simd_cmacs_per_kcycle,7988.3
+lane_lp_seq,bench_stream_samples_per_kcycle,996
+lane_lp_seq,cell_area_um2,2775.2
+lane_lp_seq,core_area_um2,8981.35
+lane_lp_seq,die_area_um2,9395.42
+lane_lp_seq,excepted_endpoints,0
+lane_lp_seq,exceptions,2
+lane_lp_seq,hold_slack_ns,0.0126
+lane_lp_seq,period_ns,1
+lane_lp_seq,power_mw,25.3585
+lane_lp_seq,setup_slack_ns,0.094973
+lane_lp_seq,synth_cells,14206
+lane_lp_seq,timed_endpoints,16118
+lane_lp_seq,wire_length_um,112008
+lane_seq,bench_broadcast_skew_cycles,0
+lane_seq,bench_hop_latency_max_cycles,4
+lane_seq,bench_hop_latency_min_cycles,4
+lane_seq,bench_lanes,8
+lane_seq,bench_simd_cmacs_per_kcycle,7988.3
+lane_seq,bench_stream_samples_per_kcycle,996
+lane_seq,cell_area_um2,2817.91
+lane_seq,core_area_um2,8981.35
+lane_seq,die_area_um2,9395.42
+lane_seq,excepted_endpoints,0
+lane_seq,exceptions,2
+lane_seq,hold_slack_ns,0.008782
+lane_seq,period_ns,1
+lane_seq,power_mw,38.0783
+lane_seq,setup_slack_ns,0.047296
+lane_seq,synth_cells,14214
+lane_seq,timed_endpoints,16070
+lane_seq,wire_length_um,112010

@@ -8,6 +8,9 @@ APB block. It is built on ASAP7 in a 1.0 GHz and a 1.2 GHz grade with the
 same outline, pins and cycle behaviour, and the 1.0 GHz grade also in a
 low-power version (release 3.0) that takes release 1.2's place and in a
 six-lane derivative of 3.0 (release 4.0) on a smaller die of its own.
+Releases 1.3, 2.2, 3.1 and 4.1, the current ones, are releases 1.2, 2.1,
+3.0 and 4.0 with the lanes' sequencer mended in the metal layers, so that
+a SIMD master issues a kernel-buffer read in the cycle after a `SWAP`.
 
 ![cluster floorplan](doc/images/cluster_floorplan.png)
 
@@ -21,19 +24,26 @@ into `doc/images`.
 | release | grade | commit | what it is | build and hand-off |
 |---|---|---|---|---|
 | 1.1 | 1.0 GHz | `8cfd26c` | base layers, registers of revision 0 | `make flow-lane views-lane flow-cluster views-cluster`, then `make handoff TOP_BUILD=cluster RELEASE=1.1 HANDOFF_BASE=` |
-| **1.2** | 1.0 GHz | `63de0f8` | metal-only ECO of 1.1 (two register answers, four spare cells) | the same and `make flow-eco views-eco`, then `make handoff` |
+| 1.2 | 1.0 GHz | `63de0f8` | metal-only ECO of 1.1 (two register answers, four spare cells) | the same and `make flow-eco views-eco`, then `make handoff` |
 | 2.0 | 1.2 GHz | `49d045c` | new masks at both levels, 0.833 ns at SS, revision 0 | `make flow-grade views-grade`, then `make handoff-grade GRADE_TOP_BUILD=cluster_1200 GRADE_RELEASE=2.0 GRADE_HANDOFF_BASE=` |
-| **2.1** | 1.2 GHz | `0299a7b` | metal-only ECO of the 2.0 top giving release 1.2's register answers (revision 1), five spare cells; level `cluster_1200_eco` | `make flow-grade views-grade flow-eco-1200 views-eco-1200`, then `make handoff-grade` |
-| **3.0** | 1.0 GHz | `1a0d720` | new masks at both levels with clock gates on the SRAM banks and the CMAC's registers, 25.36 mW a lane and 211.27 mW in all (1.2: 38.08 and 313.11), release 1.2's register answers; levels `lane_lp`, `cluster_lp` | `make flow-lp views-lp`, then `make handoff-lp` |
-| **4.0** | 1.0 GHz | `dd21f15` | six-lane derivative of 3.0: `N_LANES` = 6, an 8-port switch, 29 scan chains, `ID` 0x5C1A0106, a lane of 116.4 x 81.0 um and a top of 376.4 x 190.4 um; 25.96 mW a lane and 162.67 mW in all; levels `lane6`, `cluster6` | `make flow-six views-six`, then `make handoff-six` |
+| 2.1 | 1.2 GHz | `0299a7b` | metal-only ECO of the 2.0 top giving release 1.2's register answers (revision 1), five spare cells; level `cluster_1200_eco` | `make flow-grade views-grade flow-eco-1200 views-eco-1200`, then `make handoff-grade` |
+| 3.0 | 1.0 GHz | `1a0d720` | new masks at both levels with clock gates on the SRAM banks and the CMAC's registers, 25.36 mW a lane and 211.27 mW in all (1.2: 38.08 and 313.11), release 1.2's register answers; levels `lane_lp`, `cluster_lp` | `make flow-lp views-lp`, then `make handoff-lp` |
+| 4.0 | 1.0 GHz | `dd21f15` | six-lane derivative of 3.0: `N_LANES` = 6, an 8-port switch, 29 scan chains, `ID` 0x5C1A0106, a lane of 116.4 x 81.0 um and a top of 376.4 x 190.4 um; 25.96 mW a lane and 162.67 mW in all; levels `lane6`, `cluster6` | `make flow-six views-six`, then `make handoff-six` |
+| **1.3** | 1.0 GHz | (pending release run) | metal-only ECO of the 1.2 lane (the master's kernel-buffer reads after a `SWAP`, a spare NOR2 and inverter, M1 to M3), the 1.2 top's database; levels `lane_seq`, `cluster_seq` | `make flow-lane_seq views-lane_seq flow-cluster_seq views-cluster_seq`, then `make handoff-seq-base` |
+| **2.2** | 1.2 GHz | (pending release run) | the same ECO of the 2.1 lane (a spare NOR2, M1 to M3), the 2.1 top's database; levels `lane_1200_seq`, `cluster_1200_seq` | `make flow-lane_1200_seq views-lane_1200_seq flow-cluster_1200_seq views-cluster_1200_seq`, then `make handoff-seq-1200` |
+| **3.1** | 1.0 GHz | (pending release run) | the same ECO of the 3.0 lane (M1 to M3 and a 0.1 um jog on M4 with two V3 vias), the 3.0 top's database; levels `lane_lp_seq`, `cluster_lp_seq` | `make flow-lane_lp_seq views-lane_lp_seq flow-cluster_lp_seq views-cluster_lp_seq`, then `make handoff-seq-lp` |
+| **4.1** | 1.0 GHz | (pending release run) | the same ECO of the 4.0 lane (M1 to M3), the 4.0 top's database; levels `lane6_seq`, `cluster6_seq` | `make flow-lane6_seq views-lane6_seq flow-cluster6_seq views-cluster6_seq`, then `make handoff-seq-six` |
 
-The current release of each grade and product is in bold; 3.0 is the
-low-power version of the 1.0 GHz grade and drops into 1.2's place, and 4.0
-is the six-lane product, with its own footprint, pins, pads and scan width
-(`doc/integration.rst`, Release 4.0, the six-lane derivative). Either grade
-drops into the same place in the SoC (`doc/integration.rst`,
-The 1.2 GHz grade, and Release 3.0, the low-power version). The history of each release is in `runs/runs.rst`
-(Release history).
+The current release of each grade and product is in bold. Each of 1.3,
+2.2, 3.1 and 4.1 drops into the place of the release that it mends, with
+the same abstracts, pins, pads and register answers (`doc/integration.rst`,
+Releases 1.3, 2.2, 3.1 and 4.1). 3.1 is the low-power version of the
+1.0 GHz grade and drops into 1.3's place, and 4.1 is the six-lane product,
+with its own footprint, pins, pads and scan width (`doc/integration.rst`,
+Release 4.0, the six-lane derivative). Either grade drops into the same
+place in the SoC (`doc/integration.rst`, The 1.2 GHz grade, and Release
+3.0, the low-power version). The history of each release is in
+`runs/runs.rst` (Release history).
 
 ## Targets and results
 
@@ -49,6 +59,23 @@ those of run `low_power` (`runs/low_power.rst`), whose databases release
 `six_lane` (`runs/six_lane.rst`), whose databases release 4.0 (commit
 `dd21f15`) rebuilt and signed off under the release bars with all ten
 levels (`runs/release_4_0.rst`). Setup is at SS, 0.63 V, 100 C and hold at FF, in both modes.
+
+Releases 1.3, 2.2, 3.1 and 4.1 (run `seq_eco`, `runs/seq_eco.rst`) give
+the figures of the release that each mends in every row of the second
+table, which lists the earlier releases, apart from these:
+
+| release (mends) | lane ECO: spares, masks | lane setup, hold | lane power, drop | top setup, hold | top power, drop (VDD) | SIMD MACs per 1,000 cycles |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1.3 (1.2) | NOR2, INV; M1, V1, M2, V2, M3 | +47.3, +8.8 ps | 38.08 mW, 0.186% | +134.2, +14.1 ps | 313.11 mW, 0.820% | 7,988.3 (was 7,976.6) |
+| 2.2 (2.1) | NOR2; M1, V1, M2, V2, M3 | +51.7, +13.2 ps | 45.36 mW, 0.223% | +36.4, +13.5 ps | 373.03 mW, 0.976% | 7,988.3 (was 7,976.6) |
+| 3.1 (3.0) | NOR2, INV; M1, V1, M2, V2, M3, V3, M4 | +95.0, +12.6 ps | 25.36 mW, 0.109% | +133.5, +12.2 ps | 211.27 mW, 0.580% | 7,988.3 (was 7,976.6) |
+| 4.1 (4.0) | NOR2, INV; M1, V1, M2, V2, M3 | +55.0, +13.4 ps | 25.96 mW, 0.164% | +149.8, +14.7 ps | 162.67 mW, 0.706% | 5,991.2 (was 5,982.5) |
+
+Each ECO moves one pin of the sequencer's stall gate to the spares and
+changes five nets, with no cell added, removed, moved or resized; each top
+keeps its base top's database, netlist and parasitics byte for byte
+(`make seq-outline`). Flat timing of both levels gives the base releases'
+figures (`make checks-seq`).
 
 | target | specification | 1.0 GHz (1.1, 1.2) | 1.2 GHz (2.0, 2.1) | 1.0 GHz low power (3.0) | six lanes (4.0) | run |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -85,8 +112,26 @@ The drop figures hold only for the pad array of `doc/integration.rst`
 
 - Releases 2.0 and 1.1 give the register answers of revision 0 (`ID`
   0x5C1A0008, writes to `LANE_STATUS` or `ID` without `apb_pslverr`);
-  releases 1.2 and 2.1, the current one of each grade, give revision 1
+  releases 1.2 and 2.1 and all later ones give revision 1
   (`doc/interface.rst`, Revisions).
+- Releases 1.2, 2.1, 3.0 and 4.0 hold a SIMD master's kernel-buffer reads
+  for 8 cycles after each `SWAP`; 1.3, 2.2, 3.1 and 4.1 do not. `ID` does
+  not tell them apart, since the results are the same.
+- Release 3.1's lane ECO changes V3 and M4 too, by one 0.1 um jog of M4
+  with two V3 vias where the router reaches the stall gate's pin; two
+  keep-outs there left the route open (`runs/seq_eco.rst`). The other three
+  lane ECOs keep to M1, V1, M2, V2 and M3.
+- The gate-level lockstep of the low-power lanes (`make lp-gates`,
+  `make six-gates`) compares a lane with the base lane's RTL, so it was not
+  run on the lanes of 3.1 and 4.1, whose sequencer differs from it;
+  sign-off's equivalence proof and gate-level bench cover them.
+- `make signoff` signs off the eight levels of releases 1.3 to 4.1. The
+  ten levels of releases 1.1 to 4.0 stay buildable, since the ECOs start
+  from their databases, and `make signoff-LEVEL` signs off any of them;
+  all ten were last signed off together at commit `dd21f15`
+  (`runs/release_4_0.rst`), and this session's rebuild gave every one of
+  their databases the checksum of its record. Their function sign-off left
+  CI with them.
 - Release 2.1 keeps V3 and M4 as in 2.0 only by putting back, after the
   route, two M4 jogs that the router took off changed nets; one is now dead
   metal of its own net (`runs/eco_2_1.rst`).
@@ -96,7 +141,7 @@ The drop figures hold only for the pad array of `doc/integration.rst`
 - The extra bench builds (`bench-lanes`, `bench-access`, `bench-answer`)
   run on the base RTL, on the patched 3.0 list and on the six-lane list
   (`bench-lanes-six`, `bench-access-six`, `bench-answer-six`), not on the
-  grade's or the 1.2 and 2.1 patched lists. The formal proofs run on all six lists,
+  grade's or the 1.2 and 2.1 patched lists. The formal proofs run on all ten lists,
   each at the lane count of its own `slc_cluster.v` (`make formal-lane`,
   `make formal-answer`).
 - The grade's least setup margin, +36.4 ps, is on the 450 ps stream input
@@ -155,11 +200,7 @@ with its slang front end, SymbiYosys with Yices, the ASAP7 platform in
 `$FLOW_HOME` (`/opt/orfs/flow` where it is unset), and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS from that command counts as signed off.
 
-The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the releases side by side, and the six-lane group once, on `cluster6` (lock, design, bench, coverage, mutants) with `lane6` at lock and design. A CI dry run took 6,644 s (110.7 min) while the release run of 4.0 shared the machine; its time on an idle machine after the derivative's checks were added is open: an idle dry run of `140239d` reached the first `bench-lanes` build in 18 minutes and was stopped 29 minutes in, to end the session with no run going (4,955 s idle before the additions, commit `c025139`). `make signoff` builds releases 1.1,
-1.2, 2.0, 2.1, 3.0 and 4.0 from a clean checkout and runs the sign-off of
-all ten levels, two at a time, the project's checks and the answer proofs
-with their planted faults (`SIGNOFF_FLAGS=--release` for the release
-bars; `make -j 2 signoff` lays out two levels at a time).
+The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the current releases side by side (lock, design, bench, coverage and mutants of both levels of 1.3, 2.2 and 3.1, and of 4.1's top with its lane at lock and design). CI on commit `288513c` (release 4.0 with the function groups of the ten earlier levels) passed in 4,926 s on this machine; a dry run of @@cicommit with an empty `HOME` took @@citime. `make signoff` builds the releases from a clean checkout, ECO bases included, and runs the sign-off of the eight levels of 1.3, 2.2, 3.1 and 4.1, two at a time, the project's checks on each release, the outline checks and the answer proofs on all ten file lists with their planted faults (`SIGNOFF_FLAGS=--release` for the release bars; `make -j 2 signoff` lays out two levels at a time).
 The release table gives the hand-off commands. Results go to `build/`,
 which is never committed. `doc/flow.rst`, `doc/checks.rst` and
 `doc/verification.rst` describe the other targets.

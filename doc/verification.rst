@@ -1011,6 +1011,14 @@ total                ``make formal-lane``      7.9 s       ``make formal-answer`
 The answer proof's time follows the machine's load more than the list,
 since ``base`` and ``grade`` read the same files and took 575 s and 223 s.
 
+The four lists of releases 1.3 to 4.1 were run later with
+``FORMAL_JOBS=2``, one after another, beside sign-off runs (run
+``seq_eco``). ``formal-lane`` passed on each in 1.6 to 3.0 s and
+``formal-lane-fault`` failed the proof on each, as it must. The answer
+proof passed in 859 s (``seq_base``), 931 s (``seq_1200``), 258 s
+(``seq_lp``) and 657 s (``seq_six``), and ``fast_pclk`` failed at step 63
+on each. The sequencer patch changes no unit that the answer proof reads.
+
 ``make formal-lane-fault`` shows that the lane proof can fail on every
 list. It copies each list's RTL to ``build/formal_fault/LIST``, applies
 ``tests/faults/lane_access_running.patch``, in which the configuration

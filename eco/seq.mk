@@ -127,7 +127,9 @@ $(eval $(call seq_lane,lane6_seq,lane6,$(SEQ_SIX_RTL),$(SEQ_SIX_DIR),constraints
 
 # A top of a release with the new lane: its routed database, netlist and
 # parasitics as they stand, its GDS merged with the new lane's, and its own
-# views written again from the new lane's.
+# views written again from the new lane's. Its sign-off reads the base
+# top's synthesis, which the base top's flow target builds besides the
+# database.
 # $(1) level, $(2) base top level, $(3) lane level, $(4) settings of the base
 SEQ_TOP_FILES = 11_finish.odb final.def final.v final.sdc $(foreach corner,$(CORNERS),final_$(corner).spef)
 define seq_top
@@ -144,7 +146,7 @@ $$(eval $$(call spare_list,$(1),slc_cluster))
 $(BUILD)/$(1)/final/slc_cluster.lef: $(BUILD)/$(1)/final/slc_cluster_slow.lib ;
 
 .PHONY: flow-$(1) views-$(1)
-flow-$(1): $(BUILD)/$(1)/final.gds $(PICTURE_DIR)/$(1).png
+flow-$(1): $(BUILD)/$(1)/final.gds $(PICTURE_DIR)/$(1).png $(BUILD)/$(2)/1_synth.v
 views-$(1): $(BUILD)/$(1)/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/slc_cluster_$(corner).lib) \
     $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/slc_cluster_shift_$(corner).lib) \
     $(foreach mode,$(MODES),$(BUILD)/$(1)/final/slc_cluster_$(mode).sdc) $(BUILD)/$(1)/final/slc_cluster_spares.tsv

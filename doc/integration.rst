@@ -760,7 +760,8 @@ correlation kernels read the kernel buffer right after their ``SWAP``.
 ``handoff-seq-six`` write the views of releases 1.3, 2.2, 3.1 and 4.1 to
 ``build/handoff_seq_base`` and the like, in the same form as ``make
 handoff``, after the outline check against the base levels
-(``make seq-outline``).
+(``make seq-outline``); ``runs/handoff_1_3.tsv``, ``handoff_2_2.tsv``,
+``handoff_3_1.tsv`` and ``handoff_4_1.tsv`` keep their manifests.
 
 Known limits
 ------------

@@ -29,10 +29,10 @@ into `doc/images`.
 | 2.1 | 1.2 GHz | `0299a7b` | metal-only ECO of the 2.0 top giving release 1.2's register answers (revision 1), five spare cells; level `cluster_1200_eco` | `make flow-grade views-grade flow-eco-1200 views-eco-1200`, then `make handoff-grade` |
 | 3.0 | 1.0 GHz | `1a0d720` | new masks at both levels with clock gates on the SRAM banks and the CMAC's registers, 25.36 mW a lane and 211.27 mW in all (1.2: 38.08 and 313.11), release 1.2's register answers; levels `lane_lp`, `cluster_lp` | `make flow-lp views-lp`, then `make handoff-lp` |
 | 4.0 | 1.0 GHz | `dd21f15` | six-lane derivative of 3.0: `N_LANES` = 6, an 8-port switch, 29 scan chains, `ID` 0x5C1A0106, a lane of 116.4 x 81.0 um and a top of 376.4 x 190.4 um; 25.96 mW a lane and 162.67 mW in all; levels `lane6`, `cluster6` | `make flow-six views-six`, then `make handoff-six` |
-| **1.3** | 1.0 GHz | (pending release run) | metal-only ECO of the 1.2 lane (the master's kernel-buffer reads after a `SWAP`, a spare NOR2 and inverter, M1 to M3), the 1.2 top's database; levels `lane_seq`, `cluster_seq` | `make flow-lane_seq views-lane_seq flow-cluster_seq views-cluster_seq`, then `make handoff-seq-base` |
-| **2.2** | 1.2 GHz | (pending release run) | the same ECO of the 2.1 lane (a spare NOR2, M1 to M3), the 2.1 top's database; levels `lane_1200_seq`, `cluster_1200_seq` | `make flow-lane_1200_seq views-lane_1200_seq flow-cluster_1200_seq views-cluster_1200_seq`, then `make handoff-seq-1200` |
-| **3.1** | 1.0 GHz | (pending release run) | the same ECO of the 3.0 lane (M1 to M3 and a 0.1 um jog on M4 with two V3 vias), the 3.0 top's database; levels `lane_lp_seq`, `cluster_lp_seq` | `make flow-lane_lp_seq views-lane_lp_seq flow-cluster_lp_seq views-cluster_lp_seq`, then `make handoff-seq-lp` |
-| **4.1** | 1.0 GHz | (pending release run) | the same ECO of the 4.0 lane (M1 to M3), the 4.0 top's database; levels `lane6_seq`, `cluster6_seq` | `make flow-lane6_seq views-lane6_seq flow-cluster6_seq views-cluster6_seq`, then `make handoff-seq-six` |
+| **1.3** | 1.0 GHz | `371c685` | metal-only ECO of the 1.2 lane (the master's kernel-buffer reads after a `SWAP`, a spare NOR2 and inverter, M1 to M3), the 1.2 top's database; levels `lane_seq`, `cluster_seq` | `make flow-lane_seq views-lane_seq flow-cluster_seq views-cluster_seq`, then `make handoff-seq-base` |
+| **2.2** | 1.2 GHz | `371c685` | the same ECO of the 2.1 lane (a spare NOR2, M1 to M3), the 2.1 top's database; levels `lane_1200_seq`, `cluster_1200_seq` | `make flow-lane_1200_seq views-lane_1200_seq flow-cluster_1200_seq views-cluster_1200_seq`, then `make handoff-seq-1200` |
+| **3.1** | 1.0 GHz | `371c685` | the same ECO of the 3.0 lane (M1 to M3 and a 0.1 um jog on M4 with two V3 vias), the 3.0 top's database; levels `lane_lp_seq`, `cluster_lp_seq` | `make flow-lane_lp_seq views-lane_lp_seq flow-cluster_lp_seq views-cluster_lp_seq`, then `make handoff-seq-lp` |
+| **4.1** | 1.0 GHz | `371c685` | the same ECO of the 4.0 lane (M1 to M3), the 4.0 top's database; levels `lane6_seq`, `cluster6_seq` | `make flow-lane6_seq views-lane6_seq flow-cluster6_seq views-cluster6_seq`, then `make handoff-seq-six` |
 
 The current release of each grade and product is in bold. Each of 1.3,
 2.2, 3.1 and 4.1 drops into the place of the release that it mends, with
@@ -60,9 +60,11 @@ those of run `low_power` (`runs/low_power.rst`), whose databases release
 `dd21f15`) rebuilt and signed off under the release bars with all ten
 levels (`runs/release_4_0.rst`). Setup is at SS, 0.63 V, 100 C and hold at FF, in both modes.
 
-Releases 1.3, 2.2, 3.1 and 4.1 (run `seq_eco`, `runs/seq_eco.rst`) give
-the figures of the release that each mends in every row of the second
-table, which lists the earlier releases, apart from these:
+Releases 1.3, 2.2, 3.1 and 4.1 (run `seq_eco`, `runs/seq_eco.rst`, whose
+databases a fresh clone of `371c685` rebuilt byte for byte and signed off
+under the release bars, `runs/release_seq.rst`) give the figures of the
+release that each mends in every row of the second table, which lists the
+earlier releases, apart from these:
 
 | release (mends) | lane ECO: spares, masks | lane setup, hold | lane power, drop | top setup, hold | top power, drop (VDD) | SIMD MACs per 1,000 cycles |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -125,6 +127,12 @@ The drop figures hold only for the pad array of `doc/integration.rst`
   `make six-gates`) compares a lane with the base lane's RTL, so it was not
   run on the lanes of 3.1 and 4.1, whose sequencer differs from it;
   sign-off's equivalence proof and gate-level bench cover them.
+- The release run of `371c685` stopped at the tops of 1.3 and 2.2, whose
+  sign-off reads the base tops' synthesis, which `make signoff` did not
+  build. Commit `4fd8b3e` adds that make dependency; the two tops then ran
+  again in the same clone, and the checks were run by hand there. The
+  answer proofs were not run in the clone; they ran on all ten lists in
+  working checkouts (`runs/release_seq.rst`).
 - `make signoff` signs off the eight levels of releases 1.3 to 4.1. The
   ten levels of releases 1.1 to 4.0 stay buildable, since the ECOs start
   from their databases, and `make signoff-LEVEL` signs off any of them;
@@ -200,7 +208,7 @@ with its slang front end, SymbiYosys with Yices, the ASAP7 platform in
 `$FLOW_HOME` (`/opt/orfs/flow` where it is unset), and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS from that command counts as signed off.
 
-The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the current releases side by side (lock, design, bench, coverage and mutants of both levels of 1.3, 2.2 and 3.1, and of 4.1's top with its lane at lock and design). CI on commit `288513c` (release 4.0 with the function groups of the ten earlier levels) passed in 4,926 s on this machine; a dry run of @@cicommit with an empty `HOME` took @@citime. `make signoff` builds the releases from a clean checkout, ECO bases included, and runs the sign-off of the eight levels of 1.3, 2.2, 3.1 and 4.1, two at a time, the project's checks on each release, the outline checks and the answer proofs on all ten file lists with their planted faults (`SIGNOFF_FLAGS=--release` for the release bars; `make -j 2 signoff` lays out two levels at a time).
+The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the current releases side by side (lock, design, bench, coverage and mutants of both levels of 1.3, 2.2 and 3.1, and of 4.1's top with its lane at lock and design). CI on commit `288513c` (release 4.0 with the function groups of the ten earlier levels) passed in 4,926 s on this machine; a dry run of `3db8193`, whose CI targets are those of the current commit, passed in 7,217 s (120 min) with an empty `HOME` while four top sign-offs and the release run shared the machine, and its time on an idle machine is not measured. `make signoff` builds the releases from a clean checkout, ECO bases included, and runs the sign-off of the eight levels of 1.3, 2.2, 3.1 and 4.1, two at a time, the project's checks on each release, the outline checks and the answer proofs on all ten file lists with their planted faults (`SIGNOFF_FLAGS=--release` for the release bars; `make -j 2 signoff` lays out two levels at a time).
 The release table gives the hand-off commands. Results go to `build/`,
 which is never committed. `doc/flow.rst`, `doc/checks.rst` and
 `doc/verification.rst` describe the other targets.

@@ -131,8 +131,9 @@ The drop figures hold only for the pad array of `doc/integration.rst`
   sign-off reads the base tops' synthesis, which `make signoff` did not
   build. Commit `4fd8b3e` adds that make dependency; the two tops then ran
   again in the same clone, and the checks were run by hand there. The
-  answer proofs were not run in the clone; they ran on all ten lists in
-  working checkouts (`runs/release_seq.rst`).
+  answer proofs were not run in the clone; they ran on the four new lists
+  in this session's working checkout and on the six earlier ones in
+  release 4.0's run (`runs/release_seq.rst`).
 - `make signoff` signs off the eight levels of releases 1.3 to 4.1. The
   ten levels of releases 1.1 to 4.0 stay buildable, since the ECOs start
   from their databases, and `make signoff-LEVEL` signs off any of them;

@@ -469,10 +469,10 @@ release grade   commit      content                                 records
 2.1     1.2 GHz ``0299a7b`` metal-only ECO of the 2.0 top           ``release_2_1``, ``eco_2_1``
 3.0     1.0 GHz ``1a0d720`` both levels at lower power, 1.2 answers ``release_3_0``, ``low_power``
 4.0     1.0 GHz ``dd21f15`` six-lane derivative of 3.0              ``release_4_0``, ``six_lane``
-1.3     1.0 GHz (pending)   metal-only ECO of the 1.2 lane          ``release_seq``, ``seq_eco``
-2.2     1.2 GHz (pending)   metal-only ECO of the 2.1 lane          ``release_seq``, ``seq_eco``
-3.1     1.0 GHz (pending)   metal-only ECO of the 3.0 lane          ``release_seq``, ``seq_eco``
-4.1     1.0 GHz (pending)   metal-only ECO of the 4.0 lane          ``release_seq``, ``seq_eco``
+1.3     1.0 GHz ``371c685`` metal-only ECO of the 1.2 lane          ``release_seq``, ``seq_eco``
+2.2     1.2 GHz ``371c685`` metal-only ECO of the 2.1 lane          ``release_seq``, ``seq_eco``
+3.1     1.0 GHz ``371c685`` metal-only ECO of the 3.0 lane          ``release_seq``, ``seq_eco``
+4.1     1.0 GHz ``371c685`` metal-only ECO of the 4.0 lane          ``release_seq``, ``seq_eco``
 ======= ======= =========== ======================================= ==================================
 
 Release 1.0

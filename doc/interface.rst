@@ -299,16 +299,17 @@ its operations on ``bc_out_op``.
 Run control
 ^^^^^^^^^^^
 
-A rising edge of ``lane_run`` starts the sequencer at ``START_PC``. A lane
-whose ``LANE_RUN`` bit is set when ``LANE_RESET`` releases it starts at
-``START_PC``. In a SIMD member that is not the master (``MODE`` = 1) the
-sequencer fetches nothing; ``MODE`` = 2 counts as streaming mode.
-``STATUS`` bits 15:8 give the address of the instruction in decode, which
-after a ``HALT`` is the ``HALT`` itself. The sequencer fetches until it
-executes ``HALT`` or ``lane_run`` falls; then it stops fetching, lets the
-operations in flight finish, and drops ``lane_running``. ``HALT`` also
-pulses ``lane_irq`` once. A lane that has halted starts again only on the
-next rising edge of ``lane_run``.
+A rising edge of ``lane_run`` starts the sequencer at ``START_PC``. A
+start also clears the loop counters. A lane whose ``LANE_RUN`` bit is set
+when ``LANE_RESET`` releases it starts at ``START_PC``. In a SIMD member
+that is not the master (``MODE`` = 1) the sequencer fetches nothing;
+``MODE`` = 2 counts as streaming mode. ``STATUS`` bits 15:8 give the
+address of the instruction in decode, which after a ``HALT`` is the
+``HALT`` itself. The sequencer fetches until it executes ``HALT`` or
+``lane_run`` falls; then it stops fetching, lets the operations in flight
+finish, and drops ``lane_running``. ``HALT`` also pulses ``lane_irq``
+once. A lane that has halted starts again only on the next rising edge of
+``lane_run``.
 
 Microinstruction
 ^^^^^^^^^^^^^^^^

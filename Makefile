@@ -15,6 +15,7 @@ include eco/eco_1200.mk
 include flow/lp.mk
 include flow/six.mk
 include eco/seq.mk
+include flow/fill.mk
 include tests/grade_1200/tests.mk
 include tests/lp/tests.mk
 include tests/formal/formal.mk
@@ -25,7 +26,8 @@ include scripts/power.mk
 all: flow-lane flow-cluster flow-eco flow-grade flow-eco-1200 flow-lp
 
 # The test command of CI: unit tests, the sequencer patch's unit test and
-# its failure on the present RTL, the proof of the lane access check on
+# its failure on the present RTL, the fill patch's unit tests and their
+# failure on the lists before it, the proof of the lane access check on
 # every file list, the planted cases of the netlist checks, the patched top
 # unit test on each list and its mutants of the ECO, the 1.2 GHz grade's
 # unit proofs, unit tests and mutants, the low-power units against the base
@@ -34,14 +36,14 @@ all: flow-lane flow-cluster flow-eco flow-grade flow-eco-1200 flow-lp
 # releases' levels, the lane through global placement with its equivalence
 # proof, and early sign-off of both.
 test: ci
-ci: unit unit-mutant seq-unit formal-lane formal-lane-fault check-cases eco-unit eco-unit-1200 eco-unit-lp eco-unit-six eco-mutants grade-equiv grade-equiv-fault \
+ci: unit unit-mutant seq-unit fill-unit formal-lane formal-lane-fault check-cases eco-unit eco-unit-1200 eco-unit-lp eco-unit-six eco-mutants grade-equiv grade-equiv-fault \
     grade-unit grade-mutants lp-unit lp-mutants bench-lanes bench-lanes-six ci-signoff ci-flow ci-early
 
 # Function sign-off of the levels of the current releases: lock, design,
 # bench, coverage and mutants. The groups of the releases run side by side,
 # each printing its log when it ends, once the patched copies that they read
 # are made. The six-lane release runs the group once, on its top, and lock
-# and design on its lane, whose RTL and bench are release 3.1's lane and the
+# and design on its lane, whose RTL and bench are release 3.2's lane and the
 # cluster's.
 CI_SIGNOFF_PARALLEL ?= 4
 CI_SIGNOFF_JOBS ?= 4
@@ -49,7 +51,7 @@ CI_SIGNOFF_GROUPS = base grade lp six
 CI_FUNCTION = lock,design,bench,coverage,mutants
 ci_function = $(SIGNOFF) run signoff/$(1).toml --only $(2) --out $(BUILD)/signoff_ci/$(1) -j $(CI_SIGNOFF_JOBS)
 ci-signoff:
-	$(MAKE) --no-print-directory eco-src eco-src-1200 eco-src-lp six-src seq-src
+	$(MAKE) --no-print-directory eco-src eco-src-1200 eco-src-lp six-src seq-src fill-src
 	$(MAKE) --no-print-directory -j $(CI_SIGNOFF_PARALLEL) $(CI_SIGNOFF_GROUPS:%=ci-signoff-%)
 
 .PHONY: $(CI_SIGNOFF_GROUPS:%=ci-signoff-%) $(CI_SIGNOFF_GROUPS:%=ci-group-%)
@@ -59,22 +61,22 @@ $(CI_SIGNOFF_GROUPS:%=ci-signoff-%): ci-signoff-%:
 	@$(MAKE) --no-print-directory ci-group-$* > $(BUILD)/signoff_ci/group_$*.log 2>&1; \
 	    status=$$?; cat $(BUILD)/signoff_ci/group_$*.log; echo "sign-off group $*: ended at $$(date -u +%H:%M:%S)"; exit $$status
 
-# both levels of release 1.3
+# both levels of release 1.4
 ci-group-base:
-	$(call ci_function,lane_seq,$(CI_FUNCTION))
-	$(call ci_function,cluster_seq,$(CI_FUNCTION))
-# both levels of release 2.2
+	$(call ci_function,lane_fill,$(CI_FUNCTION))
+	$(call ci_function,cluster_fill,$(CI_FUNCTION))
+# both levels of release 2.3
 ci-group-grade:
-	$(call ci_function,lane_1200_seq,$(CI_FUNCTION))
-	$(call ci_function,cluster_1200_seq,$(CI_FUNCTION))
-# both levels of release 3.1
+	$(call ci_function,lane_1200_fill,$(CI_FUNCTION))
+	$(call ci_function,cluster_1200_fill,$(CI_FUNCTION))
+# both levels of release 3.2
 ci-group-lp:
-	$(call ci_function,lane_lp_seq,$(CI_FUNCTION))
-	$(call ci_function,cluster_lp_seq,$(CI_FUNCTION))
-# both levels of release 4.1
+	$(call ci_function,lane_lp_fill,$(CI_FUNCTION))
+	$(call ci_function,cluster_lp_fill,$(CI_FUNCTION))
+# both levels of release 4.2
 ci-group-six:
-	$(call ci_function,lane6_seq,lock$(comma)design)
-	$(call ci_function,cluster6_seq,$(CI_FUNCTION))
+	$(call ci_function,lane6_fill,lock$(comma)design)
+	$(call ci_function,cluster6_fill,$(CI_FUNCTION))
 
 # early sign-off: constraints and taps of the placed lane, the top's netlist
 ci-early: early-lane $(BUILD)/cluster/1_synth.v
@@ -132,25 +134,26 @@ bench-answer: $(ECO_LP_BENCH_DIR)/tb/run_verilator.sh
 model:
 	$(MAKE) -C model model OUT=$(abspath $(BUILD))/model
 
-# Whole sign-off of both levels of each current release (1.3, 2.2, 3.1 and
-# 4.1), from a clean checkout that builds the earlier releases' databases
-# that their ECOs start from, then the project's own checks on each;
-# SIGNOFF_FLAGS=--release applies the release bars. SIGNOFF_PARALLEL
+# Whole sign-off of both levels of each current release (1.4, 2.3, 3.2 and
+# 4.2), from a clean checkout that builds the earlier releases' databases
+# whose tops, outlines and pins they take, then the project's own checks on
+# each; SIGNOFF_FLAGS=--release applies the release bars. SIGNOFF_PARALLEL
 # sign-offs run at once, each top after its lane, and each prints its log
 # when it ends; FORMAL_PARALLEL lists run their answer proofs at once.
-# signoff-LEVEL runs any other level's.
+# signoff-LEVEL runs any other level's, such as the levels of releases 1.3,
+# 2.2, 3.1 and 4.1, whose lanes are metal-only ECOs (make flow-seq).
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 FORMAL_PARALLEL ?= 4
-SIGNOFF_LEVELS = $(SEQ_LEVELS)
-OTHER_LEVELS = lane cluster cluster_eco lane_1200 cluster_1200 cluster_1200_eco lane_lp cluster_lp lane6 cluster6
-signoff: flow-seq views-seq
+SIGNOFF_LEVELS = $(FILL_LEVELS)
+OTHER_LEVELS = lane cluster cluster_eco lane_1200 cluster_1200 cluster_1200_eco lane_lp cluster_lp lane6 cluster6 $(SEQ_LEVELS)
+signoff: flow-fill views-fill
 	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(SIGNOFF_LEVELS:%=signoff-%)
-	$(MAKE) checks-seq
+	$(MAKE) checks-fill
 	$(MAKE) grade-outline
 	$(MAKE) lp-outline
-	$(MAKE) seq-outline
+	$(MAKE) fill-outline
 	$(MAKE) six-wires
 	$(MAKE) -j $(FORMAL_PARALLEL) formal-answer
 	$(MAKE) formal-answer-fault
@@ -164,6 +167,10 @@ signoff-cluster_seq: signoff-lane_seq
 signoff-cluster_1200_seq: signoff-lane_1200_seq
 signoff-cluster_lp_seq: signoff-lane_lp_seq
 signoff-cluster6_seq: signoff-lane6_seq
+signoff-cluster_fill: signoff-lane_fill
+signoff-cluster_1200_fill: signoff-lane_1200_fill
+signoff-cluster_lp_fill: signoff-lane_lp_fill
+signoff-cluster6_fill: signoff-lane6_fill
 $(SIGNOFF_LEVELS:%=signoff-%) $(OTHER_LEVELS:%=signoff-%): signoff-%:
 	@mkdir -p $(BUILD)/signoff_logs
 	@echo "sign-off: $* started at $$(date -u +%H:%M:%S)"

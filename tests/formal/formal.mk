@@ -1,7 +1,7 @@
 # Formal proofs on every file list
 
 # file lists, and the patched copy that each ECO list needs first
-FORMAL_LISTS = base grade eco eco_1200 eco_lp six seq_base seq_1200 seq_lp seq_six
+FORMAL_LISTS = base grade eco eco_1200 eco_lp six seq_base seq_1200 seq_lp seq_six fill_base fill_1200 fill_lp fill_six
 FORMAL_RTL_base = $(RTL)
 FORMAL_RTL_grade = $(GRADE_RTL)
 FORMAL_RTL_eco = $(ECO_RTL_FILES)
@@ -20,6 +20,14 @@ FORMAL_SOURCE_seq_base = $(SEQ_BASE_DIR)/rtl/slc_sequencer.v
 FORMAL_SOURCE_seq_1200 = $(SEQ_1200_DIR)/rtl/slc_sequencer.v
 FORMAL_SOURCE_seq_lp = $(SEQ_LP_DIR)/rtl/slc_sequencer.v
 FORMAL_SOURCE_seq_six = $(SEQ_SIX_DIR)/rtl/slc_sequencer.v
+FORMAL_RTL_fill_base = $(FILL_BASE_RTL)
+FORMAL_RTL_fill_1200 = $(FILL_1200_RTL)
+FORMAL_RTL_fill_lp = $(FILL_LP_RTL)
+FORMAL_RTL_fill_six = $(FILL_SIX_RTL)
+FORMAL_SOURCE_fill_base = $(FILL_BASE_DIR)/rtl/slc_stream_port.v
+FORMAL_SOURCE_fill_1200 = $(FILL_1200_DIR)/rtl/slc_stream_port.v
+FORMAL_SOURCE_fill_lp = $(FILL_LP_DIR)/rtl/slc_stream_port.v
+FORMAL_SOURCE_fill_six = $(FILL_SIX_DIR)/rtl/slc_stream_port.v
 
 # Revision byte of the ID word that the answer proof expects: 1 on the
 # lists that carry the register answers of release 1.2. The lane count is
@@ -34,6 +42,10 @@ FORMAL_REVISION_seq_base = 1
 FORMAL_REVISION_seq_1200 = 1
 FORMAL_REVISION_seq_lp = 1
 FORMAL_REVISION_seq_six = 1
+FORMAL_REVISION_fill_base = 1
+FORMAL_REVISION_fill_1200 = 1
+FORMAL_REVISION_fill_lp = 1
+FORMAL_REVISION_fill_six = 1
 
 # Limit each run's solver processes and every task's time. A task that
 # runs out of time ends as TIMEOUT and fails its target.
@@ -88,6 +100,10 @@ FORMAL_RTL_DIR_seq_base = $(SEQ_BASE_DIR)/rtl
 FORMAL_RTL_DIR_seq_1200 = $(SEQ_1200_DIR)/rtl
 FORMAL_RTL_DIR_seq_lp = $(SEQ_LP_DIR)/rtl
 FORMAL_RTL_DIR_seq_six = $(SEQ_SIX_DIR)/rtl
+FORMAL_RTL_DIR_fill_base = $(FILL_BASE_DIR)/rtl
+FORMAL_RTL_DIR_fill_1200 = $(FILL_1200_DIR)/rtl
+FORMAL_RTL_DIR_fill_lp = $(FILL_LP_DIR)/rtl
+FORMAL_RTL_DIR_fill_six = $(FILL_SIX_DIR)/rtl
 
 .PHONY: $(FORMAL_FAULT_RUNS)
 

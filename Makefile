@@ -183,7 +183,8 @@ PICTURES = lane lane_spares cluster cluster_spares cluster_floorplan cluster_eco
     lane_1200 lane_1200_spares cluster_1200 cluster_1200_spares cluster_1200_eco cluster_1200_eco_spares \
     cluster_1200_eco_change lane_lp lane_lp_spares cluster_lp cluster_lp_spares lane6 lane6_spares cluster6 cluster6_spares \
     lane_seq lane_seq_change lane_1200_seq lane_1200_seq_change lane_lp_seq lane_lp_seq_change lane6_seq lane6_seq_change \
-    cluster_seq cluster_1200_seq cluster_lp_seq cluster6_seq
+    cluster_seq cluster_1200_seq cluster_lp_seq cluster6_seq lane_fill lane_fill_spares lane_1200_fill lane_1200_fill_spares \
+    lane_lp_fill lane_lp_fill_spares lane6_fill lane6_fill_spares cluster_fill cluster_1200_fill cluster_lp_fill cluster6_fill
 pictures: $(PICTURES:%=$(PICTURE_DIR)/%.png)
 	@mkdir -p doc/images
 	@for picture in $(PICTURES); do \
@@ -202,4 +203,6 @@ clean:
 	    $(BUILD)/handoff_lp $(BUILD)/signoff_logs $(BUILD)/bench_lanes_lp $(BUILD)/bench_access_lp $(BUILD)/bench_answer_lp $(BUILD)/lp_tests \
 	    $(BUILD)/lane6 $(BUILD)/cluster6 $(BUILD)/eco_six $(BUILD)/eco_six_bench $(BUILD)/eco_six_eight_bench $(BUILD)/checks_six \
 	    $(BUILD)/handoff_six $(BUILD)/ir_sweep6 $(BUILD)/cell_counts_six $(BUILD)/bench_six $(BUILD)/bench_six_eight \
-	    $(BUILD)/bench_lanes_six $(BUILD)/bench_access_six $(BUILD)/bench_answer_six
+	    $(BUILD)/bench_lanes_six $(BUILD)/bench_access_six $(BUILD)/bench_answer_six \
+	    $(BUILD)/fill_base $(BUILD)/fill_1200 $(BUILD)/fill_lp $(BUILD)/fill_six $(BUILD)/fill_unit $(BUILD)/fill_unit_fault \
+	    $(foreach level,$(FILL_LEVELS),$(BUILD)/$(level)) $(BUILD)/checks_fill_* $(BUILD)/handoff_fill_*

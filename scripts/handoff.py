@@ -13,11 +13,13 @@ LEVELS = [("lane", "slc_lane"), ("cluster", "slc_cluster")]
 FLOW_LEVELS = {"cluster_eco": "cluster", "cluster_1200_eco": "cluster_1200", "lane_lp": "lane", "cluster_lp": "cluster",
                "lane6": "lane", "cluster6": "cluster", "lane_seq": "lane", "lane_1200_seq": "lane_1200",
                "lane_lp_seq": "lane", "lane6_seq": "lane", "cluster_seq": "cluster", "cluster_1200_seq": "cluster_1200",
-               "cluster_lp_seq": "cluster", "cluster6_seq": "cluster"}
+               "cluster_lp_seq": "cluster", "cluster6_seq": "cluster", "lane_fill": "lane", "lane_1200_fill": "lane_1200",
+               "lane_lp_fill": "lane", "lane6_fill": "lane", "cluster_fill": "cluster", "cluster_1200_fill": "cluster_1200",
+               "cluster_lp_fill": "cluster", "cluster6_fill": "cluster"}
 # levels whose database an ECO's last stage wrote: the tops' ECOs, the
 # lanes' sequencer ECO, and the tops that keep the database of a top ECO
 ECO_FINISHED = {"cluster_eco", "cluster_1200_eco", "lane_seq", "lane_1200_seq", "lane_lp_seq", "lane6_seq",
-                "cluster_seq", "cluster_1200_seq"}
+                "cluster_seq", "cluster_1200_seq", "cluster_fill", "cluster_1200_fill"}
 CORNERS = ["slow", "typical", "fast"]
 SRAM = "the SRAM macros' typical-only Liberty, derated 10%"
 NOTES = {

@@ -43,11 +43,14 @@ FILL_COPIES = $(FILL_BASE_DIR) $(FILL_1200_DIR) $(FILL_LP_DIR) $(FILL_SIX_DIR)
 # The datapath unit test with the new case, and the lane control unit test,
 # on every patched copy. The datapath test must fail on a copy of release
 # 1.3's and of release 3.1's list with the test patch alone, at the new
-# case's first check.
+# case's first check, and on a copy of release 1.4's and 3.2's list with
+# the mutant that survives the lanes' sign-off (bit 13 of the reloaded
+# half from buffer 0 stuck at 1), at a sample of buffer 0.
 FILL_FAULT_DIR = $(BUILD)/fill_unit_fault
+FILL_MUTANT = tests/faults/fill_low_bit13.patch
 .PHONY: fill-src fill-unit
 fill-src: $(FILL_COPIES:%=%/rtl/slc_stream_port.v)
-fill-unit: fill-src
+fill-unit: fill-src $(FILL_MUTANT)
 	@for copy in $(FILL_COPIES); do \
 	    case $$copy in *_1200) grade=$$copy/rtl/grade_1200 ;; *_lp|*_six) grade=$$copy/rtl/lp ;; *) grade= ;; esac; \
 	    name=$$(basename $$copy); \
@@ -73,6 +76,19 @@ fill-unit: fill-src
 	    grep -q "^ERROR cycle [0-9]*: odd preload: sample 4 of buffer 1 reads" $$fault/run.log \
 	        || { tail -n 5 $$fault/run.log; echo "fill unit test: the list before the patch failed elsewhere"; exit 1; }; \
 	    grep -m 1 "^ERROR" $$fault/run.log; grep -h " checks, " $$fault/run.log; \
+	done
+	@for release in base lp; do \
+	    mutant=$(FILL_FAULT_DIR)/mutant_$$release; \
+	    rm -rf $$mutant; mkdir -p $$mutant; \
+	    cp -r $(BUILD)/fill_$$release/rtl $(BUILD)/fill_$$release/tb $(BUILD)/fill_$$release/tests $$mutant/; \
+	    patch -p1 -s -d $$mutant < $(FILL_MUTANT) || exit 1; \
+	    grade=; [ $$release = lp ] && grade=$$mutant/rtl/lp; \
+	    echo "fill unit test: release $$release's patched list with sign-off's surviving mutant, which must fail"; \
+	    if GRADE_DIR=$$grade BUILD_DIR=$(abspath $(FILL_FAULT_DIR))/mutant_$$release/sim bash $$mutant/tests/unit/datapath/run.sh \
+	        > $$mutant/run.log 2>&1; then tail -n 3 $$mutant/run.log; echo "fill unit test: the mutant passed"; exit 1; fi; \
+	    grep -q "^ERROR cycle [0-9]*: odd preload: sample [0-9]* of buffer 0 reads" $$mutant/run.log \
+	        || { tail -n 5 $$mutant/run.log; echo "fill unit test: the mutant failed elsewhere"; exit 1; }; \
+	    grep -m 1 "^ERROR" $$mutant/run.log; grep -h " checks, " $$mutant/run.log; \
 	done
 
 # Lane levels: synthesis of the patched list, and every layout stage of

@@ -16,6 +16,10 @@ include flow/lp.mk
 include flow/six.mk
 include eco/seq.mk
 include flow/fill.mk
+# the lane ECO of releases 1.3 to 4.1, which later releases do not need
+ifneq ($(SEQ_ECO),)
+include eco/seq_eco.mk
+endif
 include tests/grade_1200/tests.mk
 include tests/lp/tests.mk
 include tests/formal/formal.mk
@@ -140,8 +144,8 @@ model:
 # each; SIGNOFF_FLAGS=--release applies the release bars. SIGNOFF_PARALLEL
 # sign-offs run at once, each top after its lane, and each prints its log
 # when it ends; FORMAL_PARALLEL lists run their answer proofs at once.
-# signoff-LEVEL runs any other level's, such as the levels of releases 1.3,
-# 2.2, 3.1 and 4.1, whose lanes are metal-only ECOs (make flow-seq).
+# signoff-LEVEL runs any other level's; those of releases 1.3, 2.2, 3.1 and
+# 4.1, whose lanes are metal-only ECOs, need SEQ_ECO=1.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
@@ -163,10 +167,6 @@ signoff-cluster signoff-cluster_eco: signoff-lane
 signoff-cluster_1200 signoff-cluster_1200_eco: signoff-lane_1200
 signoff-cluster_lp: signoff-lane_lp
 signoff-cluster6: signoff-lane6
-signoff-cluster_seq: signoff-lane_seq
-signoff-cluster_1200_seq: signoff-lane_1200_seq
-signoff-cluster_lp_seq: signoff-lane_lp_seq
-signoff-cluster6_seq: signoff-lane6_seq
 signoff-cluster_fill: signoff-lane_fill
 signoff-cluster_1200_fill: signoff-lane_1200_fill
 signoff-cluster_lp_fill: signoff-lane_lp_fill
@@ -182,8 +182,7 @@ $(SIGNOFF_LEVELS:%=signoff-%) $(OTHER_LEVELS:%=signoff-%): signoff-%:
 PICTURES = lane lane_spares cluster cluster_spares cluster_floorplan cluster_eco cluster_eco_spares cluster_eco_change \
     lane_1200 lane_1200_spares cluster_1200 cluster_1200_spares cluster_1200_eco cluster_1200_eco_spares \
     cluster_1200_eco_change lane_lp lane_lp_spares cluster_lp cluster_lp_spares lane6 lane6_spares cluster6 cluster6_spares \
-    lane_seq lane_seq_change lane_1200_seq lane_1200_seq_change lane_lp_seq lane_lp_seq_change lane6_seq lane6_seq_change \
-    cluster_seq cluster_1200_seq cluster_lp_seq cluster6_seq lane_fill lane_fill_spares lane_1200_fill lane_1200_fill_spares \
+    $(SEQ_PICTURES) lane_fill lane_fill_spares lane_1200_fill lane_1200_fill_spares \
     lane_lp_fill lane_lp_fill_spares lane6_fill lane6_fill_spares cluster_fill cluster_1200_fill cluster_lp_fill cluster6_fill
 pictures: $(PICTURES:%=$(PICTURE_DIR)/%.png)
 	@mkdir -p doc/images

@@ -141,12 +141,39 @@ $(foreach level,$(FILL_LANES),$(foreach corner,$(CORNERS),$(eval $(call routed_v
 $(foreach level,$(FILL_LANES),$(foreach corner,$(CORNERS),$(eval $(call shift_view,$(level),slc_lane,$(corner),$($(level)_INPUTS)))))
 $(foreach level,$(FILL_LANES),$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(level),slc_lane,$(mode),$($(level)_INPUTS)))))
 
+# A top of a release with a new lane: its routed database, netlist and
+# parasitics as they stand, its GDS merged with the new lane's, and its own
+# views written again from the new lane's. Its sign-off reads the base
+# top's synthesis, which the base top's flow target builds besides the
+# database.
+# $(1) level, $(2) base top level, $(3) lane level, $(4) settings of the base
+KEPT_TOP_FILES = 11_finish.odb final.def final.v final.sdc $(foreach corner,$(CORNERS),final_$(corner).spef)
+define kept_top
+$(BUILD)/$(1)/11_finish.odb: $(BUILD)/$(2)/11_finish.odb
+	@mkdir -p $(BUILD)/$(1)/logs
+	@for file in $(KEPT_TOP_FILES); do cp $(BUILD)/$(2)/$$$$file $(BUILD)/$(1)/$$$$file.new && mv $(BUILD)/$(1)/$$$$file.new $(BUILD)/$(1)/$$$$file || exit 1; done
+	@echo "top: $(1) takes the routed database of $(2)"
+$$(eval $$(call finish_files,$(1),$(BUILD)/$(3)/final.gds,$(BUILD)/$(3)/final/slc_lane.lef,$(BUILD)/$(3)/final.def))
+$(1)_VIEWS = $(BUILD)/$(3)/final/slc_lane.lef $(foreach corner,$(CORNERS),$(BUILD)/$(3)/final/slc_lane_$(corner).lib) $(4)
+$$(foreach corner,$(CORNERS),$$(eval $$(call routed_view,$(1),slc_cluster,$$(corner),$$($(1)_VIEWS))))
+$$(foreach corner,$(CORNERS),$$(eval $$(call shift_view,$(1),slc_cluster,$$(corner),$$($(1)_VIEWS))))
+$$(foreach mode,$(MODES),$$(eval $$(call mode_sdc,$(1),slc_cluster,$$(mode),$$($(1)_VIEWS))))
+$$(eval $$(call spare_list,$(1),slc_cluster))
+$(BUILD)/$(1)/final/slc_cluster.lef: $(BUILD)/$(1)/final/slc_cluster_slow.lib ;
+
+.PHONY: flow-$(1) views-$(1)
+flow-$(1): $(BUILD)/$(1)/final.gds $(PICTURE_DIR)/$(1).png $(BUILD)/$(2)/1_synth.v
+views-$(1): $(BUILD)/$(1)/final/slc_cluster.lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/slc_cluster_$(corner).lib) \
+    $(foreach corner,$(CORNERS),$(BUILD)/$(1)/final/slc_cluster_shift_$(corner).lib) \
+    $(foreach mode,$(MODES),$(BUILD)/$(1)/final/slc_cluster_$(mode).sdc) $(BUILD)/$(1)/final/slc_cluster_spares.tsv
+endef
+
 # Tops: each release's routed top as it stands, with the new lane's GDS
 # merged and its views written again from the new lane's.
-$(eval $(call seq_top,cluster_fill,cluster_eco,lane_fill,flow/cluster_eco/config.tcl flow/cluster/config.tcl))
-$(eval $(call seq_top,cluster_1200_fill,cluster_1200_eco,lane_1200_fill,$(ECO_1200_INPUTS)))
-$(eval $(call seq_top,cluster_lp_fill,cluster_lp,lane_lp_fill,$(LP_CLUSTER_INPUTS) $(wildcard flow/cluster_lp/*.tcl)))
-$(eval $(call seq_top,cluster6_fill,cluster6,lane6_fill,$(SIX_CLUSTER_INPUTS) $(wildcard flow/cluster6/*.tcl)))
+$(eval $(call kept_top,cluster_fill,cluster_eco,lane_fill,flow/cluster_eco/config.tcl flow/cluster/config.tcl))
+$(eval $(call kept_top,cluster_1200_fill,cluster_1200_eco,lane_1200_fill,$(ECO_1200_INPUTS)))
+$(eval $(call kept_top,cluster_lp_fill,cluster_lp,lane_lp_fill,$(LP_CLUSTER_INPUTS) $(wildcard flow/cluster_lp/*.tcl)))
+$(eval $(call kept_top,cluster6_fill,cluster6,lane6_fill,$(SIX_CLUSTER_INPUTS) $(wildcard flow/cluster6/*.tcl)))
 
 FILL_LEVELS = lane_fill cluster_fill lane_1200_fill cluster_1200_fill lane_lp_fill cluster_lp_fill lane6_fill cluster6_fill
 .PHONY: flow-fill views-fill
@@ -178,14 +205,15 @@ checks-fill: checks-fill-base checks-fill-1200 checks-fill-lp checks-fill-six
 # top's routed database was built on that abstract; and each new top's
 # database, netlist and parasitics, which must be its base top's files.
 fill-outline: scripts/compare_lef.py
+level_macro = $(if $(filter lane%,$(1)),slc_lane,slc_cluster)
 FILL_PAIRS = lane_seq:lane_fill lane_1200_seq:lane_1200_fill lane_lp_seq:lane_lp_fill lane6_seq:lane6_fill \
     cluster_eco:cluster_fill cluster_1200_eco:cluster_1200_fill cluster_lp:cluster_lp_fill cluster6:cluster6_fill
 .PHONY: fill-outline
 fill-outline: $(foreach pair,$(FILL_PAIRS),$(foreach level,$(subst :, ,$(pair)),$(BUILD)/$(level)/final.def \
-    $(BUILD)/$(level)/final/$(call seq_macro,$(level)).lef))
+    $(BUILD)/$(level)/final/$(call level_macro,$(level)).lef))
 	@status=0; \
 	$(foreach pair,$(FILL_PAIRS),python3 scripts/compare_outline.py --level $(word 2,$(subst :, ,$(pair))) \
-	    --macro $(call seq_macro,$(pair)) $(foreach kind,final.def final/$(call seq_macro,$(pair)).lef,\
+	    --macro $(call level_macro,$(pair)) $(foreach kind,final.def final/$(call level_macro,$(pair)).lef,\
 	    $(BUILD)/$(word 1,$(subst :, ,$(pair)))/$(kind) $(BUILD)/$(word 2,$(subst :, ,$(pair)))/$(kind)) || status=1;) \
 	for pair in $(filter lane%,$(FILL_PAIRS)); do \
 	    python3 scripts/compare_lef.py --level $${pair#*:} $(BUILD)/$${pair%%:*}/final/slc_lane.lef \
@@ -193,7 +221,7 @@ fill-outline: $(foreach pair,$(FILL_PAIRS),$(foreach level,$(subst :, ,$(pair)),
 	done; \
 	for pair in $(filter cluster%,$(FILL_PAIRS)); do \
 	    same=1; \
-	    for file in $(SEQ_TOP_FILES); do \
+	    for file in $(KEPT_TOP_FILES); do \
 	        if cmp -s $(BUILD)/$${pair%%:*}/$$file $(BUILD)/$${pair#*:}/$$file; then :; \
 	        else echo "fill outline: $${pair#*:}/$$file differs from $${pair%%:*}/$$file"; same=0; status=1; fi; \
 	    done; \

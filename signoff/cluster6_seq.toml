@@ -13,7 +13,7 @@ gds = "build/cluster6_seq/final.gds"
 
 # The top's own placed and routed design is release 4.0's file, so there is
 # no [frozen] table: sign-off refuses one whose start is the final layout
-# itself. make seq-outline checks that the DEF is the same file.
+# itself. make SEQ_ECO=1 seq-outline checks that the DEF is the same file.
 
 # Lane views: the lane of release 4.1, in place of the six-lane derivative's lane.
 [vars]

@@ -13,7 +13,7 @@ gds = "build/cluster_1200_seq/final.gds"
 
 # The top's own placed and routed design is release 2.1's file, so there is
 # no [frozen] table: sign-off refuses one whose start is the final layout
-# itself. make seq-outline checks that the DEF is the same file.
+# itself. make SEQ_ECO=1 seq-outline checks that the DEF is the same file.
 
 # Lane views: the lane of release 2.2, in place of the grade's routed lane of release 2.0.
 [vars]

@@ -13,7 +13,7 @@ gds = "build/cluster_lp_seq/final.gds"
 
 # The top's own placed and routed design is release 3.0's file, so there is
 # no [frozen] table: sign-off refuses one whose start is the final layout
-# itself. make seq-outline checks that the DEF is the same file.
+# itself. make SEQ_ECO=1 seq-outline checks that the DEF is the same file.
 
 # Lane views: the lane of release 3.1, in place of the low-power lane's.
 [vars]

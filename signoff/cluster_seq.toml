@@ -13,7 +13,7 @@ gds = "build/cluster_seq/final.gds"
 
 # The top's own placed and routed design is release 1.2's file, so there is
 # no [frozen] table: sign-off refuses one whose start is the final layout
-# itself. make seq-outline checks that the DEF is the same file.
+# itself. make SEQ_ECO=1 seq-outline checks that the DEF is the same file.
 
 # Lane views: the lane of release 1.3, in place of the routed lane's by default.
 [vars]

@@ -45,7 +45,7 @@ figure = "nets_rerouted"
 # differs from the patched RTL.
 [[fault]]
 patch = "tests/faults/seq_eco_loop.patch"
-build = "make seq-rerun-lane_seq"
+build = "make SEQ_ECO=1 seq-rerun-lane_seq"
 fails = "equiv"
 needs = ["build/lane/11_finish.odb", "build/lane_seq/eco_terms.tcl", "build/lane_seq/1_synth.v", "build/tech/sram_macros.tsv"]
 

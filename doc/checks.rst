@@ -53,9 +53,18 @@ target                 what it runs                                      time
                        30 pad offsets (``-j 4``)
 ``checks-seq-base``    all of the above on both levels of release 1.3;
                        ``-1200``, ``-lp`` and ``-six`` on those of 2.2,
-                       3.1 and 4.1, ``checks-seq`` on all four
+                       3.1 and 4.1, ``checks-seq`` on all four (with
+                       ``SEQ_ECO=1``)
 ``seq-outline``        die, pins, LEF ports and block places of every     5 s
-                       level of 1.3 to 4.1 against its base level
+                       level of 1.3 to 4.1 against its base level (with
+                       ``SEQ_ECO=1``)
+``checks-fill-base``   all of the above on both levels of release 1.4;
+                       ``-1200``, ``-lp`` and ``-six`` on those of 2.3,
+                       3.2 and 4.2, ``checks-fill`` on all four
+``fill-outline``       die, pins, LEF ports and block places of every     5 s
+                       level of 1.4 to 4.2 against the level it
+                       replaces, each lane's abstract statement for
+                       statement, each top's files byte for byte
 ====================== ================================================= ========
 
 Each check prints its progress and ends with a line ``NAME: PASS`` or

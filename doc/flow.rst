@@ -677,6 +677,8 @@ again from the new lane's views. The lane's abstract is the base lane's,
 line for line, and ``make seq-outline`` compares die, pins, LEF ports and
 block places of every new level with its base.
 
+The targets of the ECO below, apart from ``seq-unit``, need ``SEQ_ECO=1``.
+
 =============================================== ===================================================
 target                                          result
 =============================================== ===================================================
@@ -688,6 +690,68 @@ target                                          result
 ``seq-outline``                                 outline, pins and LEF ports against the base levels
 ``handoff-seq-base``, ``-1200``, ``-lp``,       the views and manifest of releases 1.3, 2.2, 3.1
 ``-six``                                        and 4.1
+=============================================== ===================================================
+
+Lanes laid out anew: the fill's held sample
+-------------------------------------------
+
+Releases 1.4, 2.3, 3.2 and 4.2 mend the fill's held sample after a preload
+with an odd count (Interface of the stream lane cluster, Stream port and
+Revisions). The change adds two registers, a 32-bit select and its
+controls to the stream port, more than a lane's spare groups carry, so
+each lane is laid out anew from its release's list and each top keeps its
+routed database (``flow/fill.mk``). The stream port change and the
+datapath unit test's new case are patches, ``eco/fill_rtl.patch`` and
+``eco/fill_unit.patch``, which ``make fill-src`` applies to a copy of each
+release 1.3, 2.2, 3.1 and 4.1 list (``build/fill_base``, ``fill_1200``,
+``fill_lp`` and ``fill_six``), so each list carries the sequencer's patch
+as well.
+
+Each new lane level runs the stages and settings of the lane that its
+release's top was built with: ``lane_fill`` those of release 1.1's lane,
+``lane_1200_fill`` the grade's, ``lane_lp_fill`` the low-power lane's and
+``lane6_fill`` the six-lane lane's (each ``flow/*_fill/config.tcl``
+sources that level's). The outline and pins are held, not derived from the
+new cell area: the first three take the core of 1,755 sites and release
+1.1's pins through the grade's floorplan script, as before, and
+``flow/lane6_fill/floorplan.tcl`` gives the six-lane floorplan the
+utilisation and aspect that land on release 4.0's core of 292 rows of
+2,115 sites, stops if the core comes out otherwise, and takes release
+4.0's pins. The macros are then placed where they were.
+
+Each top (``cluster_fill``, ``cluster_1200_fill``, ``cluster_lp_fill``,
+``cluster6_fill``) copies its release's routed top database, netlist and
+parasitics (those of releases 1.2, 2.1, 3.0 and 4.0, which 1.3, 2.2, 3.1
+and 4.1 also kept), merges its GDS with the new lane's and writes its
+views again from the new lane's. That holds only while the lane's abstract
+is the one that the top was routed against: ``make fill-outline`` compares
+die, pins and block places of each new lane with the lane it replaces,
+and its LEF statement for statement (``scripts/compare_lef.py``; the
+writer lists the supply pins in another place, so the files differ in
+order only), and checks that each top's database, netlist and parasitics
+are its base top's files.
+
+The lane ECOs of releases 1.3, 2.2, 3.1 and 4.1 (Metal-only ECO of the
+lanes) are not needed by the new releases. Their scripts stay in the tree,
+and their targets in ``eco/seq_eco.mk``, which the Makefile reads only
+with ``SEQ_ECO`` set (``make SEQ_ECO=1 flow-seq``); neither ``make
+signoff`` nor CI runs them. They built and signed off those releases at
+commit ``371c685``. ``eco/seq.mk`` keeps the sequencer patch's copies and
+unit test, which the new releases' lists start from.
+
+=============================================== ===================================================
+target                                          result
+=============================================== ===================================================
+``flow-fill``, ``views-fill``                   the four lanes and four tops, pictures and views
+``fill-unit``                                   the datapath and lane control unit tests on every
+                                                patched copy, and the datapath test's failure on
+                                                the lists of releases 1.3 and 3.1
+``checks-fill``                                 the project's checks on both levels of each release
+``fill-outline``                                outline, pins, block places and abstract against
+                                                the lanes replaced; the tops' files against their
+                                                base tops'
+``handoff-fill-base``, ``-1200``, ``-lp``,      the views and manifest of releases 1.4, 2.3, 3.2
+``-six``                                        and 4.2
 =============================================== ===================================================
 
 Checks

@@ -21,7 +21,9 @@ both levels. The release records give the checksums of the views. The
 is described in its own section, as is release 3.0, the low-power version
 of the 1.0 GHz grade, which drops into release 1.2's place. Releases 1.3,
 2.2, 3.1 and 4.1 mend the lanes of 1.2, 2.1, 3.0 and 4.0 in the metal
-layers and drop into their places; their section gives what changes.
+layers and drop into their places, and releases 1.4, 2.3, 3.2 and 4.2,
+the current ones, give those four new lane masks and drop into theirs;
+their sections give what changes.
 
 Hand-off views
 --------------
@@ -329,7 +331,16 @@ level     clock    SS      TT      FF      run
 top       ``clk``  372.2   274.2   217.9   ``spare_cells``
 top       ``pclk`` 93.9    67.4    52.1    ``spare_cells``
 lane      ``clk``  195.7   145.3   116.5   ``spare_cells``
+lane 1.4  ``clk``  176.7   130.8   104.6   ``fill_reload``
+lane 2.3  ``clk``  179.7   133.1   106.4   ``fill_reload``
+lane 3.2  ``clk``  212.3   156.9   125.4   ``fill_reload``
+lane 4.2  ``clk``  210.1   155.2   123.8   ``fill_reload``
 ========= ======== ======= ======= ======= =====================
+
+The top's means are the same in every release. The lanes of 1.4 to 4.2
+are new layouts whose trees differ from those that the tops were built
+with (1.4's lane is clocked 19.0 ps earlier than 1.3's at SS); the tops'
+sign-off and flat timing with the new lanes pass (run ``fill_reload``).
 
 The top's means count its own port registers, not the lanes'. The top's
 ``clk`` tree reaches the lanes' clock pins early by the lanes' own
@@ -762,6 +773,67 @@ correlation kernels read the kernel buffer right after their ``SWAP``.
 handoff``, after the outline check against the base levels
 (``make seq-outline``); ``runs/handoff_1_3.tsv``, ``handoff_2_2.tsv``,
 ``handoff_3_1.tsv`` and ``handoff_4_1.tsv`` keep their manifests.
+
+Releases 1.4, 2.3, 3.2 and 4.2, the fill's held sample
+------------------------------------------------------
+
+Each of these releases is the release before it with new lane masks, so
+that a fill buffer preloaded with an odd count keeps its last preloaded
+sample when the fill goes on filling it (interface description, Stream
+port and Revisions). The lane is laid out anew from the RTL of the release
+before it with the stream port mended; the top's placed and routed design,
+netlist and parasitics are those of the release before it, which are
+those of releases 1.2, 2.1, 3.0 and 4.0. The ports, pins, abstracts,
+pads, constraints, scan chains and register answers are those of the
+release that each replaces, so each drops into that release's place:
+
+=========== ========= ============================= ==========================================
+release     replaces  lane                          top
+=========== ========= ============================= ==========================================
+1.4         1.3       new masks, outline and pins   release 1.2's design, new GDS and views
+                      of 1.1
+2.3         2.2       new masks, outline and pins   release 2.1's design, new GDS and views
+                      of 1.1
+3.2         3.1       new masks, outline and pins   release 3.0's design, new GDS and views
+                      of 1.1
+4.2         4.1       new masks, outline and pins   release 4.0's design, new GDS and views
+                      of 4.0
+=========== ========= ============================= ==========================================
+
+The lane's abstract has the same statements as before, with the supply
+pins listed after the signal pins. Its GDS, netlist, parasitics, timing
+views and spare cell list are new files, and its spare cells stand in new
+places. In the SoC you replace both levels' GDS and timing views, and the
+floorplan, pads and grid stay as they are.
+
+The figures of each release replaced hold for it except these (run
+``fill_reload``; setup at SS, hold at FF):
+
+======== =============== ============= ================ ============ ================
+release  lane setup,     lane power,   top setup, hold  top power    top drop
+         hold (ps)       drop                                        (``VDD``)
+======== =============== ============= ================ ============ ================
+1.4      +54.9, +12.0    38.07 mW,     +136.8, +14.1    313.07 mW    0.820%
+                         0.186%
+2.3      +75.1, +12.3    45.47 mW,     +36.4, +13.5     373.91 mW    0.979%
+                         0.223%
+3.2      +78.1, +12.6    25.37 mW,     +126.2, +12.2    211.41 mW    0.580%
+                         0.121%
+4.2      +49.4, +12.3    26.01 mW,     +149.8, +14.7    162.94 mW    0.706%
+                         0.104%
+======== =============== ============= ================ ============ ================
+
+The lane's port timing and clock arrivals are those of a new layout, so
+the top's timing views are new: balance your tree against them as for
+the release replaced (Clocks). The SIMD and stream rates are those of
+releases 1.3 to 4.1. A fill that goes on after a preload with an odd
+count takes two more cycles once, for the reload.
+
+``make handoff-fill-base``, ``handoff-fill-1200``, ``handoff-fill-lp`` and
+``handoff-fill-six`` write the views of releases 1.4, 2.3, 3.2 and 4.2 to
+``build/handoff_fill_base`` and the like, in the same form as ``make
+handoff``, after the outline check against the levels that they replace
+(``make fill-outline``).
 
 Known limits
 ------------

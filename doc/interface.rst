@@ -457,7 +457,12 @@ stores the sample count and whether the frame began (``tuser``) or ended
 (``tlast``) in that buffer. ``sw_in_ready`` is low while the fill buffer is
 full. After a reset, beats are dropped until one with ``tuser``. A memory
 access over APB to a stopped lane's fill buffer holds the fill for that
-cycle, so no arriving sample is lost.
+cycle, so no arriving sample is lost. After a write to ``FBUF`` with an
+odd count n, or a write to ``KBUF`` that gives the fill the other buffer
+at an odd count n, the fill reads back the word that holds sample n - 1
+when the next beat reaches it, which holds the fill for two cycles, so
+the word that the fill completes next keeps sample n - 1 as written in
+bits 31:0.
 
 In streaming mode a ``SWAP`` releases the kernel buffer in its EX0 cycle.
 The buffers change owners at the end of the first cycle in which the
@@ -570,6 +575,10 @@ release  grade    lanes revision ``ID``       write to ``LANE_STATUS`` or ``ID``
 2.2      1.2 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
 3.1      1.0 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
 4.1      1.0 GHz  6     1        0x5C1A0106   refused, completes with ``apb_pslverr``
+1.4      1.0 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
+2.3      1.2 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
+3.2      1.0 GHz  8     1        0x5C1A0108   refused, completes with ``apb_pslverr``
+4.2      1.0 GHz  6     1        0x5C1A0106   refused, completes with ``apb_pslverr``
 ======== ======== ===== ======== ============ ==============================================
 
 Release 2.0, the first of the 1.2 GHz grade, was built from the RTL of
@@ -592,3 +601,11 @@ master's decode also holds such an operation until 8 cycles have passed
 since the last ``SWAP`` left the master, as it holds a ``LOOP`` that
 counts from the kernel buffer. The results are the same and only their
 cycles differ, so ``ID`` does not tell the two apart.
+
+Releases 1.4, 2.3, 3.2 and 4.2 are releases 1.3, 2.2, 3.1 and 4.1 with
+new lane masks, and answer as those releases do. In them a fill buffer
+preloaded with an odd count keeps its last preloaded sample, as Stream
+port describes. In the earlier releases the word that the fill completes
+next takes another value in bits 31:0, so software that must also run on
+them preloads a fill buffer with an even count. ``ID`` does not tell the
+releases apart.

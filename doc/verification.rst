@@ -912,28 +912,33 @@ Proofs on every file list
 -------------------------
 
 ``make formal-lane`` and ``make formal-answer`` run their proofs on each
-of the ten file lists, each in a folder of its own
+of the fourteen file lists, each in a folder of its own
 (``build/formal_LIST``):
 
-============ ======= ============================================================
-list         release files
-============ ======= ============================================================
-``base``     1.1     ``rtl/``
-``grade``    2.0     the 1.2 GHz grade's list (``make grade-rtl``)
-``eco``      1.2     the patched copy in ``build/eco/rtl`` (``make eco-src``)
-``eco_1200`` 2.1     the patched copy of the grade in ``build/eco_1200/rtl``
-                     (``make eco-src-1200``, list from ``make eco-rtl-1200``)
-``eco_lp``   3.0     the patched copy of the low-power list in ``build/eco_lp/rtl``
-                     (``make eco-src-lp``, list from ``make lp-rtl``)
-``six``      4.0     the six-lane copy of the ``eco_lp`` list in ``build/eco_six/rtl``
-                     (``make six-src``, list from ``make six-rtl``)
-``seq_base`` 1.3     the ``eco`` list with the sequencer patch in ``build/seq_base/rtl``
-                     (``make seq-src``)
-``seq_1200`` 2.2     the ``eco_1200`` list with the sequencer patch in
-                     ``build/seq_1200/rtl``
-``seq_lp``   3.1     the ``eco_lp`` list with the sequencer patch in ``build/seq_lp/rtl``
-``seq_six``  4.1     the ``six`` list with the sequencer patch in ``build/seq_six/rtl``
-============ ======= ============================================================
+============= ======= ============================================================
+list          release files
+============= ======= ============================================================
+``base``      1.1     ``rtl/``
+``grade``     2.0     the 1.2 GHz grade's list (``make grade-rtl``)
+``eco``       1.2     the patched copy in ``build/eco/rtl`` (``make eco-src``)
+``eco_1200``  2.1     the patched copy of the grade in ``build/eco_1200/rtl``
+                      (``make eco-src-1200``, list from ``make eco-rtl-1200``)
+``eco_lp``    3.0     the patched copy of the low-power list in ``build/eco_lp/rtl``
+                      (``make eco-src-lp``, list from ``make lp-rtl``)
+``six``       4.0     the six-lane copy of the ``eco_lp`` list in ``build/eco_six/rtl``
+                      (``make six-src``, list from ``make six-rtl``)
+``seq_base``  1.3     the ``eco`` list with the sequencer patch in ``build/seq_base/rtl``
+                      (``make seq-src``)
+``seq_1200``  2.2     the ``eco_1200`` list with the sequencer patch in
+                      ``build/seq_1200/rtl``
+``seq_lp``    3.1     the ``eco_lp`` list with the sequencer patch in ``build/seq_lp/rtl``
+``seq_six``   4.1     the ``six`` list with the sequencer patch in ``build/seq_six/rtl``
+``fill_base`` 1.4     the ``seq_base`` list with the fill patch in ``build/fill_base/rtl``
+                      (``make fill-src``)
+``fill_1200`` 2.3     the ``seq_1200`` list with the fill patch in ``build/fill_1200/rtl``
+``fill_lp``   3.2     the ``seq_lp`` list with the fill patch in ``build/fill_lp/rtl``
+``fill_six``  4.2     the ``seq_six`` list with the fill patch in ``build/fill_six/rtl``
+============= ======= ============================================================
 
 ``tests/formal/run_list.py`` writes each list's ``.sby`` from the
 committed one. Every file of ``rtl/`` that the committed file names is
@@ -949,7 +954,7 @@ TIMEOUT, UNKNOWN and ERROR included. These variables set the runs:
 ==================== ========================================= =====================================
 variable             default                                   meaning
 ==================== ========================================= =====================================
-``FORMAL_LISTS``     the ten lists above                       the lists to run
+``FORMAL_LISTS``     the 14 lists above                        the lists to run
 ``FORMAL_JOBS``      4                                         solver processes of one run at most
 ``FORMAL_TIMEOUT``   3600                                      seconds that each task may take
 ==================== ========================================= =====================================
@@ -1028,6 +1033,65 @@ same assertion and step as on the scratch copy of ``rtl/`` above
 (``failed assertion ... slc_lane_access_check.sv:33.7-34.126 step 16``),
 in 7.7 s together. The answer proof is seen to fail on every list by its
 ``fast_pclk`` task.
+
+Fill after a preload with an odd count
+--------------------------------------
+
+Releases 1.4, 2.3, 3.2 and 4.2 keep a preloaded sample that shares its
+word with the fill's next sample (interface description, Stream port). The
+datapath unit test (``tests/unit/datapath``) checks it in its last case,
+``[odd preload]``, which ``eco/fill_unit.patch`` adds on each release's
+copy; ``make fill-unit`` runs it on the four patched copies (the 1.2 GHz
+grade's with its adders, the low-power and six-lane copies with the
+low-power stream port, buffers and CMAC) and the lane control unit test
+beside it, and CI runs the target.
+
+Each round of the case preloads count samples into the fill's buffer over
+the configuration port, with the word that holds sample count - 1 written
+whole and the other half left to the fill, writes ``FBUF`` with that count
+and first set, and sends one frame of 1 to 6 samples. It then checks that
+``FBUF`` reads count plus length with first, last and full set, and reads
+back every word of the buffer: the preloaded samples as written, the
+frame's samples after them, and zero in the high half of a last word that
+the frame ends on. The rounds cover:
+
+* the case of five samples and a frame of five right after reset;
+* the counts 1, 19, 39, 77, 115, 145, 155, 161, 509 and 511, twelve random
+  odd counts, and the even counts 2, 4, 100 and 510, with both buffers;
+* three orders of the writes: ``KBUF``, the words, ``FBUF``; ``FBUF``,
+  ``KBUF``, the words; and the words, ``FBUF``, ``KBUF``, where the
+  ``KBUF`` write may hand the fill the other buffer;
+* frames that wait in front of a full fill buffer and enter in the cycle
+  after the ``FBUF`` write that clears it, and frames sent later.
+
+``make fill-unit`` also applies the test patch alone to copies of the
+release 1.3 and 3.1 lists and requires the test to fail there at the
+first round. On both it fails with ``ERROR cycle 27874: odd preload:
+sample 4 of buffer 1 reads 5a932735, wrote 7b537c5a (5 preloaded, 5
+streamed, order 0)``, 24 errors in all. On the patched copies the test
+makes 15,012 checks without error.
+
+Sign-off's mutants leave one survivor in each new lane besides the known
+control mutant: bit 13 of the reloaded half, when it comes from buffer 0,
+stuck at 1 (``fill_low`` in ``slc_stream_port.v``), which the locked bench
+never reaches (below). ``make fill-unit`` plants it with
+``tests/faults/fill_low_bit13.patch`` in copies of the 1.4 and 3.2 lists
+and requires the datapath test to fail at a sample of buffer 0; it fails
+with ``ERROR cycle 29388: odd preload: sample 144 of buffer 0 reads
+d827a991, wrote d8278991 (145 preloaded, 5 streamed, order 2)``.
+
+The sign-off bench and the reference model are the locked ones. The
+bench writes ``FBUF`` with an odd count only with full set, or with a
+random value that it writes back to zero at once, so no frame enters a
+fill buffer preloaded with an odd count and the sign-off's bench and
+gate-level runs do not reach the case. The unit test on the RTL is its
+only check, and sign-off's equivalence proof carries it to each layout.
+Sign-off's line and branch coverage of the new lanes therefore misses the
+two lines in which the held sample takes the reloaded half: 498 of 500
+lines and 290 of 291 branches in the lanes of 1.4 and 2.3, and 512 of 514
+and 291 of 293 in those of 3.2 and 4.2, whose other missed branch is the
+gated accumulators' implicit else of 3.0 (run ``fill_reload``). No
+exclusion was written.
 
 Lanes above ``N_LANES``
 ^^^^^^^^^^^^^^^^^^^^^^^

@@ -451,6 +451,51 @@ Each run's record is the ``.rst`` file named in the first column.
      - 0
      - 0
      - 3,650, 3,674, 3,577, 2,870
+   * - ``fill_reload``
+     - lane_fill
+     - 1.4 lane, 1.3's list with the fill's held-sample reload laid out anew on 1.1's outline and pins, whole sign-off with ``--record``: PASS, 38.07 mW
+     - +54.9
+     - 0
+     - +12.0 (FF), flat +12.6
+     - 0
+     - 0
+     - 2,859
+   * - ``fill_reload``
+     - lane_1200_fill
+     - 2.3 lane, the same on 2.2's list at 0.833 ns, whole sign-off with ``--record``: PASS, 45.47 mW
+     - +75.1
+     - 0
+     - +12.3 (FF), flat +12.7
+     - 0
+     - 0
+     - 2,952
+   * - ``fill_reload``
+     - lane_lp_fill
+     - 3.2 lane, the same on 3.1's list, whole sign-off with ``--record``: PASS, 25.37 mW
+     - +78.1
+     - 0
+     - +12.6 (FF), flat +5.1 (the CMAC path)
+     - 0
+     - 0
+     - 2,847
+   * - ``fill_reload``
+     - lane6_fill
+     - 4.2 lane, the same on 4.1's list on 4.0's outline and pins, whole sign-off with ``--record``: PASS, 26.01 mW
+     - +49.4
+     - 0
+     - +12.3 (FF), flat +3.3 (the CMAC path)
+     - 0
+     - 0
+     - 2,864
+   * - ``fill_reload``
+     - cluster_fill, cluster_1200_fill, cluster_lp_fill, cluster6_fill
+     - the tops of 1.2, 2.1, 3.0 and 4.0 unchanged with the new lanes of 1.4, 2.3, 3.2 and 4.2, whole sign-off with ``--record``: PASS, 313.07, 373.91, 211.41 and 162.94 mW
+     - +136.8, +36.4, +126.2, +149.8
+     - 0
+     - +14.1, +13.5, +12.2, +14.7 (FF)
+     - 0
+     - 0
+     - 3,650, 3,674, 3,577, 2,870
 
 Release history
 ---------------
@@ -473,6 +518,10 @@ release grade   commit      content                                 records
 2.2     1.2 GHz ``371c685`` metal-only ECO of the 2.1 lane          ``release_seq``, ``seq_eco``
 3.1     1.0 GHz ``371c685`` metal-only ECO of the 3.0 lane          ``release_seq``, ``seq_eco``
 4.1     1.0 GHz ``371c685`` metal-only ECO of the 4.0 lane          ``release_seq``, ``seq_eco``
+1.4     1.0 GHz ``7be1f67`` 1.3's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
+2.3     1.2 GHz ``7be1f67`` 2.2's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
+3.2     1.0 GHz ``7be1f67`` 3.1's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
+4.2     1.0 GHz ``7be1f67`` 4.1's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
 ======= ======= =========== ======================================= ==================================
 
 Release 1.0

@@ -41,6 +41,27 @@ cluster6,simd_cmacs_per_lane_kcycle,997.083
 cluster6,synth_cells,11358
 cluster6,timed_endpoints,14321
 cluster6,wire_length_um,234227
+cluster6_fill,bench_broadcast_skew_cycles,0
+cluster6_fill,bench_hop_latency_max_cycles,4
+cluster6_fill,bench_hop_latency_min_cycles,4
+cluster6_fill,bench_lanes,6
+cluster6_fill,bench_simd_cmacs_per_kcycle,5991.2
+cluster6_fill,bench_stream_samples_per_kcycle,996
+cluster6_fill,cell_area_um2,2870.13
+cluster6_fill,core_area_um2,69224.4
+cluster6_fill,die_area_um2,71654.2
+cluster6_fill,excepted_endpoints,380
+cluster6_fill,exceptions,14
+cluster6_fill,hold_slack_ns,0.014698
+cluster6_fill,hop_latency_spread_cycles,0
+cluster6_fill,max_delays_ns,1
+cluster6_fill,period_ns,1
+cluster6_fill,power_mw,162.94
+cluster6_fill,setup_slack_ns,0.149777
+cluster6_fill,simd_cmacs_per_lane_kcycle,998.533
+cluster6_fill,synth_cells,11358
+cluster6_fill,timed_endpoints,14321
+cluster6_fill,wire_length_um,234227
 cluster6_seq,bench_broadcast_skew_cycles,0
 cluster6_seq,bench_hop_latency_max_cycles,4
 cluster6_seq,bench_hop_latency_min_cycles,4
@@ -108,6 +129,29 @@ cluster_1200_eco,stream_gsamples_per_port_s,1.19568
 cluster_1200_eco,synth_cells,14895
 cluster_1200_eco,timed_endpoints,17867
 cluster_1200_eco,wire_length_um,324101
+cluster_1200_fill,bench_broadcast_skew_cycles,0
+cluster_1200_fill,bench_hop_latency_max_cycles,4
+cluster_1200_fill,bench_hop_latency_min_cycles,4
+cluster_1200_fill,bench_lanes,8
+cluster_1200_fill,bench_simd_cmacs_per_kcycle,7988.3
+cluster_1200_fill,bench_stream_samples_per_kcycle,996
+cluster_1200_fill,cell_area_um2,3673.87
+cluster_1200_fill,core_area_um2,91998.8
+cluster_1200_fill,die_area_um2,94782.8
+cluster_1200_fill,excepted_endpoints,380
+cluster_1200_fill,exceptions,14
+cluster_1200_fill,hold_slack_ns,0.0135
+cluster_1200_fill,hop_latency_spread_cycles,0
+cluster_1200_fill,max_delays_ns,0.833
+cluster_1200_fill,period_ns,0.833
+cluster_1200_fill,power_mw,373.912
+cluster_1200_fill,setup_slack_ns,0.036444
+cluster_1200_fill,simd_cmacs_per_lane_kcycle,998.538
+cluster_1200_fill,simd_gcmacs_per_s,9.5898
+cluster_1200_fill,stream_gsamples_per_port_s,1.19568
+cluster_1200_fill,synth_cells,14895
+cluster_1200_fill,timed_endpoints,17867
+cluster_1200_fill,wire_length_um,324101
 cluster_1200_seq,bench_broadcast_skew_cycles,0
 cluster_1200_seq,bench_hop_latency_max_cycles,4
 cluster_1200_seq,bench_hop_latency_min_cycles,4
@@ -152,6 +196,27 @@ cluster_eco,simd_cmacs_per_lane_kcycle,997.075
 cluster_eco,synth_cells,14870
 cluster_eco,timed_endpoints,17865
 cluster_eco,wire_length_um,322874
+cluster_fill,bench_broadcast_skew_cycles,0
+cluster_fill,bench_hop_latency_max_cycles,4
+cluster_fill,bench_hop_latency_min_cycles,4
+cluster_fill,bench_lanes,8
+cluster_fill,bench_simd_cmacs_per_kcycle,7988.3
+cluster_fill,bench_stream_samples_per_kcycle,996
+cluster_fill,cell_area_um2,3650.06
+cluster_fill,core_area_um2,91998.8
+cluster_fill,die_area_um2,94782.8
+cluster_fill,excepted_endpoints,380
+cluster_fill,exceptions,14
+cluster_fill,hold_slack_ns,0.014061
+cluster_fill,hop_latency_spread_cycles,0
+cluster_fill,max_delays_ns,1
+cluster_fill,period_ns,1
+cluster_fill,power_mw,313.068
+cluster_fill,setup_slack_ns,0.13678
+cluster_fill,simd_cmacs_per_lane_kcycle,998.538
+cluster_fill,synth_cells,14870
+cluster_fill,timed_endpoints,17865
+cluster_fill,wire_length_um,322874
 cluster_lp,bench_broadcast_skew_cycles,0
 cluster_lp,bench_hop_latency_max_cycles,4
 cluster_lp,bench_hop_latency_min_cycles,4
@@ -173,6 +238,27 @@ cluster_lp,simd_cmacs_per_lane_kcycle,997.075
 cluster_lp,synth_cells,14870
 cluster_lp,timed_endpoints,17865
 cluster_lp,wire_length_um,321843
+cluster_lp_fill,bench_broadcast_skew_cycles,0
+cluster_lp_fill,bench_hop_latency_max_cycles,4
+cluster_lp_fill,bench_hop_latency_min_cycles,4
+cluster_lp_fill,bench_lanes,8
+cluster_lp_fill,bench_simd_cmacs_per_kcycle,7988.3
+cluster_lp_fill,bench_stream_samples_per_kcycle,996
+cluster_lp_fill,cell_area_um2,3577.26
+cluster_lp_fill,core_area_um2,91998.8
+cluster_lp_fill,die_area_um2,94782.8
+cluster_lp_fill,excepted_endpoints,380
+cluster_lp_fill,exceptions,14
+cluster_lp_fill,hold_slack_ns,0.012204
+cluster_lp_fill,hop_latency_spread_cycles,0
+cluster_lp_fill,max_delays_ns,1
+cluster_lp_fill,period_ns,1
+cluster_lp_fill,power_mw,211.406
+cluster_lp_fill,setup_slack_ns,0.126166
+cluster_lp_fill,simd_cmacs_per_lane_kcycle,998.538
+cluster_lp_fill,synth_cells,14870
+cluster_lp_fill,timed_endpoints,17865
+cluster_lp_fill,wire_length_um,321843
 cluster_lp_seq,bench_broadcast_skew_cycles,0
 cluster_lp_seq,bench_hop_latency_max_cycles,4
 cluster_lp_seq,bench_hop_latency_min_cycles,4
@@ -251,6 +337,24 @@ lane6,setup_slack_ns,0.054984
 lane6,synth_cells,14228
 lane6,timed_endpoints,16118
 lane6,wire_length_um,122138
+lane6_fill,bench_broadcast_skew_cycles,0
+lane6_fill,bench_hop_latency_max_cycles,4
+lane6_fill,bench_hop_latency_min_cycles,4
+lane6_fill,bench_lanes,6
+lane6_fill,bench_simd_cmacs_per_kcycle,5991.2
+lane6_fill,bench_stream_samples_per_kcycle,996
+lane6_fill,cell_area_um2,2817.29
+lane6_fill,core_area_um2,9004.32
+lane6_fill,die_area_um2,9425.97
+lane6_fill,excepted_endpoints,0
+lane6_fill,exceptions,2
+lane6_fill,hold_slack_ns,0.012348
+lane6_fill,period_ns,1
+lane6_fill,power_mw,26.0064
+lane6_fill,setup_slack_ns,0.04939
+lane6_fill,synth_cells,14336
+lane6_fill,timed_endpoints,16126
+lane6_fill,wire_length_um,123700
 lane6_seq,bench_broadcast_skew_cycles,0
 lane6_seq,bench_hop_latency_max_cycles,4
 lane6_seq,bench_hop_latency_min_cycles,4
@@ -287,6 +391,24 @@ lane_1200,setup_slack_ns,0.051666
 lane_1200,synth_cells,15006
 lane_1200,timed_endpoints,16070
 lane_1200,wire_length_um,116587
+lane_1200_fill,bench_broadcast_skew_cycles,0
+lane_1200_fill,bench_hop_latency_max_cycles,4
+lane_1200_fill,bench_hop_latency_min_cycles,4
+lane_1200_fill,bench_lanes,8
+lane_1200_fill,bench_simd_cmacs_per_kcycle,7988.3
+lane_1200_fill,bench_stream_samples_per_kcycle,996
+lane_1200_fill,cell_area_um2,2920.34
+lane_1200_fill,core_area_um2,8981.35
+lane_1200_fill,die_area_um2,9395.42
+lane_1200_fill,excepted_endpoints,0
+lane_1200_fill,exceptions,2
+lane_1200_fill,hold_slack_ns,0.012257
+lane_1200_fill,period_ns,0.833
+lane_1200_fill,power_mw,45.4675
+lane_1200_fill,setup_slack_ns,0.075146
+lane_1200_fill,synth_cells,15428
+lane_1200_fill,timed_endpoints,16078
+lane_1200_fill,wire_length_um,119574
 lane_1200_seq,bench_broadcast_skew_cycles,0
 lane_1200_seq,bench_hop_latency_max_cycles,4
 lane_1200_seq,bench_hop_latency_min_cycles,4
@@ -305,6 +427,24 @@ lane_1200_seq,setup_slack_ns,0.051666
 lane_1200_seq,synth_cells,15427
 lane_1200_seq,timed_endpoints,16070
 lane_1200_seq,wire_length_um,116614
+lane_fill,bench_broadcast_skew_cycles,0
+lane_fill,bench_hop_latency_max_cycles,4
+lane_fill,bench_hop_latency_min_cycles,4
+lane_fill,bench_lanes,8
+lane_fill,bench_simd_cmacs_per_kcycle,7988.3
+lane_fill,bench_stream_samples_per_kcycle,996
+lane_fill,cell_area_um2,2828.08
+lane_fill,core_area_um2,8981.35
+lane_fill,die_area_um2,9395.42
+lane_fill,excepted_endpoints,0
+lane_fill,exceptions,2
+lane_fill,hold_slack_ns,0.011995
+lane_fill,period_ns,1
+lane_fill,power_mw,38.0724
+lane_fill,setup_slack_ns,0.054933
+lane_fill,synth_cells,14152
+lane_fill,timed_endpoints,16078
+lane_fill,wire_length_um,109866
 lane_lp,bench_broadcast_skew_cycles,0
 lane_lp,bench_hop_latency_max_cycles,4
 lane_lp,bench_hop_latency_min_cycles,4
@@ -323,6 +463,24 @@ lane_lp,setup_slack_ns,0.094973
 lane_lp,synth_cells,14228
 lane_lp,timed_endpoints,16118
 lane_lp,wire_length_um,111988
+lane_lp_fill,bench_broadcast_skew_cycles,0
+lane_lp_fill,bench_hop_latency_max_cycles,4
+lane_lp_fill,bench_hop_latency_min_cycles,4
+lane_lp_fill,bench_lanes,8
+lane_lp_fill,bench_simd_cmacs_per_kcycle,7988.3
+lane_lp_fill,bench_stream_samples_per_kcycle,996
+lane_lp_fill,cell_area_um2,2815.85
+lane_lp_fill,core_area_um2,8981.35
+lane_lp_fill,die_area_um2,9395.42
+lane_lp_fill,excepted_endpoints,0
+lane_lp_fill,exceptions,2
+lane_lp_fill,hold_slack_ns,0.012614
+lane_lp_fill,period_ns,1
+lane_lp_fill,power_mw,25.3749
+lane_lp_fill,setup_slack_ns,0.078145
+lane_lp_fill,synth_cells,14336
+lane_lp_fill,timed_endpoints,16126
+lane_lp_fill,wire_length_um,116518
 lane_lp_seq,bench_broadcast_skew_cycles,0
 lane_lp_seq,bench_hop_latency_max_cycles,4
 lane_lp_seq,bench_hop_latency_min_cycles,4

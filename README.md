@@ -8,9 +8,12 @@ APB block. It is built on ASAP7 in a 1.0 GHz and a 1.2 GHz grade with the
 same outline, pins and cycle behaviour, and the 1.0 GHz grade also in a
 low-power version (release 3.0) that takes release 1.2's place and in a
 six-lane derivative of 3.0 (release 4.0) on a smaller die of its own.
-Releases 1.3, 2.2, 3.1 and 4.1, the current ones, are releases 1.2, 2.1,
-3.0 and 4.0 with the lanes' sequencer mended in the metal layers, so that
-a SIMD master issues a kernel-buffer read in the cycle after a `SWAP`.
+Releases 1.3, 2.2, 3.1 and 4.1 are releases 1.2, 2.1, 3.0 and 4.0 with
+the lanes' sequencer mended in the metal layers, so that a SIMD master
+issues a kernel-buffer read in the cycle after a `SWAP`. Releases 1.4,
+2.3, 3.2 and 4.2, the current ones, are 1.3, 2.2, 3.1 and 4.1 with the
+lanes laid out anew and each top's routed design kept, so that a fill
+buffer preloaded with an odd count keeps its last preloaded sample.
 
 ![cluster floorplan](doc/images/cluster_floorplan.png)
 
@@ -29,16 +32,22 @@ into `doc/images`.
 | 2.1 | 1.2 GHz | `0299a7b` | metal-only ECO of the 2.0 top giving release 1.2's register answers (revision 1), five spare cells; level `cluster_1200_eco` | `make flow-grade views-grade flow-eco-1200 views-eco-1200`, then `make handoff-grade` |
 | 3.0 | 1.0 GHz | `1a0d720` | new masks at both levels with clock gates on the SRAM banks and the CMAC's registers, 25.36 mW a lane and 211.27 mW in all (1.2: 38.08 and 313.11), release 1.2's register answers; levels `lane_lp`, `cluster_lp` | `make flow-lp views-lp`, then `make handoff-lp` |
 | 4.0 | 1.0 GHz | `dd21f15` | six-lane derivative of 3.0: `N_LANES` = 6, an 8-port switch, 29 scan chains, `ID` 0x5C1A0106, a lane of 116.4 x 81.0 um and a top of 376.4 x 190.4 um; 25.96 mW a lane and 162.67 mW in all; levels `lane6`, `cluster6` | `make flow-six views-six`, then `make handoff-six` |
-| **1.3** | 1.0 GHz | `371c685` | metal-only ECO of the 1.2 lane (the master's kernel-buffer reads after a `SWAP`, a spare NOR2 and inverter, M1 to M3), the 1.2 top's database; levels `lane_seq`, `cluster_seq` | `make flow-lane_seq views-lane_seq flow-cluster_seq views-cluster_seq`, then `make handoff-seq-base` |
-| **2.2** | 1.2 GHz | `371c685` | the same ECO of the 2.1 lane (a spare NOR2, M1 to M3), the 2.1 top's database; levels `lane_1200_seq`, `cluster_1200_seq` | `make flow-lane_1200_seq views-lane_1200_seq flow-cluster_1200_seq views-cluster_1200_seq`, then `make handoff-seq-1200` |
-| **3.1** | 1.0 GHz | `371c685` | the same ECO of the 3.0 lane (M1 to M3 and a 0.1 um jog on M4 with two V3 vias), the 3.0 top's database; levels `lane_lp_seq`, `cluster_lp_seq` | `make flow-lane_lp_seq views-lane_lp_seq flow-cluster_lp_seq views-cluster_lp_seq`, then `make handoff-seq-lp` |
-| **4.1** | 1.0 GHz | `371c685` | the same ECO of the 4.0 lane (M1 to M3), the 4.0 top's database; levels `lane6_seq`, `cluster6_seq` | `make flow-lane6_seq views-lane6_seq flow-cluster6_seq views-cluster6_seq`, then `make handoff-seq-six` |
+| 1.3 | 1.0 GHz | `371c685` | metal-only ECO of the 1.2 lane (the master's kernel-buffer reads after a `SWAP`, a spare NOR2 and inverter, M1 to M3), the 1.2 top's database; levels `lane_seq`, `cluster_seq` | `make flow-lane_seq views-lane_seq flow-cluster_seq views-cluster_seq`, then `make handoff-seq-base` |
+| 2.2 | 1.2 GHz | `371c685` | the same ECO of the 2.1 lane (a spare NOR2, M1 to M3), the 2.1 top's database; levels `lane_1200_seq`, `cluster_1200_seq` | `make flow-lane_1200_seq views-lane_1200_seq flow-cluster_1200_seq views-cluster_1200_seq`, then `make handoff-seq-1200` |
+| 3.1 | 1.0 GHz | `371c685` | the same ECO of the 3.0 lane (M1 to M3 and a 0.1 um jog on M4 with two V3 vias), the 3.0 top's database; levels `lane_lp_seq`, `cluster_lp_seq` | `make flow-lane_lp_seq views-lane_lp_seq flow-cluster_lp_seq views-cluster_lp_seq`, then `make handoff-seq-lp` |
+| 4.1 | 1.0 GHz | `371c685` | the same ECO of the 4.0 lane (M1 to M3), the 4.0 top's database; levels `lane6_seq`, `cluster6_seq` | `make flow-lane6_seq views-lane6_seq flow-cluster6_seq views-cluster6_seq`, then `make handoff-seq-six` |
+| **1.4** | 1.0 GHz | `7be1f67` | 1.3's lane list with the fill's held-sample reload, the lane laid out anew on 1.1's outline and pins, the 1.2 top's database; levels `lane_fill`, `cluster_fill` | `make flow-lane_fill views-lane_fill flow-cluster_fill views-cluster_fill`, then `make handoff-fill-base` |
+| **2.3** | 1.2 GHz | `7be1f67` | the same on 2.2's lane list, the 2.1 top's database; levels `lane_1200_fill`, `cluster_1200_fill` | `make flow-lane_1200_fill views-lane_1200_fill flow-cluster_1200_fill views-cluster_1200_fill`, then `make handoff-fill-1200` |
+| **3.2** | 1.0 GHz | `7be1f67` | the same on 3.1's lane list, the 3.0 top's database; levels `lane_lp_fill`, `cluster_lp_fill` | `make flow-lane_lp_fill views-lane_lp_fill flow-cluster_lp_fill views-cluster_lp_fill`, then `make handoff-fill-lp` |
+| **4.2** | 1.0 GHz | `7be1f67` | the same on 4.1's lane list, on 4.0's lane outline and pins, the 4.0 top's database; levels `lane6_fill`, `cluster6_fill` | `make flow-lane6_fill views-lane6_fill flow-cluster6_fill views-cluster6_fill`, then `make handoff-fill-six` |
 
-The current release of each grade and product is in bold. Each of 1.3,
-2.2, 3.1 and 4.1 drops into the place of the release that it mends, with
-the same abstracts, pins, pads and register answers (`doc/integration.rst`,
-Releases 1.3, 2.2, 3.1 and 4.1). 3.1 is the low-power version of the
-1.0 GHz grade and drops into 1.3's place, and 4.1 is the six-lane product,
+The current release of each grade and product is in bold. Each of 1.4,
+2.3, 3.2 and 4.2 drops into the place of the release that it replaces,
+with the same abstracts, pins, pads and register answers
+(`doc/integration.rst`, Releases 1.4, 2.3, 3.2 and 4.2), as each of 1.3,
+2.2, 3.1 and 4.1 did into the place of the release that it mends (the same
+document, Releases 1.3, 2.2, 3.1 and 4.1). 3.2 is the low-power version of
+the 1.0 GHz grade and drops into 1.4's place, and 4.2 is the six-lane product,
 with its own footprint, pins, pads and scan width (`doc/integration.rst`,
 Release 4.0, the six-lane derivative). Either grade drops into the same
 place in the SoC (`doc/integration.rst`, The 1.2 GHz grade, and Release
@@ -72,6 +81,25 @@ earlier releases, apart from these:
 | 2.2 (2.1) | NOR2; M1, V1, M2, V2, M3 | +51.7, +13.2 ps | 45.36 mW, 0.223% | +36.4, +13.5 ps | 373.03 mW, 0.976% | 7,988.3 (was 7,976.6) |
 | 3.1 (3.0) | NOR2, INV; M1, V1, M2, V2, M3, V3, M4 | +95.0, +12.6 ps | 25.36 mW, 0.109% | +133.5, +12.2 ps | 211.27 mW, 0.580% | 7,988.3 (was 7,976.6) |
 | 4.1 (4.0) | NOR2, INV; M1, V1, M2, V2, M3 | +55.0, +13.4 ps | 25.96 mW, 0.164% | +149.8, +14.7 ps | 162.67 mW, 0.706% | 5,991.2 (was 5,982.5) |
+
+Releases 1.4, 2.3, 3.2 and 4.2 (run `fill_reload`, `runs/fill_reload.rst`,
+whole sign-off of all eight levels with `--record` in the working
+checkout at commit `7be1f67`) give the figures of the release that each
+replaces, apart from these:
+
+| release (replaces) | lane cells placed (synthesised) | lane setup, hold | lane power, drop | flat setup, hold | top setup, hold | top power, drop (VDD) | coverage of the lane's lines, branches (bench) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| 1.4 (1.3) | 17,166 (14,152) | +54.9, +12.0 ps | 38.07 mW, 0.186% | +50.3, +12.6 ps | +136.8, +14.1 ps | 313.07 mW, 0.820% | 498 of 500, 290 of 291 |
+| 2.3 (2.2) | 18,434 (15,428) | +75.1, +12.3 ps | 45.47 mW, 0.223% | +41.7, +12.7 ps | +36.4, +13.5 ps | 373.91 mW, 0.979% | 498 of 500, 290 of 291 |
+| 3.2 (3.1) | 17,101 (14,336) | +78.1, +12.6 ps | 25.37 mW, 0.121% | +72.2, +5.1 ps (the CMAC path) | +126.2, +12.2 ps | 211.41 mW, 0.580% | 512 of 514, 291 of 293 |
+| 4.2 (4.1) | 17,119 (14,336) | +49.4, +12.3 ps | 26.01 mW, 0.104% | +46.4, +3.3 ps (the CMAC path) | +149.8, +14.7 ps | 162.94 mW, 0.706% | 512 of 514, 291 of 293 |
+
+Every level passed sign-off (SIGNOFF PASS; lanes 28 checks, tops 29),
+with the SIMD rates of 1.3 to 4.1 (7,988.3 and 5,991.2 per 1,000 cycles).
+The lanes' missed lines and branch are the held sample's reload, which the
+locked bench never reaches (open items). Each lane's mutants leave one
+more survivor than its release's, in the reload's select, which the
+datapath unit test kills (`make fill-unit`).
 
 Each ECO moves one pin of the sequencer's stall gate to the spares and
 changes five nets, with no cell added, removed, moved or resized; each top
@@ -117,30 +145,43 @@ The drop figures hold only for the pad array of `doc/integration.rst`
   releases 1.2 and 2.1 and all later ones give revision 1
   (`doc/interface.rst`, Revisions).
 - Releases 1.2, 2.1, 3.0 and 4.0 hold a SIMD master's kernel-buffer reads
-  for 8 cycles after each `SWAP`; 1.3, 2.2, 3.1 and 4.1 do not. `ID` does
-  not tell them apart, since the results are the same.
-- Release 3.1's lane ECO changes V3 and M4 too, by one 0.1 um jog of M4
+  for 8 cycles after each `SWAP`; 1.3, 2.2, 3.1 and 4.1 and later do not.
+  `ID` does not tell them apart, since the results are the same.
+- Releases up to 1.3, 2.2, 3.1 and 4.1 lose the last preloaded sample of a
+  fill buffer preloaded with an odd count when the fill goes on filling it
+  (the word's low half takes a stale value); 1.4, 2.3, 3.2 and 4.2 keep it.
+  `ID` does not tell them apart. Software for the earlier releases
+  preloads with an even count (`doc/interface.rst`, Revisions).
+- The fill's reload is checked only by the datapath unit test on the RTL
+  (`make fill-unit`, in CI) and carried to the layouts by sign-off's
+  equivalence proof: the locked sign-off bench never streams into a fill
+  buffer preloaded with an odd count. So sign-off's coverage of the new
+  lanes misses the two lines of the reload (498 of 500 lines, 290 of 291
+  branches in 1.4 and 2.3; 512 of 514 and 291 of 293 in 3.2 and 4.2),
+  below the 100% of lines and branches that the plan asks of the bench,
+  and one mutant of the reload's select survives there in every lane; the
+  unit test kills it (`make fill-unit`). No exclusion was written.
+- Release 3.1's lane ECO (superseded by 3.2's new lane) changes V3 and M4 too, by one 0.1 um jog of M4
   with two V3 vias where the router reaches the stall gate's pin; two
   keep-outs there left the route open (`runs/seq_eco.rst`). The other three
   lane ECOs keep to M1, V1, M2, V2 and M3.
 - The gate-level lockstep of the low-power lanes (`make lp-gates`,
   `make six-gates`) compares a lane with the base lane's RTL, so it was not
-  run on the lanes of 3.1 and 4.1, whose sequencer differs from it;
-  sign-off's equivalence proof and gate-level bench cover them.
-- The release run of `371c685` stopped at the tops of 1.3 and 2.2, whose
-  sign-off reads the base tops' synthesis, which `make signoff` did not
-  build. Commit `4fd8b3e` adds that make dependency; the two tops then ran
-  again in the same clone, and the checks were run by hand there. The
-  answer proofs were not run in the clone; they ran on the four new lists
-  in this session's working checkout and on the six earlier ones in
-  release 4.0's run (`runs/release_seq.rst`).
-- `make signoff` signs off the eight levels of releases 1.3 to 4.1. The
-  ten levels of releases 1.1 to 4.0 stay buildable, since the ECOs start
-  from their databases, and `make signoff-LEVEL` signs off any of them;
-  all ten were last signed off together at commit `dd21f15`
-  (`runs/release_4_0.rst`), and this session's rebuild gave every one of
-  their databases the checksum of its record. Their function sign-off left
-  CI with them.
+  run on the lanes of 3.1, 4.1, 3.2 and 4.2, whose sequencer (and in 3.2
+  and 4.2 stream port) differs from it; sign-off's equivalence proof and
+  gate-level bench cover them.
+- The release run of `371c685` (1.3 to 4.1) stopped at the tops of 1.3
+  and 2.2, whose sign-off reads the base tops' synthesis, which `make
+  signoff` did not build. Commit `4fd8b3e` adds that make dependency; the
+  two tops then ran again in the same clone (`runs/release_seq.rst`).
+- `make signoff` signs off the eight levels of releases 1.4 to 4.2. The
+  ten levels of releases 1.1 to 4.0 stay buildable, since the new tops
+  keep their databases and the new lanes their outlines and pins, and so
+  do the eight levels of 1.3 to 4.1, whose lane ECOs the new releases no
+  longer need (`make flow-seq`; released at `371c685`). `make
+  signoff-LEVEL` signs off any of them. The ten were last signed off
+  together at `dd21f15` (`runs/release_4_0.rst`), the eight at `371c685`
+  (`runs/release_seq.rst`). Their function sign-off is not in CI.
 - Release 2.1 keeps V3 and M4 as in 2.0 only by putting back, after the
   route, two M4 jogs that the router took off changed nets; one is now dead
   metal of its own net (`runs/eco_2_1.rst`).
@@ -150,7 +191,7 @@ The drop figures hold only for the pad array of `doc/integration.rst`
 - The extra bench builds (`bench-lanes`, `bench-access`, `bench-answer`)
   run on the base RTL, on the patched 3.0 list and on the six-lane list
   (`bench-lanes-six`, `bench-access-six`, `bench-answer-six`), not on the
-  grade's or the 1.2 and 2.1 patched lists. The formal proofs run on all ten lists,
+  grade's or the 1.2 and 2.1 patched lists. The formal proofs run on all 14 lists,
   each at the lane count of its own `slc_cluster.v` (`make formal-lane`,
   `make formal-answer`).
 - The grade's least setup margin, +36.4 ps, is on the 450 ps stream input
@@ -198,8 +239,13 @@ The drop figures hold only for the pad array of `doc/integration.rst`
   with seeds 1, 3 and 4 (`make unit-mutant`); seeds 2 and 6 miss it.
 - Figures that rest on an SRAM macro (paths, power, IR drop) use the
   macros' typical-only Liberty view and are estimates.
-- The lane's worst hold end, a scan hop, is +8.8 ps at FF, below the
-  10 ps that repair aimed for. Flat timing agrees.
+- The lane's worst hold end in releases 1.1 to 1.3, a scan hop, is
+  +8.8 ps at FF, below the 10 ps that repair aimed for. Flat timing
+  agrees. Release 1.4's new lane reads +12.0 ps.
+- In release 4.2's new lane the CMAC path between two gated branches reads
+  +3.3 ps of hold in flat timing (4.0: +8.7 ps), by the router's timer,
+  whose full adders take negative carry-in delays there; sign-off reads
+  the lane's worst hold end at +12.3 ps (`runs/fill_reload.rst`).
 
 ## Using the repository
 
@@ -209,7 +255,7 @@ with its slang front end, SymbiYosys with Yices, the ASAP7 platform in
 `$FLOW_HOME` (`/opt/orfs/flow` where it is unset), and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS from that command counts as signed off.
 
-The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the current releases side by side (lock, design, bench, coverage and mutants of both levels of 1.3, 2.2 and 3.1, and of 4.1's top with its lane at lock and design). CI on commit `288513c` (release 4.0 with the function groups of the ten earlier levels) passed in 4,926 s on this machine; a dry run of `3db8193`, whose CI targets are those of the current commit, passed in 7,217 s (120 min) with an empty `HOME` while four top sign-offs and the release run shared the machine, and its time on an idle machine is not measured. `make signoff` builds the releases from a clean checkout, ECO bases included, and runs the sign-off of the eight levels of 1.3, 2.2, 3.1 and 4.1, two at a time, the project's checks on each release, the outline checks and the answer proofs on all ten file lists with their planted faults (`SIGNOFF_FLAGS=--release` for the release bars; `make -j 2 signoff` lays out two levels at a time).
+The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the current releases side by side (lock, design, bench, coverage and mutants of both levels of 1.4, 2.3 and 3.2, and of 4.2's top with its lane at lock and design). CI on commit `288513c` (release 4.0 with the function groups of the ten earlier levels) passed in 4,926 s on this machine; a dry run of `3db8193`, whose CI targets are those of the current commit, passed in 7,217 s (120 min) with an empty `HOME` while four top sign-offs and the release run shared the machine, and its time on an idle machine is not measured. `make signoff` builds the releases from a clean checkout, the earlier levels whose tops, outlines and pins they take included, and runs the sign-off of the eight levels of 1.4, 2.3, 3.2 and 4.2, two at a time, the project's checks on each release, the outline checks and the answer proofs on all 14 file lists with their planted faults (`SIGNOFF_FLAGS=--release` for the release bars; `make -j 2 signoff` lays out two levels at a time).
 The release table gives the hand-off commands. Results go to `build/`,
 which is never committed. `doc/flow.rst`, `doc/checks.rst` and
 `doc/verification.rst` describe the other targets.

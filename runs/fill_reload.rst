@@ -145,6 +145,54 @@ lanes' port registers moved with the new trees (1.4: 176.7 ps at SS against
 195.7 in 1.3; 3.2: 212.3 against 207.9), and the tops' own figures, built
 for the old lanes, still pass with the new ones.
 
+Excerpt of the sign-off output, ``lane_fill`` in full and the verdict of
+each level (``build/signoff_logs/LEVEL.log``)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 16 s
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  design       14 of 14 items passed, 44 s
+    PASS  grid         7 of 7 items passed, 71 s
+    PASS  lvs          7 of 7 items passed, 84 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  routing      6 of 6 items passed, 374 s
+    PASS  crossings    2 of 2 items passed, 710 s
+    PASS  rtl          6 of 6 items passed, 712 s
+    PASS  electrical   13 of 13 items passed, 873 s
+    PASS  parasitics   3 of 3 items passed, 874 s
+    PASS  slack        36 of 36 items passed, 874 s
+    PASS  corners      11 of 11 items passed, 874 s
+    PASS  macros       11 of 11 items passed, 902 s
+    PASS  power        3 of 3 items passed, 955 s
+    PASS  coverage     3 of 3 items passed, 957 s
+    PASS  exceptions   3 of 3 items passed, 1119 s
+    PASS  clocks       10 of 10 items passed, 1119 s
+    PASS  constrained  19 of 19 items passed, 1119 s
+    PASS  sdc          20 of 20 items passed, 1119 s
+    PASS  ir           2 of 2 items passed, 1190 s
+    PASS  bench        15 of 15 items passed, 1219 s
+    PASS  drc          3 of 3 items passed, 1566 s
+    PASS  gatesim      24 of 24 items passed, 1806 s
+    PASS  mutants      2 of 2 items passed, 1976 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lane_fill: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    SIGNOFF PASS lane_fill: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lane_1200_fill: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lane_lp_fill: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lane6_fill: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cluster_fill: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS cluster_1200_fill: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS cluster_lp_fill: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS cluster6_fill: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Mutant survivors are those of the levels replaced, and in every lane one
 more: bit 13 of the reloaded half from buffer 0 stuck at 1, which the
 locked bench never reaches and the datapath unit test kills (``make

@@ -1024,6 +1024,17 @@ proof passed in 859 s (``seq_base``), 931 s (``seq_1200``), 258 s
 (``seq_lp``) and 657 s (``seq_six``), and ``fast_pclk`` failed at step 63
 on each. The sequencer patch changes no unit that the answer proof reads.
 
+The four lists of releases 1.4 to 4.2 were run later (run
+``fill_reload``), ``formal-lane`` and ``formal-lane-fault`` with
+``FORMAL_JOBS=2`` one after another, and the answer proofs two lists at a
+time with ``FORMAL_JOBS=2`` beside a release run and a CI dry run.
+``formal-lane`` passed on each in 1.8 to 2.4 s and ``formal-lane-fault``
+failed the proof on each, as it must. The answer proof passed in 706 s
+(``fill_base``), 617 s (``fill_1200``), 896 s (``fill_lp``) and 325 s
+(``fill_six``), and ``fast_pclk`` failed at step 63 on each. The fill
+patch changes no unit that the answer proof reads, and the lane proof cuts
+out the stream port.
+
 ``make formal-lane-fault`` shows that the lane proof can fail on every
 list. It copies each list's RTL to ``build/formal_fault/LIST``, applies
 ``tests/faults/lane_access_running.patch``, in which the configuration

@@ -518,10 +518,10 @@ release grade   commit      content                                 records
 2.2     1.2 GHz ``371c685`` metal-only ECO of the 2.1 lane          ``release_seq``, ``seq_eco``
 3.1     1.0 GHz ``371c685`` metal-only ECO of the 3.0 lane          ``release_seq``, ``seq_eco``
 4.1     1.0 GHz ``371c685`` metal-only ECO of the 4.0 lane          ``release_seq``, ``seq_eco``
-1.4     1.0 GHz ``7be1f67`` 1.3's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
-2.3     1.2 GHz ``7be1f67`` 2.2's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
-3.2     1.0 GHz ``7be1f67`` 3.1's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
-4.2     1.0 GHz ``7be1f67`` 4.1's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
+1.4     1.0 GHz ``4708ba3`` 1.3's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
+2.3     1.2 GHz ``4708ba3`` 2.2's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
+3.2     1.0 GHz ``4708ba3`` 3.1's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
+4.2     1.0 GHz ``4708ba3`` 4.1's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
 ======= ======= =========== ======================================= ==================================
 
 Release 1.0
@@ -686,3 +686,23 @@ two rows of three lanes at 1.98 to 1.
 * The pad array's offset was chosen again on this die by the drop trial
   over release 1.1's sweep: 0.57% and 0.70% at the chosen offset, 1.63% at
   the worst.
+
+Releases 1.4, 2.3, 3.2 and 4.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.4, 2.3, 3.2 and 4.2 mend the fill's held sample after a
+preload with an odd count (levels ``lane_fill``, ``lane_1200_fill``,
+``lane_lp_fill``, ``lane6_fill`` and their tops). Releases 1.3 to 4.1 had
+their lanes mended in the metal layers (``seq_eco``, ``release_seq``);
+this change needs more logic than the spare groups hold.
+
+* Each lane was laid out anew from its release's list with the patch, on
+  the outline and pins of the lane that it replaces; each top keeps its
+  routed database (``fill_reload``).
+* All eight levels signed off on the first layout of each with
+  ``--record``. The lanes' setup margins rose in 1.4 and 2.3 (+54.9 and
+  +75.1 ps) and fell in 3.2 and 4.2 (+78.1 and +49.4 ps, from +95.0 and
+  +55.0); every lane's hold is +12.0 ps or more.
+* The release run's first attempt failed ``record``, since the record rows
+  were committed after its commit; the second ran on ``4708ba3``
+  (``release_fill``).

@@ -36,10 +36,10 @@ into `doc/images`.
 | 2.2 | 1.2 GHz | `371c685` | the same ECO of the 2.1 lane (a spare NOR2, M1 to M3), the 2.1 top's database; levels `lane_1200_seq`, `cluster_1200_seq` | `make flow-lane_1200_seq views-lane_1200_seq flow-cluster_1200_seq views-cluster_1200_seq`, then `make handoff-seq-1200` |
 | 3.1 | 1.0 GHz | `371c685` | the same ECO of the 3.0 lane (M1 to M3 and a 0.1 um jog on M4 with two V3 vias), the 3.0 top's database; levels `lane_lp_seq`, `cluster_lp_seq` | `make flow-lane_lp_seq views-lane_lp_seq flow-cluster_lp_seq views-cluster_lp_seq`, then `make handoff-seq-lp` |
 | 4.1 | 1.0 GHz | `371c685` | the same ECO of the 4.0 lane (M1 to M3), the 4.0 top's database; levels `lane6_seq`, `cluster6_seq` | `make flow-lane6_seq views-lane6_seq flow-cluster6_seq views-cluster6_seq`, then `make handoff-seq-six` |
-| **1.4** | 1.0 GHz | `7be1f67` | 1.3's lane list with the fill's held-sample reload, the lane laid out anew on 1.1's outline and pins, the 1.2 top's database; levels `lane_fill`, `cluster_fill` | `make flow-lane_fill views-lane_fill flow-cluster_fill views-cluster_fill`, then `make handoff-fill-base` |
-| **2.3** | 1.2 GHz | `7be1f67` | the same on 2.2's lane list, the 2.1 top's database; levels `lane_1200_fill`, `cluster_1200_fill` | `make flow-lane_1200_fill views-lane_1200_fill flow-cluster_1200_fill views-cluster_1200_fill`, then `make handoff-fill-1200` |
-| **3.2** | 1.0 GHz | `7be1f67` | the same on 3.1's lane list, the 3.0 top's database; levels `lane_lp_fill`, `cluster_lp_fill` | `make flow-lane_lp_fill views-lane_lp_fill flow-cluster_lp_fill views-cluster_lp_fill`, then `make handoff-fill-lp` |
-| **4.2** | 1.0 GHz | `7be1f67` | the same on 4.1's lane list, on 4.0's lane outline and pins, the 4.0 top's database; levels `lane6_fill`, `cluster6_fill` | `make flow-lane6_fill views-lane6_fill flow-cluster6_fill views-cluster6_fill`, then `make handoff-fill-six` |
+| **1.4** | 1.0 GHz | `4708ba3` | 1.3's lane list with the fill's held-sample reload, the lane laid out anew on 1.1's outline and pins, the 1.2 top's database; levels `lane_fill`, `cluster_fill` | `make flow-lane_fill views-lane_fill flow-cluster_fill views-cluster_fill`, then `make handoff-fill-base` |
+| **2.3** | 1.2 GHz | `4708ba3` | the same on 2.2's lane list, the 2.1 top's database; levels `lane_1200_fill`, `cluster_1200_fill` | `make flow-lane_1200_fill views-lane_1200_fill flow-cluster_1200_fill views-cluster_1200_fill`, then `make handoff-fill-1200` |
+| **3.2** | 1.0 GHz | `4708ba3` | the same on 3.1's lane list, the 3.0 top's database; levels `lane_lp_fill`, `cluster_lp_fill` | `make flow-lane_lp_fill views-lane_lp_fill flow-cluster_lp_fill views-cluster_lp_fill`, then `make handoff-fill-lp` |
+| **4.2** | 1.0 GHz | `4708ba3` | the same on 4.1's lane list, on 4.0's lane outline and pins, the 4.0 top's database; levels `lane6_fill`, `cluster6_fill` | `make flow-lane6_fill views-lane6_fill flow-cluster6_fill views-cluster6_fill`, then `make handoff-fill-six` |
 
 The current release of each grade and product is in bold. Each of 1.4,
 2.3, 3.2 and 4.2 drops into the place of the release that it replaces,
@@ -255,7 +255,7 @@ with its slang front end, SymbiYosys with Yices, the ASAP7 platform in
 `$FLOW_HOME` (`/opt/orfs/flow` where it is unset), and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS from that command counts as signed off.
 
-The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the current releases side by side (lock, design, bench, coverage and mutants of both levels of 1.4, 2.3 and 3.2, and of 4.2's top with its lane at lock and design). CI on commit `288513c` (release 4.0 with the function groups of the ten earlier levels) passed in 4,926 s on this machine; a dry run of `3db8193`, whose CI targets are those of the current commit, passed in 7,217 s (120 min) with an empty `HOME` while four top sign-offs and the release run shared the machine, and its time on an idle machine is not measured. `make signoff` builds the releases from a clean checkout, the earlier levels whose tops, outlines and pins they take included, and runs the sign-off of the eight levels of 1.4, 2.3, 3.2 and 4.2, two at a time, the project's checks on each release, the outline checks and the answer proofs on all 14 file lists with their planted faults (`SIGNOFF_FLAGS=--release` for the release bars; `make -j 2 signoff` lays out two levels at a time).
+The test command of CI is `make test`; `.ci/run` first stops where the disk has less than 15 GB free, since a run fills about 12 GB under `build/`. CI runs the function sign-off groups of the current releases side by side (lock, design, bench, coverage and mutants of both levels of 1.4, 2.3 and 3.2, and of 4.2's top with its lane at lock and design). CI on commit `31fd228` (releases 1.3 to 4.1) passed in 5,222 s; a dry run of `7be1f67`, whose CI targets are those of the current commit, passed in 6,705 s (112 min) with an empty `HOME` while three top sign-offs, a release run and answer proofs shared the machine, and its time on an idle machine is not measured. `make signoff` builds the releases from a clean checkout, the earlier levels whose tops, outlines and pins they take included, and runs the sign-off of the eight levels of 1.4, 2.3, 3.2 and 4.2, two at a time, the project's checks on each release, the outline checks and the answer proofs on all 14 file lists with their planted faults (`SIGNOFF_FLAGS=--release` for the release bars; `make -j 2 signoff` lays out two levels at a time).
 The release table gives the hand-off commands. Results go to `build/`,
 which is never committed. `doc/flow.rst`, `doc/checks.rst` and
 `doc/verification.rst` describe the other targets.

@@ -62,9 +62,10 @@ target                 what it runs                                      time
                        ``-1200``, ``-lp`` and ``-six`` on those of 2.3,
                        3.2 and 4.2, ``checks-fill`` on all four
 ``fill-outline``       die, pins, LEF ports and block places of every     5 s
-                       level of 1.4 to 4.2 against the level it
-                       replaces, each lane's abstract statement for
-                       statement, each top's files byte for byte
+                       level of 1.4 to 4.2 against the base level whose
+                       abstract or database it keeps, each lane's
+                       abstract statement for statement, each top's
+                       files byte for byte
 ====================== ================================================= ========
 
 Each check prints its progress and ends with a line ``NAME: PASS`` or

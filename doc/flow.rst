@@ -725,11 +725,12 @@ parasitics (those of releases 1.2, 2.1, 3.0 and 4.0, which 1.3, 2.2, 3.1
 and 4.1 also kept), merges its GDS with the new lane's and writes its
 views again from the new lane's. That holds only while the lane's abstract
 is the one that the top was routed against: ``make fill-outline`` compares
-die, pins and block places of each new lane with the lane it replaces,
-and its LEF statement for statement (``scripts/compare_lef.py``; the
-writer lists the supply pins in another place, so the files differ in
-order only), and checks that each top's database, netlist and parasitics
-are its base top's files.
+die, pins and block places of each new lane with the lane of release 1.1,
+2.0, 3.0 or 4.0 whose abstract its top was routed on, and its LEF
+statement for statement (``scripts/compare_lef.py``; the writer may list
+the supply pins in another place, so files can differ in order only), and
+checks that each top's database, netlist and parasitics are its base
+top's files.
 
 The lane ECOs of releases 1.3, 2.2, 3.1 and 4.1 (Metal-only ECO of the
 lanes) are not needed by the new releases. Their scripts stay in the tree,
@@ -748,8 +749,8 @@ target                                          result
                                                 the lists of releases 1.3 and 3.1
 ``checks-fill``                                 the project's checks on both levels of each release
 ``fill-outline``                                outline, pins, block places and abstract against
-                                                the lanes replaced; the tops' files against their
-                                                base tops'
+                                                the lanes the tops were routed on; the tops' files
+                                                against their base tops'
 ``handoff-fill-base``, ``-1200``, ``-lp``,      the views and manifest of releases 1.4, 2.3, 3.2
 ``-six``                                        and 4.2
 =============================================== ===================================================

@@ -200,13 +200,14 @@ $(eval $(call fill_checks,six,lane6_fill,cluster6_fill,$(FILL_SIX_RTL),constrain
 .PHONY: checks-fill
 checks-fill: checks-fill-base checks-fill-1200 checks-fill-lp checks-fill-six
 
-# Each new lane's outline, pins, block places and LEF against the lane that
-# it replaces, the LEF statement for statement in any pin order, since the
-# top's routed database was built on that abstract; and each new top's
-# database, netlist and parasitics, which must be its base top's files.
+# Each new lane's outline, pins, block places and LEF against the lane of
+# releases 1.1, 2.0, 3.0 or 4.0 whose abstract its release's top was routed
+# on (the lanes of 1.2 to 4.1 kept it), the LEF statement for statement in
+# any pin order; and each new top's database, netlist and parasitics, which
+# must be its base top's files.
 fill-outline: scripts/compare_lef.py
 level_macro = $(if $(filter lane%,$(1)),slc_lane,slc_cluster)
-FILL_PAIRS = lane_seq:lane_fill lane_1200_seq:lane_1200_fill lane_lp_seq:lane_lp_fill lane6_seq:lane6_fill \
+FILL_PAIRS = lane:lane_fill lane_1200:lane_1200_fill lane_lp:lane_lp_fill lane6:lane6_fill \
     cluster_eco:cluster_fill cluster_1200_eco:cluster_1200_fill cluster_lp:cluster_lp_fill cluster6:cluster6_fill
 .PHONY: fill-outline
 fill-outline: $(foreach pair,$(FILL_PAIRS),$(foreach level,$(subst :, ,$(pair)),$(BUILD)/$(level)/final.def \

@@ -85,10 +85,13 @@ figure is the router's timer on the CMAC's full-adder path between two
 gated branches, which sign-off reads higher (Open items of the README).
 
 ``make fill-outline`` passed: every new lane has the die, pins, block
-places and LEF of the lane it replaces (the LEF lists ``VDD`` and ``VSS``
-after the signal pins, where the replaced lanes list them first; every
-statement is the same), and each top holds the database, netlist and
-parasitics of release 1.2, 2.1, 3.0 or 4.0.
+places and LEF of the lane of release 1.1, 2.0, 3.0 or 4.0 whose abstract
+its top was routed on (against the lanes of 1.3 to 4.1, whose LEF lists
+``VDD`` and ``VSS`` first, every statement is the same too), and each top
+holds the database, netlist and parasitics of release 1.2, 2.1, 3.0 or
+4.0. The check first took the lanes of 1.3 to 4.1 as its reference, which
+a fresh clone no longer builds once their ECO had left the default build;
+it now takes the base lanes.
 
 The six-lane floorplan's check of its core first stopped the run with
 ``the core has 289 rows of 2111 sites``: it divided integer database units

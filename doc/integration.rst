@@ -832,8 +832,10 @@ count takes two more cycles once, for the reload.
 ``make handoff-fill-base``, ``handoff-fill-1200``, ``handoff-fill-lp`` and
 ``handoff-fill-six`` write the views of releases 1.4, 2.3, 3.2 and 4.2 to
 ``build/handoff_fill_base`` and the like, in the same form as ``make
-handoff``, after the outline check against the levels that they replace
-(``make fill-outline``).
+handoff``, after the outline check against the base levels whose
+abstracts and databases they keep (``make fill-outline``);
+``runs/handoff_1_4.tsv``, ``handoff_2_3.tsv``, ``handoff_3_2.tsv`` and
+``handoff_4_2.tsv`` keep their manifests.
 
 Known limits
 ------------

@@ -518,10 +518,10 @@ release grade   commit      content                                 records
 2.2     1.2 GHz ``371c685`` metal-only ECO of the 2.1 lane          ``release_seq``, ``seq_eco``
 3.1     1.0 GHz ``371c685`` metal-only ECO of the 3.0 lane          ``release_seq``, ``seq_eco``
 4.1     1.0 GHz ``371c685`` metal-only ECO of the 4.0 lane          ``release_seq``, ``seq_eco``
-1.4     1.0 GHz ``4708ba3`` 1.3's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
-2.3     1.2 GHz ``4708ba3`` 2.2's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
-3.2     1.0 GHz ``4708ba3`` 3.1's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
-4.2     1.0 GHz ``4708ba3`` 4.1's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
+1.4     1.0 GHz ``3eef742`` 1.3's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
+2.3     1.2 GHz ``3eef742`` 2.2's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
+3.2     1.0 GHz ``3eef742`` 3.1's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
+4.2     1.0 GHz ``3eef742`` 4.1's lane laid out anew, fill reload   ``release_fill``, ``fill_reload``
 ======= ======= =========== ======================================= ==================================
 
 Release 1.0

@@ -36,10 +36,10 @@ into `doc/images`.
 | 2.2 | 1.2 GHz | `371c685` | the same ECO of the 2.1 lane (a spare NOR2, M1 to M3), the 2.1 top's database; levels `lane_1200_seq`, `cluster_1200_seq` | `make flow-lane_1200_seq views-lane_1200_seq flow-cluster_1200_seq views-cluster_1200_seq`, then `make handoff-seq-1200` |
 | 3.1 | 1.0 GHz | `371c685` | the same ECO of the 3.0 lane (M1 to M3 and a 0.1 um jog on M4 with two V3 vias), the 3.0 top's database; levels `lane_lp_seq`, `cluster_lp_seq` | `make flow-lane_lp_seq views-lane_lp_seq flow-cluster_lp_seq views-cluster_lp_seq`, then `make handoff-seq-lp` |
 | 4.1 | 1.0 GHz | `371c685` | the same ECO of the 4.0 lane (M1 to M3), the 4.0 top's database; levels `lane6_seq`, `cluster6_seq` | `make flow-lane6_seq views-lane6_seq flow-cluster6_seq views-cluster6_seq`, then `make handoff-seq-six` |
-| **1.4** | 1.0 GHz | `4708ba3` | 1.3's lane list with the fill's held-sample reload, the lane laid out anew on 1.1's outline and pins, the 1.2 top's database; levels `lane_fill`, `cluster_fill` | `make flow-lane_fill views-lane_fill flow-cluster_fill views-cluster_fill`, then `make handoff-fill-base` |
-| **2.3** | 1.2 GHz | `4708ba3` | the same on 2.2's lane list, the 2.1 top's database; levels `lane_1200_fill`, `cluster_1200_fill` | `make flow-lane_1200_fill views-lane_1200_fill flow-cluster_1200_fill views-cluster_1200_fill`, then `make handoff-fill-1200` |
-| **3.2** | 1.0 GHz | `4708ba3` | the same on 3.1's lane list, the 3.0 top's database; levels `lane_lp_fill`, `cluster_lp_fill` | `make flow-lane_lp_fill views-lane_lp_fill flow-cluster_lp_fill views-cluster_lp_fill`, then `make handoff-fill-lp` |
-| **4.2** | 1.0 GHz | `4708ba3` | the same on 4.1's lane list, on 4.0's lane outline and pins, the 4.0 top's database; levels `lane6_fill`, `cluster6_fill` | `make flow-lane6_fill views-lane6_fill flow-cluster6_fill views-cluster6_fill`, then `make handoff-fill-six` |
+| **1.4** | 1.0 GHz | `3eef742` | 1.3's lane list with the fill's held-sample reload, the lane laid out anew on 1.1's outline and pins, the 1.2 top's database; levels `lane_fill`, `cluster_fill` | `make flow-lane_fill views-lane_fill flow-cluster_fill views-cluster_fill`, then `make handoff-fill-base` |
+| **2.3** | 1.2 GHz | `3eef742` | the same on 2.2's lane list, the 2.1 top's database; levels `lane_1200_fill`, `cluster_1200_fill` | `make flow-lane_1200_fill views-lane_1200_fill flow-cluster_1200_fill views-cluster_1200_fill`, then `make handoff-fill-1200` |
+| **3.2** | 1.0 GHz | `3eef742` | the same on 3.1's lane list, the 3.0 top's database; levels `lane_lp_fill`, `cluster_lp_fill` | `make flow-lane_lp_fill views-lane_lp_fill flow-cluster_lp_fill views-cluster_lp_fill`, then `make handoff-fill-lp` |
+| **4.2** | 1.0 GHz | `3eef742` | the same on 4.1's lane list, on 4.0's lane outline and pins, the 4.0 top's database; levels `lane6_fill`, `cluster6_fill` | `make flow-lane6_fill views-lane6_fill flow-cluster6_fill views-cluster6_fill`, then `make handoff-fill-six` |
 
 The current release of each grade and product is in bold. Each of 1.4,
 2.3, 3.2 and 4.2 drops into the place of the release that it replaces,
@@ -84,8 +84,9 @@ earlier releases, apart from these:
 
 Releases 1.4, 2.3, 3.2 and 4.2 (run `fill_reload`, `runs/fill_reload.rst`,
 whole sign-off of all eight levels with `--record` in the working
-checkout at commit `7be1f67`) give the figures of the release that each
-replaces, apart from these:
+checkout at commit `7be1f67`; the release run, `runs/release_fill.rst`,
+signed them off again under the release bars in a clone on the same databases, byte for byte: SIGNOFF PASS at all eight levels)
+give the figures of the release that each replaces, apart from these:
 
 | release (replaces) | lane cells placed (synthesised) | lane setup, hold | lane power, drop | flat setup, hold | top setup, hold | top power, drop (VDD) | coverage of the lane's lines, branches (bench) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -170,6 +171,12 @@ The drop figures hold only for the pad array of `doc/integration.rst`
   run on the lanes of 3.1, 4.1, 3.2 and 4.2, whose sequencer (and in 3.2
   and 4.2 stream port) differs from it; sign-off's equivalence proof and
   gate-level bench cover them.
+- The release run of 1.4 to 4.2 (`runs/release_fill.rst`) signed off all
+  eight levels under the release bars on `4708ba3`, and ran the checks,
+  outline checks and hand-offs in the clone (the hand-offs and
+  `fill-outline` on `3eef742`, which mends the outline check's reference
+  levels). The answer proofs were not run in the clone; they passed on the
+  four new lists in the working checkout.
 - The release run of `371c685` (1.3 to 4.1) stopped at the tops of 1.3
   and 2.2, whose sign-off reads the base tops' synthesis, which `make
   signoff` did not build. Commit `4fd8b3e` adds that make dependency; the

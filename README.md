@@ -97,12 +97,13 @@ give the figures of the release that each replaces, apart from these:
 
 Every level passed sign-off (SIGNOFF PASS; lanes 28 checks, tops 29),
 with the SIMD rates of 1.3 to 4.1 (7,988.3 and 5,991.2 per 1,000 cycles).
-The lanes' missed lines and branch are the held sample's reload, which the
-locked bench never reaches (open items). Each lane's mutants leave one
+The lanes' missed lines, and every missed branch but 3.0's gated
+accumulator else, are the held sample's reload, which the locked bench
+never reaches (open items). Each lane's mutants leave one
 more survivor than its release's, in the reload's select, which the
 datapath unit test kills (`make fill-unit`).
 
-Each ECO moves one pin of the sequencer's stall gate to the spares and
+Each lane ECO of 1.3 to 4.1 moves one pin of the sequencer's stall gate to the spares and
 changes five nets, with no cell added, removed, moved or resized; each top
 keeps its base top's database, netlist and parasitics byte for byte
 (`make seq-outline`). Flat timing of both levels gives the base releases'
